@@ -1,0 +1,389 @@
+Edge-shift bias engine interface
+================================
+
+The engine takes bitmap words and configuration packets on a 64-bit valid/ready stream from the rasterizer and
+gives gray beats and status beats on a 128-bit valid/ready stream to the modulator. Both streams run on ``clk``.
+The test access port runs on ``tck``. The method that turns bitmap pixels into gray pixels is specified in
+``doc/plan.rst``.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - width
+     - edge
+     - function
+   * - ``clk``
+     - in
+     - 1
+     - top
+     - core clock, 740.7 ps
+   * - ``rst_n``
+     - in
+     - 1
+     - top
+     - core reset, active low, asynchronous to ``clk``
+   * - ``in_valid``
+     - in
+     - 1
+     - left
+     - input word valid
+   * - ``in_ready``
+     - out
+     - 1
+     - left
+     - input word accepted at this edge when ``in_valid`` is high
+   * - ``in_data``
+     - in
+     - 64
+     - left
+     - bitmap word or configuration word
+   * - ``in_cfg``
+     - in
+     - 1
+     - left
+     - the word is a configuration word
+   * - ``in_sof``
+     - in
+     - 1
+     - left
+     - first bitmap word of a frame
+   * - ``in_eof``
+     - in
+     - 1
+     - left
+     - last bitmap word of a frame
+   * - ``out_valid``
+     - out
+     - 1
+     - right
+     - output beat valid
+   * - ``out_ready``
+     - in
+     - 1
+     - right
+     - output beat taken at this edge when ``out_valid`` is high
+   * - ``out_data``
+     - out
+     - 128
+     - right
+     - 32 gray pixels, or a status beat
+   * - ``out_status``
+     - out
+     - 1
+     - right
+     - the beat is a status beat
+   * - ``out_sol``, ``out_eol``
+     - out
+     - 1 each
+     - right
+     - first and last beat of a row
+   * - ``out_sof``, ``out_eof``
+     - out
+     - 1 each
+     - right
+     - first and last beat of a frame
+   * - ``tck``
+     - in
+     - 1
+     - bottom
+     - test clock, 10 ns, asynchronous to ``clk``
+   * - ``tms``, ``tdi``
+     - in
+     - 1 each
+     - bottom
+     - test mode select and test data in, sampled on the rising edge of ``tck``
+   * - ``tdo``
+     - out
+     - 1
+     - bottom
+     - test data out, changes on the falling edge of ``tck``
+   * - ``trst_n``
+     - in
+     - 1
+     - bottom
+     - test access port reset, active low, asynchronous
+   * - ``test_mode``
+     - in
+     - 1
+     - bottom
+     - selects ``tck`` for every register and bypasses the reset synchronizer; 0 in function
+   * - ``scan_en``
+     - in
+     - 1
+     - bottom
+     - scan shift enable; 0 in function
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 16 each
+     - bottom
+     - scan chain ends; ``scan_out`` is low until the chains are stitched
+
+Every output comes straight from a register, except ``in_ready`` and ``out_valid`` which are registers too but
+are cleared by the synchronized reset (see Resets). ``out_ready`` drives the output register's hold select and
+the skid buffer's write enable directly.
+
+Handshake
+---------
+
+A word or beat transfers at a rising edge of ``clk`` at which both valid and ready are high. ``in_valid`` may be
+raised whatever ``in_ready`` is, and the rasterizer keeps the word and its flags stable until it transfers.
+``out_valid`` never depends on ``out_ready`` in the same cycle. Once raised, ``out_valid`` stays high and the beat
+stays stable until it transfers.
+
+Bitmap words
+------------
+
+A bitmap word (``in_cfg`` low) carries 64 pixels of one row: ``in_data[i]`` is pixel ``64 w + i`` of the row, where
+``w`` is the word's index in the row (0 to 127). A 1 is a feature and a 0 is background. Rows follow each other
+without markers, 128 words a row.
+
+* ``in_sof`` marks word 0 of row 0 of a frame. After reset or BIST, and after each frame, bitmap words are
+  discarded until one carries ``in_sof``.
+* ``in_eof`` marks the frame's last word. If it is not word 127, the rest of that row is background. A word may
+  carry both markers, which makes a frame of one row.
+* ``in_sof`` on a word inside a frame is ignored and counted as a marker error: the word is taken as the frame's
+  next word.
+
+A frame has any number of rows from 1 up. The engine generates six background rows after ``in_eof``, which
+complete the windows of the last six rows, and ``in_ready`` is low while it does.
+
+Output beats
+------------
+
+A pixel beat carries 32 gray pixels: ``out_data[4 i + 3 : 4 i]`` is pixel ``32 j + i`` of the row, where ``j`` is
+the beat's index (0 to 255). Gray 0 is unexposed and 15 is a full pixel.
+
+.. list-table::
+   :header-rows: 1
+
+   * - marker
+     - set on
+   * - ``out_sol``
+     - beat 0 of every row
+   * - ``out_eol``
+     - beat 255 of every row
+   * - ``out_sof``
+     - beat 0 of row 0
+   * - ``out_eof``
+     - beat 255 of the frame's last row
+
+Every input row gives one output row, in order. All markers are low on status beats.
+
+Configuration packets
+---------------------
+
+A configuration packet is a header word followed by ``N`` data words, all with ``in_cfg`` high. ``in_sof`` and
+``in_eof`` are ignored on configuration words.
+
+.. list-table:: Header word
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - ``[63:60]``
+     - opcode: 1 write registers, 2 status request
+   * - ``[59:56]``
+     - ``N``, the number of data words that follow (0 to 15)
+   * - ``[55:48]``
+     - first register address
+   * - ``[47:16]``
+     - reserved, must be 0
+   * - ``[15:0]``
+     - tag, echoed in the status beat
+
+A write packet writes data word ``k`` to register ``address + k`` of the shadow configuration, as each word
+arrives. A status request has ``N = 0`` and only produces a status beat.
+
+Registers
+~~~~~~~~~
+
+The registers are 64 bits wide. Bits not listed are ignored on write.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - bits
+     - content
+     - reset value
+   * - 0 to 3
+     - ``[8 k + 4 : 8 k]``, k = 0 to 7
+     - bias table entry ``8 a + k`` at address ``a``, signed, sixteenths of a pixel
+     - 0
+   * - 4
+     - ``[4:0]``
+     - ``off_x``, signed, sixteenths of a pixel
+     - 0
+   * - 4
+     - ``[12:8]``
+     - ``off_y``, signed, sixteenths of a pixel
+     - 0
+   * - 5
+     - ``[8 k + 6 : 8 k]``, k = 0 to 7
+     - threshold ``t_(k+1)``
+     - ``4 (k + 1) - 2``
+   * - 6
+     - ``[8 k + 6 : 8 k]``, k = 0 to 6
+     - threshold ``t_(k+9)``
+     - ``4 (k + 9) - 2``
+
+The engine computes with the active configuration. The shadow configuration is copied to the active one when a
+word with ``in_sof`` is accepted, so a frame is computed with the configuration that was complete before its
+first word. A core reset returns both to their reset values.
+
+Malformed packets
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - result
+     - case
+     - what the engine does
+   * - 0
+     - well formed
+     - writes the registers, or answers the request
+   * - 1
+     - opcode not 1 or 2, a reserved bit set, or a status request with ``N`` not 0
+     - drops the header alone; the next configuration word is read as a header
+   * - 2
+     - a write with ``N = 0`` or ``address + N > 7``
+     - consumes the ``N`` data words and writes none
+   * - 3
+     - a bitmap word arrives before the ``N`` data words are complete
+     - keeps the registers already written; the bitmap word is taken as usual
+
+Every packet, well formed or not, gives exactly one status beat, after its last word (for result 3, when the
+bitmap word is accepted).
+
+Status beats
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - ``[15:0]``
+     - tag
+   * - ``[19:16]``
+     - opcode
+   * - ``[23:20]``
+     - ``N``
+   * - ``[31:24]``
+     - result, as above
+   * - ``[47:32]``
+     - frames completed since reset (``in_eof`` words accepted), modulo 65,536
+   * - ``[55:48]``
+     - malformed packets since reset, saturating at 255
+   * - ``[63:56]``
+     - marker errors since reset, saturating at 255
+   * - ``[127:64]``
+     - 0
+
+The counts are those at the moment the beat is queued, after the packet's own result is counted.
+
+Latency
+-------
+
+With ``out_ready`` high and no gap in the input, every pixel leaves at most 16 cycles (32 lanes) or 18 cycles
+(16 lanes) after the word that completes its window, and never more than 20. The word that completes the window
+of pixel ``x`` of row ``y`` is word ``min((x + 6) / 64, 127)`` of row ``y + 6``, or the generated background word of
+that place. A beat leaves with its last pixel, so under a gap in the input the bound holds from the word that
+completes the beat's last pixel. Cycles are counted between the transfer edges of the word and the beat.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests
+     - outcome
+   * - a configuration packet and a frame start
+     - a packet whose last word is accepted before the ``in_sof`` word applies to that frame; a later one to the
+       next frame. After the background rows ``in_ready`` stays low until the previous frame has left the bias
+       lanes, so its last pixels never see the new configuration
+   * - a configuration packet inside a frame
+     - written to the shadow at once, active from the next frame
+   * - a distance read and a write-back
+     - never on one address in one cycle: a column is read once a row and written some ten cycles after its read
+   * - a BIST request and traffic
+     - the run waits until the engine is idle between frames with the pipeline drained. While it is pending,
+       ``in_ready`` is low from the acceptance of the ``in_eof`` word; during the run it stays low; afterwards
+       the next bitmap word must carry ``in_sof``
+   * - a BIST request during a core reset
+     - lost; write the request bit to 0 and then 1 again
+   * - a core reset and the test access port
+     - the test access port keeps running and keeps its copy of done and the fail map. A run in progress is
+       abandoned with the core's fail map at all ones, so a copy taken after the reset reads as a failure. If
+       done had not yet reached ``tck``, done stays low and a new run must be requested
+   * - a test access port reset and the core
+     - the core keeps running, including a BIST run already taken; its result is not copied, because the
+       request was cleared
+   * - status beats and pixel beats
+     - a status beat leaves only in a cycle in which no pixel beat is ready, so pixel beats are never delayed by
+       status beats. Status beats keep the order of their packets. Their order against pixel beats is
+       otherwise free. Four status beats can wait; when that queue is full, the next packet header waits, and
+       ``in_ready`` falls once the input skid buffer fills
+   * - two packets back to back
+     - each gives its own status beat, in order
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - ports
+   * - ``rst_n`` falls
+     - two or three ``clk`` edges later ``in_ready`` and ``out_valid`` fall at an edge; the core resets from the
+       next edge. A transfer at the last edge with ready or valid high completes normally and belongs to the
+       dropped frame
+   * - ``rst_n`` rises
+     - the core leaves reset after the synchronizer; ``in_ready`` rises at the earliest one cycle later, and the
+       first word must carry ``in_sof`` (configuration words are taken at once)
+   * - ``trst_n`` falls
+     - the test access port is in Test-Logic-Reset at once, with or without ``tck``; ``tdo`` is low
+
+``rst_n`` must stay low for at least four ``clk`` cycles with ``clk`` running.
+
+Test access port
+----------------
+
+The test access port follows IEEE 1149.1 with a 4-bit instruction register. Capture-IR loads ``0001``.
+Test-Logic-Reset selects IDCODE. ``tdo`` gives the least significant bit of the selected register in Shift-IR and
+Shift-DR and is low otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instruction
+     - code
+     - data register
+   * - IDCODE
+     - ``0001``
+     - 32 bits, ``0x1EB5E001`` (version 1, part ``0xEB5E``, manufacturer field 0 for the chip team to set)
+   * - BIST_CTRL
+     - ``1000``
+     - 1 bit: the BIST request. Capture-DR loads the request, Update-DR writes it
+   * - BIST_STATUS
+     - ``1001``
+     - 21 bits, read only: bit 0 done, bit ``1 + k`` the fail bit of macro ``k``
+   * - BYPASS
+     - ``1111`` and every other code
+     - 1 bit, captures 0
+
+Macros ``k`` = 0 to 11 are the line macros ``u_line0`` to ``u_line11`` and ``k`` = 12 to 19 the distance macros
+``u_dist0`` to ``u_dist7``.
+
+A run is requested by an Update-DR of BIST_CTRL that writes 1 while the request is 0. That write also clears the
+``tck`` copy of done and the fail map and arms the copy. The core takes the request on the rising edge of its
+synchronized copy. When the run ends, done rises in the core, crosses to ``tck``, and on its rising edge an armed
+copy loads the fail map and done and is disarmed. A 1 in the map is a failed or unfinished macro.

@@ -1,0 +1,416 @@
+Edge-shift bias engine
+======================
+
+The edge-shift bias engine turns a 1-bit bitmap of a substrate layer into 4-bit gray pixels for the modulator
+of a laser direct imager. Every feature edge is moved by a fractional offset plus a bias that depends on the
+feature's width, and the moved edge is drawn as area coverage. The block is hardened once in ASAP7 as one flat
+level, ``ebe``, and placed eight times on the imager's data-path chip.
+
+This document is the specification of the method, the pipeline, clocks, resets, test, floorplan and budgets.
+The ports, packet formats, registers and ordering rules are specified in ``doc/interface.rst``.
+
+Sizes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - swath width
+     - 8,192 pixels, 128 input words of 64 pixels a row
+   * - output beat
+     - 32 gray pixels of 4 bits, 256 beats a row
+   * - lanes
+     - ``LANES`` = 32 (16 is the other legal value, since only 16 and 32 divide a 64-bit word into whole groups
+       of eight lanes)
+   * - window
+     - 13 rows by 13 columns around each pixel
+   * - core clock ``clk``
+     - 740.7 ps (1.35 GHz)
+   * - test clock ``tck``
+     - 10 ns (100 MHz), asynchronous to ``clk``
+   * - throughput
+     - one pixel per lane per cycle, one input word every ``64/LANES`` cycles
+   * - latency
+     - at most 20 cycles from the input word that completes a pixel's window to the beat that carries it
+
+Method
+------
+
+This section defines the gray value of every pixel exactly. The reference model in ``model/`` implements it
+line for line, and the testbench compares every beat with the model.
+
+Coordinates
+~~~~~~~~~~~
+
+Pixel ``(x, y)`` is column ``x`` (0 to 8,191, left to right) of row ``y`` (0 at the frame's first row, growing
+downward). ``b(x, y)`` is the bitmap value, 1 for a feature (exposed) and 0 for background. Every pixel outside
+the frame is background: columns below 0 or above 8,191, rows above row 0 and rows below the frame's last row.
+``c = b(x, y)`` is the value of the pixel being computed.
+
+Directional distances
+~~~~~~~~~~~~~~~~~~~~~
+
+The distance lanes look for the nearest change of value in eight directions. The step vectors are E (+1, 0),
+W (-1, 0), S (0, +1), N (0, -1), SE (+1, +1), NW (-1, -1), NE (+1, -1) and SW (-1, +1). For each direction
+``k`` with step ``v``, ``d_k`` is the smallest ``i`` from 1 to 6 with ``b(p + i*v) != c``, or 7 when no such
+pixel lies within six steps.
+
+The northern distance comes from the stored distance row instead of the window. ``R(x, y)`` is the length of
+the run of value ``c`` in column ``x`` that ends at row ``y``, counted from 1 and saturated at 255:
+
+* in row 0, ``R = 255`` for a background pixel and ``R = 1`` for a feature pixel, because the column above the
+  frame is unbroken background;
+* in other rows, ``R(x, y) = min(R(x, y-1) + 1, 255)`` when ``b(x, y-1) = c``, and 1 otherwise.
+
+Then ``d_N = min(R(x, y), 7)``, which equals the window's own value. ``R`` is kept for every column in the
+distance row (8 bits a pixel) and rewritten as each row passes. Only whether ``R`` exceeds six reaches the gray
+value, because of the width rule below.
+
+Feature width
+~~~~~~~~~~~~~
+
+The run through the pixel along each axis is
+
+* ``w_row = min(d_E + d_W - 1, 7)``,
+* ``w_col = min(d_S + d_N - 1, 7)``,
+* ``w_diag = min(d_SE + d_NW - 1, 7)``,
+* ``w_anti = min(d_NE + d_SW - 1, 7)``,
+
+and the width is ``w = min(w_row, w_col, w_diag, w_anti)``, from 1 to 7. Widths 1 to 6 are exact and 7 stands
+for seven pixels or more. Every pixel of a run of ``n`` pixels gets ``min(n, 7)`` along that axis, so the two
+opposite edges of a feature always read the same table entry. A longer reach in one direction would break
+this: at the top edge of a bar ten pixels tall the window does not see the lower edge, while at the lower edge
+the stored run reaches the top edge. For a feature pixel ``w`` is the feature's narrowest run through it, so the
+end of a long narrow line gets the line's width. For a background pixel it is the width of the space.
+
+Gradients and edge classes
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The edge direction is classified from 1-2-1 weighted gradients over the 3 by 3 neighbourhood and the ratio tests
+of the edge-oriented demosaicking method (*A Cost-Efficient Improved VLSI Architecture for Buffer-less
+Edge-Oriented Demosaicking*, section IV, the weighting edge detector and Table I). Here they act on the bitmap:
+
+* ``gx = [b(x+1, y-1) + 2 b(x+1, y) + b(x+1, y+1)] - [b(x-1, y-1) + 2 b(x-1, y) + b(x-1, y+1)]``
+* ``gy = [b(x-1, y+1) + 2 b(x, y+1) + b(x+1, y+1)] - [b(x-1, y-1) + 2 b(x, y-1) + b(x+1, y-1)]``
+
+with ``ax = |gx|`` and ``ay = |gy|``, each from 0 to 4. The class is the first that applies:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - condition
+     - meaning
+   * - FLAT
+     - ``ax = 0`` and ``ay = 0``
+     - no edge in the neighbourhood
+   * - COL
+     - ``4 ax <= ay``
+     - horizontal edge, normal along the column
+   * - COL_SLIGHT
+     - ``2 ax <= ay < 4 ax``
+     - mostly horizontal edge
+   * - ROW
+     - ``4 ay <= ax``
+     - vertical edge, normal along the row
+   * - ROW_SLIGHT
+     - ``2 ay <= ax < 4 ay``
+     - mostly vertical edge
+   * - DIAG
+     - otherwise
+     - diagonal edge
+
+Bias and offset
+~~~~~~~~~~~~~~~
+
+The bias table has 32 signed 5-bit entries in sixteenths of a pixel. The entry is
+``bias[16 c + 8 g + (w - 1)]``, where ``g`` is 1 for class DIAG and 0 otherwise. Entries whose low three bits are
+7 are never read. Feature entries (``c = 1``) move the edge into the feature and take effect only when
+negative; space entries (``c = 0``) move the edge into the space and take effect only when positive, because
+coverage is clamped. A table therefore grows features by the space entries, limited by the space's width, and
+shrinks them by the feature entries, limited by the feature's width.
+
+The outward normal of the feature along the row is ``nx = -1`` when ``gx > 0`` (more feature on the right) and
+``+1`` otherwise, and along the column ``ny = -1`` when ``gy > 0`` and ``+1`` otherwise. The offsets ``off_x`` and
+``off_y`` (signed 5 bits, sixteenths of a pixel) shift the whole pattern toward growing ``x`` and ``y``. The
+shifts along the two axes are
+
+* ``s_x = bias + nx * off_x``
+* ``s_y = bias + ny * off_y``
+
+Coverage
+~~~~~~~~
+
+Coverage along each axis is in sixteenths of a pixel (0 to 16). Along the row, the pixel is at the edge when its
+neighbour on the far side of the edge differs from it: for a feature pixel the neighbour in direction ``nx``
+(``d_E = 1`` for ``nx = +1``, ``d_W = 1`` for ``nx = -1``), for a background pixel the neighbour in direction
+``-nx``.
+
+* feature pixel: ``cov_x = clamp(16 + s_x, 0, 16)`` at the edge, else 16
+* background pixel: ``cov_x = clamp(s_x, 0, 16)`` at the edge, else 0
+
+``cov_y`` is formed the same way with ``ny``, ``s_y``, ``d_S`` for ``ny = +1`` and ``d_N`` for ``ny = -1``. The
+pixel's coverage in 1/64 of a pixel (0 to 64) blends the two as the demosaicking method blends its
+directional estimates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - coverage
+   * - FLAT
+     - ``64 c``
+   * - COL
+     - ``4 cov_y``
+   * - COL_SLIGHT
+     - ``3 cov_y + cov_x``
+   * - ROW
+     - ``4 cov_x``
+   * - ROW_SLIGHT
+     - ``3 cov_x + cov_y``
+   * - DIAG
+     - ``2 cov_x + 2 cov_y``
+
+Gray value
+~~~~~~~~~~
+
+The gray value is the number of the 15 thresholds ``t_1`` to ``t_15`` (7 bits each) that the coverage reaches,
+``gray = #{i : coverage >= t_i}``, from 0 to 15. The default thresholds ``t_i = 4 i - 2`` round the coverage to
+sixteenths and give 15 for a full pixel. With a zero bias table and zero offsets every pixel is ``15 b(x, y)``.
+
+Units and pipeline
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - function
+   * - packet front end
+     - ``ebe_front``
+     - input skid buffer, packet parser, row and word counters, shadow and active configuration, status
+       requests, background rows after ``in_eof``, frame and BIST sequencing
+   * - line window
+     - ``ebe_window``
+     - 12 single-port macros in a systolic row delay, capture registers, row-valid masks and the window spine
+   * - distance row
+     - ``ebe_distance_row``
+     - 8 two-port macros, read ahead of the lanes and written back to the column read
+   * - distance lanes
+     - ``ebe_distance_lane`` x ``LANES``
+     - directional distances, column run, widths, gradients and edge class
+   * - bias lanes
+     - ``ebe_bias_lane`` x ``LANES``
+     - bias lookup, offsets, coverage and gray thresholds
+   * - output framer
+     - ``ebe_framer``
+     - beat assembly, row and frame markers, status beats, output skid buffer
+   * - test
+     - ``ebe_mbist``, ``ebe_tap``
+     - March C- over all twenty macros, IEEE 1149.1 test access port
+   * - wrappers
+     - ``ebe_sram_sp``, ``ebe_sram_tp``, ``ebe_clock_gate``, ``ebe_clock_mux``, ``ebe_sync``, ``ebe_reset_sync``
+     - macros with their BIST multiplexers, kit clock gate, test clock multiplexer, two-flop synchronizers
+
+Slots
+~~~~~
+
+The lanes compute ``LANES`` adjacent pixels of one row in each slot. A word is taken by the window every
+``64/LANES`` cycles and opens ``64/LANES`` slots. When word ``w`` of input row ``y_in`` arrives, the window holds
+rows ``y_in - 12`` to ``y_in`` of words ``w - 1`` and ``w``, and the centre row is ``y = y_in - 6``. Slot ``s``
+(0 to ``64/LANES - 1``) computes pixels ``64 w - LANES + s LANES`` to ``64 w + s LANES - 1`` of row ``y``. Slot 0
+thus finishes the last ``LANES`` pixels of word ``w - 1``, whose right-hand columns needed word ``w``, and the
+other slots compute the first ``64 - LANES`` pixels of word ``w``, whose windows are already complete. In word 0
+slot 0 computes the last pixels of the previous row, with background to its right, and it computes nothing in
+the frame's first output row. One flush word after the last background row opens slot 0 alone, for the last
+pixels of the frame.
+
+Rows ``y < 0`` produce no pixels, so the first six input rows of a frame only fill the line macros. Row-valid
+masks make rows above row 0 read as background whatever the macros hold.
+
+Line window
+~~~~~~~~~~~
+
+The twelve line macros (``fakeram7_128x64``) hold rows ``y_in - 1`` to ``y_in - 12``, one row each, at word
+address ``w``. When a word is taken, every macro is read at address ``w`` and, one cycle later, written at the same
+address: macro 0 with the input word and macro ``i`` with the word just read from macro ``i - 1``. The word read
+from the last macro is used and dropped. At 32 lanes a word is taken every second cycle, so every macro is
+accessed in every cycle. Each macro output is registered beside the macro before it fans out to the spine. The
+spine keeps words ``w - 1`` and ``w`` of all 13 rows and gives each slot its 13 rows by ``LANES + 12`` columns.
+
+Distance row
+~~~~~~~~~~~~
+
+The eight distance macros (``fakeregfile_128x64``) hold ``R`` of the previous row for every column. Pixel ``x``
+sits in macro ``(x / 8) mod 8``, word ``x / 64``, bits ``8 (x mod 8) + 7`` to ``8 (x mod 8)``. A slot reads
+``LANES / 8`` macro words, one for each group of eight lanes, ahead of the lanes, and writes the new ``R`` back to
+the same address on the write port when the slot leaves the distance lanes, some ten cycles later. The next
+read of that column comes a whole row later, so reads and writes never meet on one address. The write mask is
+tied to all ones. In row 0 of a frame the read value is replaced by 255, the value of an unbroken background
+column.
+
+Pipeline and latency
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - cycles
+   * - input skid buffer (a word waits at most this long)
+     - 2
+   * - input register, macro address
+     - 1
+   * - macro access and capture
+     - 2
+   * - window spine
+     - 1
+   * - distance lanes
+     - 3
+   * - bias lanes
+     - 3
+   * - framer and output register
+     - 2
+   * - total
+     - 14
+
+A beat leaves once the window of its last pixel is complete. At the full input rate the word that completes
+the last pixels of a slot 0 comes ``64/LANES`` cycles after the word that completes its first pixels, so every
+pixel leaves within 14 + 2 = 16 cycles of the word that completes its own window at 32 lanes and within 18 at 16
+lanes. The requirement's bound is 20.
+
+Two cases cannot meet the bound for every pixel with 256 aligned beats a row. Under a gap in the input inside a
+row (a pause of the rasterizer, or a configuration packet between two bitmap words), the beat waits for the word
+that completes its last pixel, and the bound holds from that word. After ``in_eof`` the six background rows are
+generated internally at the full rate, so the bottom rows leave up to 1,536 cycles after the frame's last word,
+and the bound holds from each generated word.
+
+Stages advance on a common registered enable. Backpressure from ``out_ready`` fills the framer's skid buffer,
+which raises the registered stall one cycle later, and the stall stops every stage, through the clock gates of
+the lane groups and the enables of the other stages, in the cycle after that. The skid buffer holds the beats
+still in flight. Macro accesses are issued only in cycles in which their stage advances.
+
+Clocks, resets and test
+-----------------------
+
+Clocks
+~~~~~~
+
+``clk`` enters at the top centre and drives one tree. ``ebe_clock_mux`` at its root selects ``tck`` when
+``test_mode`` is high, so in scan shift every register runs on ``tck``. In function ``tck`` clocks only the test
+access port. The macros' clock pins hang on an early branch (see Clock tree).
+
+Resets
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - what it does
+     - what it leaves running
+   * - ``rst_n`` low
+     - after its two-flop synchronizer, clears ``in_ready`` and ``out_valid`` at a clock edge, and one cycle later
+       resets the core: the frame in flight is dropped, the configuration returns to its defaults, a pending or
+       running BIST is abandoned with done low and the fail map all ones, and the front end waits for a word
+       with ``in_sof``
+     - the test access port, including its copy of the fail map
+   * - ``trst_n`` low
+     - returns the test access port to Test-Logic-Reset, asynchronously and with ``tck`` stopped; clears the
+       BIST request and the ``tck`` copy of done and the fail map; loads IDCODE into the instruction register
+     - the core, including a BIST run already taken
+
+``rst_n`` is asynchronous to ``clk`` and is synchronized on both edges, so ``in_ready`` and ``out_valid`` change
+only after a clock edge, and a neighbouring block on the same tree never sees them change inside its setup
+and hold window. ``rst_n`` must stay low for at least four ``clk`` cycles with ``clk`` running. A transfer in the
+last cycle with ``in_ready`` or ``out_valid`` high is taken legally by logic that is not yet in reset, and the
+word or beat belongs to the dropped frame. ``in_ready`` rises at the earliest one cycle after the core leaves
+reset. In ``test_mode`` the synchronizer is bypassed, so scan controls the core reset from the pin.
+
+Scan flops in this kit have no asynchronous reset, so the core resets synchronously. Only the test access port
+uses asynchronously cleared flops, since it must reach Test-Logic-Reset with ``tck`` stopped. Its controller,
+instruction register and BIST request stay off the scan chains for that reason and are tested by the testbench
+on the final netlist. ``trst_n`` is asserted at power-up.
+
+Scan and clock gates
+~~~~~~~~~~~~~~~~~~~~
+
+Sixteen chains of balanced length are stitched by placement after the first global placement, with
+``scan_en`` on its own buffer tree. No chain ends on a synchronizer's first stage. The scan ports stand in the
+RTL, with ``scan_out`` tied low until the chains are stitched. Clock gates (``ICGx1``, through
+``ebe_clock_gate``) sit at each group of eight lanes, at the configuration registers and at the test logic, with
+their test enable on ``scan_en``.
+
+Memory BIST
+~~~~~~~~~~~
+
+``ebe_mbist`` runs March C- (up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; up r0) over all twenty macros
+in parallel at the core clock, through the SRAM wrappers' multiplexers, with all-zeros and all-ones words. A run
+takes about 1,300 cycles. The test access port requests a run; the request crosses to ``clk`` through a
+synchronizer and stays pending until the engine is idle between frames, with the pipeline and the background
+rows drained. While a request is pending, ``in_ready`` stays low from the acceptance of the ``in_eof`` word, so
+that back-to-back frames cannot keep the engine busy forever. ``in_ready`` stays low until the run ends, and
+the next bitmap word must carry ``in_sof``.
+
+The core's fail map has one bit for each macro and resets to all ones. Each run starts at all ones, and a bit is
+cleared only when its macro finishes the whole march without a mismatch. Done rises at the end of the run. It
+crosses to ``tck`` through a synchronizer, and on its rising edge the fail map is loaded into a ``tck`` register,
+which is the only copy that the test access port reads. A core reset at any time therefore shows as a failure,
+never as a pass.
+
+Floorplan
+---------
+
+The outline is a rectangle of 1.6 to 1 with the long side horizontal. The core area is the synthesized cell
+area, scan flops included, plus the macro area, divided by 0.62. The macro area is
+``12 x 16.72 x 21.6 + 8 x 8.36 x 33.6 = 6,580 um2``. The frozen outline is stated at RTL freeze.
+
+Data flows from left to right. A strip at the left edge holds the input pins, the skid buffer and the front end.
+The line macros stand in columns beside the window spine with their pin edges facing east and a channel of about
+4 um for pin access and the capture registers. Two columns of six (129.6 um) are used only if the core is at
+least about 131 um tall, otherwise three columns of four (86.4 um). The distance macros stand in two rows of
+four along the bottom and top edges of the lane field, pins facing east, macros 0, 1, 4 and 5 at the bottom and
+2, 3, 6 and 7 at the top, so that their buses leave on M5 and M7 into the lane groups that they serve and cross
+no macro. The lanes are horizontal stripes in pixel order, lane 0 at the bottom, distance logic on the west and
+bias logic on the east. The framer sits at the right edge beside the output pins. Test pins and ``ebe_tap`` are at
+the bottom, and ``ebe_mbist`` is near the line macros.
+
+The macros block M1 to M4. M5 and M7 run vertically and M6 horizontally, and M8 and M9 carry only power. A bus
+can cross a macro column east to west on M6 alone, so no bus crosses more than one macro column. Rows beside
+the macros that are too short for taps are blocked. The macro field and the spine are the congested region, so
+the floorplan is judged on the global router's congestion map before detailed routing.
+
+Power grid
+----------
+
+Signals route on M1 to M7. M8 and M9 carry the power mesh, with straps under every bump, and narrower M7 to M5
+straps step down to the M1 and M2 rails. The macros' M4 power pins are met by M5 straps over each macro. Bumps
+lie on a 50 um grid over the whole outline, VDD and VSS alternating in a checkerboard, each modelled as a 25 um
+pad. The points where a pad covers its own net's M9 straps are the feed points for sign-off.
+
+Static drop is linear in current, so 3% at 1.25 times the peak workload's power is 2.4% at that power, 15.1 mV
+of 0.63 V at SS. Each single-port macro counts at 1.6 mW and each two-port macro at 2.2 mW, 36.8 mW in all. The
+kit's macro Liberty also carries placeholder power, so the views given to the power analysis are run-time
+copies, made by a committed script, with every power value removed and the timing unchanged.
+
+Timing budget
+-------------
+
+The slow corner is SS, 0.63 V, 100 C, with 5% OCV on cells and nets, 10% on the macros (typical-only views),
+22 ps setup and 8 ps hold uncertainty. A register-to-register stage keeps about 650 ps for clock-to-output,
+logic and setup. A macro read takes 240 ps with its derate, so its data is captured beside the macro. At
+placement, with scan flops, clock gates, OCV and uncertainty in, the worst slack at SS must be -37 ps (5% of
+the period) or better. Paths that miss by more are cut in the RTL. SLVT is kept to 32% of cells at most, with
+LVT as the main flavour.
+
+Clock tree
+~~~~~~~~~~
+
+Every sink, macros included, has an insertion delay of at most 380 ps at SS. The macro view is typical-only, so
+its 50 ps hold time (55 ps with the derate) and the 8 ps hold uncertainty apply at every corner, while a lead
+made of buffer delay shrinks to about 0.56 of its SS value at FF. The macros' clock branch therefore arrives
+early against the registers that drive them by at least 50 ps at FF (about 90 ps at SS), which leaves about
+540 ps at SS for the register-to-macro setup paths. Hold cells in the pin channels are the fallback.
