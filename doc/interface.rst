@@ -258,8 +258,9 @@ Malformed packets
      - a bitmap word arrives before the ``N`` data words are complete
      - keeps the registers already written; the bitmap word is taken as usual
 
-Every packet, well formed or not, gives exactly one status beat, after its last word (for result 3, when the
-bitmap word is accepted).
+A packet that is both out of range and cut short by a bitmap word gives result 3 and writes nothing. Every
+packet, well formed or not, gives exactly one status beat, after its last word (for result 3, when the bitmap
+word is accepted). After a header with result 1 the next configuration word is a packet of its own.
 
 Status beats
 ------------
@@ -286,16 +287,22 @@ Status beats
    * - ``[127:64]``
      - 0
 
-The counts are those at the moment the beat is queued, after the packet's own result is counted.
+The counts are those at the moment the beat is queued, after the packet's own result is counted. A result-3
+beat does not count the interrupting bitmap word's own markers. Frames completed counts ``in_eof`` words that end
+a frame, not discarded words. Malformed packets counts results 1 to 3. Marker errors counts ``in_sof`` inside a
+frame only; such a word does not copy the shadow configuration. A BIST run leaves the configuration and the
+counts unchanged.
 
 Latency
 -------
 
 With ``out_ready`` high and no gap in the input, every pixel leaves at most 16 cycles (32 lanes) or 18 cycles
 (16 lanes) after the word that completes its window, and never more than 20. The word that completes the window
-of pixel ``x`` of row ``y`` is word ``min((x + 6) / 64, 127)`` of row ``y + 6``, or the generated background word of
-that place. A beat leaves with its last pixel, so under a gap in the input the bound holds from the word that
-completes the beat's last pixel. Cycles are counted between the transfer edges of the word and the beat.
+of pixel ``x`` of row ``y`` is word ``(x + 6) / 64`` of row ``y + 6``, or the generated background word of that
+place. A beat leaves with its last pixel, so under a gap in the input the bound holds from the word that
+completes the beat's last pixel. The last beat of a row is the exception: its pixels are computed in slot 0 of
+the next row's word 0, or of the flush word for the frame's last row, and the bound for that beat holds from
+that word. Cycles are counted between the transfer edges of the word and the beat.
 
 Where requests meet
 -------------------

@@ -76,14 +76,19 @@ The run through the pixel along each axis is
 * ``w_row = min(d_E + d_W - 1, 7)``,
 * ``w_col = min(d_S + d_N - 1, 7)``,
 * ``w_diag = min(d_SE + d_NW - 1, 7)``,
-* ``w_anti = min(d_NE + d_SW - 1, 7)``,
+* ``w_anti = min(d_NE + d_SW - 1, 7)``.
 
-and the width is ``w = min(w_row, w_col, w_diag, w_anti)``, from 1 to 7. Widths 1 to 6 are exact and 7 stands
-for seven pixels or more. Every pixel of a run of ``n`` pixels gets ``min(n, 7)`` along that axis, so the two
-opposite edges of a feature always read the same table entry. A longer reach in one direction would break
-this: at the top edge of a bar ten pixels tall the window does not see the lower edge, while at the lower edge
-the stored run reaches the top edge. For a feature pixel ``w`` is the feature's narrowest run through it, so the
-end of a long narrow line gets the line's width. For a background pixel it is the width of the space.
+Widths 1 to 6 are exact and 7 stands for seven pixels or more. Every pixel of a run of ``n`` pixels gets
+``min(n, 7)`` along that axis, so the two opposite edges of a feature always read the same table entry. A longer
+reach in one direction would break this: at the top edge of a bar ten pixels tall the window does not see the
+lower edge, while at the lower edge the stored run reaches the top edge.
+
+The width ``w`` that selects the bias is the run across the edge, chosen by the edge class below: ``w_row`` for
+ROW and ROW_SLIGHT, ``w_col`` for COL and COL_SLIGHT, and for DIAG ``w_diag`` when ``gx`` and ``gy`` have the
+same sign (the feature lies toward SE or NW) and ``w_anti`` otherwise. In class FLAT the coverage does not depend
+on the bias, and ``w`` is 7. For a feature pixel ``w`` is the feature's width along the edge normal. For a
+background pixel it is the width of the space. The run across the edge is used rather than the narrowest run,
+because the diagonal run through a convex corner pixel is always one pixel.
 
 Gradients and edge classes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -1,0 +1,175 @@
+Design review
+=============
+
+The plan was reviewed before design work against the requirements, by working concrete cases through it:
+ordinary operation, limits and mode changes, and budgets. A second pass worked further cases through the plan
+and the requirements. Each finding below gives the failing case, its severity, the fix taken into the
+specification or the reason for none, and the test or run that covers it. Bench runs are the ``+test=`` runs of
+``tb/ebe_tb.sv``. Rows marked *routed* need a routed layout and are covered in the first routed pass.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 22 8 26 22 18
+
+   * - #
+     - finding
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - 1
+     - The latency bound per pixel cannot hold under input gaps or at a frame's end
+     - high
+     - A four-word configuration packet between bitmap words ``w`` and ``w + 1`` delays ``w + 1`` by eight
+       cycles, and pixels whose windows were complete at ``w`` share a beat with pixels that need ``w + 1``.
+       After ``in_eof`` the six background rows take 1,536 beats
+     - No fix exists with 256 aligned beats a row. The bound is stated per pixel from its own word at the full
+       rate, from the word that completes the beat's last pixel under a gap, and from each generated word at a
+       frame's end
+     - bench ``workload`` (``latency_cycles`` at most 20); ``random1``, ``random2``, ``midrow_config``
+   * - 2
+     - No latency reserve at 16 lanes
+     - medium
+     - At 16 lanes the next word comes four cycles later, so a 16-cycle pipeline gives exactly 20
+     - Pipeline budget of 14 cycles, 16 at most, stated for both lane counts
+     - bench ``workload`` at the chosen ``LANES``
+   * - 3
+     - The window spine wraps across the whole lane stack
+     - medium
+     - Lane 0 needs columns held at lanes 26 to 31, so 156 bits cross 128 um
+     - Each slot's window is formed from the spine's two words as ``LANES + 12`` columns, so the six columns on
+       either side sit beside lane 0 and the last lane
+     - placement congestion map and the spine's longest wires, first placement run record
+   * - 4
+     - A registered ``out_ready`` drops or repeats beats
+     - high
+     - Beat A is on the port and ``out_ready`` falls at edge ``t``; an output register that still sees ready
+       loads B, and A is lost
+     - ``out_ready`` drives the output register's hold select and the skid buffer's write enable directly; the
+       registered stall drives the pipeline
+     - bench ``random1``, ``random2`` (random ``out_ready``, every beat checked exactly once)
+   * - 5
+     - Macro input hold fails at FF
+     - high
+     - An early macro clock of 50 ps at SS is about 28 ps at FF, against 55 + 8 ps of hold
+     - Lead sized at FF (at least 50 ps, about 90 ps at SS), setup into the macros rechecked (about 540 ps at
+       SS), hold cells in the channels as fallback
+     - *routed*: hold at FF and TT on register-to-macro paths in the first routed sign-off run
+   * - 6
+     - The test access port reset needs ``tck``
+     - high
+     - With synchronous resets and ``tck`` stopped, ``trst_n`` leaves the BIST request at its power-up value, and
+       from all ones BIST starts and the workload hangs
+     - Controller, instruction register, BIST request and the ``tck`` copies use asynchronously cleared flops,
+       kept off the chains
+     - bench ``reset`` (``trst_n`` with ``tck`` stopped); four-state reset simulation and gate simulation from
+       all ones (*routed*)
+   * - 7
+     - ``in_ready`` accepts a word at the first edge of a core reset
+     - high
+     - ``rst_n`` falls between two edges and ``in_ready`` is still 1 at the next, so a word enters a front end in
+       reset and is lost
+     - Superseded by second review case 2: the reset is synchronized on both edges, ``in_ready`` and
+       ``out_valid`` are cleared first, and the core resets one cycle later, so a last transfer is taken legally
+     - bench ``reset`` at several phases, with transfers attempted in the first cycle of reset and after it
+   * - 8
+     - BIST started mid-frame resumes the frame on erased macros
+     - medium
+     - A start at row 100 collides with reads in flight, and after March C- the stored rows read as 0 while
+       marked valid
+     - A request waits until the engine is idle between frames, and the next bitmap word must carry ``in_sof``
+     - bench ``tap_bist`` (request mid-frame, both frames checked)
+   * - 9
+     - The fail map reads as a pass just after a core reset
+     - medium
+     - BIST ends with a failure, then ``rst_n`` alone: the ``tck`` copy of done stays 1 while an unsynchronized
+       fail map reads 0
+     - The fail map is loaded into a ``tck`` register on the synchronized done's rising edge and read only
+       there; see also second review case 5
+     - bench ``tap_bist`` (injected fault, core reset, read in the first ``tck`` cycle after it)
+   * - 10
+     - Two columns of six line macros fit only in a narrow band of core heights
+     - high
+     - ``6 x 21.6 = 129.6 um`` against a core of 133 um, and about 116 um at 16 lanes
+     - The arrangement is chosen from the core height: two columns of six only above about 131 um, otherwise
+       three columns of four
+     - floorplan script and the floorplan check in CI
+   * - 11
+     - East-west crossings over a macro column have only M6
+     - medium
+     - With M5 and M7 vertical and M1 to M4 blocked, 1,700 wires over a distance-macro column would take 82% of
+       M6 before straps
+     - No bus crosses more than one macro column; the distance macros stand in rows along the lane field's
+       edges with vertical escape
+     - global-route congestion map of the first placement run
+   * - 12
+     - Macro power is counted above the specified figures
+     - medium
+     - Run-time views that keep the kit's leakage and pin energy count a line macro at about 2.05 mW against
+       1.6
+     - Every power value is removed from the run-time macro views
+     - *routed*: sign-off power report, macro power 36.8 mW
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 22 8 26 22 18
+
+   * - #
+     - finding
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - 1
+     - The two edges of one feature read different widths once it is wider than six pixels
+     - high
+     - A bar ten pixels tall: at its top edge the window does not reach the lower edge, while at its bottom
+       edge the stored run reaches the top, so the two edges read different table entries. Turned by 90
+       degrees both edges saturate
+     - The run along every axis saturates at seven, what both edges can see (1 to 6 exact, 7 for seven or
+       more); the stored run still gives the northern distance
+     - model test of a ten-pixel bar; bench ``random1``, ``random2`` against the model
+   * - 2
+     - A core reset changes ``in_ready`` and ``out_valid`` without a clock edge
+     - high
+     - The reset synchronizer's asynchronous output pulls both low through a gate while the rasterizer and the
+       modulator run, inside their setup and hold window
+     - Assertion and release of ``rst_n`` are both synchronized; ``in_ready`` and ``out_valid`` are cleared
+       from the synchronized reset and the core one cycle later
+     - bench ``reset`` (the ports change only at clock edges; transfers at the first cycle of reset)
+   * - 3
+     - The moment at which shadow configuration becomes active is undefined
+     - medium
+     - A new table copied at ``in_sof`` while frame A's last pixels are still in the bias lanes draws them with
+       frame B's configuration
+     - Configuration takes effect at ``in_sof``; after the background rows ``in_ready`` stays low until the
+       previous frame has left the bias lanes
+     - bench ``midrow_config`` (packets inside rows, back-to-back frames with different configurations)
+   * - 4
+     - After a core reset in mid-frame the treatment of the remaining words is undefined
+     - medium
+     - Word 41 of the interrupted frame, offered after the reset, taken as word 0 of row 0 shifts every row
+     - After a core reset bitmap words are discarded until one carries ``in_sof``, while configuration words are
+       processed
+     - bench ``reset`` (the rasterizer continues its old frame after the reset)
+   * - 5
+     - A core reset just after BIST ends can turn a failure into a pass
+     - medium
+     - Done reaches the first ``tck`` flop, then a core reset clears the fail map before the ``tck`` copy loads it
+     - The core's fail map resets to all ones, each run starts at all ones, and a bit clears only when its macro
+       has finished without an error
+     - bench ``tap_bist`` (core reset right after a failing run)
+   * - 6
+     - A pending BIST request never runs while frames follow each other directly
+     - medium
+     - The next frame's first word is accepted as soon as the background rows are issued, so the engine is never
+       idle and drained
+     - While a request is pending, ``in_ready`` stays low from the acceptance of the ``in_eof`` word until BIST
+       ends
+     - bench ``tap_bist`` (request mid-frame with back-to-back frames)
