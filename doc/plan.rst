@@ -185,6 +185,13 @@ The gray value is the number of the 15 thresholds ``t_1`` to ``t_15`` (7 bits ea
 ``gray = #{i : coverage >= t_i}``, from 0 to 15. The default thresholds ``t_i = 4 i - 2`` round the coverage to
 sixteenths and give 15 for a full pixel. With a zero bias table and zero offsets every pixel is ``15 b(x, y)``.
 
+Limits of the method
+~~~~~~~~~~~~~~~~~~~~
+
+The gradients of a line one pixel wide cancel, so its pixels and an isolated pixel are in class FLAT. Feature
+entries therefore never shrink them, while space entries still grow them through the background pixels beside
+them. The middle pixel of a line three pixels wide is FLAT too, which is right, since it lies at no edge.
+
 Units and pipeline
 ------------------
 
