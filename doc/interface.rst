@@ -393,4 +393,6 @@ Macros ``k`` = 0 to 11 are the line macros ``u_line0`` to ``u_line11`` and ``k``
 A run is requested by an Update-DR of BIST_CTRL that writes 1 while the request is 0. That write also clears the
 ``tck`` copy of done and the fail map and arms the copy. The core takes the request on the rising edge of its
 synchronized copy. When the run ends, done rises in the core, crosses to ``tck``, and on its rising edge an armed
-copy loads the fail map and done and is disarmed. A 1 in the map is a failed or unfinished macro.
+copy loads the fail map and done and is disarmed. A 1 in the map is a failed or unfinished macro. A request taken
+while a run is in progress runs again after it. Reaching Test-Logic-Reset through ``tms`` does not clear the
+request, the armed copy or its contents; only ``trst_n`` does.
