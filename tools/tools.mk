@@ -1,0 +1,26 @@
+# Tool commands
+
+# Synthesis
+SYNTH ?= gatesyn
+SYNTH_SCRIPT := tools/synth.tcl
+SYNTH_EFFORT ?= medium
+
+# Place and route, OpenROAD's Tcl
+PNR ?= laypnr
+PNR_RUN = $(PNR) -exit -no_splash -threads $(FLOW_THREADS)
+
+# Simulation and equivalence
+SIM ?= poppy
+EQUIV ?= eqcheck
+
+# Run the synthesis script: $(1) is the output folder
+define synth_run
+	SYNTH_TOP=ebe SYNTH_FILES=$(RTL_FILES) SYNTH_LANES=$(LANES) SYNTH_SDC=$(FLOW_SDC) \
+	SYNTH_OUT=$(1) SYNTH_THREADS=$(FLOW_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	$(SYNTH) $(SYNTH_SCRIPT) > $(1)/synth.log 2>&1 || (tail -20 $(1)/synth.log; exit 1)
+endef
+
+# Run one layout stage: $(1) is the script, $(2) the log
+define pnr_run
+	$(PNR_RUN) -log $(2) $(1) > /dev/null 2>&1 || (tail -30 $(2); exit 1)
+endef
