@@ -1,0 +1,6 @@
+# Scan enable in function
+
+# Hold scan_en low
+# scan_en is tied low in function. The flow reads the function constraints without this file, so that the
+# shift paths between scan flops also get hold repair at the clk period.
+set_case_analysis 0 [get_ports scan_en]

@@ -1,0 +1,87 @@
+# Views shared by the layout stages
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+set build $::env(FLOW_BUILD)
+set top ebe
+set line_master fakeram7_128x64
+set distance_master fakeregfile_128x64
+set macro_masters [list $line_master $distance_master]
+
+# Read technology, cells and macros
+proc read_lefs {} {
+    global platform macro_masters
+    read_lef $platform/lef/asap7_tech_1x_201209.lef
+    foreach vt {R L SL} {
+        read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+    }
+    foreach master $macro_masters {
+        read_lef $platform/lef/$master.lef
+    }
+}
+
+# Read the Liberty of each corner
+# SS is the slow corner and FF the fast one. The macros have a typical view only, which the constraints derate.
+proc read_corners {corners} {
+    global platform macro_masters
+    set lib_dir $platform/lib/NLDM
+    set names [dict create slow SS fast FF typical TT]
+    if {[llength $corners] > 1} {
+        define_corners {*}$corners
+    }
+    foreach corner $corners {
+        set option [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+        foreach vt {LVT RVT SLVT} {
+            dict for {group date} {SEQ 220123.lib INVBUF 220122.lib.gz SIMPLE 211120.lib.gz AO 211120.lib.gz OA 211120.lib.gz} {
+                read_liberty {*}$option $lib_dir/asap7sc7p5t_${group}_${vt}_[dict get $names $corner]_nldm_$date
+            }
+        }
+        foreach master $macro_masters {
+            read_liberty {*}$option $lib_dir/$master.lib
+        }
+    }
+}
+
+# Cells that no step may add
+set dont_use_cells {
+    *x1p*_ASAP7_75t_* *xp*_ASAP7_75t_*
+    DFFHQx4_* DFFLQx4_* DHLx* DLLx* SDF*
+    ICGx2_* ICGx2p67DC_* ICGx3_* ICGx4_* ICGx4DC_* ICGx5_* ICGx5p33DC_* ICGx6p67DC_* ICGx8DC_*
+}
+
+# Wire values for estimates
+proc set_wire_values {} {
+    global platform
+    source $platform/setRC.tcl
+    set_wire_rc -clock -layer M5
+}
+
+# Open the database of an earlier stage with its constraints
+proc open_stage {name} {
+    global build
+    read_db $build/$name.odb
+    read_sdc $::env(FLOW_SDC)
+    set_wire_values
+}
+
+# Save a stage as database and DEF
+proc save_stage {name} {
+    global build
+    write_db $build/$name.odb
+    write_def $build/$name.def
+    puts "stage $name: saved $build/$name.odb and $build/$name.def"
+}
+
+# Find the macros of one master, ordered by their index in the instance name
+proc macros_of {master} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ne $master} continue
+        if {![regexp {(?:line|dist)(?:\\?\[)?(\d+)} [$inst getName] -> index]} {
+            error "macro [$inst getName] has no index in its name"
+        }
+        lappend found [list $index $inst]
+    }
+    return [lsort -integer -index 0 $found]
+}
+
+set_thread_count $::env(FLOW_THREADS)

@@ -1,0 +1,244 @@
+#!/usr/bin/env python3
+"""Outline and macro plan"""
+
+import argparse
+import json
+import math
+import re
+import sys
+from pathlib import Path
+
+ROW = 0.27
+SITE = 0.054
+# Macros sit on the common grid of cell rows and M4 tracks, so that every macro pin lies on a track
+MACRO_GRID_Y = 2.16
+UTILIZATION = 0.62
+ASPECT = 1.6
+MACRO_AREA = 6580.0
+DIE_MARGIN = 40 * SITE
+FRONT_STRIP = 280 * SITE
+CHANNEL = 75 * SITE
+TAP_ROW_MIN = 14.0
+TWO_COLUMN_HEIGHT = 131.0
+DISTANCE_SPLIT = 0.53
+LINE_MACRO = "fakeram7_128x64"
+DISTANCE_MACRO = "fakeregfile_128x64"
+
+# Scan twins of the flops that synthesis maps
+SCAN_TWINS = {
+    r"DFFHQNx(\d)_ASAP7_75t_(\w+)": r"SDFHx\1_ASAP7_75t_\2",
+    r"DFFLQNx(\d)_ASAP7_75t_(\w+)": r"SDFLx\1_ASAP7_75t_\2",
+}
+
+
+def lef_sizes(paths):
+    sizes = {}
+    for path in paths:
+        name = None
+        for line in Path(path).read_text().splitlines():
+            words = line.split()
+            if len(words) >= 2 and words[0] == "MACRO":
+                name = words[1]
+            elif name and len(words) >= 4 and words[0] == "SIZE":
+                sizes[name] = (float(words[1]), float(words[3]))
+                name = None
+    return sizes
+
+
+def netlist_masters(path):
+    counts = {}
+    pattern = re.compile(r"^\s*([A-Za-z_][\w]*)\s+(\\\S+|[A-Za-z_][\w$\[\].]*)\s*\(\s*$")
+    for line in Path(path).read_text().splitlines():
+        found = pattern.match(line)
+        if found and found.group(1) not in ("module", "input", "output", "wire", "inout"):
+            counts[found.group(1)] = counts.get(found.group(1), 0) + 1
+    return counts
+
+
+def scan_master(master):
+    for pattern, twin in SCAN_TWINS.items():
+        if re.fullmatch(pattern, master):
+            return re.sub(pattern, twin, master)
+    return master
+
+
+def snap(value, step):
+    return math.floor(value / step + 1e-9) * step
+
+
+def cell_area(counts, sizes):
+    logic = 0.0
+    scan = 0.0
+    macros = 0.0
+    missing = []
+    for master, count in counts.items():
+        if master in (LINE_MACRO, DISTANCE_MACRO):
+            width, height = sizes[master]
+            macros += count * width * height
+            continue
+        if master not in sizes:
+            missing.append(master)
+            continue
+        width, height = sizes[master]
+        logic += count * width * height
+        twin = scan_master(master)
+        width, height = sizes[twin]
+        scan += count * width * height
+    if missing:
+        sys.exit(f"floorplan: no LEF size for {', '.join(sorted(missing))}")
+    return logic, scan, macros
+
+
+def free_segments(left, right, taken):
+    segments = []
+    start = left
+    for low, high in sorted(taken):
+        if low > start:
+            segments.append((start, min(low, right)))
+        start = max(start, high)
+    if start < right:
+        segments.append((start, right))
+    return segments
+
+
+def short_row_blockages(core, macros, halo):
+    """Row pieces beside macros that are too short to hold a tap"""
+    x0, y0, x1, y1 = core
+    rects = [(m["x"] - halo, m["y"] - halo, m["x"] + m["width"] + halo, m["y"] + m["height"] + halo) for m in macros]
+    cuts = sorted({y0, y1} | {max(y0, min(y1, r[1])) for r in rects} | {max(y0, min(y1, r[3])) for r in rects})
+    blockages = []
+    for low, high in zip(cuts, cuts[1:]):
+        if high - low < 1e-6:
+            continue
+        middle = (low + high) / 2
+        taken = [(r[0], r[2]) for r in rects if r[1] <= middle <= r[3]]
+        if not taken:
+            continue
+        for left, right in free_segments(x0, x1, taken):
+            if right - left < TAP_ROW_MIN:
+                blockages.append([round(left, 3), round(low, 3), round(right, 3), round(high, 3)])
+
+    return join_blockages(blockages)
+
+
+def join_blockages(blockages):
+    """Join boxes stacked in one column"""
+    joined = []
+    for box in sorted(blockages):
+        last = joined[-1] if joined else None
+        if last and last[0] == box[0] and last[2] == box[2] and abs(last[3] - box[1]) < 1e-6:
+            last[3] = box[3]
+        else:
+            joined.append(list(box))
+    return joined
+
+
+def plan(netlist, lefs, lanes):
+    sizes = lef_sizes(lefs)
+    counts = netlist_masters(netlist)
+    logic, scan, macro_cells = cell_area(counts, sizes)
+    line_count = counts.get(LINE_MACRO, 0)
+    distance_count = counts.get(DISTANCE_MACRO, 0)
+    if (line_count, distance_count) != (12, 8):
+        sys.exit(f"floorplan: expected 12 line and 8 distance macros, found {line_count} and {distance_count}")
+
+    # Size the core from the cells with scan flops and the macros, and give the die the aspect
+    core_area = (scan + MACRO_AREA) / UTILIZATION
+    margin = 2 * DIE_MARGIN
+    die_height = (margin * (ASPECT + 1) + math.sqrt((margin * (ASPECT + 1)) ** 2
+                  - 4 * ASPECT * (margin ** 2 - core_area))) / (2 * ASPECT)
+    height = snap(die_height - margin, ROW)
+    width = snap(ASPECT * (height + margin) - margin, SITE)
+    x0 = DIE_MARGIN
+    y0 = DIE_MARGIN
+    core = [x0, y0, x0 + width, y0 + height]
+    die = [0.0, 0.0, width + 2 * DIE_MARGIN, height + 2 * DIE_MARGIN]
+
+    # Stack the line macros beside the window spine
+    line_width, line_height = sizes[LINE_MACRO]
+    columns = 2 if height >= TWO_COLUMN_HEIGHT else 3
+    per_column = 12 // columns
+    stack = per_column * line_height
+    stack_y = y0 + snap((height - stack) / 2, MACRO_GRID_Y)
+    pitch = snap(line_width + CHANNEL + SITE - 1e-9, SITE)
+    macros = []
+    for index in range(12):
+        column = index // per_column
+        place = index % per_column
+        if column % 2 == 0:
+            place = per_column - 1 - place
+        macros.append({"kind": "line", "index": index, "master": LINE_MACRO,
+                       "x": round(x0 + FRONT_STRIP + column * pitch, 3),
+                       "y": round(stack_y + place * line_height, 3),
+                       "width": line_width, "height": line_height, "orient": "MY"})
+    spine_x = x0 + FRONT_STRIP + columns * pitch
+
+    # Distance macros in rows at the bottom and top of the lane field
+    distance_width, distance_height = sizes[DISTANCE_MACRO]
+    distance_pitch = snap(distance_width + CHANNEL + SITE - 1e-9, SITE)
+    row_width = 4 * distance_pitch
+    split = spine_x + DISTANCE_SPLIT * (x0 + width - spine_x)
+    row_x = x0 + snap(split - row_width / 2 - x0, SITE)
+    top_y = y0 + snap(height - distance_height, MACRO_GRID_Y)
+    for slot, index in enumerate((0, 1, 4, 5, 2, 3, 6, 7)):
+        macros.append({"kind": "distance", "index": index, "master": DISTANCE_MACRO,
+                       "x": round(row_x + (slot % 4) * distance_pitch, 3),
+                       "y": round(y0 if slot < 4 else top_y, 3),
+                       "width": distance_width, "height": distance_height, "orient": "MY"})
+
+    blockages = short_row_blockages(core, macros, 0.0)
+
+    return {
+        "lanes": lanes,
+        "cells": sum(count for master, count in counts.items() if master not in (LINE_MACRO, DISTANCE_MACRO)),
+        "cell_area_um2": round(logic, 1),
+        "cell_area_scan_um2": round(scan, 1),
+        "macro_area_um2": round(macro_cells, 1),
+        "utilization": UTILIZATION,
+        "aspect": round((width + margin) / (height + margin), 3),
+        "die": [round(v, 3) for v in die],
+        "core": [round(v, 3) for v in core],
+        "line_columns": columns,
+        "spine_x": round(spine_x, 3),
+        "macros": macros,
+        "blockages": blockages,
+    }
+
+
+def write_tcl(result, path):
+    lines = [
+        f"set die_area {{{' '.join(str(v) for v in result['die'])}}}",
+        f"set core_area {{{' '.join(str(v) for v in result['core'])}}}",
+        "set macro_plan {",
+    ]
+    for macro in result["macros"]:
+        lines.append(f"  {{{macro['master']} {macro['index']} {macro['x']} {macro['y']} {macro['orient']}}}")
+    lines.append("}")
+    lines.append("set row_blockages {")
+    for box in result["blockages"]:
+        lines.append(f"  {{{' '.join(str(v) for v in box)}}}")
+    lines.append("}")
+    Path(path).write_text("\n".join(lines) + "\n")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--lanes", type=int, default=32)
+    parser.add_argument("--json", required=True)
+    parser.add_argument("--tcl", required=True)
+    args = parser.parse_args()
+
+    result = plan(args.netlist, args.lef, args.lanes)
+    Path(args.json).write_text(json.dumps(result, indent=2) + "\n")
+    write_tcl(result, args.tcl)
+    x0, y0, x1, y1 = result["core"]
+    print(f"floorplan: {result['cells']} cells, {result['cell_area_um2']} um2, "
+          f"{result['cell_area_scan_um2']} um2 with scan flops")
+    print(f"floorplan: core {x1 - x0:.3f} x {y1 - y0:.3f} um, aspect {result['aspect']}, "
+          f"{result['line_columns']} line macro columns, {len(result['blockages'])} row blockages")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,70 @@
+# Power grid and bump feed points
+
+source flow/common.tcl
+read_corners slow
+open_stage 4_taps
+source $build/bumps.tcl
+
+# Supply nets
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Rails and straps over the core
+# M6 straps are kept sparse, because M6 is the only layer on which buses cross a macro column. M8 and M9
+# straps come in pairs centred under the bump rows and columns.
+define_pdn_grid -name core -voltage_domains CORE -starts_with POWER -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.2
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 21.6 -offset 3.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.4 -pitch 10.8 -offset 2.4
+add_pdn_stripe -grid core -layer M8 -width $top_strap_width -spacing $top_strap_spacing \
+    -pitch $top_strap_pitch -offset $m8_offset -extend_to_boundary
+add_pdn_stripe -grid core -layer M9 -width $top_strap_width -spacing $top_strap_spacing \
+    -pitch $top_strap_pitch -offset $m9_offset -extend_to_boundary
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# Space the via cuts above M6
+# pdngen's own arrays break the V6 spacing rule between M6 and M7 and the wire rules between M8 and M9.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# Join the macros' M4 supply pins to the M5 straps that cross them
+define_pdn_grid -name macros -macro -cells [list $line_master $distance_master] -voltage_domains CORE
+add_pdn_connect -grid macros -layers {M4 M5}
+
+pdngen
+
+# Feed points where a bump's pad covers an M9 strap of its own net
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set half [expr {$bump_pad / 2.0}]
+set feeds [dict create VDD {} VSS {}]
+foreach bump $bumps {
+    lassign $bump name net bx by
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach wire [$swire getWires] {
+            if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M9"} continue
+            set sx [expr {([$wire xMin] + [$wire xMax]) / 2.0 / $dbu}]
+            set low [expr {[$wire yMin] / double($dbu)}]
+            set high [expr {[$wire yMax] / double($dbu)}]
+            if {abs($sx - $bx) <= $half && $low <= $by && $by <= $high} {
+                dict lappend feeds $net [format {["M9", %.3f, %.3f]} $sx $by]
+            }
+        }
+    }
+}
+set handle [open $build/power_sources.toml w]
+puts $handle "\[power\]"
+foreach net {VDD VSS} {
+    puts $handle "sources.$net = \[[join [dict get $feeds $net] {, }]\]"
+    puts "grid: [llength [dict get $feeds $net]] feed points on $net"
+}
+close $handle
+
+save_stage 5_grid

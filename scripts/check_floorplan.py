@@ -1,0 +1,304 @@
+#!/usr/bin/env python3
+"""Floorplan targets on a placed layout"""
+
+import argparse
+import json
+import os
+import re
+import sys
+from pathlib import Path
+
+UTILIZATION = 0.62
+UTILIZATION_TOLERANCE = 0.01
+PLACED_UTILIZATION_MAX = 0.80
+ASPECT = 1.6
+ASPECT_TOLERANCE = 0.01
+TOP_CENTRE_SPAN = 20.0
+TAP_ROW_MIN = 14.0
+TOP_SIGNAL_LAYER = 7
+CHAINS = 16
+LINE_MACRO = "fakeram7_128x64"
+DISTANCE_MACRO = "fakeregfile_128x64"
+EAST_FACING = {"FN", "S"}
+
+SIDES = {
+    "left": ["in_valid", "in_ready", "in_data", "in_cfg", "in_sof", "in_eof"],
+    "right": ["out_valid", "out_ready", "out_data", "out_status", "out_sol", "out_eol", "out_sof", "out_eof"],
+    "top": ["clk", "rst_n"],
+    "bottom": ["tck", "tms", "tdi", "tdo", "trst_n", "test_mode", "scan_en", "scan_in", "scan_out"],
+}
+
+
+class Layout:
+    """The parts of a DEF that the checks read"""
+
+    def __init__(self, path):
+        text = Path(path).read_text()
+        self.units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+        die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+        self.die = [int(v) / self.units for v in die.groups()]
+        self.rows = []
+        for found in re.finditer(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M):
+            x, y, count, _, step, _ = (int(v) for v in found.groups())
+            self.rows.append((x / self.units, y / self.units, (x + count * step) / self.units))
+        self.components = {}
+        for entry in self.section(text, "COMPONENTS"):
+            found = re.match(r"-\s+(\S+)\s+(\S+).*?\+\s+(PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)",
+                             entry, re.S)
+            if found:
+                name, master, status, x, y, orient = found.groups()
+                self.components[name] = (master, status, int(x) / self.units, int(y) / self.units, orient)
+            else:
+                name, master = entry.split()[1:3]
+                self.components[name] = (master, "UNPLACED", None, None, None)
+        self.pins = {}
+        for entry in self.section(text, "PINS"):
+            name = entry.split()[1]
+            special = "+ SPECIAL" in entry
+            layers = re.findall(r"LAYER (\S+)", entry)
+            place = re.search(r"\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \)", entry)
+            location = (int(place.group(1)) / self.units, int(place.group(2)) / self.units) if place else None
+            self.pins[name] = (layers, location, special)
+        self.blockages = []
+        for found in re.finditer(r"- PLACEMENT\s+RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text):
+            self.blockages.append([int(v) / self.units for v in found.groups()])
+        self.nets = {}
+        self.net_layers = set()
+        for entry in self.section(text, "NETS"):
+            name = entry.split()[1]
+            head = entry.split("+")[0]
+            self.nets[name] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)
+            self.net_layers.update(re.findall(r"(?:ROUTED|NEW)\s+(M\d+)", entry))
+
+    @staticmethod
+    def section(text, name):
+        found = re.search(rf"^{name} \d+ ;\n(.*?)^END {name}", text, re.S | re.M)
+        if not found:
+            return []
+        return [part.strip() for part in re.split(r"\n\s*(?=- )", found.group(1)) if part.strip().startswith("-")]
+
+
+def lef_sizes(paths):
+    sizes = {}
+    for path in paths:
+        name = None
+        for line in Path(path).read_text().splitlines():
+            words = line.split()
+            if len(words) >= 2 and words[0] == "MACRO":
+                name = words[1]
+            elif name and len(words) >= 4 and words[0] == "SIZE":
+                sizes[name] = (float(words[1]), float(words[3]))
+                name = None
+    return sizes
+
+
+def port_base(name):
+    return re.sub(r"\\?\[\d+\\?\]$", "", name)
+
+
+def macro_index(name):
+    found = re.search(r"(?:line|dist)(?:\\?\[)?(\d+)", name)
+    return int(found.group(1)) if found else None
+
+
+class Checks:
+    def __init__(self):
+        self.passed = 0
+        self.failed = 0
+
+    def expect(self, condition, name, detail):
+        if condition:
+            self.passed += 1
+            print(f"check_floorplan: pass {name}: {detail}")
+        else:
+            self.failed += 1
+            print(f"check_floorplan: FAIL {name}: {detail}")
+
+
+def check_outline(layout, plan, sizes, checks):
+    x0, y0, x1, y1 = layout.die
+    width, height = x1 - x0, y1 - y0
+    checks.expect(abs(width / height - ASPECT) <= ASPECT_TOLERANCE and width > height, "aspect",
+                  f"die {width:.2f} x {height:.2f} um, {width / height:.3f} with the long side horizontal")
+
+    core = plan["core"]
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    planned = (plan["cell_area_scan_um2"] + plan["macro_area_um2"]) / core_area
+    checks.expect(abs(planned - UTILIZATION) <= UTILIZATION_TOLERANCE, "utilization",
+                  f"{planned:.3f} of the core from the synthesized cells with scan flops and the macros")
+
+    area = 0.0
+    for master, status, *_ in layout.components.values():
+        if master.startswith(("TAPCELL", "FILLER", "DECAP")) or master not in sizes:
+            continue
+        area += sizes[master][0] * sizes[master][1]
+    checks.expect(area / core_area <= PLACED_UTILIZATION_MAX, "placed utilization",
+                  f"{area / core_area:.3f} of the core after placement, at most {PLACED_UTILIZATION_MAX}")
+
+
+def check_macros(layout, plan, sizes, checks):
+    core = plan["core"]
+    height = core[3] - core[1]
+    found = {LINE_MACRO: {}, DISTANCE_MACRO: {}}
+    for name, (master, status, x, y, orient) in layout.components.items():
+        if master in found:
+            found[master][macro_index(name)] = (name, status, x, y, orient)
+    checks.expect(sorted(found[LINE_MACRO]) == list(range(12)) and sorted(found[DISTANCE_MACRO]) == list(range(8)),
+                  "macro count", f"{len(found[LINE_MACRO])} line and {len(found[DISTANCE_MACRO])} distance macros")
+
+    wrong = [entry[0] for group in found.values() for entry in group.values()
+             if entry[4] not in EAST_FACING or entry[1] not in ("FIXED", "FIRM")]
+    checks.expect(not wrong, "macro orientation", "pins face east and places are fixed" if not wrong
+                  else f"{len(wrong)} macros not fixed facing east, such as {wrong[0]}")
+
+    columns = sorted({round(entry[2], 3) for entry in found[LINE_MACRO].values()})
+    expected = 2 if height >= 131.0 else 3
+    checks.expect(len(columns) == expected, "line macro columns",
+                  f"{len(columns)} columns for a core {height:.1f} um tall, {expected} expected")
+
+    middle = (core[1] + core[3]) / 2
+    bottom = sorted(index for index, entry in found[DISTANCE_MACRO].items() if entry[3] < middle)
+    top = sorted(index for index, entry in found[DISTANCE_MACRO].items() if entry[3] >= middle)
+    checks.expect(bottom == [0, 1, 4, 5] and top == [2, 3, 6, 7], "distance macro rows",
+                  f"bottom {bottom}, top {top}")
+
+    # Keep-outs: no cell on a macro, and no row piece too short for a tap
+    boxes = []
+    for group in found.values():
+        for name, status, x, y, orient in group.values():
+            width, tall = sizes[layout.components[name][0]]
+            boxes.append((x, y, x + width, y + tall))
+    inside = []
+    for name, (master, status, x, y, orient) in layout.components.items():
+        if master in found or x is None or master not in sizes:
+            continue
+        width, tall = sizes[master]
+        for box in boxes:
+            if x < box[2] and x + width > box[0] and y < box[3] and y + tall > box[1]:
+                inside.append(name)
+                break
+    checks.expect(not inside, "cells off the macros",
+                  "no cell overlaps a macro" if not inside else f"{len(inside)} cells on macros, such as {inside[0]}")
+
+    short = [row for row in layout.rows if row[2] - row[0] < TAP_ROW_MIN]
+    checks.expect(not short, "row pieces", "every row piece holds a tap" if not short
+                  else f"{len(short)} row pieces under {TAP_ROW_MIN} um, such as one at {short[0][0]:.2f} {short[0][1]:.2f}")
+
+    missing = [box for box in plan["blockages"]
+               if not any(all(abs(a - b) < 0.002 for a, b in zip(box, have)) for have in layout.blockages)]
+    checks.expect(not missing, "row blockages", f"{len(plan['blockages'])} blockages of the plan present" if not missing
+                  else f"{len(missing)} blockages of the plan missing")
+
+
+def check_pins(layout, checks):
+    x0, y0, x1, y1 = layout.die
+    middle = (x0 + x1) / 2
+    wrong = []
+    for name, (layers, location, special) in layout.pins.items():
+        if special:
+            continue
+        base = port_base(name)
+        side = next((edge for edge, names in SIDES.items() if base in names), None)
+        if side is None or location is None:
+            wrong.append(f"{name} unknown or unplaced")
+            continue
+        x, y = location
+        distance = {"left": x - x0, "right": x1 - x, "bottom": y - y0, "top": y1 - y}
+        nearest = min(distance, key=distance.get)
+        if nearest != side:
+            wrong.append(f"{name} on the {nearest} edge, not the {side}")
+        elif side == "top" and abs(x - middle) > TOP_CENTRE_SPAN / 2:
+            wrong.append(f"{name} {abs(x - middle):.1f} um from the top centre")
+    checks.expect(not wrong, "pin sides", "every signal pin on its edge" if not wrong
+                  else f"{len(wrong)} pins misplaced, such as {wrong[0]}")
+
+
+def check_layers(layout, flow_dir, checks):
+    high = []
+    for name, (layers, location, special) in layout.pins.items():
+        if not special and any(int(layer[1:]) > TOP_SIGNAL_LAYER for layer in layers):
+            high.append(name)
+    wired = sorted(layer for layer in layout.net_layers if int(layer[1:]) > TOP_SIGNAL_LAYER)
+    checks.expect(not high and not wired, "signal layers",
+                  f"signal pins and wires on M{TOP_SIGNAL_LAYER} and below" if not high and not wired
+                  else f"signal pins {high[:3]} or wires on {wired} above M{TOP_SIGNAL_LAYER}")
+
+    settings = []
+    for script in sorted(Path(flow_dir).glob("*.tcl")):
+        for found in re.finditer(r"set_routing_layers\b[^\n]*?-signal\s+M(\d+)-M(\d+)", script.read_text()):
+            settings.append((script.name, int(found.group(2))))
+    checks.expect(bool(settings) and all(top <= TOP_SIGNAL_LAYER for _, top in settings), "router layers",
+                  f"set_routing_layers in {', '.join(sorted({s for s, _ in settings}))} ends at or below M{TOP_SIGNAL_LAYER}"
+                  if settings else "no set_routing_layers in the flow's scripts")
+
+
+def check_chains(layout, checks):
+    pins_of = {}
+    for net, pins in layout.nets.items():
+        for inst, pin in pins:
+            pins_of[(inst, pin)] = net
+
+    # Next scan input or scan_out behind a net, through buffers and inverters
+    def follow(net, chain):
+        queue = [net]
+        seen = set()
+        while queue:
+            net = queue.pop(0)
+            if net is None or net in seen:
+                continue
+            seen.add(net)
+            for inst, pin in layout.nets[net]:
+                if inst == "PIN" and pin == f"scan_out[{chain}]":
+                    return "end"
+                if pin == "SI":
+                    return inst
+                master = layout.components.get(inst, ("",))[0]
+                if pin == "A" and master.startswith(("BUF", "INV", "HB")):
+                    queue.append(pins_of.get((inst, "Y")))
+        return None
+
+    lengths = []
+    broken = []
+    for chain in range(CHAINS):
+        step = follow(pins_of.get(("PIN", f"scan_in[{chain}]")), chain)
+        count = 0
+        while step not in (None, "end") and count <= len(layout.components):
+            count += 1
+            step = follow(pins_of.get((step, "QN")), chain)
+        if step != "end":
+            broken.append(chain)
+        lengths.append(count)
+    checks.expect(not broken, "scan chains", f"{CHAINS} chains reach their scan_out" if not broken
+                  else f"chains {broken} do not reach their scan_out")
+    checks.expect(max(lengths) - min(lengths) <= 1 and min(lengths) > 0, "chain balance",
+                  f"{min(lengths)} to {max(lengths)} flops a chain")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--plan", required=True)
+    parser.add_argument("--flow", default="flow")
+    parser.add_argument("--lef", action="append")
+    args = parser.parse_args()
+
+    platform = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/lef"
+    lefs = args.lef or [platform / f"asap7sc7p5t_28_{vt}_1x_220121a.lef" for vt in ("R", "L", "SL")] + \
+        [platform / f"{LINE_MACRO}.lef", platform / f"{DISTANCE_MACRO}.lef"]
+    print(f"check_floorplan: reading {args.def_file}")
+    layout = Layout(args.def_file)
+    plan = json.loads(Path(args.plan).read_text())
+    sizes = lef_sizes(lefs)
+
+    checks = Checks()
+    check_outline(layout, plan, sizes, checks)
+    check_macros(layout, plan, sizes, checks)
+    check_pins(layout, checks)
+    check_layers(layout, args.flow, checks)
+    check_chains(layout, checks)
+    print(f"{checks.passed} passed, {checks.failed} failed")
+    sys.exit(1 if checks.failed else 0)
+
+
+if __name__ == "__main__":
+    main()
