@@ -1,0 +1,50 @@
+# Edge-shift bias engine
+
+LANES ?= 32
+PYTHON ?= python3
+SIGNOFF ?= signoff
+SIGNOFF_CONFIG := signoff/ebe.toml
+
+include flow/Makefile
+-include scripts/checks.mk
+
+.PHONY: all ci ci-function ci-layout model cases bench function early signoff signoff-record clean
+
+all: flow-place
+
+# Reference model and the cases it generates
+model:
+	$(PYTHON) -m pytest -q model
+
+cases:
+	$(PYTHON) model/gen_cases.py
+
+# Lock, design description and bench runs
+bench:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
+
+# Bench, coverage and mutants
+function:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
+
+# Constraints and taps on the placed layout
+early: $(FLOW_BUILD)/9_place.odb
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/9_place.def --out build/signoff/early
+
+# Whole sign-off of the routed layout
+signoff: flow-route
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out build/signoff/ebe
+
+signoff-record: flow-route
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out build/signoff/ebe --record
+
+# Continuous integration: function checks beside the layout flow
+ci:
+	$(MAKE) -j2 ci-function ci-layout
+
+ci-function: model function
+
+ci-layout: flow-place early flow-check flow-check-test
+
+clean:
+	rm -rf build/flow build/flow16 build/signoff
