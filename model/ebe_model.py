@@ -152,7 +152,8 @@ def edge_class(gx, gy):
 
 
 def widths(runs, edge, gx, gy):
-    diagonal = np.where(gx * gy > 0, runs["diag"], runs["anti"])
+    # Comparing the signs equals gx * gy > 0 in class DIAG and matches the lanes when a class is forced.
+    diagonal = np.where((gx > 0) == (gy > 0), runs["diag"], runs["anti"])
     choices = [np.full(edge.shape, 7), runs["col"], runs["col"], runs["row"], runs["row"], diagonal]
     return np.choose(edge, choices).astype(np.int16)
 
@@ -207,14 +208,23 @@ def lane_fields(bitmap):
     return d, w, gx, gy, edge
 
 
-def gray_frame(bitmap, config):
+def coverage_frame(bitmap, config, edge=None):
+    """Coverage of every pixel, optionally with the edge class given."""
     c = np.asarray(bitmap, np.int16)
-    d, w, gx, gy, edge = lane_fields(c)
+    d, w, gx, gy, own = lane_fields(c)
+    if edge is None:
+        edge = own
+    else:
+        edge = np.broadcast_to(np.asarray(edge, np.int16), c.shape)
+        w = widths(axis_runs(d), edge, gx, gy)
     bias = config.bias[bias_index(c, edge, w)]
     nx, ny = normals(gx, gy)
     s_x, s_y = shifts(bias, nx, ny, config.off_x, config.off_y)
-    cover = coverage(c, d, edge, nx, ny, s_x, s_y)
-    return gray(cover, config.thresholds)
+    return coverage(c, d, edge, nx, ny, s_x, s_y)
+
+
+def gray_frame(bitmap, config):
+    return gray(coverage_frame(bitmap, config), config.thresholds)
 
 
 # Stream model

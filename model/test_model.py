@@ -8,6 +8,7 @@ import pytest
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 import ebe_model as m  # noqa: E402
+import gen_cases  # noqa: E402
 
 CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
 DEFAULT_THRESHOLDS = [4 * i - 2 for i in range(1, 16)]
@@ -387,3 +388,23 @@ def test_case_files_are_current(name):
         before = m.Engine().run(words[:int(meta["frame_a_last_word"]) + 1]).output()
         assert (folder / "expect_pre.hex").read_text().split() == [beat.line() for beat in before]
         assert int(meta["pre_beats"]) == len(before)
+
+
+@pytest.mark.parametrize("name", ["random1", "random2"])
+def test_random_cases_reach_every_lane(name):
+    engine = m.Engine().run(m.read_words(CASES / name / "input.hex"))
+    seen = gen_cases.Situations()
+    for bitmap, config, _ in engine.frames_done:
+        seen.add(bitmap, config)
+    assert not seen.missing_stuck().any()
+    assert not seen.missing_gradients().any()
+    assert not seen.missing_flips().any()
+
+
+def test_reset_interrupts_beats_in_flight():
+    meta = dict(line.split(" = ") for line in (CASES / "reset" / "meta.txt").read_text().splitlines())
+    complete = [int(line, 16) for line in (CASES / "reset" / "complete_pre.hex").read_text().split()]
+    reset_after = int(meta["reset_after_word"])
+    left = [word for word in complete if word <= reset_after]
+    assert len(left) >= 2 * m.BEATS_PER_ROW and len(left) < len(complete)
+    assert sum(1 for word in left if word > reset_after - 8) > 0

@@ -141,16 +141,18 @@ module ebe #(
 
   // memory BIST buses
 
-  logic                sp_ce;
-  logic                sp_we;
-  logic [6:0]          sp_addr;
-  logic [63:0]         sp_wd;
+  logic [11:0]         sp_select;
+  logic [11:0]         sp_ce;
+  logic [11:0]         sp_we;
+  logic [12*7-1:0]     sp_addr;
+  logic [12*64-1:0]    sp_wd;
   logic [12*64-1:0]    sp_rd;
-  logic                tp_ren;
-  logic [6:0]          tp_raddr;
-  logic                tp_wen;
-  logic [6:0]          tp_waddr;
-  logic [63:0]         tp_wd;
+  logic [7:0]          tp_select;
+  logic [7:0]          tp_ren;
+  logic [8*7-1:0]      tp_raddr;
+  logic [7:0]          tp_wen;
+  logic [8*7-1:0]      tp_waddr;
+  logic [8*64-1:0]     tp_wd;
   logic [8*64-1:0]     tp_rd;
 
   // line window
@@ -197,7 +199,7 @@ module ebe #(
     .slot_sof(slot_sof),
     .slot_eof(slot_eof),
     .busy(window_busy),
-    .bist_en(bist_running),
+    .bist_en(sp_select),
     .bist_ce(sp_ce),
     .bist_we(sp_we),
     .bist_addr(sp_addr),
@@ -222,7 +224,7 @@ module ebe #(
     .read_first(read_first),
     .r_prev(r_prev),
     .r_new(r_new),
-    .bist_en(bist_running),
+    .bist_en(tp_select),
     .bist_ren(tp_ren),
     .bist_raddr(tp_raddr),
     .bist_wen(tp_wen),
@@ -388,11 +390,13 @@ module ebe #(
     .running(bist_running),
     .done(bist_done),
     .fail_map(fail_map),
+    .sp_select(sp_select),
     .sp_ce(sp_ce),
     .sp_we(sp_we),
     .sp_addr(sp_addr),
     .sp_wd(sp_wd),
     .sp_rd(sp_rd),
+    .tp_select(tp_select),
     .tp_ren(tp_ren),
     .tp_raddr(tp_raddr),
     .tp_wen(tp_wen),

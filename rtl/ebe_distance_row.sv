@@ -18,12 +18,12 @@ module ebe_distance_row #(
   input  logic [LANES*8-1:0]    r_new,
 
   // memory BIST
-  input  logic                  bist_en,
-  input  logic                  bist_ren,
-  input  logic [6:0]            bist_raddr,
-  input  logic                  bist_wen,
-  input  logic [6:0]            bist_waddr,
-  input  logic [63:0]           bist_wd,
+  input  logic [7:0]            bist_en,
+  input  logic [7:0]            bist_ren,
+  input  logic [8*7-1:0]        bist_raddr,
+  input  logic [7:0]            bist_wen,
+  input  logic [8*7-1:0]        bist_waddr,
+  input  logic [8*64-1:0]       bist_wd,
   output logic [8*64-1:0]       bist_rd
 );
 
@@ -88,57 +88,57 @@ module ebe_distance_row #(
 
   ebe_sram_tp u_dist0 (
     .clk(clk), .ren(dist_ren[0]), .raddr(dist_raddr), .wen(dist_wen[0]), .waddr(dist_waddr), .wd(dist_wd[0]),
-    .bist_en(bist_en), .bist_ren(bist_ren), .bist_raddr(bist_raddr), .bist_wen(bist_wen),
-    .bist_waddr(bist_waddr), .bist_wd(bist_wd),
+    .bist_en(bist_en[0]), .bist_ren(bist_ren[0]), .bist_raddr(bist_raddr[0 +: 7]), .bist_wen(bist_wen[0]),
+    .bist_waddr(bist_waddr[0 +: 7]), .bist_wd(bist_wd[0 +: 64]),
     .rd(dist_rd[0])
   );
 
   ebe_sram_tp u_dist1 (
     .clk(clk), .ren(dist_ren[1]), .raddr(dist_raddr), .wen(dist_wen[1]), .waddr(dist_waddr), .wd(dist_wd[1]),
-    .bist_en(bist_en), .bist_ren(bist_ren), .bist_raddr(bist_raddr), .bist_wen(bist_wen),
-    .bist_waddr(bist_waddr), .bist_wd(bist_wd),
+    .bist_en(bist_en[1]), .bist_ren(bist_ren[1]), .bist_raddr(bist_raddr[7 +: 7]), .bist_wen(bist_wen[1]),
+    .bist_waddr(bist_waddr[7 +: 7]), .bist_wd(bist_wd[64 +: 64]),
     .rd(dist_rd[1])
   );
 
   ebe_sram_tp u_dist2 (
     .clk(clk), .ren(dist_ren[2]), .raddr(dist_raddr), .wen(dist_wen[2]), .waddr(dist_waddr), .wd(dist_wd[2]),
-    .bist_en(bist_en), .bist_ren(bist_ren), .bist_raddr(bist_raddr), .bist_wen(bist_wen),
-    .bist_waddr(bist_waddr), .bist_wd(bist_wd),
+    .bist_en(bist_en[2]), .bist_ren(bist_ren[2]), .bist_raddr(bist_raddr[14 +: 7]), .bist_wen(bist_wen[2]),
+    .bist_waddr(bist_waddr[14 +: 7]), .bist_wd(bist_wd[128 +: 64]),
     .rd(dist_rd[2])
   );
 
   ebe_sram_tp u_dist3 (
     .clk(clk), .ren(dist_ren[3]), .raddr(dist_raddr), .wen(dist_wen[3]), .waddr(dist_waddr), .wd(dist_wd[3]),
-    .bist_en(bist_en), .bist_ren(bist_ren), .bist_raddr(bist_raddr), .bist_wen(bist_wen),
-    .bist_waddr(bist_waddr), .bist_wd(bist_wd),
+    .bist_en(bist_en[3]), .bist_ren(bist_ren[3]), .bist_raddr(bist_raddr[21 +: 7]), .bist_wen(bist_wen[3]),
+    .bist_waddr(bist_waddr[21 +: 7]), .bist_wd(bist_wd[192 +: 64]),
     .rd(dist_rd[3])
   );
 
   ebe_sram_tp u_dist4 (
     .clk(clk), .ren(dist_ren[4]), .raddr(dist_raddr), .wen(dist_wen[4]), .waddr(dist_waddr), .wd(dist_wd[4]),
-    .bist_en(bist_en), .bist_ren(bist_ren), .bist_raddr(bist_raddr), .bist_wen(bist_wen),
-    .bist_waddr(bist_waddr), .bist_wd(bist_wd),
+    .bist_en(bist_en[4]), .bist_ren(bist_ren[4]), .bist_raddr(bist_raddr[28 +: 7]), .bist_wen(bist_wen[4]),
+    .bist_waddr(bist_waddr[28 +: 7]), .bist_wd(bist_wd[256 +: 64]),
     .rd(dist_rd[4])
   );
 
   ebe_sram_tp u_dist5 (
     .clk(clk), .ren(dist_ren[5]), .raddr(dist_raddr), .wen(dist_wen[5]), .waddr(dist_waddr), .wd(dist_wd[5]),
-    .bist_en(bist_en), .bist_ren(bist_ren), .bist_raddr(bist_raddr), .bist_wen(bist_wen),
-    .bist_waddr(bist_waddr), .bist_wd(bist_wd),
+    .bist_en(bist_en[5]), .bist_ren(bist_ren[5]), .bist_raddr(bist_raddr[35 +: 7]), .bist_wen(bist_wen[5]),
+    .bist_waddr(bist_waddr[35 +: 7]), .bist_wd(bist_wd[320 +: 64]),
     .rd(dist_rd[5])
   );
 
   ebe_sram_tp u_dist6 (
     .clk(clk), .ren(dist_ren[6]), .raddr(dist_raddr), .wen(dist_wen[6]), .waddr(dist_waddr), .wd(dist_wd[6]),
-    .bist_en(bist_en), .bist_ren(bist_ren), .bist_raddr(bist_raddr), .bist_wen(bist_wen),
-    .bist_waddr(bist_waddr), .bist_wd(bist_wd),
+    .bist_en(bist_en[6]), .bist_ren(bist_ren[6]), .bist_raddr(bist_raddr[42 +: 7]), .bist_wen(bist_wen[6]),
+    .bist_waddr(bist_waddr[42 +: 7]), .bist_wd(bist_wd[384 +: 64]),
     .rd(dist_rd[6])
   );
 
   ebe_sram_tp u_dist7 (
     .clk(clk), .ren(dist_ren[7]), .raddr(dist_raddr), .wen(dist_wen[7]), .waddr(dist_waddr), .wd(dist_wd[7]),
-    .bist_en(bist_en), .bist_ren(bist_ren), .bist_raddr(bist_raddr), .bist_wen(bist_wen),
-    .bist_waddr(bist_waddr), .bist_wd(bist_wd),
+    .bist_en(bist_en[7]), .bist_ren(bist_ren[7]), .bist_raddr(bist_raddr[49 +: 7]), .bist_wen(bist_wen[7]),
+    .bist_waddr(bist_waddr[49 +: 7]), .bist_wd(bist_wd[448 +: 64]),
     .rd(dist_rd[7])
   );
 
@@ -169,9 +169,13 @@ module ebe_distance_row #(
     end
   end
 
+  // The reset pin can read high for a cycle at power-up before it falls, so
+  // rst drops to 0 while every register is still unknown. Checks therefore
+  // run only where rst is 0 on both sides of the edge.
+
   // a column is read once a row, so a read never meets its own write-back
   for (genvar m = 0; m < MACROS; m++) begin : g_check
-    assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    assert property (@(posedge clk) disable iff (rst !== 1'b0 || $sampled(rst) !== 1'b0)
       !(dist_ren[m] && dist_wen[m] && dist_raddr == dist_waddr));
   end
 

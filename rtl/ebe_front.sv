@@ -221,7 +221,9 @@ module ebe_front #(
     issue = frame_start | frame_word | generate_word;
     pop = config_take | frame_start | discard | frame_word;
     status_load = (config_take & config_ends) | truncate;
-    shadow_write = config_take & packet_open & packet_write;
+    // Inside a packet only the count ends it, so the shadow write is formed
+    // without the header decode that config_take waits for.
+    shadow_write = head_valid & head_cfg & packet_open & packet_write & ((packet_left != 4'd1) | status_room);
     drained = (settle_count == '0) & ~pipe_busy;
     grant_ready = bist_pending & ~in_ready & ~(|skid_valid) & drained;
   end
@@ -570,9 +572,13 @@ module ebe_front #(
   assign thresholds = active[274:170];
 
   // invariants
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(push && skid_valid[skid_write]));
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) frame_start |-> (word_counter == '0 && row_counter == '0));
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) shadow_write |-> packet_pointer != 3'd7);
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) bitmap_head |-> (state == IDLE || state == FRAME));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || $sampled(rst) !== 1'b0)
+    !(push && skid_valid[skid_write]));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || $sampled(rst) !== 1'b0)
+    frame_start |-> (word_counter == '0 && row_counter == '0));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || $sampled(rst) !== 1'b0)
+    shadow_write |-> packet_pointer != 3'd7);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || $sampled(rst) !== 1'b0)
+    bitmap_head |-> (state == IDLE || state == FRAME));
 
 endmodule

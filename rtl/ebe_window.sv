@@ -33,11 +33,11 @@ module ebe_window #(
   output logic                              busy,
 
   // memory BIST
-  input  logic                              bist_en,
-  input  logic                              bist_ce,
-  input  logic                              bist_we,
-  input  logic [6:0]                        bist_addr,
-  input  logic [63:0]                       bist_wd,
+  input  logic [11:0]                       bist_en,
+  input  logic [11:0]                       bist_ce,
+  input  logic [11:0]                       bist_we,
+  input  logic [12*7-1:0]                   bist_addr,
+  input  logic [12*64-1:0]                  bist_wd,
   output logic [12*64-1:0]                  bist_rd
 );
 
@@ -101,73 +101,85 @@ module ebe_window #(
 
   ebe_sram_sp u_line0 (
     .clk(clk), .ce(line_ce), .we(line_we), .addr(line_addr), .wd(line_wd[0]),
-    .bist_en(bist_en), .bist_ce(bist_ce), .bist_we(bist_we), .bist_addr(bist_addr), .bist_wd(bist_wd),
+    .bist_en(bist_en[0]), .bist_ce(bist_ce[0]), .bist_we(bist_we[0]), .bist_addr(bist_addr[0 +: 7]),
+    .bist_wd(bist_wd[0 +: 64]),
     .rd(line_rd[0])
   );
 
   ebe_sram_sp u_line1 (
     .clk(clk), .ce(line_ce), .we(line_we), .addr(line_addr), .wd(line_wd[1]),
-    .bist_en(bist_en), .bist_ce(bist_ce), .bist_we(bist_we), .bist_addr(bist_addr), .bist_wd(bist_wd),
+    .bist_en(bist_en[1]), .bist_ce(bist_ce[1]), .bist_we(bist_we[1]), .bist_addr(bist_addr[7 +: 7]),
+    .bist_wd(bist_wd[64 +: 64]),
     .rd(line_rd[1])
   );
 
   ebe_sram_sp u_line2 (
     .clk(clk), .ce(line_ce), .we(line_we), .addr(line_addr), .wd(line_wd[2]),
-    .bist_en(bist_en), .bist_ce(bist_ce), .bist_we(bist_we), .bist_addr(bist_addr), .bist_wd(bist_wd),
+    .bist_en(bist_en[2]), .bist_ce(bist_ce[2]), .bist_we(bist_we[2]), .bist_addr(bist_addr[14 +: 7]),
+    .bist_wd(bist_wd[128 +: 64]),
     .rd(line_rd[2])
   );
 
   ebe_sram_sp u_line3 (
     .clk(clk), .ce(line_ce), .we(line_we), .addr(line_addr), .wd(line_wd[3]),
-    .bist_en(bist_en), .bist_ce(bist_ce), .bist_we(bist_we), .bist_addr(bist_addr), .bist_wd(bist_wd),
+    .bist_en(bist_en[3]), .bist_ce(bist_ce[3]), .bist_we(bist_we[3]), .bist_addr(bist_addr[21 +: 7]),
+    .bist_wd(bist_wd[192 +: 64]),
     .rd(line_rd[3])
   );
 
   ebe_sram_sp u_line4 (
     .clk(clk), .ce(line_ce), .we(line_we), .addr(line_addr), .wd(line_wd[4]),
-    .bist_en(bist_en), .bist_ce(bist_ce), .bist_we(bist_we), .bist_addr(bist_addr), .bist_wd(bist_wd),
+    .bist_en(bist_en[4]), .bist_ce(bist_ce[4]), .bist_we(bist_we[4]), .bist_addr(bist_addr[28 +: 7]),
+    .bist_wd(bist_wd[256 +: 64]),
     .rd(line_rd[4])
   );
 
   ebe_sram_sp u_line5 (
     .clk(clk), .ce(line_ce), .we(line_we), .addr(line_addr), .wd(line_wd[5]),
-    .bist_en(bist_en), .bist_ce(bist_ce), .bist_we(bist_we), .bist_addr(bist_addr), .bist_wd(bist_wd),
+    .bist_en(bist_en[5]), .bist_ce(bist_ce[5]), .bist_we(bist_we[5]), .bist_addr(bist_addr[35 +: 7]),
+    .bist_wd(bist_wd[320 +: 64]),
     .rd(line_rd[5])
   );
 
   ebe_sram_sp u_line6 (
     .clk(clk), .ce(line_ce), .we(line_we), .addr(line_addr), .wd(line_wd[6]),
-    .bist_en(bist_en), .bist_ce(bist_ce), .bist_we(bist_we), .bist_addr(bist_addr), .bist_wd(bist_wd),
+    .bist_en(bist_en[6]), .bist_ce(bist_ce[6]), .bist_we(bist_we[6]), .bist_addr(bist_addr[42 +: 7]),
+    .bist_wd(bist_wd[384 +: 64]),
     .rd(line_rd[6])
   );
 
   ebe_sram_sp u_line7 (
     .clk(clk), .ce(line_ce), .we(line_we), .addr(line_addr), .wd(line_wd[7]),
-    .bist_en(bist_en), .bist_ce(bist_ce), .bist_we(bist_we), .bist_addr(bist_addr), .bist_wd(bist_wd),
+    .bist_en(bist_en[7]), .bist_ce(bist_ce[7]), .bist_we(bist_we[7]), .bist_addr(bist_addr[49 +: 7]),
+    .bist_wd(bist_wd[448 +: 64]),
     .rd(line_rd[7])
   );
 
   ebe_sram_sp u_line8 (
     .clk(clk), .ce(line_ce), .we(line_we), .addr(line_addr), .wd(line_wd[8]),
-    .bist_en(bist_en), .bist_ce(bist_ce), .bist_we(bist_we), .bist_addr(bist_addr), .bist_wd(bist_wd),
+    .bist_en(bist_en[8]), .bist_ce(bist_ce[8]), .bist_we(bist_we[8]), .bist_addr(bist_addr[56 +: 7]),
+    .bist_wd(bist_wd[512 +: 64]),
     .rd(line_rd[8])
   );
 
   ebe_sram_sp u_line9 (
     .clk(clk), .ce(line_ce), .we(line_we), .addr(line_addr), .wd(line_wd[9]),
-    .bist_en(bist_en), .bist_ce(bist_ce), .bist_we(bist_we), .bist_addr(bist_addr), .bist_wd(bist_wd),
+    .bist_en(bist_en[9]), .bist_ce(bist_ce[9]), .bist_we(bist_we[9]), .bist_addr(bist_addr[63 +: 7]),
+    .bist_wd(bist_wd[576 +: 64]),
     .rd(line_rd[9])
   );
 
   ebe_sram_sp u_line10 (
     .clk(clk), .ce(line_ce), .we(line_we), .addr(line_addr), .wd(line_wd[10]),
-    .bist_en(bist_en), .bist_ce(bist_ce), .bist_we(bist_we), .bist_addr(bist_addr), .bist_wd(bist_wd),
+    .bist_en(bist_en[10]), .bist_ce(bist_ce[10]), .bist_we(bist_we[10]), .bist_addr(bist_addr[70 +: 7]),
+    .bist_wd(bist_wd[640 +: 64]),
     .rd(line_rd[10])
   );
 
   ebe_sram_sp u_line11 (
     .clk(clk), .ce(line_ce), .we(line_we), .addr(line_addr), .wd(line_wd[11]),
-    .bist_en(bist_en), .bist_ce(bist_ce), .bist_we(bist_we), .bist_addr(bist_addr), .bist_wd(bist_wd),
+    .bist_en(bist_en[11]), .bist_ce(bist_ce[11]), .bist_we(bist_we[11]), .bist_addr(bist_addr[77 +: 7]),
+    .bist_wd(bist_wd[704 +: 64]),
     .rd(line_rd[11])
   );
 
@@ -391,9 +403,14 @@ module ebe_window #(
 
   assign busy = take_valid | sequence_run | phase_valid | slot_valid;
 
+  // The reset pin can read high for a cycle at power-up before it falls, so
+  // rst drops to 0 while every register is still unknown. Checks therefore
+  // run only where rst is 0 on both sides of the edge.
+
   // words come at most once every SLOTS advancing cycles
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(advance && word_valid && take_write));
-  assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || $sampled(rst) !== 1'b0)
+    !(advance && word_valid && take_write));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || $sampled(rst) !== 1'b0)
     !(advance && word_valid && sequence_run && !sequence_flush && sequence_slot != LAST_SLOT));
 
 endmodule
