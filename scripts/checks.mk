@@ -1,0 +1,103 @@
+# Short checks of the design and the layout
+
+include tools/checks.mk
+
+# Layout stage under check; the clock tree must be built for the latency
+CHECK_BUILD ?= build/checks
+CHECK_STAGE ?= 11_route
+CHECK_LATENCY_STAGE ?= $(CHECK_STAGE)
+CHECK_LATENCY_PS ?= 380
+
+# Frozen die as "WIDTH HEIGHT" in um, once the outline is frozen
+CHECK_FROZEN ?=
+
+CHECK_CELLS := $(CHECK_BUILD)/cells/cells.f
+CHECK_MACROS := macros/fakeram7_128x64.v macros/fakeregfile_128x64.v
+CHECK_MODELS = --cells $(CHECK_CELLS) $(addprefix --macro ,$(CHECK_MACROS))
+CHECK_NETLIST := $(CHECK_BUILD)/netlist/$(CHECK_STAGE).v
+CHECK_LEFS := $(PLAN_LEFS)
+
+.PHONY: checks checks-bad check-reset check-reset-rtl check-reset-synth check-reset-stage check-reset-bad \
+	check-scan check-scan-bad check-latency check-latency-bad check-layout check-layout-bad \
+	check-equiv check-equiv-synth check-equiv-stage check-equiv-bad
+
+checks: check-reset check-scan check-latency check-layout check-equiv
+
+# Each check must fail on its bad inputs
+checks-bad: check-reset-bad check-scan-bad check-latency-bad check-layout-bad check-equiv-bad
+
+# Cell models and netlists of layout stages
+$(CHECK_CELLS): scripts/cell_models.py
+	$(PYTHON) scripts/cell_models.py --platform $(FLOW_HOME)/platforms/asap7 --out $(@D)
+
+$(CHECK_BUILD)/netlist/%.v: $(FLOW_BUILD)/%.odb scripts/write_netlist.tcl
+	mkdir -p $(@D)
+	CHECK_DB=$< CHECK_NETLIST=$@ $(call check_pnr,scripts/write_netlist.tcl,$(@:.v=.log),write_netlist)
+
+# Control outputs after reset: RTL, synthesized netlist and the stage's netlist
+check-reset: check-reset-rtl check-reset-synth check-reset-stage
+
+check-reset-rtl: $(CHECK_CELLS)
+	$(PYTHON) tests/reset_x/run.py --simulate '$(CHECK_SIMULATE)' --rtl $(RTL_FILES) $(CHECK_MODELS) \
+		--work $(CHECK_BUILD)/reset_x/rtl
+
+check-reset-synth: $(CHECK_CELLS) $(FLOW_BUILD)/synth/ebe.v
+	$(PYTHON) tests/reset_x/run.py --simulate '$(CHECK_SIMULATE)' --netlist $(FLOW_BUILD)/synth/ebe.v \
+		$(CHECK_MODELS) --work $(CHECK_BUILD)/reset_x/synth
+
+check-reset-stage: $(CHECK_CELLS) $(CHECK_NETLIST)
+	$(PYTHON) tests/reset_x/run.py --simulate '$(CHECK_SIMULATE)' --netlist $(CHECK_NETLIST) \
+		$(CHECK_MODELS) --work $(CHECK_BUILD)/reset_x/$(CHECK_STAGE)
+
+check-reset-bad: $(CHECK_CELLS) $(FLOW_BUILD)/synth/ebe.v
+	$(PYTHON) tests/reset_x/bad_inputs.py --simulate '$(CHECK_SIMULATE)' --rtl $(RTL_FILES) \
+		--netlist $(FLOW_BUILD)/synth/ebe.v $(CHECK_MODELS) --work $(CHECK_BUILD)/reset_x/bad
+
+# Scan shift through every chain of the stitched netlist
+check-scan: $(CHECK_CELLS) $(CHECK_NETLIST) $(FLOW_BUILD)/scan_chains.txt
+	$(PYTHON) tests/scan_shift/run.py --simulate '$(CHECK_SIMULATE)' --netlist $(CHECK_NETLIST) \
+		--chains $(FLOW_BUILD)/scan_chains.txt $(CHECK_MODELS) --work $(CHECK_BUILD)/scan_shift/$(CHECK_STAGE)
+
+check-scan-bad: $(CHECK_CELLS) $(CHECK_NETLIST) $(FLOW_BUILD)/scan_chains.txt
+	$(PYTHON) tests/scan_shift/bad_inputs.py --simulate '$(CHECK_SIMULATE)' --netlist $(CHECK_NETLIST) \
+		--chains $(FLOW_BUILD)/scan_chains.txt $(CHECK_MODELS) --work $(CHECK_BUILD)/scan_shift/bad
+
+# Clock insertion delay at every sink
+check-latency: $(FLOW_BUILD)/$(CHECK_LATENCY_STAGE).odb scripts/clock_latency.tcl
+	mkdir -p $(CHECK_BUILD)/latency
+	CHECK_DB=$< CHECK_SDC=$(FLOW_SDC) CHECK_LATENCY_PS=$(CHECK_LATENCY_PS) FLOW_THREADS=$(CHECK_THREADS) \
+		$(call check_pnr,scripts/clock_latency.tcl,$(CHECK_BUILD)/latency/$(CHECK_LATENCY_STAGE).log,clock_latency)
+
+check-latency-bad: $(FLOW_BUILD)/$(CHECK_LATENCY_STAGE).odb scripts/clock_latency.tcl scripts/clock_latency_spoil.tcl
+	mkdir -p $(CHECK_BUILD)/latency/bad
+	CHECK_DB=$< CHECK_SPOILED_DB=$(CHECK_BUILD)/latency/bad/spoiled.odb FLOW_THREADS=$(CHECK_THREADS) \
+		$(call check_pnr,scripts/clock_latency_spoil.tcl,$(CHECK_BUILD)/latency/bad/spoil.log,clock_latency_spoil)
+	if CHECK_DB=$(CHECK_BUILD)/latency/bad/spoiled.odb CHECK_SDC=$(FLOW_SDC) CHECK_LATENCY_PS=$(CHECK_LATENCY_PS) \
+		FLOW_THREADS=$(CHECK_THREADS) $(call check_pnr,scripts/clock_latency.tcl,$(CHECK_BUILD)/latency/bad/check.log,clock_latency); \
+	then echo "clock_latency_bad: FAIL the late macro clock was not caught"; exit 1; \
+	elif grep -q "^clock_latency: over $(CHECK_LATENCY_PS) ps: .*u_macro/clk" $(CHECK_BUILD)/latency/bad/check.log; \
+	then echo "clock_latency_bad: PASS the late macro clock was caught"; \
+	else echo "clock_latency_bad: FAIL the check failed for another reason"; exit 1; fi
+
+# Threshold mix, utilization and outline of the stage's DEF
+check-layout: $(FLOW_BUILD)/$(CHECK_STAGE).odb
+	$(PYTHON) scripts/check_layout.py --def $(FLOW_BUILD)/$(CHECK_STAGE).def $(addprefix --lef ,$(CHECK_LEFS)) \
+		--plan $(FLOW_BUILD)/plan.json $(if $(CHECK_FROZEN),--frozen $(CHECK_FROZEN))
+
+check-layout-bad: $(FLOW_BUILD)/$(CHECK_STAGE).odb
+	$(PYTHON) scripts/test_check_layout.py --def $(FLOW_BUILD)/$(CHECK_STAGE).def $(addprefix --lef ,$(CHECK_LEFS)) \
+		--plan $(FLOW_BUILD)/plan.json
+
+# Equivalence of the synthesized and the stage's netlist with the RTL
+check-equiv: check-equiv-synth check-equiv-stage
+
+check-equiv-synth: $(FLOW_BUILD)/synth/ebe.v
+	$(call equiv_run,$<,$(CHECK_BUILD)/equiv/synth,equal)
+
+check-equiv-stage: $(CHECK_NETLIST)
+	$(call equiv_run,$<,$(CHECK_BUILD)/equiv/$(CHECK_STAGE),equal)
+
+check-equiv-bad: $(FLOW_BUILD)/synth/ebe.v
+	mkdir -p $(CHECK_BUILD)/equiv
+	$(PYTHON) scripts/spoil_netlist.py $< --port out_valid -o $(CHECK_BUILD)/equiv/spoiled.v
+	$(call equiv_run,$(CHECK_BUILD)/equiv/spoiled.v,$(CHECK_BUILD)/equiv/bad,different)
