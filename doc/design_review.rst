@@ -34,7 +34,7 @@ First review
      - No latency reserve at 16 lanes
      - medium
      - At 16 lanes the next word comes four cycles later, so a 16-cycle pipeline gives exactly 20
-     - Pipeline budget of 14 cycles, 16 at most, stated for both lane counts
+     - Pipeline of 12 cycles (14 planned, 16 at most), so the bound is 14 at 32 lanes and 16 at 16 lanes
      - bench ``workload`` at the chosen ``LANES``
    * - 3
      - The window spine wraps across the whole lane stack

@@ -296,7 +296,7 @@ counts unchanged.
 Latency
 -------
 
-With ``out_ready`` high and no gap in the input, every pixel leaves at most 16 cycles (32 lanes) or 18 cycles
+With ``out_ready`` high and no gap in the input, every pixel leaves at most 14 cycles (32 lanes) or 16 cycles
 (16 lanes) after the word that completes its window, and never more than 20. The word that completes the window
 of pixel ``x`` of row ``y`` is word ``(x + 6) / 64`` of row ``y + 6``, or the generated background word of that
 place. A beat leaves with its last pixel, so under a gap in the input the bound holds from the word that
@@ -319,7 +319,7 @@ Where requests meet
    * - a configuration packet inside a frame
      - written to the shadow at once, active from the next frame
    * - a distance read and a write-back
-     - never on one address in one cycle: a column is read once a row and written some ten cycles after its read
+     - never on one address in one cycle: a column is read once a row and written three cycles after its read
    * - a BIST request and traffic
      - the run waits until the engine is idle between frames with the pipeline drained. While it is pending,
        ``in_ready`` is low from the acceptance of the ``in_eof`` word; during the run it stays low; afterwards

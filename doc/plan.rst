@@ -259,7 +259,7 @@ Distance row
 The eight distance macros (``fakeregfile_128x64``) hold ``R`` of the previous row for every column. Pixel ``x``
 sits in macro ``(x / 8) mod 8``, word ``x / 64``, bits ``8 (x mod 8) + 7`` to ``8 (x mod 8)``. A slot reads
 ``LANES / 8`` macro words, one for each group of eight lanes, ahead of the lanes, and writes the new ``R`` back to
-the same address on the write port when the slot leaves the distance lanes, some ten cycles later. The next
+the same address on the write port when the slot leaves the distance lanes, three cycles later. The next
 read of that column comes a whole row later, so reads and writes never meet on one address. The write mask is
 tied to all ones. In row 0 of a frame the read value is replaced by 255, the value of an unbroken background
 column.
@@ -281,18 +281,20 @@ Pipeline and latency
    * - window spine
      - 1
    * - distance lanes
-     - 3
+     - 1
    * - bias lanes
      - 3
    * - framer and output register
      - 2
    * - total
-     - 14
+     - 12
 
 A beat leaves once the window of its last pixel is complete. At the full input rate the word that completes
 the last pixels of a slot 0 comes ``64/LANES`` cycles after the word that completes its first pixels, so every
-pixel leaves within 14 + 2 = 16 cycles of the word that completes its own window at 32 lanes and within 18 at 16
-lanes. The requirement's bound is 20.
+pixel leaves within 12 + 2 = 14 cycles of the word that completes its own window at 32 lanes and within 16 at 16
+lanes. The requirement's bound is 20. The distance lanes need one stage, since their widest path is a 6-bit
+priority encoder, an adder and a compare. The budget of the plan (three stages, 14 cycles in all) would add two
+cycles of pure delay registers.
 
 Two cases cannot meet the bound for every pixel with 256 aligned beats a row. Under a gap in the input inside a
 row (a pause of the rasterizer, or a configuration packet between two bitmap words), the beat waits for the word

@@ -44,7 +44,7 @@ module ebe #(
   localparam int GROUPS = LANES / 8;
   localparam int SLOTS = 64 / LANES;
   localparam int SPAN = LANES + 12;
-  localparam int LANE_STAGES = 6;
+  localparam int LANE_STAGES = 4;
 
   assign scan_out = '0;
 

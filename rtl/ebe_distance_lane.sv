@@ -45,7 +45,7 @@ module ebe_distance_lane (
     axis_run = total[3] ? 3'd7 : total[2:0];
   endfunction
 
-  // stage 1: distances, column run, gradients, class
+  // distances, column run, gradients, class
 
   logic             centre;
   logic [REACH-1:0] east;
@@ -164,26 +164,17 @@ module ebe_distance_lane (
     endcase
   end
 
-  // stages 2 and 3
-
-  // All logic fits the first stage, so the other two only delay the fields to keep the lane's three cycles.
-  localparam int FIELDS = 19;
-
-  logic [FIELDS-1:0] fields;
-  logic [FIELDS-1:0] fields_q;
-  logic [FIELDS-1:0] fields_qq;
-
-  always_comb begin
-    fields = {centre, width_now, class_now, normal_x_neg, normal_y_neg, at_edge_x, at_edge_y, run_now};
-  end
+  // output register
 
   always_ff @(posedge clk) begin
-    fields_q <= fields;
-    fields_qq <= fields_q;
-  end
-
-  always_ff @(posedge clk) begin
-    {c, width, edge_class, nx_neg, ny_neg, edge_x, edge_y, r_new} <= fields_qq;
+    c <= centre;
+    width <= width_now;
+    edge_class <= class_now;
+    nx_neg <= normal_x_neg;
+    ny_neg <= normal_y_neg;
+    edge_x <= at_edge_x;
+    edge_y <= at_edge_y;
+    r_new <= run_now;
   end
 
   // every axis run is at least one pixel

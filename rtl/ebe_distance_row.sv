@@ -32,8 +32,8 @@ module ebe_distance_row #(
   localparam int MACROS = 8;
 
   // The write-back trails the read control by the select stage, the capture
-  // and the three distance-lane stages, when the lanes hold the slot's new run.
-  localparam int WRITE_DELAY = 5;
+  // and the distance-lane stage, when the lanes hold the slot's new run.
+  localparam int WRITE_DELAY = 3;
 
   // function side of the macros
 
