@@ -16,10 +16,10 @@ the second run; the first differed only in the latency (14 cycles) and in the su
    * - bench
      - 12 runs, all ``BENCH PASS``; ``bench_pixels_per_lane_cycle`` 1.0000, ``bench_latency_cycles`` 12
    * - coverage
-     - passed, at least 90% of lines and of branches; the bench does not reach the ``test_mode`` arm of the reset
-       synchronizer
+     - lines 100% (784 of 784), branches 99.7% (387 of 388); the bench does not reach the ``test_mode`` arm of
+       the reset synchronizer
    * - mutants
-     - passed; one survivor of 30 over all modules, none of 20 in control logic
+     - 29 of 30 caught over all modules (96.7%), 20 of 20 in control logic
 
 From the report::
 
