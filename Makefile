@@ -10,7 +10,7 @@ include flow/Makefile
 
 .PHONY: all ci ci-function ci-layout model cases bench function early signoff signoff-record clean
 
-all: flow-place
+all: flow-views
 
 # Reference model and the cases it generates
 model:
@@ -31,11 +31,12 @@ function:
 early: $(FLOW_BUILD)/9_place.odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/9_place.def --out build/signoff/early
 
-# Whole sign-off of the routed layout
-signoff: flow-route
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out build/signoff/ebe
+# Whole sign-off of the routed layout, then the project's own checks
+signoff: flow-views
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out build/signoff/ebe; status=$$?; \
+	$(MAKE) checks checks-bad || status=1; exit $$status
 
-signoff-record: flow-route
+signoff-record: flow-views
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out build/signoff/ebe --record
 
 # Continuous integration: function checks beside the layout flow
@@ -44,7 +45,7 @@ ci:
 
 ci-function: model function
 
-ci-layout: flow-place early flow-check flow-check-test
+ci-layout: flow-ci early checks checks-bad
 
 clean:
 	rm -rf build/flow build/flow16 build/signoff

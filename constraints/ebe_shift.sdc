@@ -37,6 +37,13 @@ set_input_delay {*}$test_clock -min 0 $inputs
 set_output_delay {*}$test_clock -max 3000 [all_outputs]
 set_output_delay {*}$test_clock -min 0 [all_outputs]
 
+# Bound the core reset
+# rst_n is asynchronous to tck as well. Every path from it ends at the data input of a scan flop, and in scan
+# shift scan_en, held at 1 here, makes each scan flop take its scan input instead (SDFH: SE selects SI over D),
+# so the data input is never captured. Only the bound is kept.
+set_max_delay 5000 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+
 # Bound the test reset
 # trst_n clears the controller, instruction register and BIST request asynchronously, and its release is
 # harmless while tms is high. Recovery is bounded to half the tck period, which holds the port's own 30% and

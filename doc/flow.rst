@@ -18,7 +18,15 @@ count, build folder, threads, constraints) stand in ``flow/config.mk`` and can b
     make -f flow/Makefile flow-check               # floorplan and scan targets on the placed DEF
     make -f flow/Makefile flow-check-test          # the same check must fail on spoiled copies
     make -f flow/Makefile flow-early               # constraints and taps, by the sign-off command
-    make -f flow/Makefile flow-route               # clock trees and routing
+    make -f flow/Makefile flow-final               # clock trees, routing, final database and parasitics
+    make -f flow/Makefile flow-gds                 # the GDS, merged with the kit's cell layouts
+    make -f flow/Makefile flow-views               # GDS, abstract, pin order, Liberty, macro views
+    make -f flow/Makefile flow-ci                  # the flow through routing with its checks
+
+A stage runs again only when the content of its inputs changes. Each stage depends on a stamp under
+``build/flow/stamps/`` that holds a hash of its script, the shared Tcl and the constraints (for synthesis, the
+sources and the lane count), and ``flow/stamp.py`` rewrites a stamp only when that hash changes. A new checkout
+beside a kept build folder therefore redoes nothing, and a clean one rebuilds everything.
 
 .. list-table::
    :header-rows: 1
@@ -56,12 +64,22 @@ count, build folder, threads, constraints) stand in ``flow/config.mk`` and can b
    * - repair and detailed placement
      - ``flow/place.tcl``
      - ``9_place``, ``reports/place_*.txt``, ``place.png``
-   * - clock trees
-     - ``flow/cts.tcl``
+   * - clock trees, hold in scan shift
+     - ``flow/cts.tcl``, ``flow/shift_hold.tcl``
      - ``10_cts``
-   * - routing
+   * - global routing and repair
+     - ``flow/global_route.tcl``
+     - ``11_global_route``, ``reports/congestion.rpt``
+   * - fill and detailed routing
      - ``flow/route.tcl``
-     - ``11_route``
+     - ``12_route``, ``reports/route_drc.rpt``
+   * - final checks, netlist, parasitics
+     - ``flow/final.tcl``
+     - ``13_final``, ``final/ebe.v``, ``final/ebe.spef``, ``final/ebe_func.sdc``,
+       ``reports/route_summary.json``
+   * - GDS
+     - ``flow/stream.py``
+     - ``final/ebe.gds``
 
 Outline
 -------
@@ -80,21 +98,32 @@ The line macros stand in columns west of the window spine, behind a strip of 15.
 input pins and the front end. The columns are two of six where the core is at least 131 um tall and three of
 four below that, because a column of six is 129.6 um tall. Consecutive macros of the systolic row delay sit next
 to each other: the first column is filled downward, the second upward and the third downward. Columns stand
-20.79 um apart, which leaves a channel of 4.07 um east of each macro for its pins.
+20.736 um apart, which leaves a channel of 4.016 um east of each macro for its pins, the capture registers and
+hold cells. The macros of a column stand 0.096 um apart, because the lowest pin of a macro lies 0.048 um above
+its lower edge and the wide M4 obstruction of the macro below it needs 0.072 um of space.
 
 The distance macros stand in a row of four along the bottom edge (macros 0, 1, 4 and 5) and a row of four along
-the top edge (2, 3, 6 and 7), 12.42 um apart, with channels of 4.06 um. Each row is centred 53% of the way
+the top edge (2, 3, 6 and 7), 12.528 um apart, with channels of 4.168 um. Each row is centred 53% of the way
 across the lane field, at the boundary between the distance and the bias logic, measured from the east edge of
 the line macro columns.
 
 Every macro is mirrored (``MY``), so that its pins, which the kit puts on the west edge, face east towards the
 logic. Every macro's lower edge lies on a multiple of 2.16 um, the common multiple of the row height and the M4
-track pitch (0.048 um), so that every macro pin lies on an M4 track. The macros are found by their master and
-the index in their instance name (``u_line<i>``, ``u_dist<m>``), never by a typed name.
+track pitch (0.048 um), or one such place plus the stacking gap, so that every macro pin lies on an M4 track. The
+macros are found by their master and the index in their instance name (``u_line<i>``, ``u_dist<m>``), never by a
+typed name.
 
-A row piece beside a macro that is shorter than 14 um cannot hold a tap. The plan blocks every such piece for
-placement, and the tap stage removes the row pieces themselves, so that the 4 um channels between macros hold
-wires only.
+The macros' x places follow the M5 tracks as well. The kit's abstracts end their M4 supply rails 0.048 um inside
+the pin edge, and the distance macro leaves M4 open there. Where an M5 track passed 4 to 8 nm inside the pins,
+the router landed a via on each pin, and its M4 enclosure broke the spacing to the rail ends. Every macro is
+therefore placed on the site grid so that the nearest M5 track lies 16 to 22 nm outside its pin edge, and
+macros of one row or column stand a multiple of 0.432 um apart (the common multiple of the site width and the M5
+pitch), which keeps that relation for all of them. Each pin is then left by a short M4 wire, or by a via that
+clears the rails.
+
+The tap stage cuts the rows at every macro with a halo of 0.5 um and puts a tap at both ends of each piece, so
+that the channels beside the macros keep short rows for the capture registers and hold cells. Only pieces under
+2 um would be dropped, and the plan blocks them for placement.
 
 Pins
 ----
@@ -141,13 +170,13 @@ Power grid
    * - M5
      - vertical
      - 0.12
-     - 5.4
+     - 2.7
      - straps over the rows and the macros, which meet the macros' M4 supply pins
    * - M6
      - horizontal
      - 0.288
-     - 21.6
-     - sparse straps that join M5 to M7
+     - 10.8
+     - straps that join M5 to M7
    * - M7
      - vertical
      - 0.544
@@ -164,16 +193,22 @@ Power grid
      - 6.25
      - mesh, a VDD and VSS pair centred on each bump column, and the block's supply pins
 
-M6 carries few straps because it is the only layer on which a bus can cross a macro column. The via arrays
+M6 is the only layer on which a bus can cross a macro column, so its straps take no more than about 6% of its
+tracks. The thin M5 straps carry the current of the rows beside them, and over a distance macro its 2.2 mW, as
+far as the next M6 strap. With M5 straps 5.4 um and M6 straps 21.6 um apart the static drop reached 5.6% at the
+top row of distance macros, so both pitches were halved. The via arrays
 between M6 and M7 are spaced at 0.078 um and those between M8 and M9 at 0.114 um, since the default arrays
 break the kit's cut spacing rules. Signals route on M2 to M7, clocks on M4 to M7, and M8 and M9 carry power
 only.
 
 Bumps lie on a 50 um grid centred on the die, VDD and VSS alternating in a checkerboard, and each is modelled as
 a 25 um pad. ``flow/bumps.py`` writes the bump map (``bumps.csv``) and the offsets that centre the M8 and M9
-pairs on the bump rows and columns. After the grid is built, ``flow/grid.tcl`` writes a feed point wherever a
-pad covers an M9 strap of its own net, as the ``[power]`` sources of the sign-off configuration
-(``power_sources.toml``).
+pairs on the bump rows and columns. After the grid is built, ``flow/grid.tcl`` writes the feed points as the
+``[power]`` sources of the sign-off configuration (``power_sources.toml``), which you copy into
+``signoff/ebe.toml`` whenever the outline or the top straps change. A pad meets each M9 strap of its own net
+under it along the strap's whole length, so a point stands wherever such a strap crosses an M8 strap of the
+same net under the pad: 16 points a bump, 64 a net. With one point a strap on the pad's centre line (16 a net)
+the drop on VDD came out at 3.35% instead of 2.27%.
 
 Scan
 ----
@@ -204,17 +239,86 @@ Clock trees
 -----------
 
 The clock tree stage builds one tree for ``clk`` behind the clock mux and one for ``tck``, on M4 to M7 with the
-clock wires estimated on M5. The macros' clock pins are held off the register tree while it is built. They are
-then hung, each through a buffer of its own, on the tree node nearest to them whose arrival leads the mean
-register by 90 ps at SS, which is about 50 ps at FF, enough for the macros' hold time at every corner. A second
-pass moves each buffer by the lead that its macro missed. The port budgets are then read again against the
-built trees, and setup is repaired at SS and hold at SS and FF.
+clock wires estimated on M5, from SLVT buffers. The tree builder balances the test access port's flops against
+the whole ``clk`` tree behind the mux, which only scan shift uses, so the ``tck`` tree is built a second time
+without that balance, which puts those flops under 100 ps instead of near 400 ps.
+
+The macros' clock pins are held off the register tree while it is built. They then get a tree of their own,
+hung directly on the mux output, so that no clock gate can stop them and they are clocked ahead of every
+register. Buffers go between the mux and the register tree's root until every macro leads the registers that
+drive it by at least 50 ps at FF, between late arrivals. The macro view is typical-only and needs its 55 ps of
+hold and the 8 ps of uncertainty at every corner, while a lead made of buffer delay shrinks to about 0.56 of its
+SS value at FF, so the lead is sized there. The registers' early-derated clocks take about 25 ps of that
+lead, which its clock-to-output delay covers, and hold repair covers the rest. The stage prints the lead at both
+corners and the insertion delay of every ``clk`` sink at SS, which must stay within 380 ps. The port budgets are
+then read again against the built trees, and setup is repaired at SS and hold at SS and FF.
+
+A second session then reads the same database with the scan shift constraints and repairs hold at both corners.
+In scan shift every register runs on ``tck`` through the clock mux, so the few paths from the test access port
+into the core, which are bounded crossings in function, become hold paths from the early ``tck`` tree to the core
+tree behind the mux.
+
+Routing
+-------
+
+Signals route on M2 to M7 and clocks on M4 to M7. Global routing keeps half of M2, 30% of M3 and 20% of M4 to M7
+in reserve, and the stage repairs setup and hold on the global routes. The congestion report
+(``reports/congestion.rpt``) is judged before detailed routing: it lists each gcell edge that is over its
+reserved capacity. Every row is filled with fill and decap cells of the three flavours before detailed routing,
+and the taps stay.
+
+The final stage checks placement, supplies, wiring and the router's rules on the routed database, writes it as
+``13_final`` (the DEF that sign-off reads) before parasitic extraction, then extracts, times both corners and
+writes ``reports/route_summary.json``. M8 and M9 get the extraction rules' resistance (0.0084 and 0.0089 ohm per
+micron), which the platform leaves out. ``flow/stream.py`` merges the final DEF with the kit's cell layouts in
+KLayout, with the platform's layer map, every cell as an instance and the macros as empty black boxes with their
+outline.
+
+Hand-off views
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - make target
+     - file under ``build/flow/``
+   * - GDS
+     - ``flow-gds``
+     - ``final/ebe.gds``
+   * - netlist, parasitics, constraints as read
+     - ``flow-final``
+     - ``final/ebe.v``, ``final/ebe.spef``, ``final/ebe_func.sdc``
+   * - abstract and pin order
+     - ``flow-abstract``
+     - ``views/ebe.lef``, ``views/ebe_pins.csv``
+   * - Liberty at SS, TT and FF
+     - ``flow-liberty``
+     - ``views/ebe_slow.lib``, ``views/ebe_typical.lib``, ``views/ebe_fast.lib``
+   * - macro views without power, for sign-off
+     - ``flow-macro-views``
+     - ``views/fakeram7_128x64.lib``, ``views/fakeregfile_128x64.lib``
+
+Each Liberty view is written in a session of its own, with only its corner loaded, because a session with
+several corners gives the fast view the slow corner's clock-to-output delays. The views are written from a copy
+of the function constraints without ``set_driving_cell``, which would otherwise count into every arc. The macro
+views for sign-off are copies of the kit's Liberty with every power group and the leakage taken out and the
+timing unchanged, so that each macro counts at its specified power alone. ``make -f flow/Makefile
+flow-readme-picture`` draws ``doc/ebe_layout.png`` from the final DEF, or the placed one if there is none.
 
 Checks
 ------
 
 ``scripts/check_floorplan.py`` holds the placed DEF and the flow's scripts to the targets above: utilization,
-aspect, macro count, orientation and rows, cells off the macros, row pieces and blockages, pin edges, signal
-layers and the router's layer settings, and the scan chains and their balance.
+aspect, macro count, orientation and rows, cells off the macros, row pieces and their taps, blockages, pin edges,
+signal layers and the router's layer settings, and the scan chains and their balance.
 ``scripts/test_check_floorplan.py`` spoils a copy of the placed DEF in four ways (a macro turned west, a pin on
-the wrong edge, a square die, the row blockages removed) and expects the check to fail on each.
+the wrong edge, a square die, the taps of a channel row removed) and expects the check to fail on each.
+
+``scripts/check_flow.py`` reads ``reports/route_summary.json`` and fails on router violations, wiring faults,
+unrouted nets, supply pins or grids that are not joined, illegal placement, and negative setup or hold slack at
+either corner, unless ``signoff/pending`` lists the item under its own key (``flow_drc``, ``flow_wiring``,
+``flow_unrouted``, ``flow_supply``, ``flow_placement``, ``flow_setup_slow``, ``flow_hold_slow``,
+``flow_setup_fast``, ``flow_hold_fast``). A listed item that passes fails too, so that the list stays true.
+``scripts/test_check_flow.py`` expects it to fail on spoiled summaries. ``make -f flow/Makefile flow-ci`` runs
+the flow through the final stage and all four.

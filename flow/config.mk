@@ -10,8 +10,10 @@ FLOW_THREADS ?= 8
 
 # Constraints of the flow; scan_en stays free
 FLOW_SDC ?= constraints/ebe_func.sdc
+FLOW_SHIFT_SDC ?= constraints/ebe_shift.sdc
 
 # Platform and helpers
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
 OPENROAD ?= openroad
+CONVERT ?= /usr/bin/convert

@@ -7,7 +7,7 @@ set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Route the clock trees on M5 and above
+# Route the clock trees on M4 and above
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_wire_rc -clock -layer M5
 
@@ -27,128 +27,141 @@ foreach inst [$block getInsts] {
 puts "cts: [llength $macro_clocks] macro clock pins held off the tree"
 
 # Build the trees of clk behind the clock mux and of tck
-clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-    -root_buf BUFx12_ASAP7_75t_L -sink_clustering_size 20 -sink_clustering_max_diameter 40
+# The trees are SLVT, which leaves room under the 380 ps insertion limit for the macros' lead (see below).
+set tree_cells {-buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} -root_buf BUFx16f_ASAP7_75t_SL}
+clock_tree_synthesis {*}$tree_cells -sink_clustering_size 20 -sink_clustering_max_diameter 40
+
+# Build the tck tree again for the test access port alone
+# The tree builder balances tck's own flops against the whole clk tree behind the clock mux, which only scan
+# shift uses, and that puts them near 400 ps. Without that balance they sit near 150 ps, within the insertion
+# limit, and the few shift paths between them and the scan flops get hold cells instead.
+set test_net [[$block findBTerm tck] getNet]
+clock_tree_synthesis {*}$tree_cells -clk_nets [list [$test_net getName]] -no_insertion_delay
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Late arrival of a pin at one corner
-proc late_arrival {pin {corner slow}} {
+# Arrival of a pin at one corner, early or late
+proc arrival {pin corner which} {
     with_output_to_variable text { report_arrival -scene $corner -digits 1 $pin }
-    if {[regexp {\(clk \^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
-        return $late
+    if {[regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        return [expr {$which eq "early" ? $early : $late}]
     }
     return ""
 }
 
-# Hang each macro on an early node of the tree, through a buffer of its own
-# A lead of 90 ps at SS shrinks to about 50 ps at FF, which covers the macros' hold time there. The buffer keeps
-# the macro's wire off the node, so that no register below it slows down. The first pass guesses the buffer
-# and wire delay, and the second moves each macro by what it missed.
-set lead 90.0
-set macro_clock_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
-
-# Mean register latency from a sample of the registers
-set sum 0.0
-set count 0
-foreach inst [$block getInsts] {
-    if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]] || $count >= 400} continue
-    set late [late_arrival [get_pins [$inst getName]/CLK]]
-    if {$late ne ""} {
-        set sum [expr {$sum + $late}]
-        incr count
-    }
+# Give the macros a tree of their own, straight from the clock mux
+# Hung on the mux output, the macros are clocked ahead of every register, and no clock gate can stop them.
+set root_driver [$block findInst u_clock_mux.u_mux]
+if {$root_driver eq "NULL"} {
+    error "no clock mux cell u_clock_mux.u_mux"
 }
-set register_latency [expr {$sum / max($count, 1)}]
-
-# Tree nodes with their places and arrivals
-set nodes {}
-foreach inst [$block getInsts] {
-    if {![string match clkbuf* [$inst getName]]} continue
-    set late [late_arrival [get_pins [$inst getName]/Y]]
-    if {$late ne ""} {
-        set box [$inst getBBox]
-        lappend nodes [list [[$inst findITerm Y] getNet] [$box xCenter] [$box yCenter] $late]
-    }
+set root_net [[$root_driver findITerm Y] getNet]
+set root_box [$root_driver getBBox]
+set macro_root [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] macro_clock_root]
+set macro_net [odb::dbNet_create $block macro_clock]
+$macro_net setSigType CLOCK
+[$macro_root findITerm A] connect $root_net
+[$macro_root findITerm Y] connect $macro_net
+$macro_root setLocation [$root_box xMin] [$root_box yMin]
+$macro_root setPlacementStatus PLACED
+foreach entry $macro_clocks {
+    [lindex $entry 0] connect $macro_net
 }
+clock_tree_synthesis {*}$tree_cells -clk_nets [list [$macro_net getName]]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 
-# Nearest node whose arrival lies within 15 ps of the wanted one
-proc nearest_node {x y wanted} {
-    global nodes
-    set best ""
-    set best_distance 1e12
-    foreach node $nodes {
-        if {abs([lindex $node 3] - $wanted) > 15.0} continue
-        set distance [expr {abs([lindex $node 1] - $x) + abs([lindex $node 2] - $y)}]
-        if {$distance < $best_distance} {
-            set best $node
-            set best_distance $distance
+# Earliest clock of the registers that drive a macro, early or late
+proc launch_time {inst corner which} {
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getMTerm] getSigType] ne "CLOCK"} {
+            lappend inputs [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
         }
     }
-    return $best
+    set earliest ""
+    foreach start [get_fanin -to $inputs -startpoints_only] {
+        if {![string match */CLK [get_full_name $start]]} continue
+        set time [arrival $start $corner $which]
+        if {$time ne "" && ($earliest eq "" || $time < $earliest)} {
+            set earliest $time
+        }
+    }
+    return $earliest
 }
 
-set buffers {}
-set index 0
-foreach entry $macro_clocks {
-    set iterm [lindex $entry 0]
-    set box [$iterm getBBox]
-    set node [nearest_node [$box xCenter] [$box yCenter] [expr {$register_latency - $lead - 30.0}]]
-    if {$node eq ""} {
-        $iterm connect [lindex $entry 1]
-        puts "cts: no early node for [[$iterm getInst] getName], left on the register tree"
-        continue
+# Least lead of the macros' late clock over the registers' early or late one
+proc least_lead {corner which} {
+    global macro_clocks
+    set least ""
+    foreach entry $macro_clocks {
+        set iterm [lindex $entry 0]
+        set inst [$iterm getInst]
+        set launch [launch_time $inst $corner $which]
+        set clock [arrival [get_pins [$inst getName]/[[$iterm getMTerm] getName]] $corner late]
+        if {$launch eq "" || $clock eq ""} {
+            error "no clock arrival at [$inst getName]/[[$iterm getMTerm] getName] or its registers"
+        }
+        if {$least eq "" || $launch - $clock < $least} {
+            set least [expr {$launch - $clock}]
+        }
     }
-    set name "macro_clock_[incr index]"
-    set buffer [odb::dbInst_create $block $macro_clock_buffer $name]
-    set net [odb::dbNet_create $block $name]
+    return $least
+}
+
+# Delay the register tree behind the mux until every macro leads by 50 ps at FF
+# The macro view needs 55 ps of hold and 8 ps of uncertainty at every corner, and a lead made of buffer delay is
+# shortest at FF, so it is sized there, between late arrivals. The derates take another 10 to 15 ps of it,
+# which the registers' clock-to-output delay covers. Each buffer goes between the mux and the register tree.
+set lead 50.0
+set delay_cell [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+set delays 0
+while {[set least [least_lead fast late]] < $lead} {
+    if {$delays >= 12} {
+        error "the macros lead by only $least ps at FF after $delays delay buffers"
+    }
+    set loads {}
+    foreach iterm [$root_net getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getInst] ne $macro_root} {
+            lappend loads $iterm
+        }
+    }
+    set buffer [odb::dbInst_create $block $delay_cell register_clock_delay_[incr delays]]
+    set net [odb::dbNet_create $block register_clock_$delays]
     $net setSigType CLOCK
-    [$buffer findITerm A] connect [lindex $node 0]
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    [$buffer findITerm A] connect $root_net
     [$buffer findITerm Y] connect $net
-    $iterm connect $net
-    $buffer setLocation [expr {([lindex $node 1] + [$box xCenter]) / 2}] [expr {([lindex $node 2] + [$box yCenter]) / 2}]
+    $buffer setLocation [$root_box xMin] [$root_box yMin]
     $buffer setPlacementStatus PLACED
-    lappend buffers [list $buffer $iterm [lindex $node 3]]
+    estimate_parasitics -placement
 }
 detailed_placement
 estimate_parasitics -placement
-
-# Second pass: move each buffer's input by the lead that its macro missed
-foreach entry $buffers {
-    lassign $entry buffer iterm node_late
-    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-    set missed [expr {$register_latency - $lead - [late_arrival $pin]}]
-    if {abs($missed) < 10.0} continue
-    set box [$buffer getBBox]
-    set node [nearest_node [$box xCenter] [$box yCenter] [expr {$node_late + $missed}]]
-    if {$node ne ""} {
-        [$buffer findITerm A] disconnect
-        [$buffer findITerm A] connect [lindex $node 0]
-    }
-}
-estimate_parasitics -placement
+puts "cts: $delays delay buffers ahead of the register tree"
 foreach corner {slow fast} {
-    set sum 0.0
-    set count 0
-    foreach inst [$block getInsts] {
-        if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]] || $count >= 400} continue
-        set late [late_arrival [get_pins [$inst getName]/CLK] $corner]
-        if {$late ne ""} {
-            set sum [expr {$sum + $late}]
-            incr count
-        }
-    }
-    set leads {}
-    foreach entry $macro_clocks {
-        set iterm [lindex $entry 0]
-        set late [late_arrival [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] $corner]
-        if {$late ne ""} {
-            lappend leads [expr {$sum / max($count, 1) - $late}]
-        }
-    }
-    puts [format "cts: at the %s corner the macros lead the mean register by %.1f to %.1f ps" $corner \
-        [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads]]
+    puts [format "cts: at the %s corner the macros lead the registers that drive them by %.1f ps or more, %.1f from their early clock" \
+        $corner [least_lead $corner late] [least_lead $corner early]]
 }
+
+# Insertion delay of every clk sink at SS
+set earliest ""
+set latest ""
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![regexp {^(SDF|DFF)} [$master getName]] && [$master getName] ni $macro_masters} continue
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] ne "CLOCK" && [[$iterm getMTerm] getName] ni {CLK clk rclk wclk}} continue
+        set late [arrival [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slow late]
+        if {$late eq ""} continue
+        if {$earliest eq "" || $late < $earliest} { set earliest $late }
+        if {$latest eq "" || $late > $latest} { set latest $late }
+    }
+}
+puts [format "cts: clk insertion delay at the slow corner %.1f to %.1f ps" $earliest $latest]
 
 # Budget the ports against the built trees
 set ::clock_tree_built 1

@@ -12,13 +12,20 @@ ROW = 0.27
 SITE = 0.054
 # Macros sit on the common grid of cell rows and M4 tracks, so that every macro pin lies on a track
 MACRO_GRID_Y = 2.16
+# Stacked line macros keep two M4 tracks apart. The lowest pin of a macro lies 0.048 um above its lower edge,
+# and the wide M4 obstruction of the macro below wants 0.072 um, both from that pin and from its own neighbour.
+STACK_GAP = 0.096
 UTILIZATION = 0.62
 ASPECT = 1.6
 MACRO_AREA = 6580.0
 DIE_MARGIN = 40 * SITE
 FRONT_STRIP = 280 * SITE
 CHANNEL = 75 * SITE
-TAP_ROW_MIN = 14.0
+M5_OFFSET = 12
+M5_PITCH = 48
+PIN_TRACK_GAP = (16, 22)
+# Shortest row piece kept beside a macro: its two end taps and a few cells
+ROW_PIECE_MIN = 2.0
 TWO_COLUMN_HEIGHT = 131.0
 DISTANCE_SPLIT = 0.53
 LINE_MACRO = "fakeram7_128x64"
@@ -102,7 +109,7 @@ def free_segments(left, right, taken):
 
 
 def short_row_blockages(core, macros, halo):
-    """Row pieces beside macros that are too short to hold a tap"""
+    """Row pieces beside macros that are too short to hold their taps and some cells"""
     x0, y0, x1, y1 = core
     rects = [(m["x"] - halo, m["y"] - halo, m["x"] + m["width"] + halo, m["y"] + m["height"] + halo) for m in macros]
     cuts = sorted({y0, y1} | {max(y0, min(y1, r[1])) for r in rects} | {max(y0, min(y1, r[3])) for r in rects})
@@ -115,22 +122,45 @@ def short_row_blockages(core, macros, halo):
         if not taken:
             continue
         for left, right in free_segments(x0, x1, taken):
-            if right - left < TAP_ROW_MIN:
+            if right - left < ROW_PIECE_MIN:
                 blockages.append([round(left, 3), round(low, 3), round(right, 3), round(high, 3)])
 
     return join_blockages(blockages)
 
 
 def join_blockages(blockages):
-    """Join boxes stacked in one column"""
+    """Join boxes stacked in one column, across gaps too thin for a row"""
     joined = []
     for box in sorted(blockages):
         last = joined[-1] if joined else None
-        if last and last[0] == box[0] and last[2] == box[2] and abs(last[3] - box[1]) < 1e-6:
+        if last and last[0] == box[0] and last[2] == box[2] and box[1] - last[3] < ROW:
             last[3] = box[3]
         else:
             joined.append(list(box))
     return joined
+
+
+def on_pin_grid(x, width):
+    """First place from x on, on the site grid, whose east pin edge lies 16 to 22 nm inside an M5 track
+
+    The kit's abstracts end their M4 supply rails 0.048 um inside the pin edge. With a track 4 to 8 nm inside
+    the pins, the router lands a via on each pin whose M4 enclosure breaks spacing to the rail ends. With the
+    nearest track 16 to 22 nm outside the edge, every pin is left by a short M4 wire or a via that clears them.
+    """
+    site = round(SITE * 1000)
+    position = math.ceil(round(x * 1000) / site) * site
+    for _ in range(M5_PITCH):
+        gap = (M5_OFFSET - position - round(width * 1000)) % M5_PITCH
+        if PIN_TRACK_GAP[0] <= gap <= PIN_TRACK_GAP[1]:
+            return position / 1000
+        position += site
+    sys.exit(f"floorplan: no place on the site grid puts a track beside the pins of a macro {width} um wide")
+
+
+def grid_pitch(length):
+    """Nearest multiple of the macro grid, the common multiple of the site width and the M5 pitch"""
+    step = math.lcm(round(SITE * 1000), M5_PITCH) / 1000
+    return round(round(length / step) * step, 3)
 
 
 def plan(netlist, lefs, lanes):
@@ -158,9 +188,10 @@ def plan(netlist, lefs, lanes):
     line_width, line_height = sizes[LINE_MACRO]
     columns = 2 if height >= TWO_COLUMN_HEIGHT else 3
     per_column = 12 // columns
-    stack = per_column * line_height
+    stack = per_column * line_height + (per_column - 1) * STACK_GAP
     stack_y = y0 + snap((height - stack) / 2, MACRO_GRID_Y)
-    pitch = snap(line_width + CHANNEL + SITE - 1e-9, SITE)
+    pitch = grid_pitch(line_width + CHANNEL)
+    first_x = on_pin_grid(x0 + FRONT_STRIP, line_width)
     macros = []
     for index in range(12):
         column = index // per_column
@@ -168,17 +199,17 @@ def plan(netlist, lefs, lanes):
         if column % 2 == 0:
             place = per_column - 1 - place
         macros.append({"kind": "line", "index": index, "master": LINE_MACRO,
-                       "x": round(x0 + FRONT_STRIP + column * pitch, 3),
-                       "y": round(stack_y + place * line_height, 3),
+                       "x": round(first_x + column * pitch, 3),
+                       "y": round(stack_y + place * (line_height + STACK_GAP), 3),
                        "width": line_width, "height": line_height, "orient": "MY"})
-    spine_x = x0 + FRONT_STRIP + columns * pitch
+    spine_x = first_x + columns * pitch
 
     # Distance macros in rows at the bottom and top of the lane field
     distance_width, distance_height = sizes[DISTANCE_MACRO]
-    distance_pitch = snap(distance_width + CHANNEL + SITE - 1e-9, SITE)
+    distance_pitch = grid_pitch(distance_width + CHANNEL)
     row_width = 4 * distance_pitch
     split = spine_x + DISTANCE_SPLIT * (x0 + width - spine_x)
-    row_x = x0 + snap(split - row_width / 2 - x0, SITE)
+    row_x = on_pin_grid(split - row_width / 2, distance_width)
     top_y = y0 + snap(height - distance_height, MACRO_GRID_Y)
     for slot, index in enumerate((0, 1, 4, 5, 2, 3, 6, 7)):
         macros.append({"kind": "distance", "index": index, "master": DISTANCE_MACRO,

@@ -12,13 +12,15 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Rails and straps over the core
-# M6 straps are kept sparse, because M6 is the only layer on which buses cross a macro column. M8 and M9
-# straps come in pairs centred under the bump rows and columns.
+# M5 straps stand 2.7 um apart and M6 straps 10.8 um, because the thin M5 straps between two M6 straps carry
+# the current of the rows beside them, and over a distance macro its 2.2 mW too. At 5.4 and 21.6 um the drop
+# reached 5.6% at the top row of distance macros. M8 and M9 straps come in pairs centred under the bump rows and
+# columns.
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.2
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 21.6 -offset 3.0
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.2
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 3.0
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.4 -pitch 10.8 -offset 2.4
 add_pdn_stripe -grid core -layer M8 -width $top_strap_width -spacing $top_strap_spacing \
     -pitch $top_strap_pitch -offset $m8_offset -extend_to_boundary
@@ -41,21 +43,35 @@ add_pdn_connect -grid macros -layers {M4 M5}
 pdngen
 
 # Feed points where a bump's pad covers an M9 strap of its own net
+# The pad meets each strap under it along its whole length, so a point is put where each such strap crosses an
+# M8 strap of the same net under the pad, not at the pad's centre alone.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set half [expr {$bump_pad / 2.0}]
 set feeds [dict create VDD {} VSS {}]
 foreach bump $bumps {
     lassign $bump name net bx by
+    set columns {}
+    set rows {}
     foreach swire [[$block findNet $net] getSWires] {
         foreach wire [$swire getWires] {
-            if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M9"} continue
+            if {[$wire isVia]} continue
+            set layer [[$wire getTechLayer] getName]
             set sx [expr {([$wire xMin] + [$wire xMax]) / 2.0 / $dbu}]
-            set low [expr {[$wire yMin] / double($dbu)}]
-            set high [expr {[$wire yMax] / double($dbu)}]
-            if {abs($sx - $bx) <= $half && $low <= $by && $by <= $high} {
-                dict lappend feeds $net [format {["M9", %.3f, %.3f]} $sx $by]
+            set sy [expr {([$wire yMin] + [$wire yMax]) / 2.0 / $dbu}]
+            if {$layer eq "M9" && abs($sx - $bx) <= $half && [$wire yMin] <= $by * $dbu && $by * $dbu <= [$wire yMax]} {
+                lappend columns $sx
+            } elseif {$layer eq "M8" && abs($sy - $by) <= $half && [$wire xMin] <= $bx * $dbu && $bx * $dbu <= [$wire xMax]} {
+                lappend rows $sy
             }
+        }
+    }
+    if {[llength $rows] == 0} {
+        set rows [list $by]
+    }
+    foreach sx [lsort -real -unique $columns] {
+        foreach sy [lsort -real -unique $rows] {
+            dict lappend feeds $net [format {["M9", %.3f, %.3f]} $sx $sy]
         }
     }
 }

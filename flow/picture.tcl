@@ -11,8 +11,13 @@ foreach master {fakeram7_128x64 fakeregfile_128x64} {
 read_def $::env(FLOW_DEF)
 
 # Show cells, macros and pins, without the supply nets
+# A routed layout also hides its signal wires, which would cover the macros and cells.
+set hidden {Nets/Power Nets/Ground}
+if {[info exists ::env(FLOW_HIDE_SIGNALS)]} {
+    lappend hidden Nets/Signal Nets/Clock
+}
 set options {}
-foreach control {Nets/Power Nets/Ground} {
+foreach control $hidden {
     lappend options -display_option [list $control false]
 }
-save_image {*}$options -width 1600 $::env(FLOW_IMAGE)
+save_image {*}$options -width $::env(FLOW_WIDTH) $::env(FLOW_IMAGE)

@@ -54,7 +54,9 @@ proc output_net {iterm} {
 # Each chain climbs its stripe's western half and comes back down the eastern half, so that it starts and ends
 # at the bottom edge beside its own scan ports.
 set report [open $build/scan_chains.txt w]
+set gate_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
 set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set test_mode [[$block findBTerm test_mode] getNet]
 for {set chain 0} {$chain < $chain_count} {incr chain} {
     set first [expr {$chain * $total / $chain_count}]
     set last [expr {($chain + 1) * $total / $chain_count - 1}]
@@ -86,7 +88,10 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         incr position
     }
 
-    # Drive scan_out from the last flop through a buffer, in place of its tie cell
+    # Drive scan_out from the last flop through an AND with test_mode and a buffer, in place of its tie cell
+    # The port then stays low in function, as the interface specifies, whatever the last flop holds. The port
+    # buffer is put in here and kept from repair, because buffer_ports passes over an output that is constant in
+    # function.
     set port [$block findBTerm "scan_out\[$chain\]"]
     set out_net [$port getNet]
     foreach iterm [$out_net getITerms] {
@@ -96,12 +101,20 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
             odb::dbInst_destroy $tie
         }
     }
+    set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$chain"]
+    set gated [odb::dbNet_create $block "scan_out_gated_$chain"]
+    [$gate findITerm A] connect $net
+    [$gate findITerm B] connect $test_mode
+    [$gate findITerm Y] connect $gated
     set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
-    [$buffer findITerm A] connect $net
+    [$buffer findITerm A] connect $gated
     [$buffer findITerm Y] connect $out_net
     set box [[lindex $order end 0] getBBox]
-    $buffer setLocation [$box xMin] [$box yMin]
-    $buffer setPlacementStatus PLACED
+    foreach cell [list $gate $buffer] {
+        $cell setLocation [$box xMin] [$box yMin]
+        $cell setPlacementStatus PLACED
+        $cell setDoNotTouch 1
+    }
     puts "scan: chain $chain has [llength $order] flops"
 }
 close $report

@@ -14,7 +14,8 @@ PLACED_UTILIZATION_MAX = 0.80
 ASPECT = 1.6
 ASPECT_TOLERANCE = 0.01
 TOP_CENTRE_SPAN = 20.0
-TAP_ROW_MIN = 14.0
+ROW_PIECE_MIN = 2.0
+TAP_REACH = 30.0
 TOP_SIGNAL_LAYER = 7
 CHAINS = 16
 LINE_MACRO = "fakeram7_128x64"
@@ -180,9 +181,27 @@ def check_macros(layout, plan, sizes, checks):
     checks.expect(not inside, "cells off the macros",
                   "no cell overlaps a macro" if not inside else f"{len(inside)} cells on macros, such as {inside[0]}")
 
-    short = [row for row in layout.rows if row[2] - row[0] < TAP_ROW_MIN]
-    checks.expect(not short, "row pieces", "every row piece holds a tap" if not short
-                  else f"{len(short)} row pieces under {TAP_ROW_MIN} um, such as one at {short[0][0]:.2f} {short[0][1]:.2f}")
+    short = [row for row in layout.rows if row[2] - row[0] < ROW_PIECE_MIN]
+    checks.expect(not short, "row pieces", f"every row piece is {ROW_PIECE_MIN} um long or more" if not short
+                  else f"{len(short)} row pieces under {ROW_PIECE_MIN} um, such as one at {short[0][0]:.2f} {short[0][1]:.2f}")
+
+    # Taps: every point of a row within reach of a tap in that row
+    taps = {}
+    for master, status, x, y, orient in layout.components.values():
+        if master.startswith("TAPCELL") and x is not None:
+            taps.setdefault(round(y, 3), []).append(x)
+    reach = 0.0
+    bare = []
+    for x0, y, x1 in layout.rows:
+        inside = sorted(x for x in taps.get(round(y, 3), []) if x0 - 0.001 <= x < x1)
+        if not inside:
+            bare.append((x0, y))
+            continue
+        gaps = [inside[0] - x0, x1 - inside[-1]] + [(b - a) / 2 for a, b in zip(inside, inside[1:])]
+        reach = max(reach, max(gaps))
+    checks.expect(not bare and reach <= TAP_REACH, "row taps",
+                  f"every row piece holds taps, no point more than {reach:.1f} um from one" if not bare
+                  else f"{len(bare)} row pieces without a tap, such as one at {bare[0][0]:.2f} {bare[0][1]:.2f}")
 
     missing = [box for box in plan["blockages"]
                if not any(all(abs(a - b) < 0.002 for a, b in zip(box, have)) for have in layout.blockages)]
@@ -238,7 +257,7 @@ def check_chains(layout, checks):
         for inst, pin in pins:
             pins_of[(inst, pin)] = net
 
-    # Next scan input or scan_out behind a net, through buffers and inverters
+    # Next scan input or scan_out behind a net, through buffers, inverters and the test_mode gate
     def follow(net, chain):
         queue = [net]
         seen = set()
@@ -253,7 +272,7 @@ def check_chains(layout, checks):
                 if pin == "SI":
                     return inst
                 master = layout.components.get(inst, ("",))[0]
-                if pin == "A" and master.startswith(("BUF", "INV", "HB")):
+                if pin == "A" and master.startswith(("BUF", "INV", "HB", "AND2")):
                     queue.append(pins_of.get((inst, "Y")))
         return None
 

@@ -4,7 +4,7 @@ include tools/checks.mk
 
 # Layout stage under check; the clock tree must be built for the latency
 CHECK_BUILD ?= build/checks
-CHECK_STAGE ?= 11_route
+CHECK_STAGE ?= 13_final
 CHECK_LATENCY_STAGE ?= $(CHECK_STAGE)
 CHECK_LATENCY_PS ?= 380
 

@@ -32,16 +32,23 @@ def stretch_die(text):
     return re.sub(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", square, text, count=1)
 
 
-def drop_blockage(text):
-    """Remove the row blockages of the plan"""
-    return re.sub(r"BLOCKAGES \d+ ;.*?END BLOCKAGES\n", "", text, count=1, flags=re.S)
+def drop_taps(text):
+    """Remove the taps of the first row piece in a channel beside a macro"""
+    for found in re.finditer(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY \d+ STEP (\d+) \d+", text, re.M):
+        x0, y, count, step = (int(v) for v in found.groups())
+        if count * step < 14000:
+            break
+    else:
+        return text
+    pattern = rf"\n\s*- \S+ TAPCELL\S* .*?\+ (?:PLACED|FIXED) \( (-?\d+) {y} \) \S+ ;"
+    return re.sub(pattern, lambda tap: "" if x0 <= int(tap.group(1)) < x0 + count * step else tap.group(0), text)
 
 
 CASES = [
     ("macro turned west", turn_macro, "macro orientation"),
     ("pin on the wrong edge", move_pin, "pin sides"),
     ("square die", stretch_die, "aspect"),
-    ("row blockages removed", drop_blockage, "row blockages"),
+    ("taps of a channel row removed", drop_taps, "row taps"),
 ]
 
 
