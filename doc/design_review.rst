@@ -5,7 +5,7 @@ The plan was reviewed before design work against the requirements, by working co
 ordinary operation, limits and mode changes, and budgets. A second pass worked further cases through the plan
 and the requirements. Each finding below gives the failing case, its severity, the fix taken into the
 specification or the reason for none, and the test or run that covers it. Bench runs are the ``+test=`` runs of
-``tb/ebe_tb.sv``. Rows marked *routed* need a routed layout and are covered in the first routed pass.
+``tb/ebe_tb.sv``. Runs are those of ``runs/runs.csv``.
 
 First review
 ------------
@@ -42,7 +42,8 @@ First review
      - Lane 0 needs columns held at lanes 26 to 31, so 156 bits cross 128 um
      - Each slot's window is formed from the spine's two words as ``LANES + 12`` columns, so the six columns on
        either side sit beside lane 0 and the last lane
-     - placement congestion map and the spine's longest wires, first placement run record
+     - run ``signoff32``: global routing leaves 3 gcell edges one track over the reserve, none at the spine's
+       ends (``runs/clean_routing.rst``)
    * - 4
      - A registered ``out_ready`` drops or repeats beats
      - high
@@ -57,7 +58,9 @@ First review
      - An early macro clock of 50 ps at SS is about 28 ps at FF, against 55 + 8 ps of hold
      - Lead sized at FF (at least 50 ps, about 90 ps at SS), setup into the macros rechecked (about 540 ps at
        SS), hold cells in the channels as fallback
-     - *routed*: hold at FF and TT on register-to-macro paths in the first routed sign-off run
+     - run ``signoff32``: hold met in both modes at SS, TT and FF (worst +5.9 ps at FF); the macros lead their
+       drivers by 66.8 to 78.5 ps at FF between late arrivals, 40.7 ps at least from the early-derated clocks
+       (``runs/macro_clock_lead.rst``)
    * - 6
      - The test access port reset needs ``tck``
      - high
@@ -65,8 +68,8 @@ First review
        from all ones BIST starts and the workload hangs
      - Controller, instruction register, BIST request and the ``tck`` copies use asynchronously cleared flops,
        kept off the chains
-     - bench ``reset`` (``trst_n`` with ``tck`` stopped); four-state reset simulation and gate simulation from
-       all ones (*routed*)
+     - bench ``reset`` (``trst_n`` with ``tck`` stopped); the four-state reset check on the final netlist;
+       gate simulation of every bench run from all ones on the final netlist in run ``signoff32``
    * - 7
      - ``in_ready`` accepts a word at the first edge of a core reset
      - high
@@ -104,14 +107,15 @@ First review
        M6 before straps
      - No bus crosses more than one macro column; the distance macros stand in rows along the lane field's
        edges with vertical escape
-     - global-route congestion map of the first placement run
+     - run ``signoff32``: global-route overflow of 3 gcell edges, zero router violations; bus counts per layer in
+       ``doc/flow.rst``
    * - 12
      - Macro power is counted above the specified figures
      - medium
      - Run-time views that keep the kit's leakage and pin energy count a line macro at about 2.05 mW against
        1.6
      - Every power value is removed from the run-time macro views
-     - *routed*: sign-off power report, macro power 36.8 mW
+     - run ``signoff32``: macro power 36.9 mW on the workload, against 12 x 1.6 + 8 x 2.2 = 36.8 mW
 
 Second review
 -------------

@@ -397,6 +397,48 @@ can cross a macro column east to west on M6 alone, so no bus crosses more than o
 the macros that are too short for taps are blocked. The macro field and the spine are the congested region, so
 the floorplan is judged on the global router's congestion map before detailed routing.
 
+Outline at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~
+
+At 32 lanes synthesis gives 38,041 cells with 5,294 um2 of cell area, 5,802 um2 once every flop is counted at
+the size of its scan twin. With the macro area this is ``(5,802 + 6,581) / 0.62 = 19,972 um2`` of core, which
+rounds to whole rows and sites as a core of 179.712 x 110.700 um (19,894 um2). With a margin of 2.16 um for
+the pins the die is 184.032 x 115.020 um (21,167 um2), 1.600 to 1. The core is under 131 um tall, so the line
+macros stand in three columns of four. At 16 lanes the core would be about 170 x 105 um.
+
+Bus counts per layer
+~~~~~~~~~~~~~~~~~~~~
+
+The line macros' columns are the only cut that a bus crosses above a macro, and only M6 runs east to west
+there. A column of four macros is 86.7 um tall, which gives 1,355 M6 tracks at the 0.064 um pitch, and about
+1,260 once the M6 straps (a pair every 10.8 um) are left out. The other column cuts are free of macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cut
+     - wires
+     - layer
+     - share of the free tracks
+   * - over the middle column
+     - 256 captured read bits of the western column, 64 bits of the systolic write from the western column,
+       about 44 BIST wires: about 364
+     - M6
+     - 29%
+   * - over the eastern column
+     - 512 captured read bits of the two western columns, 64 bits of the systolic write from the middle
+       column, about 88 BIST wires: about 664
+     - M6
+     - 53%
+   * - from a distance macro into its lane groups
+     - 64 read bits, 64 write bits, 14 address bits, 2 enables and 11 BIST wires: 155 a macro
+     - M5 and M7, north or south
+     - crosses no macro
+
+Two columns of six would have cut the crossing to one column, but need a core at least 131 um tall. The
+global router's map of the signed-off layout has 3 gcell edges one track over its reserve and none over the
+line macro columns.
+
 Power grid
 ----------
 

@@ -89,6 +89,10 @@ $(FLOW_BUILD)/7_global_place.odb: $(STAMPS)/7_global_place.sha256 $(FLOW_BUILD)/
 $(FLOW_BUILD)/8_stitch.odb: $(STAMPS)/8_stitch.sha256 $(FLOW_BUILD)/7_global_place.odb
 	$(call pnr_run,flow/scan_stitch.tcl,$(FLOW_BUILD)/8_stitch.log)
 
+# Chain order, written by the stitching stage
+$(FLOW_BUILD)/scan_chains.txt: $(FLOW_BUILD)/8_stitch.odb
+	test -f $@
+
 $(FLOW_BUILD)/9_place.odb: $(STAMPS)/9_place.sha256 $(FLOW_BUILD)/8_stitch.odb
 	$(call pnr_run,flow/place.tcl,$(FLOW_BUILD)/9_place.log)
 
