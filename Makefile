@@ -28,7 +28,7 @@ function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # Constraints and taps on the placed layout
-early: $(FLOW_BUILD)/9_place.odb
+early: $(FLOW_BUILD)/9_place.odb $(VIEWS)/macros.stamp
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/9_place.def --out build/signoff/early
 
 # Whole sign-off of the routed layout, then the project's own checks

@@ -6,6 +6,8 @@ include tools/checks.mk
 CHECK_BUILD ?= build/checks
 CHECK_STAGE ?= 13_final
 CHECK_LATENCY_STAGE ?= $(CHECK_STAGE)
+# The spoiled copy has unrouted clock buffers, which extraction refuses, so it is taken before routing
+CHECK_LATENCY_BAD_STAGE ?= 10_cts
 CHECK_LATENCY_PS ?= 380
 
 # Frozen die as "WIDTH HEIGHT" in um, once the outline is frozen
@@ -68,7 +70,7 @@ check-latency: $(FLOW_BUILD)/$(CHECK_LATENCY_STAGE).odb scripts/clock_latency.tc
 	CHECK_DB=$< CHECK_SDC=$(FLOW_SDC) CHECK_LATENCY_PS=$(CHECK_LATENCY_PS) FLOW_THREADS=$(CHECK_THREADS) \
 		$(call check_pnr,scripts/clock_latency.tcl,$(CHECK_BUILD)/latency/$(CHECK_LATENCY_STAGE).log,clock_latency)
 
-check-latency-bad: $(FLOW_BUILD)/$(CHECK_LATENCY_STAGE).odb scripts/clock_latency.tcl scripts/clock_latency_spoil.tcl
+check-latency-bad: $(FLOW_BUILD)/$(CHECK_LATENCY_BAD_STAGE).odb scripts/clock_latency.tcl scripts/clock_latency_spoil.tcl
 	mkdir -p $(CHECK_BUILD)/latency/bad
 	CHECK_DB=$< CHECK_SPOILED_DB=$(CHECK_BUILD)/latency/bad/spoiled.odb FLOW_THREADS=$(CHECK_THREADS) \
 		$(call check_pnr,scripts/clock_latency_spoil.tcl,$(CHECK_BUILD)/latency/bad/spoil.log,clock_latency_spoil)
