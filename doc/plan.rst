@@ -354,9 +354,16 @@ Scan and clock gates
 
 Sixteen chains of balanced length are stitched by placement after the first global placement, with
 ``scan_en`` on its own buffer tree. No chain ends on a synchronizer's first stage. The scan ports stand in the
-RTL, with ``scan_out`` tied low until the chains are stitched. Clock gates (``ICGx1``, through
+RTL, with ``scan_out`` tied low until the chains are stitched. The stitching drives each ``scan_out`` through an
+AND with ``test_mode`` and a buffer, so the port stays low in function. Clock gates (``ICGx1``, through
 ``ebe_clock_gate``) sit at each group of eight lanes, at the configuration registers and at the test logic, with
 their test enable on ``scan_en``.
+
+At 32 lanes the chains hold 6,934 flops, 433 or 434 each. The 71 flops of the test access port stay off the
+chains. Thirty-two of them (controller, instruction register, BIST request, armed flag and the copies of done
+and the fail map) are asynchronously cleared by ``trst_n``, which no scan flop of the kit supports. The other 39
+run on ``tck`` directly, not through the clock multiplexer, so in a chain they would meet the core's flops across
+two clock trees. The testbench tests all of them on the final netlist through the test access port.
 
 Memory BIST
 ~~~~~~~~~~~
@@ -465,6 +472,7 @@ LVT as the main flavour.
 Clock tree
 ~~~~~~~~~~
 
+The block is one flat level, so there is no hierarchy to time flat: sign-off times the whole layout at once.
 Every sink, macros included, has an insertion delay of at most 380 ps at SS. The macro view is typical-only, so
 its 50 ps hold time (55 ps with the derate) and the 8 ps hold uncertainty apply at every corner, while a lead
 made of buffer delay shrinks to about 0.56 of its SS value at FF. The macros' clock branch therefore arrives
