@@ -99,3 +99,11 @@ DRC deck ran on 46 of the 228 windows of the die. Timing into and out of the mac
 views, and their power on the specified figures, so those are estimates. The macros' clock lead on the routed
 and extracted layout is 66.8 to 78.5 ps at FF and 130.8 to 140.2 ps at SS between late arrivals, and 40.7 to
 51.7 ps at FF from the early-derated clocks of the registers that drive them.
+
+The whole run was repeated with ``make signoff-record`` after a rebuild of the clock tree and later stages from
+the committed files (commit ``b3cfe7e``, a build identical to a fresh clone's): ``SIGNOFF PASS
+ebe: 28 passed``, with every recorded figure unchanged. The project's own checks on that layout
+(``make checks checks-bad``) pass: no control output unknown after reset on the RTL, the synthesized and the
+final netlist; all 16 chains shift with their lengths (433 and 434) and polarities; insertion delay 250.6 to
+274.8 ps at the registers and 142.3 to 146.3 ps at the macros; SLVT 15.1% of 44,348 cells; aspect 1.600; the
+final netlist equal to the RTL in 36 s. Each check fails on its spoiled input.
