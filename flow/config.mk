@@ -12,7 +12,7 @@ FLOW_THREADS ?= 8
 FLOW_SDC ?= constraints/ebe_func.sdc
 FLOW_SHIFT_SDC ?= constraints/ebe_shift.sdc
 
-# Platform and helpers
+# Platform and programs
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
 OPENROAD ?= openroad
