@@ -293,8 +293,8 @@ A beat leaves once the window of its last pixel is complete. At the full input r
 the last pixels of a slot 0 comes ``64/LANES`` cycles after the word that completes its first pixels, so every
 pixel leaves within 12 + 2 = 14 cycles of the word that completes its own window at 32 lanes and within 16 at 16
 lanes. The requirement's bound is 20. The distance lanes need one stage, since their widest path is a 6-bit
-priority encoder, an adder and a compare. The budget of the plan (three stages, 14 cycles in all) would add two
-cycles of pure delay registers.
+priority encoder, an adder and a compare. Three stages, as first budgeted, would only have added two cycles of
+delay registers.
 
 Two cases cannot meet the bound for every pixel with 256 aligned beats a row. Under a gap in the input inside a
 row (a pause of the rasterizer, or a configuration packet between two bitmap words), the beat waits for the word
