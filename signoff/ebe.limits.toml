@@ -70,3 +70,9 @@ min = 1.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 20
+
+# Outline fixed at RTL freeze: 184.032 x 115.020 um, 1.6 : 1, from 62% utilization of the synthesized cells
+# (flops at their scan size) and the macros
+[[goal]]
+figure = "die_area_um2"
+max = 21168
