@@ -2,6 +2,7 @@
 
 include flow/config.mk
 include tools/tools.mk
+include flow/pictures.mk
 
 export FLOW_BUILD FLOW_THREADS FLOW_SDC FLOW_HOME LANES
 
