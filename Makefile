@@ -6,6 +6,7 @@ SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/ebe.toml
 
 include flow/Makefile
+include flow/handoff.mk
 -include scripts/checks.mk
 
 .PHONY: all ci ci-function ci-layout model cases bench function early signoff signoff-record clean

@@ -1,0 +1,29 @@
+# Hand-off folder for chip integration
+
+HANDOFF_DIR ?= build/handoff
+HANDOFF_SCRATCH ?= build/handoff_scratch
+HANDOFF_RUN ?= local
+
+# Mean arrival of clk at the registers at SS, which the port budgets count from (run signoff32)
+HANDOFF_CLOCK_ARRIVAL_PS ?= 307
+
+.PHONY: handoff handoff-check handoff-check-bad
+
+# Copy the views and write the manifest
+handoff: flow-views $(FLOW_BUILD)/scan_chains.txt
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)
+	cp $(FINAL)/ebe.gds $(FINAL)/ebe.v $(FINAL)/ebe.spef $(HANDOFF_DIR)/
+	cp $(VIEWS)/ebe.lef $(VIEWS)/ebe_pins.csv $(foreach corner,$(CORNERS),$(VIEWS)/ebe_$(corner).lib) $(HANDOFF_DIR)/
+	cp constraints/ebe_func.sdc constraints/ebe_func_scan_off.sdc constraints/ebe_shift.sdc $(HANDOFF_DIR)/
+	cp $(FLOW_BUILD)/scan_chains.txt $(FLOW_BUILD)/bumps.csv $(HANDOFF_DIR)/
+	$(PYTHON) scripts/handoff_manifest.py $(HANDOFF_DIR) --run '$(HANDOFF_RUN)'
+
+# Views against each other, the plan and the port budgets
+handoff-check:
+	$(PYTHON) scripts/check_handoff.py $(HANDOFF_DIR) --clock-arrival-ps $(HANDOFF_CLOCK_ARRIVAL_PS)
+
+# The check must fail on spoiled copies of the folder
+handoff-check-bad:
+	$(PYTHON) scripts/test_check_handoff.py $(HANDOFF_DIR) --scratch $(HANDOFF_SCRATCH)/bad \
+		--clock-arrival-ps $(HANDOFF_CLOCK_ARRIVAL_PS)
