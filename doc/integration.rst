@@ -2,14 +2,16 @@ Integration notes
 =================
 
 The engine is delivered as one hardened block, ``ebe``, which you place eight times on the data-path chip, once
-for each exposure head. This page lists the views that ``make`` builds for you and what the chip must provide
-around the block. The function and the ports are specified in ``doc/plan.rst`` and ``doc/interface.rst``.
+for each exposure head. It takes the rasterizer's bitmap stream on its left edge and gives the modulator's gray
+stream on its right edge, all on one clock, ``clk``, at 740.7 ps. This page tells you how to place, feed, clock,
+reset and test it. The function and the ports are specified in ``doc/plan.rst`` and ``doc/interface.rst``.
+Every figure below comes from the signed-off layout, run ``signoff32``, unless another run is named.
 
 Views
 -----
 
-``make`` rebuilds every view from the repository and the installed tools. The figures below are those of the
-signed-off run ``signoff32``.
+``make`` rebuilds every view from the repository and the installed tools, and ``make handoff`` collects them
+into ``build/handoff`` with a manifest.
 
 .. list-table::
    :header-rows: 1
@@ -35,55 +37,320 @@ signed-off run ``signoff32``.
    * - scan chains
      - ``build/flow/scan_chains.txt`` (every chain's flops in shift order)
 
-Outline and pins
-----------------
+The tables of bumps, grid and pins on this page are generated from the bump map, the final DEF and the grid
+script by ``python3 scripts/integration_tables.py``, which also fails when the DEF's straps differ from the grid
+script or the feed points from the sign-off configuration.
 
-The die is 184.032 x 115.020 um with the core 2.16 um inside it. All pins are on M4 (left and right edges) or
-M5 (top and bottom edges). The bitmap stream enters on the left edge, the gray stream leaves on the right edge,
-``clk`` and ``rst_n`` are at the top centre, and the test pins are on the bottom edge. The block uses M1 to M7
-for signals and M8 and M9 for its power mesh, so route no chip signal over it.
+Outline and keep-outs
+---------------------
+
+The die is 184.032 x 115.020 um, with the core 2.16 um inside it on every side. The abstract blocks M1 to M9
+over the whole outline, so route no chip wire over the block. Above it you place only the eight bump pads,
+whose vias land on the block's M9 straps of their own net. The M8 straps run out to the left and right edges
+and the M9 straps to the top and bottom edges, where they form the block's supply pins. Keep chip wires of the
+other net clear of those strap ends by the layer's spacing rule.
+
+The block may be placed in R0, R180, MX or MY, all of which keep its cell rows horizontal. A rotation by 90
+degrees would turn the rows. Which of the four you choose is limited by the bump grid (see Bump grid and
+placement) and by where the pins must face.
+
+Pins
+----
+
+The bitmap stream enters on the left edge and the gray stream leaves on the right edge, both on M4. ``clk``
+and ``rst_n`` are on M5 at the top centre, and the test pins are on M5 along the bottom edge. There each
+chain's ``scan_in[i]`` and ``scan_out[i]`` sit together in the ``i``-th sixteenth of the edge, and the test
+access port's pins with ``test_mode`` and ``scan_en`` in a 12 um gap at the middle. The exact place of every pin
+is in ``build/flow/views/ebe_pins.csv``.
+
+.. include:: integration_tables.inc
+   :start-after: .. pin table
+   :end-before: .. end of tables
 
 Supply
 ------
 
-The block is fed from bumps on a 50 um grid over its whole outline, VDD and VSS alternating in a checkerboard,
-eight bumps in all. Each bump is taken as a 25 um pad, and the sign-off feeds the mesh wherever a pad covers a
-crossing of its own net's M9 and M8 straps. Align the chip's bump grid with ``build/flow/bumps.csv``. On the
-peak workload (a 45-degree line and space pattern of two pixels at full rate) the block draws 51.9 mW at SS,
-36.9 mW of it in the macros at their specified figures, and its static drop is 2.27% on VDD and 2.00% on VSS.
-At 1.25 times that power the drop is 2.84% and 2.50%, since static drop is linear in current. The
-specification's 3% at 1.25 times the peak power is for the whole path from the bump, so the chip's own drop to
-the bumps must stay within the remaining 0.16% on VDD.
+The block has one supply, VDD, with its ground VSS. On the peak workload (a 45-degree line and space pattern of
+two pixels at full rate) it draws 51.9 mW at SS and 0.63 V, which is 82 mA on each rail, and 103 mA at 1.25
+times that power. Of the 51.9 mW, 36.9 mW are in the macros.
 
-Clock and ports
----------------
+The grid is a mesh of M8 and M9 straps over the whole outline, in VDD and VSS pairs at a pitch of 6.25 um, with
+M7, M6 and M5 straps stepping down to the M1 and M2 rails. The M5 straps also cross every macro and join its M4
+supply pins. The table gives the centre of the first VDD and VSS strap of each layer from the block's origin.
 
-``clk`` runs at 740.7 ps. Its insertion delay inside the block is 250.6 to 274.8 ps at the registers and 142.3
-to 146.3 ps at the macros at SS. The mean arrival at the registers on the stream ports is 307 ps at SS, 228 ps
-at TT and 185 ps at FF; balance the chip's tree to the rasterizer and modulator blocks with these figures. Port
-budgets count from that mean arrival: the stream inputs may arrive up to 333 ps after the clock edge and the
-outputs are valid 296 ps before the next one. Every output comes straight from a register. ``out_ready`` drives
-the output register's hold select and the skid buffer's write enable directly, so keep its wire short.
+.. include:: integration_tables.inc
+   :start-after: .. grid table
+   :end-before: .. pin table
 
-``rst_n`` is synchronized inside the block on both edges. Hold it low for at least four ``clk`` cycles with
-``clk`` running. Assert ``trst_n`` at power-up. ``test_mode`` and ``scan_en`` are 0 in function.
+Bump grid and placement
+-----------------------
+
+The block is fed from the chip's bumps on a 50 um grid, VDD and VSS alternating in a checkerboard. Four columns
+and two rows of bumps fall on the outline, centred on it, and each bump is modelled as a 25 um square pad. The
+sign-off fed each net at the 64 points where a pad covers a crossing of its own net's M9 and M8 straps, 16 for
+each bump.
+
+.. include:: integration_tables.inc
+   :start-after: .. bump table
+   :end-before: .. grid table
+
+You must place the block so that each of these eight sites lies under a chip bump of the same net. In R0 this
+means that the block's origin lies 17.016 um left of and 32.510 um below a VDD bump of the chip, or (32.984,
+17.490) um right of and above a grid point. Seen from the lower left corner of the placed outline, the bump at
+(17.016, 32.510) um must be:
+
+.. list-table::
+   :header-rows: 1
+
+   * - orientation
+     - bump at (17.016, 32.510) um from the outline's lower left corner
+   * - R0, R180
+     - VDD
+   * - MX, MY
+     - VSS
+
+The outline holds four columns and two rows of bumps, both even, so a mirror about either axis swaps the parity
+and a rotation by 180 degrees keeps it. The bump positions are centred on the outline, so every one of these
+placements puts the pads exactly on the eight sites, and the signed-off drop below holds unchanged.
+
+A shift by one pitch (50 um) in either direction, or a mirror without the matching shift, swaps the parity. Every
+site then gets a bump of the other net. Because M9 straps of both nets pass under every pad (four of each), the
+bumps would still land on straps of their own net, but VDD would be fed at the four sites where the sign-off fed
+VSS and the reverse. That feed pattern was not analysed, so such a placement is not allowed without a new
+static IR run on the changed bump map. A shift that is not a multiple of 50 um moves the pads off the sites and
+is not allowed either.
+
+For the eight instances this gives these spacings between the lower left corners of neighbouring outlines:
+
+* side by side, 200 um apart (15.968 um gap) with the same parity (both in R0 or R180, or both mirrored), or
+  250 um apart with the other parity (one in R0 or R180, the other in MX or MY);
+* one above the other, 200 um apart (84.980 um gap) with the same parity, or 150 um apart (34.980 um gap) with
+  the other parity.
+
+Note that the pair of M8 and M9 straps meant to be centred on each bump row and column lies 0.8 um low and to the
+left of it. The grid script's offset places the first strap's centre line, where the bump script took it for its
+edge. As a result the outermost VSS strap on the low side of each VSS pad reaches 0.2 um past the pad's edge,
+and the sign-off still counts it as a feed point. This does not change which placements are allowed.
+
+IR drop
+-------
+
+The sign-off solved the static drop of each rail on the routed layout at SS (0.63 V), with the cell and macro
+power of the peak workload and ideal supplies at the 64 feed points of each net. Static drop is linear in the
+sink currents, so every node's drop at 1.25 times the peak power is 1.25 times its drop at the peak. The
+figures at 1.25 times are scaled in this way and not from a separate run. The limit is 3% at 1.25 times the
+peak power (18.90 mV), which is 2.4% at the peak.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - worst drop at the peak
+     - worst drop at 1.25 times
+     - where (um from the origin, layer)
+     - left of the 3% for the chip
+   * - VDD
+     - 14.30 mV, 2.27%
+     - 17.87 mV, 2.84%
+     - (118.746, 109.890), M1, between distance macros 2 and 3 at the top edge
+     - 1.03 mV, 0.16%
+   * - VSS
+     - 12.60 mV, 2.00%
+     - 15.75 mV, 2.50%
+     - (120.204, 30.240), M1, between distance macros 0 and 1 at the bottom edge
+     - 3.15 mV, 0.50%
+
+Each rail's worst node lies in the channel between two distance macros, near a bump of the other net and 47 to 59
+um from the centres of the nearest bumps of its own. The worst VDD node is above the VSS bump at (117.016, 82.510)
+um, and the worst VSS node is under the VDD bump at (117.016, 32.510) um. The 3% is for the whole path from the
+package, so the chip's own drop on the way to the bumps (package, bumps and pad vias) adds to the block's figure.
+At 1.25 times the peak power it must stay within the share in the last column, per rail.
+
+.. image:: ebe_ir_vdd.png
+   :width: 700
+
+The picture shows the VDD drop at 1.25 times the peak power over the outline, on a scale from 0 to the 3%
+limit, with the bump pads, the macros (grey, whose inside the solver does not report) and the worst node. It
+was drawn from run ``signoff32`` by ``python3 scripts/ir_map.py build/signoff/ebe --run signoff32``, which also
+prints the figures in the table.
+
+Clock
+-----
+
+``clk`` runs at 740.7 ps. Inside the block one tree behind the test clock mux reaches every register, and a
+separate early branch reaches the macros. What the chip must balance is the arrival at the registers on the
+stream ports, since only they exchange data with the rasterizer and the modulator. The table gives that
+arrival from the ``clk`` pin in sign-off run ``signoff32``, and the clock tree path arcs of the ``clk`` pin in
+the Liberty views that ``make`` writes from the same layout, at an input transition of 20 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - mean arrival at the port registers (ps)
+     - latest port register (ps)
+     - Liberty minimum and maximum clock tree path (ps)
+   * - SS
+     - 307.1
+     - 319.6
+     - 158.1, 319.2
+   * - TT
+     - 228.0
+     - 240.6
+     - 121.8, 241.8
+   * - FF
+     - 185.5
+     - 198.7
+     - 101.8, 200.3
+
+The latest port register is 12.5 to 13.2 ps behind the mean, against the 37 ps (5% of the period) that the sign-off
+allows. The latest sink of all, the maximum arc, is within the 380 ps limit at SS. The minimum arc is the macro
+branch, which has no port paths, so balance the chip's tree on the maximum arc or on the mean arrival at the port
+registers, never on the minimum arc or a mean of the two.
+
+To balance, give the block's ``clk`` pin an insertion delay equal to the mean arrival at its port registers, so
+that the chip's tree reaches it about 307 ps (at SS) ahead of the registers of the rasterizer and the modulator on
+the same tree. The block's delay is 0.74 of its SS value at TT and 0.60 at FF, so a balancing delay made of the
+kit's buffers follows it across corners better than one made of long wires. Check the balance at every corner,
+because any skew that remains between the block's port registers and their partners comes out of the port budgets
+below.
+
+The project's own latency check (``make checks``) gives 250.6 to 274.8 ps at the registers and 142.3 to 146.3 ps at
+the macros at SS on the same layout, from its own extraction. These are earlier than the sign-off's figures, and
+the cause of the difference has not been traced, so use the figures in the table.
+
+In function ``tck`` reaches the registers on the test pins 72.4 ps after the ``tck`` pin at SS (54.5 ps
+at TT, 44.7 ps at FF). In scan shift the port registers hang on the core tree behind the clock mux, and their
+mean arrival is 349.0 ps at SS (261.0 ps at TT, 213.6 ps at FF).
+
+Port budgets
+------------
+
+The budgets count from the mean clock arrival at the block's port registers, not from the ``clk`` pin. An
+input delay is the latest time after that edge at which an input settles, and an output delay is the time
+before the next edge that the chip needs for an output. The minimum delays are 0, so an input may change no
+earlier than the edge, and an output changes no earlier than the edge either.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - mode
+     - budget
+   * - ``in_valid``, ``in_data``, ``in_cfg``, ``in_sof``, ``in_eof``, ``out_ready``
+     - function
+     - input delay 333 ps against ``clk``
+   * - ``in_ready``, ``out_valid``, ``out_data``, ``out_status``, ``out_sol``, ``out_eol``, ``out_sof``,
+       ``out_eof``
+     - function
+     - output delay 296 ps against ``clk``, so outputs are valid 444.7 ps after the edge at the latest
+   * - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - function
+     - 333 ps in, 296 ps out against ``clk``
+   * - ``rst_n``
+     - function
+     - asynchronous, at most 740.7 ps from the pin to the synchronizer
+   * - ``tms``, ``tdi``, ``tdo``
+     - function
+     - 3,000 ps in and out against ``tck``
+   * - ``trst_n``
+     - function
+     - asynchronous, at most 3,000 ps from the pin to the test access port
+   * - every port
+     - scan shift
+     - 3,000 ps in and out against ``tck`` (30% of its period)
+
+Every output comes straight from a register. ``out_ready`` drives the output register's hold select and the skid
+buffer's write enable directly, so keep its wire from the modulator short.
+
+Resets and their order
+----------------------
+
+``rst_n`` resets the core and ``trst_n`` the test access port, and a reset of one leaves the other running. Their
+effect at the ports is specified in ``doc/interface.rst``. What the chip must do is:
+
+1. Hold ``test_mode`` and ``scan_en`` low whenever the block is not under test.
+2. Assert ``trst_n`` at power-up. It acts at once, with or without ``tck``.
+3. Hold ``rst_n`` low for at least four ``clk`` cycles with ``clk`` running. It is synchronized inside the
+   block, so it may rise and fall at any time.
+4. Release the two in either order. A BIST request that powers up high is not taken, because the core takes
+   only a rising edge of the request after its reset.
+5. After ``rst_n`` rises, send the configuration packets again before the first frame, because a core reset
+   restores the default configuration. ``in_ready`` rises one cycle after the core leaves reset at the
+   earliest, and the first bitmap word must carry ``in_sof``.
+
+A core reset in mid-traffic drops the frame in flight. The eight instances synchronize their own resets, so they
+may share one ``rst_n`` or have one each. In ``test_mode`` the synchronizer is bypassed, and ``rst_n`` drives the
+core reset directly under scan control.
 
 Test
 ----
 
-In scan shift ``test_mode`` and ``scan_en`` are 1 and every register runs on ``tck`` (10 ns). The sixteen chains
-hold 433 or 434 flops each, between ``scan_in[i]`` and ``scan_out[i]``. Because the kit's scan flops have only
-an inverted output, some chains invert: ``build/flow/scan_chains.txt`` gives each chain's order, and the scan
-shift check (``make check-scan``) the polarity of each. ``scan_out`` is low in function. The 71 flops of the
-test access port are not on the chains; it is tested through its own pins.
+In scan shift ``test_mode`` and ``scan_en`` are 1 and every register runs on ``tck``, at up to 100 MHz. The
+sixteen chains hold 433 or 434 flops each (6,934 in all), between ``scan_in[i]`` and ``scan_out[i]``. The kit's
+scan flops have only an inverted output, so some chains invert. ``build/flow/scan_chains.txt`` gives each
+chain's order, and the scan shift check (``make check-scan``) the polarity of each. ``scan_out`` is low in
+function. The clock gates take ``scan_en`` as their test enable. The 71 flops of the test access port are not on
+the chains and are tested through its own pins.
 
-The test access port follows IEEE 1149.1. IDCODE is ``0x1EB5E001``, whose manufacturer field is 0 and is yours to
-set in ``rtl/ebe_tap.sv``. Memory BIST is requested through BIST_CTRL and read through BIST_STATUS, as
-``doc/interface.rst`` describes. A run takes about 1,300 ``clk`` cycles and starts only between frames.
+The test access port follows IEEE 1149.1, with a 4-bit instruction register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instruction
+     - code
+     - data register
+   * - IDCODE
+     - ``0001``
+     - 32 bits, ``0x1EB5E001``, selected by Test-Logic-Reset
+   * - BIST_CTRL
+     - ``1000``
+     - 1 bit, the BIST request
+   * - BIST_STATUS
+     - ``1001``
+     - 21 bits, read only: bit 0 done, bit ``1 + k`` the fail bit of macro ``k``
+   * - BYPASS
+     - ``1111`` and every other code
+     - 1 bit
+
+All eight instances return the same IDCODE. Its manufacturer field is 0 and is set in ``rtl/ebe_tap.sv``, but
+that changes the netlist, so a new value needs a new layout and sign-off of the block. You can chain the eight
+ports from ``tdo`` to ``tdi`` with shared ``tck``, ``tms`` and ``trst_n``, which gives 32 instruction bits.
+
+Memory BIST runs March C- over all twenty macros in parallel at ``clk`` and takes about 1,300 cycles. To run it:
+
+1. Write 1 into BIST_CTRL while it holds 0. If it holds 1 from an earlier run, write 0 first.
+2. The core starts the run only when it is idle between frames. ``in_ready`` goes low when the current
+   frame's ``in_eof`` word is taken, or at once between frames, and stays low until the run ends.
+3. Read BIST_STATUS. Done is 1 when the run has ended, and a 1 in the map marks a failed or unfinished macro
+   (macros 0 to 11 are the line macros, 12 to 19 the distance macros).
+4. The next bitmap word after the run must carry ``in_sof``.
+
+Only function and scan shift are signed-off modes. Capture, with ``test_mode`` high and ``scan_en`` low, is not
+timed as a mode of its own, and no test patterns or fault coverage are delivered.
 
 Estimates
 ---------
 
-The macros' timing views are typical-only and their power is the specified figure, so timing into and out of
-the macros, the power and the IR drop are estimates. The DRC deck of the kit was run on 46 of the 228 windows of
-the die.
+The macros have typical-only timing views, which the constraints derate by 10% at every corner. Timing into and
+out of the macros, including the macros' hold at FF, therefore rests on that view. The macros' power is their
+specified figure (1.6 mW for a line macro, 2.2 mW for a distance macro, 36.8 mW in all), with every power value
+of the kit's views taken out. The sign-off counted 1.6015 to 1.6149 mW on each line macro and 2.2000 to 2.2001
+mW on each distance macro, 36.9 mW in all. The activity comes from a simulation without cell delays, so glitch
+power is left out. The power, the IR drop and the figures at 1.25 times the peak power are therefore estimates.
+
+What was not run
+----------------
+
+* The kit's DRC deck ran on 46 of the 228 windows of the die, a sample drawn by the sign-off command.
+* The kit has no LVS deck. The sign-off traced the GDS's metal and vias to the cells' pins and extracted no
+  device. No other LVS was run.
+* The kit has no antenna rules, so no antenna check was made.
+* The macros are black boxes in the GDS, the DRC and the LVS, with only their outline and pins.
+* The macro timing views are typical-only, so no slow or fast macro timing exists.
+* Only the static drop was analysed, with ideal supplies at the feed points. Dynamic drop, the chip's drop and the
+  other bump parity were not analysed. Currents for electromigration were written but not judged against a limit.
+* The reset of the test access port (``trst_n``) is listed with its reason in the crossing check and is
+  covered only by the testbench.
+* Scan capture was not timed and no test patterns were generated.
