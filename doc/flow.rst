@@ -72,7 +72,10 @@ beside a kept build folder therefore redoes nothing, and a clean one rebuilds ev
      - ``11_global_route``, ``reports/congestion.rpt``
    * - fill and detailed routing
      - ``flow/route.tcl``
-     - ``12_route``, ``reports/route_drc.rpt``
+     - ``12_route``, ``reports/route_drc.rpt``, ``reports/11_global_route.guide``
+   * - post-route ECO, scan shift then function
+     - ``flow/eco.tcl``
+     - ``12_eco_shift``, ``12_eco``, the lines ``eco:`` of ``12_eco_shift.log`` and ``12_eco_func.log``
    * - final checks, netlist, parasitics
      - ``flow/final.tcl``
      - ``13_final``, ``final/ebe.v``, ``final/ebe.spef``, ``final/ebe_func.sdc``,
@@ -90,6 +93,12 @@ macro area, divided by the utilization of 0.62. The macro area is
 of 2.16 um around the core for the pins. ``flow/floorplan.py`` solves for the die height, rounds the core to
 whole rows (0.27 um) and sites (0.054 um), and prints the result. The core therefore lands within a few square
 microns of the target, and the die's aspect within 0.001 of 1.6.
+
+The outline was fixed at RTL freeze at 184.032 x 115.020 um for 32 lanes (``FROZEN_DIE`` in
+``flow/config.mk``), and ``flow/floorplan.py`` now takes that die as given and prints the share of the core that
+the synthesized cells and the macros take (0.622). The floorplan check (``make flow-check``, in CI) and the
+layout check (``make check-layout``) fail if the die differs from it. Another lane count still derives its own
+outline from the utilization.
 
 Macros
 ------
@@ -266,6 +275,23 @@ in reserve, and the stage repairs setup and hold on the global routes. The conge
 (``reports/congestion.rpt``) is judged before detailed routing: it lists each gcell edge that is over its
 reserved capacity. Every row is filled with fill and decap cells of the three flavours before detailed routing,
 and the taps stay.
+
+Post-route ECO
+--------------
+
+The ECO stage (``flow/eco.tcl``) runs on the routed database twice, first with the scan shift constraints and
+then with the function constraints, so that function timing is the last that a repair answers. Each session
+extracts the routed wires, times SS and FF, and counts slew, capacitance and fanout violations. If setup slack
+is under ``ECO_SETUP_MARGIN_PS`` (0), hold slack under ``ECO_HOLD_MARGIN_PS`` (2), or any limit is broken, it
+removes the fill, repairs by sizing and buffering alone, legalizes the new and resized cells with every other
+cell locked where it stands, takes the wires off each net whose pins changed or moved, routes those nets again
+globally and in detail, and puts the fill back. Each session ends with a line ``eco:`` that gives the slack
+before and after and the cells added, resized and removed, or says that nothing changed. A later functional or
+metal-only ECO starts from ``12_eco``.
+
+The repair path was run once on the routed database with both margins at 12 ps, to see it work: hold repair
+added 1,096 cells and sized 233 at 96 failing endpoints, 2,666 nets were routed again with no router violation in
+about 20 s on eight threads, and hold at FF went from 6.7 to 14.5 ps. That trial was not kept.
 
 The final stage checks placement, supplies, wiring and the router's rules on the routed database, writes it as
 ``13_final`` (the DEF that sign-off reads) before parasitic extraction, then extracts, times both corners and

@@ -17,7 +17,7 @@ FINAL := $(FLOW_BUILD)/final
 CORNERS := slow typical fast
 
 .PHONY: flow-synth flow-floorplan flow-place flow-picture flow-early flow-check flow-check-test flow-cts \
-	flow-global-route flow-route flow-final flow-gds flow-summary-check flow-summary-check-test flow-ci \
+	flow-global-route flow-route flow-eco flow-final flow-gds flow-summary-check flow-summary-check-test flow-ci \
 	flow-macro-views flow-abstract flow-liberty flow-views flow-readme-picture flow-clean FORCE
 
 flow-synth: $(FLOW_BUILD)/synth/ebe.v
@@ -27,6 +27,7 @@ flow-picture: $(FLOW_BUILD)/place.png
 flow-cts: $(FLOW_BUILD)/10_cts.odb
 flow-global-route: $(FLOW_BUILD)/11_global_route.odb
 flow-route: $(FLOW_BUILD)/12_route.odb
+flow-eco: $(FLOW_BUILD)/12_eco.odb
 flow-final: $(FLOW_BUILD)/13_final.odb
 flow-gds: $(FINAL)/ebe.gds
 flow-macro-views: $(VIEWS)/macros.stamp
@@ -43,12 +44,14 @@ $(STAMPS)/%.sha256: FORCE
 STAGE_INPUTS_synth := $(RTL_FILES) $(RTL_SOURCES) $(SYNTH_SCRIPT) $(FLOW_SDC)
 STAGE_SETTINGS_synth := LANES=$(LANES) SYNTH_EFFORT=$(SYNTH_EFFORT)
 STAGE_INPUTS_plan := flow/floorplan.py flow/pins.py flow/bumps.py
-STAGE_SETTINGS_plan := LANES=$(LANES)
+STAGE_SETTINGS_plan := LANES=$(LANES) FROZEN_DIE=$(FROZEN_DIE)
 $(foreach stage,2_floorplan:floorplan 3_pins:pins 4_taps:taps 5_grid:grid 6_scan:scan_swap \
 	7_global_place:global_place 8_stitch:scan_stitch 9_place:place 10_cts:cts 11_global_route:global_route \
 	12_route:route 13_final:final,\
 	$(eval STAGE_INPUTS_$(word 1,$(subst :, ,$(stage))) := flow/$(word 2,$(subst :, ,$(stage))).tcl $(FLOW_COMMON)))
 STAGE_INPUTS_10_cts += flow/shift_hold.tcl $(FLOW_SHIFT_SDC)
+STAGE_INPUTS_12_eco := flow/eco.tcl $(FLOW_COMMON) $(FLOW_SHIFT_SDC)
+STAGE_SETTINGS_12_eco := ECO_SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS) ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS)
 
 # Synthesis
 $(FLOW_BUILD)/synth/ebe.v: $(STAMPS)/synth.sha256
@@ -59,7 +62,7 @@ $(FLOW_BUILD)/synth/ebe.v: $(STAMPS)/synth.sha256
 # Outline, macro plan, pins and bump map
 $(FLOW_BUILD)/plan.tcl: $(FLOW_BUILD)/synth/ebe.v $(STAMPS)/plan.sha256
 	$(PYTHON) flow/floorplan.py --netlist $< $(foreach lef,$(PLAN_LEFS),--lef $(lef)) \
-		--lanes $(LANES) --json $(FLOW_BUILD)/plan.json --tcl $@
+		--lanes $(LANES) $(if $(FROZEN_DIE),--frozen-die $(FROZEN_DIE)) --json $(FLOW_BUILD)/plan.json --tcl $@
 
 $(FLOW_BUILD)/pins.tcl: $(FLOW_BUILD)/plan.tcl
 	$(PYTHON) flow/pins.py --plan $(FLOW_BUILD)/plan.json --tcl $@
@@ -107,8 +110,18 @@ $(FLOW_BUILD)/11_global_route.odb: $(STAMPS)/11_global_route.sha256 $(FLOW_BUILD
 $(FLOW_BUILD)/12_route.odb: $(STAMPS)/12_route.sha256 $(FLOW_BUILD)/11_global_route.odb
 	$(call pnr_run,flow/route.tcl,$(FLOW_BUILD)/12_route.log)
 
+# Post-route ECO on extracted wires, scan shift first and function last, so that function timing is the last
+# that a repair answers
+ECO_ENV = FLOW_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN_PS) FLOW_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN_PS)
+$(FLOW_BUILD)/12_eco.odb: $(STAMPS)/12_eco.sha256 $(FLOW_BUILD)/12_route.odb
+	$(ECO_ENV) FLOW_ECO_MODE=shift FLOW_ECO_FROM=12_route FLOW_ECO_TO=12_eco_shift FLOW_SDC=$(FLOW_SHIFT_SDC) \
+		$(call pnr_run,flow/eco.tcl,$(FLOW_BUILD)/12_eco_shift.log)
+	$(ECO_ENV) FLOW_ECO_MODE=func FLOW_ECO_FROM=12_eco_shift FLOW_ECO_TO=12_eco \
+		$(call pnr_run,flow/eco.tcl,$(FLOW_BUILD)/12_eco_func.log)
+	grep -h '^eco:' $(FLOW_BUILD)/12_eco_shift.log $(FLOW_BUILD)/12_eco_func.log
+
 # Final database, netlist, constraints, parasitics and summary
-$(FLOW_BUILD)/13_final.odb: $(STAMPS)/13_final.sha256 $(FLOW_BUILD)/12_route.odb
+$(FLOW_BUILD)/13_final.odb: $(STAMPS)/13_final.sha256 $(FLOW_BUILD)/12_eco.odb
 	$(call pnr_run,flow/final.tcl,$(FLOW_BUILD)/13_final.log)
 	grep '^final:' $(FLOW_BUILD)/13_final.log
 
@@ -138,11 +151,13 @@ flow-early: $(FLOW_BUILD)/9_place.odb
 
 # Floorplan targets on the placed layout
 flow-check: $(FLOW_BUILD)/9_place.odb
-	$(PYTHON) scripts/check_floorplan.py --def $(FLOW_BUILD)/9_place.def --plan $(FLOW_BUILD)/plan.json
+	$(PYTHON) scripts/check_floorplan.py --def $(FLOW_BUILD)/9_place.def --plan $(FLOW_BUILD)/plan.json \
+		$(if $(FROZEN_DIE),--frozen $(FROZEN_DIE))
 
 # The floorplan check must fail on spoiled copies of the placed layout
 flow-check-test: $(FLOW_BUILD)/9_place.odb
-	$(PYTHON) scripts/test_check_floorplan.py --def $(FLOW_BUILD)/9_place.def --plan $(FLOW_BUILD)/plan.json
+	$(PYTHON) scripts/test_check_floorplan.py --def $(FLOW_BUILD)/9_place.def --plan $(FLOW_BUILD)/plan.json \
+		$(if $(FROZEN_DIE),--frozen $(FROZEN_DIE))
 
 # Router violations, wiring, supplies, placement and slack of the final stage against the open items
 flow-summary-check: $(FLOW_BUILD)/13_final.odb

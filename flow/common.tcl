@@ -48,6 +48,14 @@ set dont_use_cells {
     ICGx2_* ICGx2p67DC_* ICGx3_* ICGx4_* ICGx4DC_* ICGx5_* ICGx5p33DC_* ICGx6p67DC_* ICGx8DC_*
 }
 
+# Fillers of every threshold flavour, each with its own implant
+set filler_masters {}
+foreach vt {R L SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend filler_masters ${cell}_ASAP7_75t_$vt
+    }
+}
+
 # Wire values for estimates
 proc set_wire_values {} {
     global platform

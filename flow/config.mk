@@ -4,6 +4,10 @@
 RTL_FILES ?= rtl/files.f
 LANES ?= 32
 
+# Outline fixed at RTL freeze, die width and height in um; other lane counts derive theirs
+FROZEN_DIE_32 := 184.032 115.020
+FROZEN_DIE ?= $(FROZEN_DIE_$(LANES))
+
 # Build folder and threads
 FLOW_BUILD ?= build/flow
 FLOW_THREADS ?= 8
@@ -11,6 +15,10 @@ FLOW_THREADS ?= 8
 # Constraints of the flow; scan_en stays free
 FLOW_SDC ?= constraints/ebe_func.sdc
 FLOW_SHIFT_SDC ?= constraints/ebe_shift.sdc
+
+# Post-route ECO: slack to keep in hand, in ps, on extracted wires
+ECO_SETUP_MARGIN_PS ?= 0
+ECO_HOLD_MARGIN_PS ?= 2
 
 # Platform and programs
 FLOW_HOME ?= /opt/orfs/flow

@@ -2,7 +2,7 @@
 
 source flow/common.tcl
 read_corners {slow fast}
-open_stage 12_route
+open_stage 12_eco
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]

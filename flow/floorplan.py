@@ -163,7 +163,7 @@ def grid_pitch(length):
     return round(round(length / step) * step, 3)
 
 
-def plan(netlist, lefs, lanes):
+def plan(netlist, lefs, lanes, frozen=None):
     sizes = lef_sizes(lefs)
     counts = netlist_masters(netlist)
     logic, scan, macro_cells = cell_area(counts, sizes)
@@ -173,12 +173,19 @@ def plan(netlist, lefs, lanes):
         sys.exit(f"floorplan: expected 12 line and 8 distance macros, found {line_count} and {distance_count}")
 
     # Size the core from the cells with scan flops and the macros, and give the die the aspect
-    core_area = (scan + MACRO_AREA) / UTILIZATION
+    # Once the outline is frozen, the die is given and the utilization follows from it.
     margin = 2 * DIE_MARGIN
-    die_height = (margin * (ASPECT + 1) + math.sqrt((margin * (ASPECT + 1)) ** 2
-                  - 4 * ASPECT * (margin ** 2 - core_area))) / (2 * ASPECT)
-    height = snap(die_height - margin, ROW)
-    width = snap(ASPECT * (height + margin) - margin, SITE)
+    if frozen:
+        width = round(frozen[0] - margin, 3)
+        height = round(frozen[1] - margin, 3)
+        if abs(snap(width, SITE) - width) > 1e-6 or abs(snap(height, ROW) - height) > 1e-6:
+            sys.exit(f"floorplan: frozen die {frozen[0]} x {frozen[1]} um is off the site and row grid")
+    else:
+        core_area = (scan + MACRO_AREA) / UTILIZATION
+        die_height = (margin * (ASPECT + 1) + math.sqrt((margin * (ASPECT + 1)) ** 2
+                      - 4 * ASPECT * (margin ** 2 - core_area))) / (2 * ASPECT)
+        height = snap(die_height - margin, ROW)
+        width = snap(ASPECT * (height + margin) - margin, SITE)
     x0 = DIE_MARGIN
     y0 = DIE_MARGIN
     core = [x0, y0, x0 + width, y0 + height]
@@ -226,6 +233,7 @@ def plan(netlist, lefs, lanes):
         "cell_area_scan_um2": round(scan, 1),
         "macro_area_um2": round(macro_cells, 1),
         "utilization": UTILIZATION,
+        "frozen": bool(frozen),
         "aspect": round((width + margin) / (height + margin), 3),
         "die": [round(v, 3) for v in die],
         "core": [round(v, 3) for v in core],
@@ -259,14 +267,20 @@ def main():
     parser.add_argument("--lanes", type=int, default=32)
     parser.add_argument("--json", required=True)
     parser.add_argument("--tcl", required=True)
+    parser.add_argument("--frozen-die", nargs=2, type=float, metavar=("WIDTH", "HEIGHT"),
+                        help="die size in um fixed at RTL freeze, in place of the starting utilization")
     args = parser.parse_args()
 
-    result = plan(args.netlist, args.lef, args.lanes)
+    result = plan(args.netlist, args.lef, args.lanes, args.frozen_die)
     Path(args.json).write_text(json.dumps(result, indent=2) + "\n")
     write_tcl(result, args.tcl)
     x0, y0, x1, y1 = result["core"]
     print(f"floorplan: {result['cells']} cells, {result['cell_area_um2']} um2, "
           f"{result['cell_area_scan_um2']} um2 with scan flops")
+    core_area = (x1 - x0) * (y1 - y0)
+    share = (result["cell_area_scan_um2"] + result["macro_area_um2"]) / core_area
+    print(f"floorplan: {'frozen' if result['frozen'] else 'derived'} die {result['die'][2]:.3f} x "
+          f"{result['die'][3]:.3f} um, {share:.3f} of the core taken by the synthesized cells and the macros")
     print(f"floorplan: core {x1 - x0:.3f} x {y1 - y0:.3f} um, aspect {result['aspect']}, "
           f"{result['line_columns']} line macro columns, {len(result['blockages'])} row blockages")
 

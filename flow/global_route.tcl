@@ -36,4 +36,6 @@ report_checks -path_delay max -sort_by_slack -group_path_count 5 -digits 1 > $re
 report_checks -path_delay min -sort_by_slack -group_path_count 5 -digits 1 > $reports/global_route_hold_paths.txt
 puts "global_route: worst setup [format %.1f [sta::worst_slack -max]] ps, hold [format %.1f [sta::worst_slack -min]] ps"
 
+write_guides $reports/11_global_route.guide
+
 save_stage 11_global_route

@@ -6,14 +6,7 @@ open_stage 11_global_route
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # Fill every row before the wires go in
-# Each threshold flavour needs fillers of its own implant.
-set fillers {}
-foreach vt {R L SL} {
-    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-        lappend fillers ${cell}_ASAP7_75t_$vt
-    }
-}
-filler_placement $fillers
+filler_placement $filler_masters
 global_connect
 check_placement -verbose
 

@@ -13,6 +13,7 @@ UTILIZATION_TOLERANCE = 0.01
 PLACED_UTILIZATION_MAX = 0.80
 ASPECT = 1.6
 ASPECT_TOLERANCE = 0.01
+FROZEN_TOLERANCE = 0.001
 TOP_CENTRE_SPAN = 20.0
 ROW_PIECE_MIN = 2.0
 TAP_REACH = 30.0
@@ -116,9 +117,12 @@ class Checks:
             print(f"check_floorplan: FAIL {name}: {detail}")
 
 
-def check_outline(layout, plan, sizes, checks):
+def check_outline(layout, plan, sizes, checks, frozen=None):
     x0, y0, x1, y1 = layout.die
     width, height = x1 - x0, y1 - y0
+    if frozen:
+        checks.expect(abs(width - frozen[0]) <= FROZEN_TOLERANCE and abs(height - frozen[1]) <= FROZEN_TOLERANCE,
+                      "frozen outline", f"die {width:.3f} x {height:.3f} um against {frozen[0]:.3f} x {frozen[1]:.3f} um")
     checks.expect(abs(width / height - ASPECT) <= ASPECT_TOLERANCE and width > height, "aspect",
                   f"die {width:.2f} x {height:.2f} um, {width / height:.3f} with the long side horizontal")
 
@@ -299,6 +303,8 @@ def main():
     parser.add_argument("--plan", required=True)
     parser.add_argument("--flow", default="flow")
     parser.add_argument("--lef", action="append")
+    parser.add_argument("--frozen", nargs=2, type=float, metavar=("WIDTH", "HEIGHT"),
+                        help="die size in um fixed at RTL freeze")
     args = parser.parse_args()
 
     platform = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/lef"
@@ -310,7 +316,7 @@ def main():
     sizes = lef_sizes(lefs)
 
     checks = Checks()
-    check_outline(layout, plan, sizes, checks)
+    check_outline(layout, plan, sizes, checks, args.frozen)
     check_macros(layout, plan, sizes, checks)
     check_pins(layout, checks)
     check_layers(layout, args.flow, checks)

@@ -10,8 +10,8 @@ CHECK_LATENCY_STAGE ?= $(CHECK_STAGE)
 CHECK_LATENCY_BAD_STAGE ?= 10_cts
 CHECK_LATENCY_PS ?= 380
 
-# Frozen die as "WIDTH HEIGHT" in um, once the outline is frozen
-CHECK_FROZEN ?=
+# Frozen die as "WIDTH HEIGHT" in um
+CHECK_FROZEN ?= $(FROZEN_DIE)
 
 CHECK_CELLS := $(CHECK_BUILD)/cells/cells.f
 CHECK_MACROS := macros/fakeram7_128x64.v macros/fakeregfile_128x64.v

@@ -32,6 +32,14 @@ def stretch_die(text):
     return re.sub(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", square, text, count=1)
 
 
+def grow_die(text):
+    """Make the die one row taller"""
+    def taller(found):
+        x0, y0, x1, y1 = (int(v) for v in found.groups())
+        return f"DIEAREA ( {x0} {y0} ) ( {x1} {y1 + 270} )"
+    return re.sub(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", taller, text, count=1)
+
+
 def drop_taps(text):
     """Remove the taps of the first row piece in a channel beside a macro"""
     for found in re.finditer(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY \d+ STEP (\d+) \d+", text, re.M):
@@ -50,11 +58,16 @@ CASES = [
     ("square die", stretch_die, "aspect"),
     ("taps of a channel row removed", drop_taps, "row taps"),
 ]
+FROZEN_CASES = [
+    ("die one row taller than the frozen outline", grow_die, "frozen outline"),
+]
 
 
-def run(def_file, plan, flow):
-    result = subprocess.run([sys.executable, str(CHECK), "--def", str(def_file), "--plan", str(plan), "--flow", flow],
-                            capture_output=True, text=True)
+def run(def_file, plan, flow, frozen):
+    command = [sys.executable, str(CHECK), "--def", str(def_file), "--plan", str(plan), "--flow", flow]
+    if frozen:
+        command += ["--frozen"] + [str(value) for value in frozen]
+    result = subprocess.run(command, capture_output=True, text=True)
     return result.returncode, result.stdout
 
 
@@ -63,11 +76,12 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--plan", required=True)
     parser.add_argument("--flow", default="flow")
+    parser.add_argument("--frozen", nargs=2, type=float, metavar=("WIDTH", "HEIGHT"))
     args = parser.parse_args()
 
     passed = 0
     failed = 0
-    code, output = run(args.def_file, args.plan, args.flow)
+    code, output = run(args.def_file, args.plan, args.flow, args.frozen)
     if code == 0:
         passed += 1
         print("test_check_floorplan: pass: the placed layout passes")
@@ -77,11 +91,11 @@ def main():
 
     text = Path(args.def_file).read_text()
     with tempfile.TemporaryDirectory() as folder:
-        for name, spoil, expected in CASES:
+        for name, spoil, expected in CASES + (FROZEN_CASES if args.frozen else []):
             spoiled = spoil(text)
             path = Path(folder) / "spoiled.def"
             path.write_text(spoiled)
-            code, output = run(path, args.plan, args.flow)
+            code, output = run(path, args.plan, args.flow, args.frozen)
             caught = spoiled != text and code != 0 and f"FAIL {expected}:" in output
             if caught:
                 passed += 1
