@@ -409,11 +409,11 @@ def filling_thresholds(rng, present, prefix, missing):
 
 # Cases
 
-def case_workload():
+def case_workload(width=2):
     rng = np.random.default_rng(101)
     rows = 24
     y, x = np.mgrid[0:rows, 0:WIDTH]
-    bitmap = (((x + y) % 4) < 2).astype(np.uint8)
+    bitmap = (((x + y) % (2 * width)) < width).astype(np.uint8)
     bias = rng.integers(-8, 9, 32)
     bias[bias == 0] = 3
     registers = config_from_fields(bias, 3, -2).registers
@@ -650,6 +650,8 @@ def case_bist():
 
 CASE_BUILDERS = {
     "workload": case_workload,
+    "workload_w1": lambda: case_workload(1),
+    "workload_w3": lambda: case_workload(3),
     "random1": lambda: case_random(201, True),
     "random2": lambda: case_random(202, False),
     "midrow_config": case_midrow_config,

@@ -665,10 +665,18 @@ module ebe_tb;
       fail("no beat was free of backpressure, so no latency was checked");
   endtask
 
+  // The pattern of the workload may be chosen by +case, for the power of other line widths
   task automatic run_workload();
     real ratio;
+    string pattern;
+    pattern = "workload";
+    void'($value$plusargs("case=%s", pattern));
+    if (pattern.substr(0, 7) != "workload") begin
+      fail($sformatf("case %s is not a workload pattern", pattern));
+      finish_run();
+    end
     pixel_figures = 1'b1;
-    run_stream("workload", 0, 0, 1'b1);
+    run_stream(pattern, 0, 0, 1'b1);
     if (latency_skipped != 0)
       fail($sformatf("%0d beats were not held to the latency bound in the workload", latency_skipped));
     if (worst_pixel_latency > LATENCY_LIMIT)
