@@ -23,7 +23,8 @@ foreach net [$block getNets] {
 }
 if {$routed} {
     puts "clock_latency: extracting the routed layout"
-    if {[catch {extract_parasitics -ext_model_file $platform/rcx_patterns.rules} message]} {
+    # Hand the extraction to the timer at once, which otherwise times the clock without its wires
+    if {[catch {extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules} message]} {
         puts "clock_latency: FAIL extraction refused the layout: $message"
         exit 1
     }
