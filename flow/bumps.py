@@ -24,7 +24,8 @@ def axis(low, high):
 
 def strap_offset(centre, core_low):
     """Offset of the first power strap so that a pair is centred on a bump line"""
-    pair_middle = STRAP_WIDTH + STRAP_SPACING / 2
+    # The grid generator places a strap by its centre line, so the pair's middle lies half a pair pitch beyond it
+    pair_middle = (STRAP_WIDTH + STRAP_SPACING) / 2
     return round((centre - core_low - pair_middle) % STRAP_PITCH, 3)
 
 

@@ -20,7 +20,11 @@ define_pdn_grid -name core -voltage_domains CORE -starts_with POWER -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.2
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 3.0
+# The M6 straps are centred in the core, so that the top and bottom rows lie as near one as the middle rows do.
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set core_height [expr {[[[ord::get_db_block] getCoreArea] dy] / double($dbu)}]
+set m6_offset [format %.3f [expr {round(fmod($core_height - 2 * 0.288 - 0.096, 10.8) / 2.0 / 0.048) * 0.048}]]
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset $m6_offset
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.4 -pitch 10.8 -offset 2.4
 add_pdn_stripe -grid core -layer M8 -width $top_strap_width -spacing $top_strap_spacing \
     -pitch $top_strap_pitch -offset $m8_offset -extend_to_boundary
@@ -46,7 +50,6 @@ pdngen
 # The pad meets each strap under it along its whole length, so a point is put where each such strap crosses an
 # M8 strap of the same net under the pad, not at the pad's centre alone.
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 set half [expr {$bump_pad / 2.0}]
 set feeds [dict create VDD {} VSS {}]
 foreach bump $bumps {

@@ -94,11 +94,22 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     # function.
     set port [$block findBTerm "scan_out\[$chain\]"]
     set out_net [$port getNet]
+    # Synthesis may have put a port buffer behind the tie cell: remove both
     foreach iterm [$out_net getITerms] {
-        set tie [$iterm getInst]
+        set driver [$iterm getInst]
         $iterm disconnect
-        if {[string match TIE* [[$tie getMaster] getName]]} {
-            odb::dbInst_destroy $tie
+        if {[string match BUF* [[$driver getMaster] getName]]} {
+            set input_net [[$driver findITerm A] getNet]
+            odb::dbInst_destroy $driver
+            if {$input_net ne "NULL" && [llength [$input_net getITerms]] == 1} {
+                set tie [[lindex [$input_net getITerms] 0] getInst]
+                if {[string match TIE* [[$tie getMaster] getName]]} {
+                    odb::dbInst_destroy $tie
+                    odb::dbNet_destroy $input_net
+                }
+            }
+        } elseif {[string match TIE* [[$driver getMaster] getName]]} {
+            odb::dbInst_destroy $driver
         }
     }
     set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$chain"]
