@@ -454,6 +454,17 @@ straps step down to the M1 and M2 rails. The macros' M4 power pins are met by M5
 lie on a 50 um grid over the whole outline, VDD and VSS alternating in a checkerboard, each modelled as a 25 um
 pad. The points where a pad covers its own net's M9 straps are the feed points for sign-off.
 
+The peak workload is a 45-degree pattern of lines and spaces three pixels wide, ``b = ((x + y) mod 6) < 3``, at
+the full input rate, with every macro accessed every cycle. It is the narrowest 45-degree line and space that
+keeps every lane switching at full rate. A lane takes pixel ``x = 32 k + l`` in beat ``k``, so a pattern whose
+period of ``2 w`` pixels divides 32 (widths of 1, 2, 4, 8 or 16 pixels) gives each lane the same bits in every
+beat of a row, and the lanes switch only between rows. The one-pixel pattern, which is the smallest that the
+grid can draw, is of that kind, and its lines are class FLAT as well. The three-pixel pattern shifts by two
+pixels a beat, so every lane sees a new window in every cycle. Measured with the sign-off's power analysis on
+the final netlist of one layout (run record ``runs/peak_workload.rst``), the one-, two- and three-pixel
+patterns draw 52.0, 51.9 and 65.4 mW, so the three-pixel pattern is the workload on which power and IR drop
+are signed off.
+
 Static drop is linear in current, so 3% at 1.25 times the peak workload's power is 2.4% at that power, 15.1 mV
 of 0.63 V at SS. Each single-port macro counts at 1.6 mW and each two-port macro at 2.2 mW, 36.8 mW in all. The
 kit's macro Liberty also carries placeholder power, so the views given to the power analysis are run-time

@@ -409,7 +409,7 @@ def filling_thresholds(rng, present, prefix, missing):
 
 # Cases
 
-def case_workload(width=2):
+def case_workload(width=3):
     rng = np.random.default_rng(101)
     rows = 24
     y, x = np.mgrid[0:rows, 0:WIDTH]
@@ -651,7 +651,7 @@ def case_bist():
 CASE_BUILDERS = {
     "workload": case_workload,
     "workload_w1": lambda: case_workload(1),
-    "workload_w3": lambda: case_workload(3),
+    "workload_w2": lambda: case_workload(2),
     "random1": lambda: case_random(201, True),
     "random2": lambda: case_random(202, False),
     "midrow_config": case_midrow_config,

@@ -3,7 +3,8 @@
 include = "signoff/ebe.limits.toml"
 design = "design.json"
 
-# Bench run whose activity gives the power; -D workload="test=workload +case=workload_w1" measures another pattern
+# Bench run whose activity gives the power, the three-pixel pattern; -D workload="test=workload +case=workload_w1"
+# measures another
 [vars]
 workload = "test=workload"
 
