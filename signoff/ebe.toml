@@ -75,5 +75,5 @@ reason = "held stable while done is high; loaded into u_tap.fail_copy only on th
 # Feed points where each M9 strap under a bump's 25 um pad crosses an M8 strap of its net (flow/grid.tcl)
 [power]
 workload = "$workload"
-sources.VDD = [["M9", 8.566, 24.060], ["M9", 8.566, 30.310], ["M9", 8.566, 36.560], ["M9", 8.566, 42.810], ["M9", 14.816, 24.060], ["M9", 14.816, 30.310], ["M9", 14.816, 36.560], ["M9", 14.816, 42.810], ["M9", 21.066, 24.060], ["M9", 21.066, 30.310], ["M9", 21.066, 36.560], ["M9", 21.066, 42.810], ["M9", 27.316, 24.060], ["M9", 27.316, 30.310], ["M9", 27.316, 36.560], ["M9", 27.316, 42.810], ["M9", 108.566, 24.060], ["M9", 108.566, 30.310], ["M9", 108.566, 36.560], ["M9", 108.566, 42.810], ["M9", 114.816, 24.060], ["M9", 114.816, 30.310], ["M9", 114.816, 36.560], ["M9", 114.816, 42.810], ["M9", 121.066, 24.060], ["M9", 121.066, 30.310], ["M9", 121.066, 36.560], ["M9", 121.066, 42.810], ["M9", 127.316, 24.060], ["M9", 127.316, 30.310], ["M9", 127.316, 36.560], ["M9", 127.316, 42.810], ["M9", 58.566, 74.060], ["M9", 58.566, 80.310], ["M9", 58.566, 86.560], ["M9", 58.566, 92.810], ["M9", 64.816, 74.060], ["M9", 64.816, 80.310], ["M9", 64.816, 86.560], ["M9", 64.816, 92.810], ["M9", 71.066, 74.060], ["M9", 71.066, 80.310], ["M9", 71.066, 86.560], ["M9", 71.066, 92.810], ["M9", 77.316, 74.060], ["M9", 77.316, 80.310], ["M9", 77.316, 86.560], ["M9", 77.316, 92.810], ["M9", 158.566, 74.060], ["M9", 158.566, 80.310], ["M9", 158.566, 86.560], ["M9", 158.566, 92.810], ["M9", 164.816, 74.060], ["M9", 164.816, 80.310], ["M9", 164.816, 86.560], ["M9", 164.816, 92.810], ["M9", 171.066, 74.060], ["M9", 171.066, 80.310], ["M9", 171.066, 86.560], ["M9", 171.066, 92.810], ["M9", 177.316, 74.060], ["M9", 177.316, 80.310], ["M9", 177.316, 86.560], ["M9", 177.316, 92.810]]
-sources.VSS = [["M9", 55.116, 20.610], ["M9", 55.116, 26.860], ["M9", 55.116, 33.110], ["M9", 55.116, 39.360], ["M9", 61.366, 20.610], ["M9", 61.366, 26.860], ["M9", 61.366, 33.110], ["M9", 61.366, 39.360], ["M9", 67.616, 20.610], ["M9", 67.616, 26.860], ["M9", 67.616, 33.110], ["M9", 67.616, 39.360], ["M9", 73.866, 20.610], ["M9", 73.866, 26.860], ["M9", 73.866, 33.110], ["M9", 73.866, 39.360], ["M9", 155.116, 20.610], ["M9", 155.116, 26.860], ["M9", 155.116, 33.110], ["M9", 155.116, 39.360], ["M9", 161.366, 20.610], ["M9", 161.366, 26.860], ["M9", 161.366, 33.110], ["M9", 161.366, 39.360], ["M9", 167.616, 20.610], ["M9", 167.616, 26.860], ["M9", 167.616, 33.110], ["M9", 167.616, 39.360], ["M9", 173.866, 20.610], ["M9", 173.866, 26.860], ["M9", 173.866, 33.110], ["M9", 173.866, 39.360], ["M9", 5.116, 70.610], ["M9", 5.116, 76.860], ["M9", 5.116, 83.110], ["M9", 5.116, 89.360], ["M9", 11.366, 70.610], ["M9", 11.366, 76.860], ["M9", 11.366, 83.110], ["M9", 11.366, 89.360], ["M9", 17.616, 70.610], ["M9", 17.616, 76.860], ["M9", 17.616, 83.110], ["M9", 17.616, 89.360], ["M9", 23.866, 70.610], ["M9", 23.866, 76.860], ["M9", 23.866, 83.110], ["M9", 23.866, 89.360], ["M9", 105.116, 70.610], ["M9", 105.116, 76.860], ["M9", 105.116, 83.110], ["M9", 105.116, 89.360], ["M9", 111.366, 70.610], ["M9", 111.366, 76.860], ["M9", 111.366, 83.110], ["M9", 111.366, 89.360], ["M9", 117.616, 70.610], ["M9", 117.616, 76.860], ["M9", 117.616, 83.110], ["M9", 117.616, 89.360], ["M9", 123.866, 70.610], ["M9", 123.866, 76.860], ["M9", 123.866, 83.110], ["M9", 123.866, 89.360]]
+sources.VDD = [["M9", 9.366, 24.860], ["M9", 9.366, 31.110], ["M9", 9.366, 37.360], ["M9", 9.366, 43.610], ["M9", 15.616, 24.860], ["M9", 15.616, 31.110], ["M9", 15.616, 37.360], ["M9", 15.616, 43.610], ["M9", 21.866, 24.860], ["M9", 21.866, 31.110], ["M9", 21.866, 37.360], ["M9", 21.866, 43.610], ["M9", 28.116, 24.860], ["M9", 28.116, 31.110], ["M9", 28.116, 37.360], ["M9", 28.116, 43.610], ["M9", 109.366, 24.860], ["M9", 109.366, 31.110], ["M9", 109.366, 37.360], ["M9", 109.366, 43.610], ["M9", 115.616, 24.860], ["M9", 115.616, 31.110], ["M9", 115.616, 37.360], ["M9", 115.616, 43.610], ["M9", 121.866, 24.860], ["M9", 121.866, 31.110], ["M9", 121.866, 37.360], ["M9", 121.866, 43.610], ["M9", 128.116, 24.860], ["M9", 128.116, 31.110], ["M9", 128.116, 37.360], ["M9", 128.116, 43.610], ["M9", 59.366, 74.860], ["M9", 59.366, 81.110], ["M9", 59.366, 87.360], ["M9", 59.366, 93.610], ["M9", 65.616, 74.860], ["M9", 65.616, 81.110], ["M9", 65.616, 87.360], ["M9", 65.616, 93.610], ["M9", 71.866, 74.860], ["M9", 71.866, 81.110], ["M9", 71.866, 87.360], ["M9", 71.866, 93.610], ["M9", 78.116, 74.860], ["M9", 78.116, 81.110], ["M9", 78.116, 87.360], ["M9", 78.116, 93.610], ["M9", 159.366, 74.860], ["M9", 159.366, 81.110], ["M9", 159.366, 87.360], ["M9", 159.366, 93.610], ["M9", 165.616, 74.860], ["M9", 165.616, 81.110], ["M9", 165.616, 87.360], ["M9", 165.616, 93.610], ["M9", 171.866, 74.860], ["M9", 171.866, 81.110], ["M9", 171.866, 87.360], ["M9", 171.866, 93.610], ["M9", 178.116, 74.860], ["M9", 178.116, 81.110], ["M9", 178.116, 87.360], ["M9", 178.116, 93.610]]
+sources.VSS = [["M9", 55.916, 21.410], ["M9", 55.916, 27.660], ["M9", 55.916, 33.910], ["M9", 55.916, 40.160], ["M9", 62.166, 21.410], ["M9", 62.166, 27.660], ["M9", 62.166, 33.910], ["M9", 62.166, 40.160], ["M9", 68.416, 21.410], ["M9", 68.416, 27.660], ["M9", 68.416, 33.910], ["M9", 68.416, 40.160], ["M9", 74.666, 21.410], ["M9", 74.666, 27.660], ["M9", 74.666, 33.910], ["M9", 74.666, 40.160], ["M9", 155.916, 21.410], ["M9", 155.916, 27.660], ["M9", 155.916, 33.910], ["M9", 155.916, 40.160], ["M9", 162.166, 21.410], ["M9", 162.166, 27.660], ["M9", 162.166, 33.910], ["M9", 162.166, 40.160], ["M9", 168.416, 21.410], ["M9", 168.416, 27.660], ["M9", 168.416, 33.910], ["M9", 168.416, 40.160], ["M9", 174.666, 21.410], ["M9", 174.666, 27.660], ["M9", 174.666, 33.910], ["M9", 174.666, 40.160], ["M9", 5.916, 71.410], ["M9", 5.916, 77.660], ["M9", 5.916, 83.910], ["M9", 5.916, 90.160], ["M9", 12.166, 71.410], ["M9", 12.166, 77.660], ["M9", 12.166, 83.910], ["M9", 12.166, 90.160], ["M9", 18.416, 71.410], ["M9", 18.416, 77.660], ["M9", 18.416, 83.910], ["M9", 18.416, 90.160], ["M9", 24.666, 71.410], ["M9", 24.666, 77.660], ["M9", 24.666, 83.910], ["M9", 24.666, 90.160], ["M9", 105.916, 71.410], ["M9", 105.916, 77.660], ["M9", 105.916, 83.910], ["M9", 105.916, 90.160], ["M9", 112.166, 71.410], ["M9", 112.166, 77.660], ["M9", 112.166, 83.910], ["M9", 112.166, 90.160], ["M9", 118.416, 71.410], ["M9", 118.416, 77.660], ["M9", 118.416, 83.910], ["M9", 118.416, 90.160], ["M9", 124.666, 71.410], ["M9", 124.666, 77.660], ["M9", 124.666, 83.910], ["M9", 124.666, 90.160]]
