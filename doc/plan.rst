@@ -395,8 +395,12 @@ The line macros stand in columns beside the window spine with their pin edges fa
 least about 131 um tall, otherwise three columns of four (86.4 um). The distance macros stand in two rows of
 four along the bottom and top edges of the lane field, pins facing east, macros 0, 1, 4 and 5 at the bottom and
 2, 3, 6 and 7 at the top, so that their buses leave on M5 and M7 into the lane groups that they serve and cross
-no macro. The lanes are horizontal stripes in pixel order, lane 0 at the bottom, distance logic on the west and
-bias logic on the east. The framer sits at the right edge beside the output pins. Test pins and ``ebe_tap`` are at
+no macro. The distance lanes stand in a column east of the spine in pixel order, lane 0 at the bottom, and the
+bias lanes east of them fill the band between the two rows of distance macros. The placer finds this without
+guides. Horizontal stripes of one lane each, about 3.5 um tall across the lane field, were planned first, but 20
+of the 32 would run into a row of distance macros just where the distance logic hands over to the bias logic.
+Timing closes without guides, and its worst paths run from the front end into the bias lanes, not along a lane
+(``runs/placement_by_unit.rst``). The framer sits at the right edge beside the output pins. Test pins and ``ebe_tap`` are at
 the bottom, and ``ebe_mbist`` is near the line macros.
 
 The macros block M1 to M4. M5 and M7 run vertically and M6 horizontally, and M8 and M9 carry only power. A bus
