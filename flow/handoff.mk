@@ -9,13 +9,23 @@ HANDOFF_CLOCK_ARRIVAL_PS ?= 307
 
 .PHONY: handoff handoff-check handoff-check-bad
 
+# Constraints of each mode as the timer holds them on the final layout, one session a mode
+$(VIEWS)/ebe_func_resolved.sdc: flow/write_constraints.tcl $(FLOW_BUILD)/13_final.odb $(FLOW_SDC) constraints/ebe_func_scan_off.sdc
+	FLOW_MODE_SDC="$(FLOW_SDC) constraints/ebe_func_scan_off.sdc" FLOW_SDC_OUT=$@ \
+		$(call pnr_run,flow/write_constraints.tcl,$(VIEWS)/constraints_func.log)
+
+$(VIEWS)/ebe_shift_resolved.sdc: flow/write_constraints.tcl $(FLOW_BUILD)/13_final.odb $(FLOW_SHIFT_SDC)
+	FLOW_MODE_SDC="$(FLOW_SHIFT_SDC)" FLOW_SDC_OUT=$@ \
+		$(call pnr_run,flow/write_constraints.tcl,$(VIEWS)/constraints_shift.log)
+
 # Copy the views and write the manifest
-handoff: flow-views $(FLOW_BUILD)/scan_chains.txt
+handoff: flow-views $(FLOW_BUILD)/scan_chains.txt $(VIEWS)/ebe_func_resolved.sdc $(VIEWS)/ebe_shift_resolved.sdc
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)
 	cp $(FINAL)/ebe.gds $(FINAL)/ebe.v $(FINAL)/ebe.spef $(HANDOFF_DIR)/
 	cp $(VIEWS)/ebe.lef $(VIEWS)/ebe_pins.csv $(foreach corner,$(CORNERS),$(VIEWS)/ebe_$(corner).lib) $(HANDOFF_DIR)/
 	cp constraints/ebe_func.sdc constraints/ebe_func_scan_off.sdc constraints/ebe_shift.sdc $(HANDOFF_DIR)/
+	cp $(VIEWS)/ebe_func_resolved.sdc $(VIEWS)/ebe_shift_resolved.sdc $(HANDOFF_DIR)/
 	cp $(FLOW_BUILD)/scan_chains.txt $(FLOW_BUILD)/bumps.csv $(HANDOFF_DIR)/
 	$(PYTHON) scripts/handoff_manifest.py $(HANDOFF_DIR) --run '$(HANDOFF_RUN)'
 

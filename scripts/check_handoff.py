@@ -17,7 +17,8 @@ PLACE_TOLERANCE_UM = 0.005
 
 # Views that the folder must hold, by kind
 KINDS = ["layout", "netlist", "abstract", "pin_order", "liberty_ss", "liberty_tt", "liberty_ff", "parasitics",
-         "sdc_func", "sdc_func_scan_off", "sdc_shift", "scan_chains", "bump_map", "readme"]
+         "sdc_func", "sdc_func_scan_off", "sdc_shift", "sdc_func_resolved", "sdc_shift_resolved", "scan_chains",
+         "bump_map", "readme"]
 LIBERTY_KINDS = ["liberty_ss", "liberty_tt", "liberty_ff"]
 
 # Pin edges and layers

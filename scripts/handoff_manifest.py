@@ -21,6 +21,8 @@ VIEWS = {
     "ebe_func.sdc": ("sdc_func", "function constraints"),
     "ebe_func_scan_off.sdc": ("sdc_func_scan_off", "function constraints, read after ebe_func.sdc"),
     "ebe_shift.sdc": ("sdc_shift", "scan shift constraints"),
+    "ebe_func_resolved.sdc": ("sdc_func_resolved", "function constraints as the timer holds them on this layout"),
+    "ebe_shift_resolved.sdc": ("sdc_shift_resolved", "scan shift constraints as the timer holds them on this layout"),
     "scan_chains.txt": ("scan_chains", "flops of every scan chain in shift order"),
     "bumps.csv": ("bump_map", "bump centres and nets in um from the block's origin"),
     "README.txt": ("readme", "this folder's description"),
@@ -46,6 +48,9 @@ def readme(commit, tree, run):
         f"other and to the sha256 sums in {MANIFEST}.",
         "",
         "Function timing reads ebe_func.sdc and then ebe_func_scan_off.sdc. Scan shift reads ebe_shift.sdc.",
+        "These source the sign-off's helper, which counts each port budget from the mean clock arrival at the",
+        "registers. The two *_resolved.sdc files need no other file: the timer wrote them on this layout, with each",
+        "budget referred to the clock pin of a register at that mean arrival.",
         "",
     ]
     width = max(len(name) for name in VIEWS) + 2
