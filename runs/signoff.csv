@@ -11,7 +11,7 @@ ebe,exceptions,16
 ebe,hold_slack_ns,0.005937
 ebe,max_delays_ns,8.7407
 ebe,period_ns,0.7407
-ebe,power_mw,51.8746
+ebe,power_mw,66.1156
 ebe,setup_slack_ns,0.016664
 ebe,synth_cells,38041
 ebe,timed_endpoints,31289
