@@ -50,7 +50,7 @@ $(foreach stage,2_floorplan:floorplan 3_pins:pins 4_taps:taps 5_grid:grid 6_scan
 	7_global_place:global_place 8_stitch:scan_stitch 9_place:place 10_cts:cts 11_global_route:global_route \
 	12_route:route 13_final:final,\
 	$(eval STAGE_INPUTS_$(word 1,$(subst :, ,$(stage))) := flow/$(word 2,$(subst :, ,$(stage))).tcl $(FLOW_COMMON)))
-STAGE_INPUTS_10_cts += flow/shift_hold.tcl $(FLOW_SHIFT_SDC)
+STAGE_INPUTS_10_cts += flow/scan_order.tcl flow/shift_hold.tcl $(FLOW_SHIFT_SDC)
 STAGE_INPUTS_12_eco := flow/eco.tcl $(FLOW_COMMON) $(FLOW_SHIFT_SDC)
 STAGE_SETTINGS_12_eco := ECO_SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS) ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS)
 
@@ -93,8 +93,8 @@ $(FLOW_BUILD)/7_global_place.odb: $(STAMPS)/7_global_place.sha256 $(FLOW_BUILD)/
 $(FLOW_BUILD)/8_stitch.odb: $(STAMPS)/8_stitch.sha256 $(FLOW_BUILD)/7_global_place.odb
 	$(call pnr_run,flow/scan_stitch.tcl,$(FLOW_BUILD)/8_stitch.log)
 
-# Chain order, written by the stitching stage
-$(FLOW_BUILD)/scan_chains.txt: $(FLOW_BUILD)/8_stitch.odb
+# Chain order, written by the stitching stage and again, by clock leaf, by the clock tree stage
+$(FLOW_BUILD)/scan_chains.txt: $(FLOW_BUILD)/10_cts.odb
 	test -f $@
 
 $(FLOW_BUILD)/9_place.odb: $(STAMPS)/9_place.sha256 $(FLOW_BUILD)/8_stitch.odb

@@ -163,6 +163,8 @@ foreach inst [$block getInsts] {
 }
 puts [format "cts: clk insertion delay at the slow corner %.1f to %.1f ps" $earliest $latest]
 
+source flow/scan_order.tcl
+
 # Budget the ports against the built trees
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
@@ -171,7 +173,7 @@ estimate_parasitics -placement
 
 # Repair setup at SS and hold at both corners
 repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 5 -hold_missed_only
 detailed_placement
 check_placement -verbose
 

@@ -53,7 +53,7 @@ proc output_net {iterm} {
 # Cut the flops into stripes of equal count, one chain a stripe
 # Each chain climbs its stripe's western half and comes back down the eastern half, so that it starts and ends
 # at the bottom edge beside its own scan ports.
-set report [open $build/scan_chains.txt w]
+set report [open $build/scan_chains_placed.txt w]
 set gate_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
 set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 set test_mode [[$block findBTerm test_mode] getNet]

@@ -19,7 +19,7 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] 1
 }
 puts "shift_hold: worst hold slack before [format %.1f [sta::worst_slack -min]] ps"
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 10 -hold_missed_only
 detailed_placement
 
 # Keep the new hold cells, and the port buffers that drive them, from the later repairs in function
