@@ -231,7 +231,15 @@ After global placement the scan flops are cut into 16 stripes of equal count fro
 stripe. Each chain climbs the western half of its stripe and comes back down the eastern half, so that it
 starts and ends at the bottom edge beside its own ports. No chain ends on a flop that feeds only flop data
 pins, which keeps a synchronizer's first stage off the chain ends. The last flop drives ``scan_out`` through a
-buffer, in place of the tie cell that the RTL leaves there. ``scan_chains.txt`` gives the order of every chain.
+buffer, in place of the tie cell and port buffer that synthesis leaves there. The placement order is written to
+``scan_chains_placed.txt``.
+
+Once the clock trees are built, ``flow/scan_order.tcl`` stitches each chain again with the same flops, in the
+order of their clock leaf buffers: the flops of one leaf follow each other, and the leaves come in the order in
+which placement had stitched them. Neighbours on one leaf share a clock edge, so their direct QN-to-SI paths need
+no hold cells, while neighbours on different leaves can differ by 20 ps or more at FF. Along the 16 chains the
+leaf changes fall from 3,479 to 730. The last flop of each chain stays last. ``scan_chains.txt`` gives the final
+order of every chain.
 The chains invert at each flop, because the kit's scan flops have only an inverted output. ``scan_en`` gets its
 own buffer tree from the repair after stitching.
 
@@ -260,7 +268,9 @@ hold and the 8 ps of uncertainty at every corner, while a lead made of buffer de
 SS value at FF, so the lead is sized there. The registers' early-derated clocks take about 25 ps of that
 lead, which its clock-to-output delay covers, and hold repair covers the rest. The stage prints the lead at both
 corners and the insertion delay of every ``clk`` sink at SS, which must stay within 380 ps. The port budgets are
-then read again against the built trees, and setup is repaired at SS and hold at SS and FF.
+then read again against the built trees, and setup is repaired at SS and hold at SS and FF. Every hold repair
+in the flow (``-hold_missed_only``) mends only the ends under its margin and pads no end that already meets it,
+which had doubled the hold cells.
 
 A second session then reads the same database with the scan shift constraints and repairs hold at both corners.
 In scan shift every register runs on ``tck`` through the clock mux, so the few paths from the test access port
