@@ -4,14 +4,14 @@ HANDOFF_DIR ?= build/handoff
 HANDOFF_SCRATCH ?= build/handoff_scratch
 HANDOFF_RUN ?= local
 
-# Mean arrival of clk at the registers at SS, which the port budgets count from (run signoff32)
-HANDOFF_CLOCK_ARRIVAL_PS ?= 307
+# Mean arrival of clk at the registers at SS, which the port budgets count from, as the timer reads it
+HANDOFF_ARRIVAL = $(VIEWS)/clk_arrival_ps.txt
 
 .PHONY: handoff handoff-check handoff-check-bad
 
 # Constraints of each mode as the timer holds them on the final layout, one session a mode
 $(VIEWS)/ebe_func_resolved.sdc: flow/write_constraints.tcl $(FLOW_BUILD)/13_final.odb $(FLOW_SDC) constraints/ebe_func_scan_off.sdc
-	FLOW_MODE_SDC="$(FLOW_SDC) constraints/ebe_func_scan_off.sdc" FLOW_SDC_OUT=$@ \
+	FLOW_MODE_SDC="$(FLOW_SDC) constraints/ebe_func_scan_off.sdc" FLOW_SDC_OUT=$@ FLOW_ARRIVAL_OUT=$(HANDOFF_ARRIVAL) \
 		$(call pnr_run,flow/write_constraints.tcl,$(VIEWS)/constraints_func.log)
 
 $(VIEWS)/ebe_shift_resolved.sdc: flow/write_constraints.tcl $(FLOW_BUILD)/13_final.odb $(FLOW_SHIFT_SDC)
@@ -31,9 +31,9 @@ handoff: flow-views $(FLOW_BUILD)/scan_chains.txt $(VIEWS)/ebe_func_resolved.sdc
 
 # Views against each other, the plan and the port budgets
 handoff-check:
-	$(PYTHON) scripts/check_handoff.py $(HANDOFF_DIR) --clock-arrival-ps $(HANDOFF_CLOCK_ARRIVAL_PS)
+	$(PYTHON) scripts/check_handoff.py $(HANDOFF_DIR) --clock-arrival-ps $$(cat $(HANDOFF_ARRIVAL))
 
 # The check must fail on spoiled copies of the folder
 handoff-check-bad:
 	$(PYTHON) scripts/test_check_handoff.py $(HANDOFF_DIR) --scratch $(HANDOFF_SCRATCH)/bad \
-		--clock-arrival-ps $(HANDOFF_CLOCK_ARRIVAL_PS)
+		--clock-arrival-ps $$(cat $(HANDOFF_ARRIVAL))
