@@ -9,7 +9,7 @@ include flow/Makefile
 include flow/handoff.mk
 -include scripts/checks.mk
 
-.PHONY: all ci ci-function ci-layout model cases bench function early signoff signoff-record clean
+.PHONY: all ci ci-function ci-layout handoff-ci model cases bench function early signoff signoff-record clean
 
 all: flow-views
 
@@ -46,7 +46,10 @@ ci:
 
 ci-function: model function
 
-ci-layout: flow-ci early checks checks-bad
+ci-layout: flow-ci early checks checks-bad handoff-ci
+
+handoff-ci: handoff
+	$(MAKE) handoff-check handoff-check-bad
 
 clean:
 	rm -rf build/flow build/flow16 build/signoff

@@ -18,7 +18,7 @@ puts "constraints: wrote $::env(FLOW_SDC_OUT) from $::env(FLOW_MODE_SDC)"
 # Note the mean clk arrival at SS that the budgets count from, the arrival at the reference register
 if {[info exists ::env(FLOW_ARRIVAL_OUT)]} {
     set text [read [open $::env(FLOW_SDC_OUT)]]
-    if {![regexp {set_input_delay \S+ -clock \[get_clocks \{clk\}\] .*?-reference_pin \[get_pins \{([^\}]+)\}\]} $text -> pin]} {
+    if {![regexp {(?n)set_input_delay \S+ -clock \[get_clocks \{clk\}\] .*?-reference_pin \[get_pins \{([^\}]+)\}\]} $text -> pin]} {
         error "constraints: no reference pin of clk in $::env(FLOW_SDC_OUT)"
     }
     set arrival [get_property [get_pins $pin] arrival_max_rise]
