@@ -88,7 +88,7 @@ check-layout: $(FLOW_BUILD)/$(CHECK_STAGE).odb
 
 check-layout-bad: $(FLOW_BUILD)/$(CHECK_STAGE).odb
 	$(PYTHON) scripts/test_check_layout.py --def $(FLOW_BUILD)/$(CHECK_STAGE).def $(addprefix --lef ,$(CHECK_LEFS)) \
-		--plan $(FLOW_BUILD)/plan.json
+		--plan $(FLOW_BUILD)/plan.json $(if $(CHECK_FROZEN),--frozen $(CHECK_FROZEN))
 
 # Equivalence of the synthesized and the stage's netlist with the RTL
 check-equiv: check-equiv-synth check-equiv-stage

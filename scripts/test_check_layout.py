@@ -24,9 +24,20 @@ def square_die(text):
     return re.sub(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", square, text, count=1)
 
 
+def taller_die(text):
+    """Make the die one row taller"""
+    def taller(found):
+        x0, y0, x1, y1 = (int(v) for v in found.groups())
+        return f"DIEAREA ( {x0} {y0} ) ( {x1} {y1 + 270} )"
+    return re.sub(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", taller, text, count=1)
+
+
 CASES = [
     ("every cell SLVT", all_slvt, "SLVT share"),
     ("square die", square_die, "aspect"),
+]
+FROZEN_CASES = [
+    ("die one row taller than the frozen outline", taller_die, "frozen outline"),
 ]
 
 
@@ -35,14 +46,16 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--plan")
+    parser.add_argument("--frozen", nargs=2, metavar=("WIDTH", "HEIGHT"))
     args = parser.parse_args()
 
     options = [word for lef in args.lef for word in ("--lef", lef)] + (["--plan", args.plan] if args.plan else [])
+    options += ["--frozen"] + args.frozen if args.frozen else []
     text = Path(args.def_file).read_text()
     passed = 0
     failed = 0
     with tempfile.TemporaryDirectory() as folder:
-        for name, spoil, expected in CASES:
+        for name, spoil, expected in CASES + (FROZEN_CASES if args.frozen else []):
             print(f"test_check_layout: checking a copy with {name}", flush=True)
             spoiled = spoil(text)
             path = Path(folder) / "spoiled.def"
