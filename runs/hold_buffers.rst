@@ -151,7 +151,10 @@ Not checked
 The timing used the flow's own parasitics and the kit's Liberty, in which the clock gates' clock arcs lose their
 ``(ENA) + (!ENA * SE)`` condition in a run-time copy. With that condition and ``scan_en`` at 1, the timer
 passed only a falling edge through the lane groups' clock gates in scan shift, and the lane registers had no
-hold paths. The worst hold slack came
+hold paths. The router's own timer, which the flow's scan shift sessions use, times those paths with the kit's
+Liberty as it stands: it reads the worst scan shift path of sign-off (``scan_in[15]`` into
+``g_group[0].g_lane[6].u_bias_lane.gray[2]``) at +4.9 ps at FF on the flow's parasitics, with or without the
+condition, so the flow was left as it is. The worst hold slack came
 out at +5.7 ps at FF in function, as in the flow's final stage, against +4.7 ps in sign-off with its own
 extraction. Which of the cells at the clock tree stage came from its scan shift session rests on their numbers.
 The savings assume that a path keeps its other cells and that no setup path lost slack, and none was rebuilt to
