@@ -5,7 +5,7 @@ The engine is delivered as one hardened block, ``ebe``, which you place eight ti
 for each exposure head. It takes the rasterizer's bitmap stream on its left edge and gives the modulator's gray
 stream on its right edge, all on one clock, ``clk``, at 740.7 ps. This page tells you how to place, feed, clock,
 reset and test it. The function and the ports are specified in ``doc/plan.rst`` and ``doc/interface.rst``.
-Every figure below comes from the signed-off layout, run ``signoff32``, unless another run is named.
+Every figure below comes from the release run ``release10`` (release 1.0), unless another run is named.
 
 Views
 -----
@@ -36,6 +36,50 @@ into ``build/handoff`` with a manifest.
      - ``build/flow/bumps.csv`` (bump centres and nets, in um from the block's origin)
    * - scan chains
      - ``build/flow/scan_chains.txt`` (every chain's flops in shift order)
+
+``make handoff`` collects these views into ``build/handoff``, which it empties first, with a ``README.txt`` and a
+``manifest.csv`` that gives each file's kind, size and sha256, the commit it was made from, whether the work tree
+had changes in tracked files, and the run (``HANDOFF_RUN``, ``release10`` for release 1.0). The constraints in
+``constraints/`` source the sign-off command's helper, which counts each port budget from the mean clock arrival
+at the port registers, so the folder also holds ``ebe_func_resolved.sdc`` and ``ebe_shift_resolved.sdc``, which
+the timer wrote on the final layout with every budget referred to the clock pin of a register at that arrival,
+and which need no other file.
+
+``make handoff-check`` fails on any file that is missing, empty or differs from its sha256. It holds the abstract,
+the netlist, the three timing views and the pin order to one set of 245 signal pins with the same directions, with
+VDD and VSS only as supply pins, and every pin on the edge and layer given under Pins. It then reads the SS timing
+view against the port budgets, counted from the mean clock arrival at the port registers as the timer reads it on
+the final layout (300.0 ps, late-derated, against the sign-off's 280.0 ps mean), without the 22 ps setup
+uncertainty, which your timer adds. A setup arc on a stream input may therefore be at most
+740.7 - 22 - 333 - 300.0 = 85.7 ps, and a clock-to-output arc on a stream output at most
+740.7 - 22 - 296 + 300.0 = 722.7 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - arc
+     - worst arc at SS (ps)
+     - margin (ps)
+   * - ``in_valid``, ``in_data``, ``in_cfg``, ``in_sof``, ``in_eof``
+     - setup
+     - 11.5
+     - 74.2
+   * - ``out_ready``
+     - setup
+     - 62.1
+     - 23.6
+   * - ``in_ready``
+     - clock-to-output
+     - 478.9
+     - 243.8
+   * - ``out_valid``, ``out_data``, ``out_status``, ``out_sol``, ``out_eol``, ``out_sof``, ``out_eof``
+     - clock-to-output
+     - 461.4
+     - 261.3
+
+Hold arcs, the TT and FF views' figures and the contents of the GDS and SPEF beyond their hashes are not checked.
+``make handoff-check-bad`` spoils copies of the folder in eleven ways and shows that the check fails on each.
 
 The tables of bumps, grid and pins on this page are generated from the bump map, the final DEF and the grid
 script by ``python3 scripts/integration_tables.py``, which also fails when the DEF's straps differ from the grid
@@ -70,9 +114,9 @@ is in ``build/flow/views/ebe_pins.csv``.
 Supply
 ------
 
-The block has one supply, VDD, with its ground VSS. On the peak workload (a 45-degree line and space pattern of
-two pixels at full rate) it draws 51.9 mW at SS and 0.63 V, which is 82 mA on each rail, and 103 mA at 1.25
-times that power. Of the 51.9 mW, 36.9 mW are in the macros.
+The block has one supply, VDD, with its ground VSS. On the peak workload (45-degree lines and spaces three
+pixels wide at full rate, which the plan's power grid section explains) it draws 66.5 mW at SS and 0.63 V, which
+is 106 mA on each rail, and 132 mA at 1.25 times that power. Of the 66.5 mW, 37.4 mW are in the macros.
 
 The grid is a mesh of M8 and M9 straps over the whole outline, in VDD and VSS pairs at a pitch of 6.25 um, with
 M7, M6 and M5 straps stepping down to the M1 and M2 rails. The M5 straps also cross every macro and join its M4
@@ -127,11 +171,6 @@ For the eight instances this gives these spacings between the lower left corners
 * one above the other, 200 um apart (84.980 um gap) with the same parity, or 150 um apart (34.980 um gap) with
   the other parity.
 
-Note that the pair of M8 and M9 straps meant to be centred on each bump row and column lies 0.8 um low and to the
-left of it. The grid script's offset places the first strap's centre line, where the bump script took it for its
-edge. As a result the outermost VSS strap on the low side of each VSS pad reaches 0.2 um past the pad's edge,
-and the sign-off still counts it as a feed point. This does not change which placements are allowed.
-
 IR drop
 -------
 
@@ -150,18 +189,19 @@ peak power (18.90 mV), which is 2.4% at the peak.
      - where (um from the origin, layer)
      - left of the 3% for the chip
    * - VDD
-     - 14.30 mV, 2.27%
-     - 17.87 mV, 2.84%
-     - (118.746, 109.890), M1, between distance macros 2 and 3 at the top edge
-     - 1.03 mV, 0.16%
+     - 13.69 mV, 2.17%
+     - 17.12 mV, 2.72%
+     - (120.204, 81.270), M1, between distance macros 2 and 3 in the top row
+     - 1.78 mV, 0.28%
    * - VSS
-     - 12.60 mV, 2.00%
-     - 15.75 mV, 2.50%
-     - (120.204, 30.240), M1, between distance macros 0 and 1 at the bottom edge
-     - 3.15 mV, 0.50%
+     - 14.65 mV, 2.33%
+     - 18.31 mV, 2.91%
+     - (120.204, 30.780), M1, between distance macros 0 and 1 in the bottom row
+     - 0.59 mV, 0.09%
 
-Each rail's worst node lies in the channel between two distance macros, near a bump of the other net and 47 to 59
-um from the centres of the nearest bumps of its own. The worst VDD node is above the VSS bump at (117.016, 82.510)
+Each rail's worst node lies at one of the register tree's four root buffers (``BUFx24``), in the channel between
+two distance macros, near a bump of the other net and 47 to 53 um from the centres of the nearest bumps of its
+own. The worst VDD node is above the VSS bump at (117.016, 82.510)
 um, and the worst VSS node is under the VDD bump at (117.016, 32.510) um. The 3% is for the whole path from the
 package, so the chip's own drop on the way to the bumps (package, bumps and pad vias) adds to the block's figure.
 At 1.25 times the peak power it must stay within the share in the last column, per rail.
@@ -171,7 +211,7 @@ At 1.25 times the peak power it must stay within the share in the last column, p
 
 The picture shows the VDD drop at 1.25 times the peak power over the outline, on a scale from 0 to the 3%
 limit, with the bump pads, the macros (grey, whose inside the solver does not report) and the worst node. It
-was drawn from run ``signoff32`` by ``python3 scripts/ir_map.py build/signoff/ebe --run signoff32``, which also
+was drawn from run ``release10`` by ``python3 scripts/ir_map.py build/signoff/release --run release10``, which also
 prints the figures in the table.
 
 Clock
@@ -180,48 +220,48 @@ Clock
 ``clk`` runs at 740.7 ps. Inside the block one tree behind the test clock mux reaches every register, and a
 separate early branch reaches the macros. What the chip must balance is the arrival at the registers on the
 stream ports, since only they exchange data with the rasterizer and the modulator. The table gives that
-arrival from the ``clk`` pin in sign-off run ``signoff32``, and the clock tree path arcs of the ``clk`` pin in
-the Liberty views that ``make`` writes from the same layout, at an input transition of 20 ps.
+arrival from the ``clk`` pin in run ``release10``, the port register farthest from that mean, and the rising
+clock tree path arcs of the ``clk`` pin in the Liberty views that ``make`` writes from the same layout, at an
+input transition of 20 ps.
 
 .. list-table::
    :header-rows: 1
 
    * - corner
      - mean arrival at the port registers (ps)
-     - latest port register (ps)
+     - farthest port register (ps)
      - Liberty minimum and maximum clock tree path (ps)
    * - SS
-     - 307.1
-     - 319.6
-     - 158.1, 319.2
+     - 280.0
+     - 262.2
+     - 157.3, 294.3
    * - TT
-     - 228.0
-     - 240.6
-     - 121.8, 241.8
+     - 209.0
+     - 195.3
+     - 120.9, 224.0
    * - FF
-     - 185.5
-     - 198.7
-     - 101.8, 200.3
+     - 171.3
+     - 183.9
+     - 101.2, 186.6
 
-The latest port register is 12.5 to 13.2 ps behind the mean, against the 37 ps (5% of the period) that the sign-off
-allows. The latest sink of all, the maximum arc, is within the 380 ps limit at SS. The minimum arc is the macro
+The farthest port register is 12.6 to 17.7 ps from the mean, against the 37 ps (5% of the period) that the
+sign-off allows. The latest sink of all, the maximum arc, is within the 380 ps limit at SS. The minimum arc is the macro
 branch, which has no port paths, so balance the chip's tree on the maximum arc or on the mean arrival at the port
 registers, never on the minimum arc or a mean of the two.
 
 To balance, give the block's ``clk`` pin an insertion delay equal to the mean arrival at its port registers, so
-that the chip's tree reaches it about 307 ps (at SS) ahead of the registers of the rasterizer and the modulator on
+that the chip's tree reaches it about 280 ps (at SS) ahead of the registers of the rasterizer and the modulator on
 the same tree. The block's delay is 0.74 of its SS value at TT and 0.60 at FF, so a balancing delay made of the
 kit's buffers follows it across corners better than one made of long wires. Check the balance at every corner,
 because any skew that remains between the block's port registers and their partners comes out of the port budgets
 below.
 
-The project's own latency check (``make checks``) gives 250.6 to 274.8 ps at the registers and 142.3 to 146.3 ps at
-the macros at SS on the same layout, from its own extraction. These are earlier than the sign-off's figures, and
-the cause of the difference has not been traced, so use the figures in the table.
+The project's own latency check (``make checks``) gives 278.2 to 319.3 ps at the registers and 182.2 to 187.4 ps at
+the macros at SS on the same layout, late-derated and from its own extraction.
 
-In function ``tck`` reaches the registers on the test pins 72.4 ps after the ``tck`` pin at SS (54.5 ps
-at TT, 44.7 ps at FF). In scan shift the port registers hang on the core tree behind the clock mux, and their
-mean arrival is 349.0 ps at SS (261.0 ps at TT, 213.6 ps at FF).
+In function ``tck`` reaches the registers on the test pins 72.1 ps after the ``tck`` pin at SS (54.2 ps
+at TT, 44.4 ps at FF). In scan shift the port registers hang on the core tree behind the clock mux, and their
+mean arrival is 326.6 ps at SS (245.7 ps at TT, 202.6 ps at FF).
 
 Port budgets
 ------------
@@ -336,8 +376,8 @@ Estimates
 The macros have typical-only timing views, which the constraints derate by 10% at every corner. Timing into and
 out of the macros, including the macros' hold at FF, therefore rests on that view. The macros' power is their
 specified figure (1.6 mW for a line macro, 2.2 mW for a distance macro, 36.8 mW in all), with every power value
-of the kit's views taken out. The sign-off counted 1.6015 to 1.6149 mW on each line macro and 2.2000 to 2.2001
-mW on each distance macro, 36.9 mW in all. The activity comes from a simulation without cell delays, so glitch
+of the kit's views taken out. On the peak workload the sign-off counted 37.4 mW in the macros, slightly over the
+specified sum, which the estimate carries. The activity comes from a simulation without cell delays, so glitch
 power is left out. The power, the IR drop and the figures at 1.25 times the peak power are therefore estimates.
 
 What was not run

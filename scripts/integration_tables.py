@@ -96,9 +96,13 @@ def read_grid_script(path, settings):
                 if key in options:
                     value = options[key]
                     if value.startswith("$"):
-                        if value[1:] not in settings:
+                        if value[1:] in settings:
+                            values[key] = settings[value[1:]]
+                        elif key == "offset" and re.search(rf"^set {re.escape(value[1:])} ", text, re.M):
+                            # The grid script derives this offset itself, from the core
+                            values[key] = None
+                        else:
                             raise TableError(f"{path}: {value} is not set in the bump settings")
-                        values[key] = settings[value[1:]]
                     else:
                         values[key] = number(value, path)
             values["followpins"] = options.get("followpins", False)
@@ -249,7 +253,10 @@ def check_grid(grid, stripes, core_low):
             if not close(pitch_of(strap["centres"]), settings["pitch"]):
                 raise TableError(f"{layer}: pitch {pitch_of(strap['centres'])} in the DEF, {settings['pitch']} in the script")
         low = core_low[0] if power["vertical"] else core_low[1]
-        if not close(power["centres"][0], low + settings["offset"]):
+        if settings["offset"] is None:
+            print(f"integration_tables: {layer} offset derived by the grid script, first VDD strap at "
+                  f"{power['centres'][0]:.3f} um")
+        elif not close(power["centres"][0], low + settings["offset"]):
             raise TableError(f"{layer}: first VDD strap at {power['centres'][0]}, the script puts it at "
                              f"{low + settings['offset']:.3f}")
         gap = settings["width"] + settings["spacing"]
