@@ -156,3 +156,9 @@ the distance lanes.
 
 No placement was run with guides, and the wire length estimate is not legalized. The congestion figures are the
 estimate above, not the router's own. The units of the unnamed cells are inferred from their connections.
+
+The plan's floorplan section now says so. On the release layout (run ``release10``, chains stitched by clock leaf
+and the scan_out port buffers removed by the stitching stage) the pictures in ``doc/`` were drawn again: no cell is
+left without a unit, the distance lanes rise in pixel order (rank correlation +0.99) and the bias lanes follow
+loosely (+0.92), and moving every lane onto its stripe would lengthen the nets from 330.1 to 405.9 mm by the same
+estimate.
