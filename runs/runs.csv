@@ -1,10 +1,23 @@
-run,lanes,stage,synth_cells,placed_cells,cell_area_um2,core_um,utilization,wns_ps,tns_ps,hold_ps,overflow,drc,record
-synth32,32,synthesis,39953,,5709.6,183.600x113.130,0.621,4,0,,,,first_synthesis.rst
-synth16,16,synthesis,27680,,4040.2,170.208x104.760,0.622,3,0,,,,first_synthesis.rst
-place32,32,placement,39953,43866,6587.2,183.600x113.130,0.634,11.7,0.0,,,,first_placement.rst
-place16,16,placement,27680,31140,4779.8,170.208x104.760,0.637,22.8,0.0,,,,first_placement.rst
-route32,32,detailed routing,39970,,,183.600x113.130,,15.7,,7.2,8,927,first_routing.rst
-route32_pins,32,detailed routing,38061,,,179.712x110.700,,7.8,0.0,8.3,12,0,clean_routing.rst
-cts32_lead,32,clock trees,38061,,,179.712x110.700,,5.7,0.0,6.9,,,macro_clock_lead.rst
-signoff32_first,32,sign-off,38041,,6363.1,179.712x110.700,,16.5,0.0,-168.0,4,0,first_signoff.rst
-signoff32,32,sign-off,38041,44348,6375.5,179.712x110.700,0.659,16.7,0.0,5.9,3,0,first_signoff.rst
+run,lanes,stage,synth_cells,placed_cells,cell_area_um2,core_um,utilization,wns_ps,tns_ps,hold_ps,overflow,drc,record,whole_signoff
+synth32,32,synthesis,39953,,5709.6,183.600x113.130,0.621,4,0,,,,first_synthesis.rst,
+synth16,16,synthesis,27680,,4040.2,170.208x104.760,0.622,3,0,,,,first_synthesis.rst,
+place32,32,placement,39953,43866,6587.2,183.600x113.130,0.634,11.7,0.0,,,,first_placement.rst,
+place16,16,placement,27680,31140,4779.8,170.208x104.760,0.637,22.8,0.0,,,,first_placement.rst,
+route32,32,detailed routing,39970,,,183.600x113.130,,15.7,,7.2,8,927,first_routing.rst,
+route32_pins,32,detailed routing,38061,,,179.712x110.700,,7.8,0.0,8.3,12,0,clean_routing.rst,
+cts32_lead,32,clock trees,38061,,,179.712x110.700,,5.7,0.0,6.9,,,macro_clock_lead.rst,
+signoff32_stopped,32,sign-off (stopped in the logic checks),38041,,,179.712x110.700,,,,,,,first_signoff.rst,1
+signoff32_first,32,sign-off,38041,,6363.1,179.712x110.700,,16.5,0.0,-168.0,4,0,first_signoff.rst,2
+signoff32,32,sign-off,38041,44348,6375.5,179.712x110.700,0.659,16.7,0.0,5.9,3,0,first_signoff.rst,3
+signoff32_repeat,32,sign-off (rebuild from commit b3cfe7e),38041,44348,6375.5,179.712x110.700,0.659,16.7,0.0,5.9,3,0,first_signoff.rst,4
+eco_trial,32,post-route ECO on signoff32 at 12 ps margins (not kept),38041,,,179.712x110.700,,13.0,0.0,14.5,,0,../doc/flow.rst,
+peak_w1,32,power and IR only (one-pixel pattern),38041,44348,,179.712x110.700,,,,,,,peak_workload.rst,
+peak_w2,32,power and IR only (two-pixel pattern),38041,44348,,179.712x110.700,,,,,,,peak_workload.rst,
+peak_w3,32,power and IR only (three-pixel pattern),38041,44348,,179.712x110.700,,,,,,,peak_workload.rst,
+grid_trial,32,routed; power and IR only (centred grid),38041,,,179.712x110.700,,13.6,0.0,9.7,,0,ir_grid.rst,
+signoff33,32,sign-off (centred grid; record failed on power),38041,43641,6350.9,179.712x110.700,0.658,20.1,0.0,9.1,6,0,ir_grid.rst,5
+hold_trial,32,routed (hold repair of missed ends only),38041,,,179.712x110.700,,19.6,0.0,2.2,,0,hold_cells.rst,
+leaf_trial,32,routed (chains by clock leaf),38041,,,179.712x110.700,,15.6,0.0,4.7,6,0,hold_cells.rst,
+signoff34,32,sign-off (chains by clock leaf; record failed on area and wire length),38041,42468,6236.4,179.712x110.700,0.652,21.2,0.0,3.2,6,0,signed_off_paths.rst,6
+signoff35,32,sign-off from a fresh clone of 3128eb6 (make signoff),38041,42468,6236.4,179.712x110.700,0.652,21.2,0.0,3.2,6,0,release.rst,7
+release10,32,release sign-off (--release) of the same build,38041,42468,6236.4,179.712x110.700,0.652,21.2,0.0,3.2,6,0,release.rst,8

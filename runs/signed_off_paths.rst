@@ -9,6 +9,9 @@ check except the record, because its cell area (6,236.4 against 6,375.5 um2) and
 own. It replaced the reports of run ``signoff32``, so the figures of ``signoff32`` below are those read from its
 reports before, not a new excerpt.
 
+The release run ``release10`` (commit ``3128eb6``, ``runs/release.rst``) gives the same paths and slacks, and
+``python3 scripts/signoff_paths.py build/signoff/release`` prints the same excerpt from it.
+
 You print the excerpt with::
 
     python3 scripts/signoff_paths.py build/signoff/ebe
