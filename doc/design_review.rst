@@ -177,3 +177,48 @@ Second review
      - While a request is pending, ``in_ready`` stays low from the acceptance of the ``in_eof`` word until BIST
        ends
      - bench ``tap_bist`` (request mid-frame with back-to-back frames)
+
+Findings on the signed-off layout
+---------------------------------
+
+These were found after the first sign-off, by measuring the plan's assumptions on the routed layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 22 8 26 22 18
+
+   * - #
+     - finding
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - 1
+     - The peak workload of the plan hardly switches the lanes
+     - high
+     - A 45-degree pattern whose period divides the 32-pixel beat (one or two pixels wide) gives every lane the
+       same bits in every beat of a row: 51.9 mW against 65.4 mW for three pixels, and a drop of 2.51% over the
+       2.4% limit on that layout
+     - The three-pixel pattern is the workload, and the plan says why it is the narrowest that keeps the lanes
+       switching
+     - runs ``peak_w1`` to ``peak_w3`` (``runs/peak_workload.rst``); run ``release10``
+   * - 2
+     - The planned lane stripes run into the distance macro rows
+     - low
+     - 20 of 32 stripes of 3.5 um cross a row of distance macros where distance logic hands over to bias logic
+     - The plan describes the placement as found: distance lanes in a column in pixel order, bias lanes between
+       the macro rows
+     - ``runs/placement_by_unit.rst``, ``doc/ebe_units.png``
+   * - 3
+     - The top rows had no M6 strap
+     - medium
+     - Straps from 3 um above the core's bottom edge at a pitch of 10.8 um left the top 10 um of rows on the M5
+       straps alone, with the worst VDD drop
+     - The M6 straps are centred in the core, and the top strap pairs on the bumps
+     - ``runs/ir_grid.rst``; run ``release10``
+   * - 4
+     - Scan chains stitched by place alone need hold cells at every clock leaf change
+     - medium
+     - 1,133 of 1,720 hold cells sat on QN-to-SI paths between chain neighbours on different leaves
+     - Chains are stitched again by clock leaf after the tree
+     - ``runs/hold_cells.rst``; run ``release10``
