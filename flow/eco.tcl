@@ -65,7 +65,7 @@ if {!$setup_miss && !$hold_miss && !$limit_miss} {
         repair_timing -setup -setup_margin $setup_margin -sequence {size buffer vt_swap}
     }
     if {$hold_miss} {
-        repair_timing -hold -hold_margin $hold_margin
+        repair_timing -hold -hold_margin $hold_margin -hold_missed_only
     }
 
     # Hold every unchanged cell where it is while the new and resized ones are legalized
