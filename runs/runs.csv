@@ -21,3 +21,4 @@ leaf_trial,32,routed (chains by clock leaf),38041,,,179.712x110.700,,15.6,0.0,4.
 signoff34,32,sign-off (chains by clock leaf; record failed on area and wire length),38041,42468,6236.4,179.712x110.700,0.652,21.2,0.0,3.2,6,0,signed_off_paths.rst,6
 signoff35,32,sign-off from a fresh clone of 3128eb6 (make signoff),38041,42468,6236.4,179.712x110.700,0.652,21.2,0.0,3.2,6,0,release.rst,7
 release10,32,release sign-off (--release) of the same build,38041,42468,6236.4,179.712x110.700,0.652,21.2,0.0,3.2,6,0,release.rst,8
+route16,16,detailed routing through the ECO stage,26119,29355,,168.048x103.410,,12.1,0.0,5.2,,0,../doc/flow.rst,
