@@ -8,6 +8,8 @@ SYNTH_EFFORT ?= medium
 # Place and route, OpenROAD's Tcl
 PNR ?= laypnr
 PNR_RUN = $(PNR) -exit -no_splash -threads $(FLOW_THREADS)
+# One thread a session, for many short solves side by side
+PNR_SOLO = $(PNR) -exit -no_splash -threads 1
 
 # Simulation and equivalence
 SIM ?= poppy
