@@ -19,9 +19,92 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.2
+set m5_width 0.12
+set m5_spacing 0.072
+set m5_pitch 2.7
+set m5_offset 1.2
+add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset $m5_offset
+
+# M5 pairs at the ends of the rows in the channels between macros
+# The rows in a 4 um channel between two macros are about 3 um long, and their rails end at the halos, so a rail
+# there is fed only by the M5 pairs that cross it inside the channel: one in most channels, wherever the 2.7 um
+# pitch puts it. Clock buffers in the channels drew their current along up to 2 um of 18 nm rails and through
+# one via stack, and made the worst drop of both rails. A pair is added at each end of a channel's rows where
+# no regular pair lies within 1 um of that end, so no point of those rails is over 1 um from a via stack.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core_x0 [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+set pair [expr {2 * $m5_width + $m5_spacing}]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend macro_boxes [lmap v [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {$v / double($dbu)} }]
+}
+set channels {}
+foreach left $macro_boxes {
+    foreach right $macro_boxes {
+        lassign $left ax0 ay0 ax1 ay1
+        lassign $right bx0 by0 bx1 by1
+        set gap [expr {$bx0 - $ax1}]
+        set overlap [expr {min($ay1, $by1) - max($ay0, $by0)}]
+        if {$gap > 0 && $gap < 6 && $overlap > 1} {
+            lappend channels [list [format %.3f $ax1] [format %.3f $bx0]]
+        }
+    }
+}
+set channel_pairs {}
+foreach channel [lsort -unique -real -index 0 $channels] {
+    lassign $channel cx0 cx1
+    # Span of the rows in the channel
+    set low Inf
+    set high -Inf
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set rx0 [expr {[$box xMin] / double($dbu)}]
+        set rx1 [expr {[$box xMax] / double($dbu)}]
+        if {$rx0 >= $cx0 - 0.001 && $rx1 <= $cx1 + 0.001} {
+            set low [expr {min($low, $rx0)}]
+            set high [expr {max($high, $rx1)}]
+        }
+    }
+    if {$low == Inf} continue
+    # Regular pairs wholly over the rows: power strap centre c, ground strap centre c + width + spacing
+    set regular {}
+    for {set c [expr {$core_x0 + $m5_offset}]} {$c < $cx1} {set c [expr {$c + $m5_pitch}]} {
+        if {$c - $m5_width / 2 >= $low && $c - $m5_width / 2 + $pair <= $high} {
+            lappend regular $c
+        }
+    }
+    set added {}
+    set ends [list [expr {$low + $m5_width / 2}] [expr {$high - $pair + $m5_width / 2}]]
+    foreach end $ends side {left right} {
+        set near [expr {[llength $regular] > 0 &&
+            [tcl::mathfunc::min {*}[lmap c $regular { expr {abs($c - $end)} }]] <= 1.0}]
+        if {$near} continue
+        # Keep 0.1 um clear of every regular pair, also of one over a halo, by moving inwards
+        set step [expr {$side eq "left" ? 1 : -1}]
+        for {set c [expr {$core_x0 + $m5_offset}]} {$c < $cx1 + $m5_pitch} {set c [expr {$c + $m5_pitch}]} {
+            if {abs($c - $end) < $pair + 0.1} {
+                set end [expr {$c + $step * ($pair + 0.1)}]
+            }
+        }
+        if {$end - $m5_width / 2 < $low || $end - $m5_width / 2 + $pair > $high} continue
+        set clear 1
+        for {set c [expr {$core_x0 + $m5_offset}]} {$c < $cx1 + $m5_pitch} {set c [expr {$c + $m5_pitch}]} {
+            if {abs($c - $end) < $pair + 0.1 - 0.0005} { set clear 0 }
+        }
+        if {!$clear} continue
+        lappend added $end
+        add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch \
+            -offset [format %.3f [expr {$end - $core_x0}]] -number_of_straps 1
+    }
+    lappend channel_pairs {*}$added
+    puts "grid: channel $cx0 to $cx1 um, rows $low to $high, regular pairs at\
+        [lmap c $regular { format %.3f $c }], added at [lmap c $added { format %.3f $c }]"
+}
+puts "grid: [llength $channel_pairs] M5 pairs added in [llength [lsort -unique $channels]] channels"
 # The M6 straps are centred in the core, so that the top and bottom rows lie as near one as the middle rows do.
-set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set core_height [expr {[[[ord::get_db_block] getCoreArea] dy] / double($dbu)}]
 set m6_offset [format %.3f [expr {round(fmod($core_height - 2 * 0.288 - 0.096, 10.8) / 2.0 / 0.048) * 0.048}]]
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset $m6_offset

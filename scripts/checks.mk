@@ -21,12 +21,12 @@ CHECK_LEFS := $(PLAN_LEFS)
 
 .PHONY: checks checks-bad check-reset check-reset-rtl check-reset-synth check-reset-stage check-reset-bad \
 	check-scan check-scan-bad check-latency check-latency-bad check-layout check-layout-bad \
-	check-equiv check-equiv-synth check-equiv-stage check-equiv-bad
+	check-equiv check-equiv-synth check-equiv-stage check-equiv-bad check-feeds check-feeds-bad
 
-checks: check-reset check-scan check-latency check-layout check-equiv
+checks: check-reset check-scan check-latency check-layout check-equiv check-feeds
 
 # Each check must fail on its bad inputs
-checks-bad: check-reset-bad check-scan-bad check-latency-bad check-layout-bad check-equiv-bad
+checks-bad: check-reset-bad check-scan-bad check-latency-bad check-layout-bad check-equiv-bad check-feeds-bad
 
 # Cell models and netlists of layout stages
 $(CHECK_CELLS): scripts/cell_models.py
@@ -103,3 +103,10 @@ check-equiv-bad: $(FLOW_BUILD)/synth/ebe.v
 	mkdir -p $(CHECK_BUILD)/equiv
 	$(PYTHON) scripts/spoil_netlist.py $< --port out_valid -o $(CHECK_BUILD)/equiv/spoiled.v
 	$(call equiv_run,$(CHECK_BUILD)/equiv/spoiled.v,$(CHECK_BUILD)/equiv/bad,different)
+
+# Feed points of the sign-off configuration against those of the grid stage
+check-feeds: $(FLOW_BUILD)/5_grid.odb
+	$(PYTHON) scripts/feed_points.py --check --grid $(FLOW_BUILD)/power_sources.toml --config $(SIGNOFF_CONFIG)
+
+check-feeds-bad: $(FLOW_BUILD)/5_grid.odb
+	$(PYTHON) scripts/test_feed_points.py $(SIGNOFF_CONFIG) $(FLOW_BUILD)/power_sources.toml

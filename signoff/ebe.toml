@@ -72,8 +72,17 @@ scheme = "qualified"
 from = ["u_mbist.fail_map"]
 reason = "held stable while done is high; loaded into u_tap.fail_copy only on the rising edge of the synchronized done"
 
-# Feed points where each M9 strap under a bump's 25 um pad crosses an M8 strap of its net (flow/grid.tcl)
+# Feed points where each M9 strap under a bump's 25 um pad crosses an M8 strap of its net, as the grid stage
+# writes them (flow/grid.tcl); scripts/feed_points.py (make check-feeds) fails where the two differ and --write
+# copies them
 [power]
 workload = "$workload"
-sources.VDD = [["M9", 9.366, 24.860], ["M9", 9.366, 31.110], ["M9", 9.366, 37.360], ["M9", 9.366, 43.610], ["M9", 15.616, 24.860], ["M9", 15.616, 31.110], ["M9", 15.616, 37.360], ["M9", 15.616, 43.610], ["M9", 21.866, 24.860], ["M9", 21.866, 31.110], ["M9", 21.866, 37.360], ["M9", 21.866, 43.610], ["M9", 28.116, 24.860], ["M9", 28.116, 31.110], ["M9", 28.116, 37.360], ["M9", 28.116, 43.610], ["M9", 109.366, 24.860], ["M9", 109.366, 31.110], ["M9", 109.366, 37.360], ["M9", 109.366, 43.610], ["M9", 115.616, 24.860], ["M9", 115.616, 31.110], ["M9", 115.616, 37.360], ["M9", 115.616, 43.610], ["M9", 121.866, 24.860], ["M9", 121.866, 31.110], ["M9", 121.866, 37.360], ["M9", 121.866, 43.610], ["M9", 128.116, 24.860], ["M9", 128.116, 31.110], ["M9", 128.116, 37.360], ["M9", 128.116, 43.610], ["M9", 59.366, 74.860], ["M9", 59.366, 81.110], ["M9", 59.366, 87.360], ["M9", 59.366, 93.610], ["M9", 65.616, 74.860], ["M9", 65.616, 81.110], ["M9", 65.616, 87.360], ["M9", 65.616, 93.610], ["M9", 71.866, 74.860], ["M9", 71.866, 81.110], ["M9", 71.866, 87.360], ["M9", 71.866, 93.610], ["M9", 78.116, 74.860], ["M9", 78.116, 81.110], ["M9", 78.116, 87.360], ["M9", 78.116, 93.610], ["M9", 159.366, 74.860], ["M9", 159.366, 81.110], ["M9", 159.366, 87.360], ["M9", 159.366, 93.610], ["M9", 165.616, 74.860], ["M9", 165.616, 81.110], ["M9", 165.616, 87.360], ["M9", 165.616, 93.610], ["M9", 171.866, 74.860], ["M9", 171.866, 81.110], ["M9", 171.866, 87.360], ["M9", 171.866, 93.610], ["M9", 178.116, 74.860], ["M9", 178.116, 81.110], ["M9", 178.116, 87.360], ["M9", 178.116, 93.610]]
-sources.VSS = [["M9", 55.916, 21.410], ["M9", 55.916, 27.660], ["M9", 55.916, 33.910], ["M9", 55.916, 40.160], ["M9", 62.166, 21.410], ["M9", 62.166, 27.660], ["M9", 62.166, 33.910], ["M9", 62.166, 40.160], ["M9", 68.416, 21.410], ["M9", 68.416, 27.660], ["M9", 68.416, 33.910], ["M9", 68.416, 40.160], ["M9", 74.666, 21.410], ["M9", 74.666, 27.660], ["M9", 74.666, 33.910], ["M9", 74.666, 40.160], ["M9", 155.916, 21.410], ["M9", 155.916, 27.660], ["M9", 155.916, 33.910], ["M9", 155.916, 40.160], ["M9", 162.166, 21.410], ["M9", 162.166, 27.660], ["M9", 162.166, 33.910], ["M9", 162.166, 40.160], ["M9", 168.416, 21.410], ["M9", 168.416, 27.660], ["M9", 168.416, 33.910], ["M9", 168.416, 40.160], ["M9", 174.666, 21.410], ["M9", 174.666, 27.660], ["M9", 174.666, 33.910], ["M9", 174.666, 40.160], ["M9", 5.916, 71.410], ["M9", 5.916, 77.660], ["M9", 5.916, 83.910], ["M9", 5.916, 90.160], ["M9", 12.166, 71.410], ["M9", 12.166, 77.660], ["M9", 12.166, 83.910], ["M9", 12.166, 90.160], ["M9", 18.416, 71.410], ["M9", 18.416, 77.660], ["M9", 18.416, 83.910], ["M9", 18.416, 90.160], ["M9", 24.666, 71.410], ["M9", 24.666, 77.660], ["M9", 24.666, 83.910], ["M9", 24.666, 90.160], ["M9", 105.916, 71.410], ["M9", 105.916, 77.660], ["M9", 105.916, 83.910], ["M9", 105.916, 90.160], ["M9", 112.166, 71.410], ["M9", 112.166, 77.660], ["M9", 112.166, 83.910], ["M9", 112.166, 90.160], ["M9", 118.416, 71.410], ["M9", 118.416, 77.660], ["M9", 118.416, 83.910], ["M9", 118.416, 90.160], ["M9", 124.666, 71.410], ["M9", 124.666, 77.660], ["M9", 124.666, 83.910], ["M9", 124.666, 90.160]]
+sources.VDD = [["M9", 9.266, 24.760], ["M9", 9.266, 31.010], ["M9", 9.266, 37.260], ["M9", 9.266, 43.510], ["M9", 15.516, 24.760], ["M9", 15.516, 31.010], ["M9", 15.516, 37.260], ["M9", 15.516, 43.510], ["M9", 21.766, 24.760], ["M9", 21.766, 31.010], ["M9", 21.766, 37.260], ["M9", 21.766, 43.510], ["M9", 28.016, 24.760], ["M9", 28.016, 31.010], ["M9", 28.016, 37.260], ["M9", 28.016, 43.510], ["M9", 109.266, 24.760], ["M9", 109.266, 31.010], ["M9", 109.266, 37.260], ["M9", 109.266, 43.510], ["M9", 115.516, 24.760], ["M9", 115.516, 31.010], ["M9", 115.516, 37.260], ["M9", 115.516, 43.510], ["M9", 121.766, 24.760], ["M9", 121.766, 31.010], ["M9", 121.766, 37.260], ["M9", 121.766, 43.510], ["M9", 128.016, 24.760], ["M9", 128.016, 31.010], ["M9", 128.016, 37.260], ["M9", 128.016, 43.510], ["M9", 59.266, 74.760], ["M9", 59.266, 81.010], ["M9", 59.266, 87.260], ["M9", 59.266, 93.510], ["M9", 65.516, 74.760], ["M9", 65.516, 81.010], ["M9", 65.516, 87.260], ["M9", 65.516, 93.510], ["M9", 71.766, 74.760], ["M9", 71.766, 81.010], ["M9", 71.766, 87.260], ["M9", 71.766, 93.510], ["M9", 78.016, 74.760], ["M9", 78.016, 81.010], ["M9", 78.016, 87.260], ["M9", 78.016, 93.510], ["M9", 159.266, 74.760], ["M9", 159.266, 81.010], ["M9", 159.266, 87.260], ["M9", 159.266, 93.510], ["M9", 165.516, 74.760], ["M9", 165.516, 81.010], ["M9", 165.516, 87.260], ["M9", 165.516, 93.510], ["M9", 171.766, 74.760], ["M9", 171.766, 81.010], ["M9", 171.766, 87.260], ["M9", 171.766, 93.510], ["M9", 178.016, 74.760], ["M9", 178.016, 81.010], ["M9", 178.016, 87.260], ["M9", 178.016, 93.510]]
+sources.VSS = [["M9", 56.016, 21.510], ["M9", 56.016, 27.760], ["M9", 56.016, 34.010], ["M9", 56.016, 40.260], ["M9", 62.266, 21.510], ["M9", 62.266, 27.760], ["M9", 62.266, 34.010], ["M9", 62.266, 40.260], ["M9", 68.516, 21.510], ["M9", 68.516, 27.760], ["M9", 68.516, 34.010], ["M9", 68.516, 40.260], ["M9", 74.766, 21.510], ["M9", 74.766, 27.760], ["M9", 74.766, 34.010], ["M9", 74.766, 40.260], ["M9", 156.016, 21.510], ["M9", 156.016, 27.760], ["M9", 156.016, 34.010], ["M9", 156.016, 40.260], ["M9", 162.266, 21.510], ["M9", 162.266, 27.760], ["M9", 162.266, 34.010], ["M9", 162.266, 40.260], ["M9", 168.516, 21.510], ["M9", 168.516, 27.760], ["M9", 168.516, 34.010], ["M9", 168.516, 40.260], ["M9", 174.766, 21.510], ["M9", 174.766, 27.760], ["M9", 174.766, 34.010], ["M9", 174.766, 40.260], ["M9", 6.016, 71.510], ["M9", 6.016, 77.760], ["M9", 6.016, 84.010], ["M9", 6.016, 90.260], ["M9", 12.266, 71.510], ["M9", 12.266, 77.760], ["M9", 12.266, 84.010], ["M9", 12.266, 90.260], ["M9", 18.516, 71.510], ["M9", 18.516, 77.760], ["M9", 18.516, 84.010], ["M9", 18.516, 90.260], ["M9", 24.766, 71.510], ["M9", 24.766, 77.760], ["M9", 24.766, 84.010], ["M9", 24.766, 90.260], ["M9", 106.016, 71.510], ["M9", 106.016, 77.760], ["M9", 106.016, 84.010], ["M9", 106.016, 90.260], ["M9", 112.266, 71.510], ["M9", 112.266, 77.760], ["M9", 112.266, 84.010], ["M9", 112.266, 90.260], ["M9", 118.516, 71.510], ["M9", 118.516, 77.760], ["M9", 118.516, 84.010], ["M9", 118.516, 90.260], ["M9", 124.766, 71.510], ["M9", 124.766, 77.760], ["M9", 124.766, 84.010], ["M9", 124.766, 90.260]]
+
+# Chip's share of the static drop: each rail at most 2.4% at 1.25 times the peak workload's power, that is 1.92% at
+# the peak, leaves the chip at least 0.6% of the 3% budget (a fifth) for its own path to the bumps. The locked
+# limit of 2.4% at the peak stays as it is; this goal is the stricter bar of release 1.1.
+[[goal]]
+figure = "ir_drop_pct"
+max = 1.92
