@@ -7,6 +7,7 @@ SIGNOFF_CONFIG := signoff/ebe.toml
 
 include flow/Makefile
 include flow/handoff.mk
+include flow/ir.mk
 -include scripts/checks.mk
 
 .PHONY: all ci ci-function ci-layout handoff-ci model cases bench function early signoff signoff-record clean

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Static IR drop of a sign-off run and the VDD drop map"""
+"""Static IR drop of a sign-off run and maps of the drop on each rail"""
 
 import argparse
 import csv
@@ -249,7 +249,7 @@ def drop_map(x, y, drop, die, scale, core, macros):
     return grid
 
 
-def draw(path, run, factor, grid, scale, die, limit_mv, supply, bumps, pad, macros, worst):
+def panel(net, run, factor, grid, scale, die, limit_mv, supply, bumps, pad, macros, worst):
     margin = 12
     title_height = 30
     bar_width = 16
@@ -304,12 +304,11 @@ def draw(path, run, factor, grid, scale, die, limit_mv, supply, bumps, pad, macr
         put_text(image, f"{millivolts:5.2f} mV {percent:.1f}%", bar_left + bar_width + 8, row - 7)
 
     # Title and key
-    put_text(image, f"VDD drop at {factor:g} x peak power of {supply:.2f} V, run {run}", left, 8)
+    put_text(image, f"{net} drop at {factor:g} x peak power of {supply:.2f} V, run {run}", left, 8)
     key_top = top + map_height + 12
     put_text(image, "white/black square: VDD/VSS bump pad", left, key_top)
     put_text(image, "magenta: worst node, grey: macros", left, key_top + 20)
-    write_png(path, image)
-    return image.shape
+    return image
 
 
 def main():
@@ -321,6 +320,8 @@ def main():
     parser.add_argument("--plan", default="build/flow/plan.json")
     parser.add_argument("--factor", type=float, default=1.25, help="workload power against the peak")
     parser.add_argument("--png", default="doc/ebe_ir_vdd.png")
+    parser.add_argument("--nets", nargs="+", choices=NETS, default=["VDD"],
+                        help="rails to draw, one map each, stacked in this order")
     parser.add_argument("--width", type=int, default=480, help="width of the map in pixels")
     args = parser.parse_args()
     folder = Path(args.signoff)
@@ -384,16 +385,20 @@ def main():
             print(f"ir_map: {net} left of {LIMIT_PERCENT:.1f}% at {args.factor:g} x: {left_mv:.2f} mV "
                   f"({left_mv / supply / 10:.3f}%)")
 
-        # Picture of the scaled VDD drop
+        # Pictures of the scaled drop of each rail, on one colour scale
         bumps = read_bumps(Path(args.bumps))
         pad = read_pad(Path(args.bump_settings))
         core, macros = read_plan(Path(args.plan))
         scale = args.width / die[0]
-        result = results["VDD"]
-        grid = drop_map(result["x"], result["y"], result["drop"] * 1000 * args.factor, die, scale, core, macros)
-        shape = draw(args.png, args.run, args.factor, grid, scale, die, limit_mv, supply, bumps, pad, macros,
-                     (result["x"][result["worst"]], result["y"][result["worst"]]))
-        print(f"ir_map: wrote {args.png} ({shape[1]} x {shape[0]} pixels)")
+        panels = []
+        for net in args.nets:
+            result = results[net]
+            grid = drop_map(result["x"], result["y"], result["drop"] * 1000 * args.factor, die, scale, core, macros)
+            panels.append(panel(net, args.run, args.factor, grid, scale, die, limit_mv, supply, bumps, pad, macros,
+                                (result["x"][result["worst"]], result["y"][result["worst"]])))
+        image = np.vstack(panels)
+        write_png(args.png, image)
+        print(f"ir_map: wrote {args.png} ({image.shape[1]} x {image.shape[0]} pixels, {' and '.join(args.nets)})")
     except (MapError, OSError) as error:
         print(f"ir_map: FAIL {error}")
         return 1
