@@ -4,8 +4,9 @@ HANDOFF_DIR ?= build/handoff
 HANDOFF_SCRATCH ?= build/handoff_scratch
 HANDOFF_RUN ?= local
 
-# Mean arrival of clk at the registers at SS, which the port budgets count from, as the timer reads it
-HANDOFF_ARRIVAL = $(VIEWS)/clk_arrival_ps.txt
+# Arrivals of clk at SS: the mean at the port registers, which the port budgets count from, and the reference
+# register of the resolved constraints
+HANDOFF_ARRIVAL = $(VIEWS)/clk_arrival.txt
 
 .PHONY: handoff handoff-check handoff-check-bad
 
@@ -31,9 +32,9 @@ handoff: flow-views $(FLOW_BUILD)/scan_chains.txt $(VIEWS)/ebe_func_resolved.sdc
 
 # Views against each other, the plan and the port budgets
 handoff-check:
-	$(PYTHON) scripts/check_handoff.py $(HANDOFF_DIR) --clock-arrival-ps $$(cat $(HANDOFF_ARRIVAL))
+	$(PYTHON) scripts/check_handoff.py $(HANDOFF_DIR) --clock-arrival $(HANDOFF_ARRIVAL)
 
 # The check must fail on spoiled copies of the folder
 handoff-check-bad:
 	$(PYTHON) scripts/test_check_handoff.py $(HANDOFF_DIR) --scratch $(HANDOFF_SCRATCH)/bad \
-		--clock-arrival-ps $$(cat $(HANDOFF_ARRIVAL))
+		--clock-arrival $(HANDOFF_ARRIVAL)

@@ -732,6 +732,39 @@ def check_budgets(pins, known, path, budgets, arrival, ports, checks):
                               f"({arc_name} {arc:.1f} ps, limit {limit:.1f} ps)")
 
 
+def read_arrivals(path, checks):
+    """Mean clk arrival at the port registers, and why the reference register of the resolved constraints differs"""
+    keys = {"mean_ps": float, "reference_pin": str, "reference_late_ps": float, "reference_plain_ps": float}
+    values = {}
+    text = path.read_text() if path.is_file() else ""
+    for line in text.splitlines():
+        key, _, value = line.partition(" ")
+        if key not in keys:
+            checks.expect(False, "clock reference", f"{path}: unreadable line '{line}'")
+            return None
+        try:
+            values[key] = keys[key](value.strip())
+        except ValueError:
+            checks.expect(False, "clock reference", f"{path}: unreadable line '{line}'")
+            return None
+    missing = [key for key in keys if key not in values]
+    if missing:
+        checks.expect(False, "clock reference", f"{path}: no {', '.join(missing)}" if path.is_file()
+                      else f"{path} is missing")
+        return None
+    mean, late, plain = values["mean_ps"], values["reference_late_ps"], values["reference_plain_ps"]
+    # The resolved constraints count from one register, which the timer takes late-derated; the budgets and
+    # sign-off count from the mean. Both are stated, and the check uses the mean alone.
+    good = 0 < mean and 0 < plain <= late
+    checks.expect(good, "clock reference",
+                  f"budgets count from the mean clk arrival at the port registers, {mean:.1f} ps at SS, as sign-off "
+                  f"does; the resolved constraints' reference register {values['reference_pin']} reads "
+                  f"{late:.1f} ps in the timer: {plain:.1f} ps plain ({plain - mean:+.1f} ps from the mean, being one "
+                  f"register), raised {late - plain:.1f} ps by the late derate (x{late / plain:.3f})" if good
+                  else f"unusable arrivals: mean {mean:.1f}, reference {late:.1f} late and {plain:.1f} plain")
+    return mean if good else None
+
+
 def run_section(checks, name, work):
     try:
         work()
@@ -742,11 +775,15 @@ def run_section(checks, name, work):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("folder", type=Path)
-    parser.add_argument("--clock-arrival-ps", type=float, required=True,
-                        help="mean arrival of clk at the block's registers at SS")
+    parser.add_argument("--clock-arrival", type=Path, required=True,
+                        help="clk arrivals at SS written with the resolved constraints: the mean at the port "
+                             "registers and the reference register's")
     args = parser.parse_args()
     checks = Checks()
     folder = args.folder
+
+    # One reference for the budgets: the mean arrival at the port registers, as sign-off counts them
+    arrival = read_arrivals(args.clock_arrival, checks)
 
     # Manifest and files
     print(f"check_handoff: reading {folder / 'manifest.csv'}")
@@ -791,11 +828,13 @@ def main():
         # Port budgets at SS
         def budgets():
             sdc = view(folder, manifest, "sdc_func")
+            if arrival is None:
+                raise Unreadable(f"{args.clock_arrival}: no mean clk arrival")
             print(f"check_handoff: port budgets of {sdc.name} against {view(folder, manifest, 'liberty_ss').name}, "
-                  f"mean clk arrival {args.clock_arrival_ps:.1f} ps")
+                  f"mean clk arrival {arrival:.1f} ps")
             library, pins, _ = state["liberty"]["liberty_ss"]
             check_budgets(pins, templates(library), view(folder, manifest, "liberty_ss"), read_budgets(sdc),
-                          args.clock_arrival_ps, state["netlist"], checks)
+                          arrival, state["netlist"], checks)
 
         run_section(checks, "port budgets", budgets)
 

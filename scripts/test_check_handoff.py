@@ -191,7 +191,7 @@ def update_manifest(folder, names):
 
 
 def run(folder, arrival):
-    result = subprocess.run([sys.executable, str(CHECK), str(folder), "--clock-arrival-ps", str(arrival)],
+    result = subprocess.run([sys.executable, str(CHECK), str(folder), "--clock-arrival", str(arrival)],
                             capture_output=True, text=True)
     return result.returncode, result.stdout + result.stderr
 
@@ -200,7 +200,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("folder", type=Path)
     parser.add_argument("--scratch", type=Path, required=True)
-    parser.add_argument("--clock-arrival-ps", type=float, required=True)
+    parser.add_argument("--clock-arrival", type=Path, required=True)
     args = parser.parse_args()
 
     passed = 0
@@ -208,7 +208,7 @@ def main():
 
     # The good folder must pass
     print(f"test_check_handoff: checking {args.folder}")
-    code, output = run(args.folder, args.clock_arrival_ps)
+    code, output = run(args.folder, args.clock_arrival)
     if code == 0:
         passed += 1
         print("test_check_handoff: pass: the folder passes")
@@ -240,7 +240,7 @@ def main():
             failed += 1
             print(f"test_check_handoff: FAIL: {name} could not be made")
             continue
-        code, output = run(folder, args.clock_arrival_ps)
+        code, output = run(folder, args.clock_arrival)
         lines = [line for line in output.splitlines() if f"FAIL {expected}:" in line]
         if code != 0 and lines:
             passed += 1
@@ -250,6 +250,27 @@ def main():
             failed += 1
             print(f"test_check_handoff: FAIL: {name} is not caught as {expected} (exit {code}), "
                   f"copy kept in {folder}\n{output}")
+
+    # Arrivals without the mean, and with a reference register earlier than its plain arrival
+    text = args.clock_arrival.read_text()
+    spoiled_arrivals = {
+        "arrivals without the mean": "\n".join(line for line in text.splitlines() if not line.startswith("mean_ps")),
+        "reference arrival below its plain arrival": "\n".join(
+            "reference_late_ps 1.0" if line.startswith("reference_late_ps") else line for line in text.splitlines()),
+    }
+    args.scratch.mkdir(parents=True, exist_ok=True)
+    for name, spoiled in spoiled_arrivals.items():
+        path = args.scratch / "clk_arrival.txt"
+        path.write_text(spoiled + "\n")
+        code, output = run(args.folder, path)
+        lines = [line for line in output.splitlines() if "FAIL clock reference:" in line]
+        if code != 0 and lines and spoiled != text:
+            passed += 1
+            print(f"test_check_handoff: pass: {name} is caught ({lines[0].split(': ', 1)[1]})")
+        else:
+            failed += 1
+            print(f"test_check_handoff: FAIL: {name} is not caught as clock reference (exit {code})\n{output}")
+        path.unlink()
     print(f"{passed} passed, {failed} failed")
     sys.exit(1 if failed else 0)
 
