@@ -82,11 +82,11 @@ foreach channel [lsort -unique -real -index 0 $channels] {
         set near [expr {[llength $regular] > 0 &&
             [tcl::mathfunc::min {*}[lmap c $regular { expr {abs($c - $end)} }]] <= 1.0}]
         if {$near} continue
-        # Keep 0.1 um clear of every regular pair, also of one over a halo, by moving inwards
+        # Keep 0.2 um clear of every regular pair, also of one over a halo, by moving inwards
         set step [expr {$side eq "left" ? 1 : -1}]
         for {set c [expr {$core_x0 + $m5_offset}]} {$c < $cx1 + $m5_pitch} {set c [expr {$c + $m5_pitch}]} {
             if {abs($c - $end) < $pair + 0.1} {
-                set end [expr {$c + $step * ($pair + 0.1)}]
+                set end [expr {$c + $step * ($pair + 0.2)}]
             }
         }
         if {$end - $m5_width / 2 < $low || $end - $m5_width / 2 + $pair > $high} continue
@@ -128,6 +128,29 @@ define_pdn_grid -name macros -macro -cells [list $line_master $distance_master] 
 add_pdn_connect -grid macros -layers {M4 M5}
 
 pdngen
+
+# Every added M5 pair must stand in the grid: the generator drops a strap that it finds too near another
+# without a message (it dropped one 0.1 um from a regular pair)
+set m5_straps [dict create VDD {} VSS {}]
+foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach wire [$swire getWires] {
+            if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M5"} continue
+            if {[$wire getDX] >= [$wire getDY]} continue
+            dict lappend m5_straps $net [expr {([$wire xMin] + [$wire xMax]) / 2.0 / $dbu}]
+        }
+    }
+}
+foreach centre $channel_pairs {
+    foreach net {VDD VSS} offset [list 0 [expr {$m5_width + $m5_spacing}]] {
+        set want [expr {$centre + $offset}]
+        if {![llength [lsearch -all -inline -real -exact [lmap x [dict get $m5_straps $net] { format %.3f $x }] \
+                [format %.3f $want]]]} {
+            error "grid: the $net M5 strap of the pair added at [format %.3f $centre] um is missing from the grid"
+        }
+    }
+}
+puts "grid: all [llength $channel_pairs] added M5 pairs stand in the grid"
 
 # Feed points where a bump's pad covers an M9 strap of its own net
 # The pad meets each strap under it along its whole length, so a point is put where each such strap crosses an
