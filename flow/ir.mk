@@ -15,7 +15,7 @@ IR_MAPS_PNG ?= doc/ebe_ir_rails.png
 .PHONY: ir-layers ir-maps
 
 # Drop made in each layer at the worst nodes of each rail, by solves with layers taken as ideal
-ir-layers: $(FLOW_BUILD)/13_final.odb
+ir-layers:
 	$(PYTHON) scripts/ir_layers.py --run $(IR_RUN) --name $(IR_RUN_NAME) --config $(SIGNOFF_CONFIG) \
 		--odb $(FLOW_BUILD)/13_final.odb --def $(FLOW_BUILD)/13_final.def --bumps $(FLOW_BUILD)/bumps.tcl \
 		--setrc $(FLOW_HOME)/platforms/asap7/setRC.tcl --tech-lef $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
