@@ -75,7 +75,10 @@ def tcl_words(line):
 def read_grid_script(path, settings):
     """Stripes and connections of the core and macro grids"""
     text = Path(path).read_text().replace("\\\n", " ")
+    # Plain numbers that the grid script sets itself
+    settings = {**read_tcl_settings(path), **settings}
     stripes = {}
+    extras = defaultdict(int)
     joins = defaultdict(set)
     for line in text.splitlines():
         words = tcl_words(line)
@@ -91,6 +94,10 @@ def read_grid_script(path, settings):
                 else:
                     options[words[index][1:]] = words[index + 1]
                     index += 2
+            if "number_of_straps" in options:
+                # Single pairs placed by the script, such as those at the ends of channel rows
+                extras[options["layer"]] += 1
+                continue
             values = {}
             for key in ("width", "spacing", "pitch", "offset"):
                 if key in options:
@@ -115,7 +122,7 @@ def read_grid_script(path, settings):
             joins[high].add(f"macro pins on {low}" if macro and low not in stripes else low)
     if not stripes:
         raise TableError(f"{path}: no add_pdn_stripe found")
-    return stripes, joins
+    return stripes, joins, extras
 
 
 def read_def(path):
@@ -421,7 +428,7 @@ def main():
             raise TableError(f"{args.bump_settings}: no bump_pad")
         pad = settings["bump_pad"]
         bumps = read_bumps(args.bumps)
-        stripes, joins = read_grid_script(args.grid, settings)
+        stripes, joins, extras = read_grid_script(args.grid, settings)
         die, core_low, wires, pins, supply_pin_layers = read_def(args.def_path)
 
         # Straps of each layer and net
@@ -469,11 +476,26 @@ def main():
             joined.insert(0, "cell supply pins")
         if layer == "M9":
             joined.append("bump pads")
+        # Straps off the regular pitch: the script's single pairs
+        settings_of = stripes[layer]
+        off_pitch = []
+        if not settings_of["followpins"] and extras.get(layer):
+            pitch = pitch_of(power["centres"])
+            first_centre = power["centres"][0]
+            off_pitch = [centre for centre in power["centres"]
+                         if abs(((centre - first_centre) / pitch) - round((centre - first_centre) / pitch)) * pitch
+                         > TOLERANCE_UM]
+            print(f"integration_tables: {layer}: {len(off_pitch)} VDD straps off the pitch, "
+                  f"{extras[layer]} single pairs in the script")
+        pitch_text = f"{pitch_of(power['centres']):g}"
+        if off_pitch:
+            pitch_text += (f"; {len(off_pitch)} more pairs at the ends of the channel rows between macros "
+                           f"(VDD at x = {', '.join(f'{centre:.3f}' for centre in off_pitch)})")
         grid_rows.append([
             layer,
             direction_text(power),
             f"{power['width']:g}",
-            f"{pitch_of(power['centres']):g}",
+            pitch_text,
             f"{power['centres'][0]:.3f}, {ground['centres'][0]:.3f}",
             f"{len(power['centres'])}, {len(ground['centres'])}",
             ", ".join(joined),
