@@ -333,10 +333,19 @@ def main():
             raise MapError(f"{report_path} is missing")
         try:
             figures = json.loads(report_path.read_text())["figures"]
-            die = (float(figures["die_width_um"]), float(figures["die_height_um"]))
-            reported_mv = float(figures["ir_drop_mv"])
         except (ValueError, KeyError, TypeError) as error:
-            raise MapError(f"{report_path}: no die size or drop ({error})") from None
+            raise MapError(f"{report_path}: no figures ({error})") from None
+        # A run of some checks alone gives no die size: the floorplan's is taken then
+        try:
+            if "die_width_um" in figures:
+                die = (float(figures["die_width_um"]), float(figures["die_height_um"]))
+            else:
+                plan_die = json.loads(Path(args.plan).read_text())["die"]
+                die = (float(plan_die[2]) - float(plan_die[0]), float(plan_die[3]) - float(plan_die[1]))
+                print(f"ir_map: the run gives no die size; {args.plan} gives {die[0]:.3f} x {die[1]:.3f} um")
+            reported_mv = float(figures["ir_drop_mv"]) if "ir_drop_mv" in figures else None
+        except (ValueError, KeyError, TypeError, OSError) as error:
+            raise MapError(f"{report_path}: no die size ({error})") from None
         print(f"ir_map: run {args.run}, {folder}, die {die[0]:.3f} x {die[1]:.3f} um")
 
         # Node voltages of each rail
@@ -366,7 +375,9 @@ def main():
             if abs(worst_mv - result["logged"] * 1000) > 0.006 * result["logged"] * 1000 + 0.05:
                 raise MapError(f"{net}: worst drop {worst_mv:.2f} mV from the nodes, {result['logged'] * 1000:.2f} "
                                f"mV in {net}.log")
-        if abs(results["VDD"]["drop"][results["VDD"]["worst"]] * 1000 - reported_mv) > 0.01 and \
+        if reported_mv is None:
+            print("ir_map: report.json gives no drop figure; the rails' logs alone were compared with the nodes")
+        elif abs(results["VDD"]["drop"][results["VDD"]["worst"]] * 1000 - reported_mv) > 0.01 and \
                 abs(results["VSS"]["drop"][results["VSS"]["worst"]] * 1000 - reported_mv) > 0.01:
             raise MapError(f"report.json gives {reported_mv:.3f} mV, which neither rail's nodes give")
 
