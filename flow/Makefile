@@ -52,7 +52,8 @@ $(foreach stage,2_floorplan:floorplan 3_pins:pins 4_taps:taps 5_grid:grid 6_scan
 	$(eval STAGE_INPUTS_$(word 1,$(subst :, ,$(stage))) := flow/$(word 2,$(subst :, ,$(stage))).tcl $(FLOW_COMMON)))
 STAGE_INPUTS_10_cts += flow/scan_order.tcl flow/shift_hold.tcl $(FLOW_SHIFT_SDC)
 STAGE_INPUTS_12_eco := flow/eco.tcl $(FLOW_COMMON) $(FLOW_SHIFT_SDC)
-STAGE_SETTINGS_12_eco := ECO_SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS) ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS)
+STAGE_SETTINGS_12_eco := ECO_SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS) ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) \
+	ECO_FAST_HOLD_MARGIN_PS=$(ECO_FAST_HOLD_MARGIN_PS)
 
 # Synthesis
 $(FLOW_BUILD)/synth/ebe.v: $(STAMPS)/synth.sha256
@@ -112,14 +113,21 @@ $(FLOW_BUILD)/12_route.odb: $(STAMPS)/12_route.sha256 $(FLOW_BUILD)/11_global_ro
 	$(call pnr_run,flow/route.tcl,$(FLOW_BUILD)/12_route.log)
 
 # Post-route ECO on extracted wires, scan shift first and function last, so that function timing is the last
-# that a repair answers
+# that a repair answers: each mode with SS and FF together, then its hold with FF alone, as sign-off times it
 ECO_ENV = FLOW_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN_PS) FLOW_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN_PS)
+ECO_FAST_ENV = FLOW_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN_PS) FLOW_ECO_HOLD_MARGIN=$(ECO_FAST_HOLD_MARGIN_PS) \
+	FLOW_ECO_CORNERS=fast
+ECO_LOGS = $(addprefix $(FLOW_BUILD)/,12_eco_shift.log 12_eco_func.log 12_eco_shift_ff.log 12_eco_func_ff.log)
 $(FLOW_BUILD)/12_eco.odb: $(STAMPS)/12_eco.sha256 $(FLOW_BUILD)/12_route.odb
 	$(ECO_ENV) FLOW_ECO_MODE=shift FLOW_ECO_FROM=12_route FLOW_ECO_TO=12_eco_shift FLOW_SDC=$(FLOW_SHIFT_SDC) \
 		$(call pnr_run,flow/eco.tcl,$(FLOW_BUILD)/12_eco_shift.log)
-	$(ECO_ENV) FLOW_ECO_MODE=func FLOW_ECO_FROM=12_eco_shift FLOW_ECO_TO=12_eco \
+	$(ECO_ENV) FLOW_ECO_MODE=func FLOW_ECO_FROM=12_eco_shift FLOW_ECO_TO=12_eco_func \
 		$(call pnr_run,flow/eco.tcl,$(FLOW_BUILD)/12_eco_func.log)
-	grep -h '^eco:' $(FLOW_BUILD)/12_eco_shift.log $(FLOW_BUILD)/12_eco_func.log
+	$(ECO_FAST_ENV) FLOW_ECO_MODE=shift FLOW_ECO_FROM=12_eco_func FLOW_ECO_TO=12_eco_shift_ff FLOW_SDC=$(FLOW_SHIFT_SDC) \
+		$(call pnr_run,flow/eco.tcl,$(FLOW_BUILD)/12_eco_shift_ff.log)
+	$(ECO_FAST_ENV) FLOW_ECO_MODE=func FLOW_ECO_FROM=12_eco_shift_ff FLOW_ECO_TO=12_eco \
+		$(call pnr_run,flow/eco.tcl,$(FLOW_BUILD)/12_eco_func_ff.log)
+	grep -h '^eco:' $(ECO_LOGS)
 
 # Final database, netlist, constraints, parasitics and summary
 $(FLOW_BUILD)/13_final.odb: $(STAMPS)/13_final.sha256 $(FLOW_BUILD)/12_eco.odb

@@ -19,6 +19,10 @@ FLOW_SHIFT_SDC ?= constraints/ebe_shift.sdc
 # Post-route ECO: slack to keep in hand, in ps, on extracted wires
 ECO_SETUP_MARGIN_PS ?= 0
 ECO_HOLD_MARGIN_PS ?= 2
+# Hold margin of the ECO's passes with FF alone. Sign-off picks its own register nearest the mean clock arrival
+# as the ports' reference, and on the scan_in paths in scan shift it read hold 8.3 ps worse than the flow's FF
+# timing did (run s37); in function the flow read 3 ps worse than sign-off.
+ECO_FAST_HOLD_MARGIN_PS ?= 10
 
 # Platform and programs
 FLOW_HOME ?= /opt/orfs/flow

@@ -1,7 +1,10 @@
 # Post-route ECO
 
 source flow/common.tcl
-read_corners {slow fast}
+# Corners timed in this session: SS and FF together for setup and limits, or FF alone for hold, as sign-off
+# times each corner in a session of its own. With both loaded, FF hold read up to 9 ps better than with FF alone.
+set corners [expr {[info exists ::env(FLOW_ECO_CORNERS)] ? $::env(FLOW_ECO_CORNERS) : {slow fast}}]
+read_corners $corners
 set mode $::env(FLOW_ECO_MODE)
 read_db $build/$::env(FLOW_ECO_FROM).odb
 set_dont_use $dont_use_cells
@@ -17,25 +20,34 @@ set hold_margin $::env(FLOW_ECO_HOLD_MARGIN)
 
 # Extract the routed wires and time both corners
 proc time_routed {label} {
-    global platform build mode
-    set spef $build/eco/${mode}_$label.spef
+    global platform build mode corners
+    set spef $build/eco/${mode}_[join $corners _]_$label.spef
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     write_spef $spef
-    foreach corner {slow fast} {
-        read_spef -corner $corner $spef
+    if {[llength $corners] > 1} {
+        foreach corner $corners {
+            read_spef -corner $corner $spef
+        }
+    } else {
+        read_spef $spef
     }
-    set found [dict create]
-    foreach corner {slow fast} {
-        dict set found setup_$corner [sta::worst_slack -max -scene $corner]
-        dict set found hold_$corner [sta::worst_slack -min -scene $corner]
+    # A corner not loaded counts as met
+    set found [dict create setup_slow Inf setup_fast Inf hold_slow Inf hold_fast Inf]
+    foreach corner $corners {
+        set scene [expr {[llength $corners] > 1 ? [list -scene $corner] : {}}]
+        dict set found setup_$corner [sta::worst_slack -max {*}$scene]
+        dict set found hold_$corner [sta::worst_slack -min {*}$scene]
     }
     dict set found slew [sta::max_slew_violation_count]
     dict set found capacitance [sta::max_capacitance_violation_count]
     dict set found fanout [sta::max_fanout_violation_count]
-    puts [format "eco: %s mode, %s: setup %.1f ps at SS and %.1f at FF, hold %.1f ps at SS and %.1f at FF,\
-        %d slew, %d capacitance and %d fanout violations" $mode $label \
-        [dict get $found setup_slow] [dict get $found setup_fast] \
-        [dict get $found hold_slow] [dict get $found hold_fast] \
+    set shown [dict map {key value} $found {
+        expr {$value == Inf ? "(not timed)" : [format %.1f $value]}
+    }]
+    puts [format "eco: %s mode (%s), %s: setup %s ps at SS and %s at FF, hold %s ps at SS and %s at FF,\
+        %d slew, %d capacitance and %d fanout violations" $mode [join $corners " and "] $label \
+        [dict get $shown setup_slow] [dict get $shown setup_fast] \
+        [dict get $shown hold_slow] [dict get $shown hold_fast] \
         [dict get $found slew] [dict get $found capacitance] [dict get $found fanout]]
     return $found
 }
@@ -46,8 +58,8 @@ set hold_miss [expr {min([dict get $before hold_slow], [dict get $before hold_fa
 set limit_miss [expr {[dict get $before slew] + [dict get $before capacitance] + [dict get $before fanout] > 0}]
 
 if {!$setup_miss && !$hold_miss && !$limit_miss} {
-    puts "eco: $mode mode: no setup, hold, slew, capacitance or fanout miss against margins of $setup_margin ps\
-        setup and $hold_margin ps hold; nothing changed"
+    puts "eco: $mode mode ([join $corners " and "]): no setup, hold, slew, capacitance or fanout miss against\
+        margins of $setup_margin ps setup and $hold_margin ps hold; nothing changed"
 } else {
     # Note each cell's master, so that new and resized cells can be told apart
     remove_fillers
@@ -114,15 +126,17 @@ if {!$setup_miss && !$hold_miss && !$limit_miss} {
         }
     }
     global_route -end_incremental
-    detailed_route -output_drc $reports/eco_${mode}_drc.rpt -verbose 0
+    detailed_route -output_drc $reports/eco_${mode}_[join $corners _]_drc.rpt -verbose 0
     filler_placement $filler_masters
     global_connect
     check_placement -verbose
 
     set after [time_routed after]
-    puts "eco: $mode mode: $added cells added, $resized resized, $removed removed, [dict size $touched] nets routed again"
-    report_checks -path_delay min -sort_by_slack -group_path_count 5 -digits 1 > $reports/eco_${mode}_hold.txt
-    report_checks -path_delay max -sort_by_slack -group_path_count 5 -digits 1 > $reports/eco_${mode}_setup.txt
+    puts "eco: $mode mode ([join $corners " and "]): $added cells added, $resized resized, $removed removed,\
+        [dict size $touched] nets routed again"
+    set tag ${mode}_[join $corners _]
+    report_checks -path_delay min -sort_by_slack -group_path_count 5 -digits 1 > $reports/eco_${tag}_hold.txt
+    report_checks -path_delay max -sort_by_slack -group_path_count 5 -digits 1 > $reports/eco_${tag}_setup.txt
 }
 
 save_stage $::env(FLOW_ECO_TO)
