@@ -491,5 +491,8 @@ The block is one flat level, so there is no hierarchy to time flat: sign-off tim
 Every sink, macros included, has an insertion delay of at most 380 ps at SS. The macro view is typical-only, so
 its 50 ps hold time (55 ps with the derate) and the 8 ps hold uncertainty apply at every corner, while a lead
 made of buffer delay shrinks to about 0.56 of its SS value at FF. The macros' clock branch therefore arrives
-early against the registers that drive them by at least 50 ps at FF (about 90 ps at SS), which leaves about
-540 ps at SS for the register-to-macro setup paths. Hold cells in the pin channels are the fallback.
+early against the registers that drive them by at least 45 ps at FF (about 85 ps at SS), which leaves about
+540 ps at SS for the register-to-macro setup paths. Hold cells in the pin channels are the fallback. The lead
+was 50 ps until release 1.0; sign-off then read 45 ps of hold slack at the macro inputs at FF with a lead of
+66 ps, and the lower bar spares a third delay buffer (about 33 ps of insertion delay at SS) where two give
+just under 50 ps.

@@ -109,12 +109,17 @@ proc least_lead {corner which} {
     return $least
 }
 
-# Delay the register tree behind the mux until every macro leads by 50 ps at FF
+# Delay the register tree behind the mux until every macro leads by 45 ps at FF
 # The macro view needs 55 ps of hold and 8 ps of uncertainty at every corner, and a lead made of buffer delay is
 # shortest at FF, so it is sized there, between late arrivals. The derates take another 10 to 15 ps of it,
-# which the registers' clock-to-output delay covers. Each buffer goes between the mux and the register tree.
-set lead 50.0
-set delay_cell [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+# which the registers' clock-to-output delay covers. Sign-off read 45.4 ps of hold slack at the macro inputs at
+# FF with a lead of 66.4 ps (run s38), so 45 ps leaves over 20. Each buffer goes between the mux and the register
+# tree, and takes, of the kit's buffers, the one that gives the least lead of 45 ps or more, or the most lead
+# where none does. With BUFx4 alone and 50 ps, a third buffer took the lead from 49.0 to 66.4 ps and put 33 ps
+# more insertion delay on every register at SS.
+set lead 45.0
+set delay_masters {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R
+    BUFx12f_ASAP7_75t_R}
 set delays 0
 while {[set least [least_lead fast late]] < $lead} {
     if {$delays >= 12} {
@@ -126,7 +131,8 @@ while {[set least [least_lead fast late]] < $lead} {
             lappend loads $iterm
         }
     }
-    set buffer [odb::dbInst_create $block $delay_cell register_clock_delay_[incr delays]]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $delay_masters 0]] \
+        register_clock_delay_[incr delays]]
     set net [odb::dbNet_create $block register_clock_$delays]
     $net setSigType CLOCK
     foreach iterm $loads {
@@ -137,7 +143,18 @@ while {[set least [least_lead fast late]] < $lead} {
     [$buffer findITerm Y] connect $net
     $buffer setLocation [$root_box xMin] [$root_box yMin]
     $buffer setPlacementStatus PLACED
+    set leads {}
+    foreach name $delay_masters {
+        $buffer swapMaster [[ord::get_db] findMaster $name]
+        estimate_parasitics -placement
+        lappend leads [list $name [least_lead fast late]]
+    }
+    set meeting [lmap entry [lsort -real -index 1 $leads] { expr {[lindex $entry 1] >= $lead ? $entry : [continue]} }]
+    set pick [expr {[llength $meeting] ? [lindex $meeting 0] : [lindex [lsort -real -index 1 $leads] end]}]
+    $buffer swapMaster [[ord::get_db] findMaster [lindex $pick 0]]
     estimate_parasitics -placement
+    puts "cts: delay buffer $delays: [join [lmap entry $leads { format {%s %.1f} {*}$entry }] {, }] ps of lead at FF;\
+        took [lindex $pick 0]"
 }
 detailed_placement
 estimate_parasitics -placement
