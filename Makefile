@@ -34,11 +34,14 @@ early: $(FLOW_BUILD)/9_place.odb $(VIEWS)/macros.stamp
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/9_place.def --out build/signoff/early
 
 # Whole sign-off of the routed layout, then the project's own checks
-# RELEASE=1 runs it with the release bars, so that one run serves as the release run.
+# RELEASE=1 runs it with the release bars, so that one run serves as the release run; RECORD=1 also writes its
+# figures to runs/signoff.csv.
 RELEASE ?=
+RECORD ?=
 SIGNOFF_OUT ?= build/signoff/$(if $(RELEASE),release,ebe)
 signoff: flow-views
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(if $(RELEASE),--release); status=$$?; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(if $(RELEASE),--release) $(if $(RECORD),--record); \
+	status=$$?; \
 	$(MAKE) checks checks-bad || status=1; exit $$status
 
 signoff-record: flow-views
