@@ -34,12 +34,13 @@ early: $(FLOW_BUILD)/9_place.odb $(VIEWS)/macros.stamp
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/9_place.def --out build/signoff/early
 
 # Whole sign-off of the routed layout, then the project's own checks
-# RELEASE=1 runs it with the release bars, so that one run serves as the release run; RECORD=1 also writes its
-# figures to runs/signoff.csv.
+# RELEASE=1 runs it with the release bars, so that one run serves as the release run; RECORD=1 instead writes
+# its figures to runs/signoff.csv, which a release run compares with and so may not write.
 RELEASE ?=
 RECORD ?=
 SIGNOFF_OUT ?= build/signoff/$(if $(RELEASE),release,ebe)
 signoff: flow-views
+	$(if $(and $(RELEASE),$(RECORD)),@echo "signoff: a release run compares its figures with the record: write the record in a run of its own (RECORD=1 alone)"; exit 1)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(if $(RELEASE),--release) $(if $(RECORD),--record); \
 	status=$$?; \
 	$(MAKE) checks checks-bad || status=1; exit $$status
