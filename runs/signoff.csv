@@ -3,16 +3,16 @@ ebe,bench_latency_cycles,12
 ebe,bench_pixels_per_lane_cycle,1
 ebe,bench_stream_end_ns,5743.86
 ebe,bench_stream_start_ns,1191.9
-ebe,cell_area_um2,6236.39
+ebe,cell_area_um2,6239.34
 ebe,core_area_um2,19894.1
 ebe,die_area_um2,21167.4
 ebe,excepted_endpoints,186
 ebe,exceptions,16
-ebe,hold_slack_ns,0.003157
+ebe,hold_slack_ns,0.008552
 ebe,max_delays_ns,8.7407
 ebe,period_ns,0.7407
-ebe,power_mw,66.1156
-ebe,setup_slack_ns,0.021176
+ebe,power_mw,65.2307
+ebe,setup_slack_ns,0.022529
 ebe,synth_cells,38041
 ebe,timed_endpoints,31289
-ebe,wire_length_um,338043
+ebe,wire_length_um,338940
