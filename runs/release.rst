@@ -1,8 +1,8 @@
 Release 1.0
 ===========
 
-Release 1.0 was built from a fresh clone of commit ``3128eb6``, with ``../shared`` beside it for the locked
-limits and an empty build folder, in two whole sign-off runs one after the other:
+Release 1.0 was built from a fresh clone of commit ``3128eb6``, where ``signoff lock`` finds the locked limits,
+and an empty build folder, in two whole sign-off runs one after the other:
 
 1. ``make signoff`` (run ``signoff35``) rebuilt the block from synthesis to the GDS and the hand-off views, ran the
    whole sign-off (``SIGNOFF PASS ebe: 29 passed``) and then the project's own checks with their bad-input tests,
