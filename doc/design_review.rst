@@ -107,8 +107,8 @@ First review
        M6 before straps
      - No bus crosses more than one macro column; the distance macros stand in rows along the lane field's
        edges with vertical escape
-     - run ``signoff32``: global-route overflow of 3 gcell edges, zero router violations; bus counts per layer in
-       ``doc/flow.rst``
+     - run ``signoff32``: 3 gcell edges over the global router's adjusted capacity by one track each, none over
+       its tracks (no overflow), zero router violations; bus counts per layer in ``doc/flow.rst``
    * - 12
      - Macro power is counted above the specified figures
      - medium
@@ -222,3 +222,28 @@ These were found after the first sign-off, by measuring the plan's assumptions o
      - 1,133 of 1,720 hold cells sat on QN-to-SI paths between chain neighbours on different leaves
      - Chains are stitched again by clock leaf after the tree
      - ``runs/hold_cells.rst``; run ``release10``
+   * - 5
+     - The chip's share of the 3% IR budget was 0.09% on VSS
+     - high
+     - At 1.25 times the peak power release 1.0 took 2.72% (VDD) and 2.91% (VSS) of the 3%. Clock buffers in the
+       channels between distance macros reached the grid through one M5 pair and one via stack (up to 7.2 mV in
+       rails, stacks and M5), and the M8/M9 mesh made two thirds of the median node's drop
+     - M5 pairs at the ends of the channel rows, M8 and M9 straps 1.92 um wide; a goal of 1.92% at the peak in the
+       sign-off configuration
+     - ``runs/ir_grid2.rst`` (drop by layer, runs ``ir_rel10`` to ``s39``); run ``release11``: 1.45% and 1.52%
+   * - 6
+     - With SS and FF in one session the ECO read FF hold too well
+     - medium
+     - After the grid change the ECO read no hold miss while sign-off failed hold at FF by 0.9 ps (function) and
+       5.5 ps (scan shift) on port paths (run ``s37``); the session with both corners read FF hold up to 9 ps better
+       than one with FF alone
+     - The ECO repairs hold of each mode again with FF alone, to a 10 ps margin
+     - ``doc/flow.rst`` (post-route ECO); runs ``s38`` and ``release11``
+   * - 7
+     - One delay buffer too many ahead of the register tree
+     - medium
+     - Two ``BUFx4`` gave the macros 49.0 ps of lead at FF against a bar of 50 ps; the third added 33 ps of
+       insertion delay on every register and cut setup at SS to +14.8 ps on ``rst_n`` (run ``s38``)
+     - The bar is 45 ps, backed by 45 ps of hold slack left at the macro inputs at FF with the larger lead, and each
+       delay buffer is the kit's buffer that gives the least lead over it
+     - ``doc/plan.rst`` (clock tree); runs ``s39`` and ``release11``

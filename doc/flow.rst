@@ -73,9 +73,10 @@ beside a kept build folder therefore redoes nothing, and a clean one rebuilds ev
    * - fill and detailed routing
      - ``flow/route.tcl``
      - ``12_route``, ``reports/route_drc.rpt``, ``reports/11_global_route.guide``
-   * - post-route ECO, scan shift then function
+   * - post-route ECO, scan shift then function, each with SS and FF and then with FF alone
      - ``flow/eco.tcl``
-     - ``12_eco_shift``, ``12_eco``, the lines ``eco:`` of ``12_eco_shift.log`` and ``12_eco_func.log``
+     - ``12_eco_shift``, ``12_eco_func``, ``12_eco_shift_ff``, ``12_eco``, the lines ``eco:`` of
+       ``12_eco_shift.log``, ``12_eco_func.log``, ``12_eco_shift_ff.log`` and ``12_eco_func_ff.log``
    * - final checks, netlist, parasitics
      - ``flow/final.tcl``
      - ``13_final``, ``final/ebe.v``, ``final/ebe.spef``, ``final/ebe_func.sdc``,
@@ -180,7 +181,8 @@ Power grid
      - vertical
      - 0.12
      - 2.7
-     - straps over the rows and the macros, which meet the macros' M4 supply pins
+     - straps over the rows and the macros, which meet the macros' M4 supply pins, and one more pair at each
+       end of the rows in a channel between macros where no strap of the pitch feeds that end
    * - M6
      - horizontal
      - 0.288
@@ -193,19 +195,28 @@ Power grid
      - straps
    * - M8
      - horizontal
-     - 1.6
+     - 1.92
      - 6.25
      - mesh, a VDD and VSS pair centred on each bump row
    * - M9
      - vertical
-     - 1.6
+     - 1.92
      - 6.25
      - mesh, a VDD and VSS pair centred on each bump column, and the block's supply pins
 
 M6 is the only layer on which a bus can cross a macro column, so its straps take no more than about 6% of its
 tracks. The thin M5 straps carry the current of the rows beside them, and over a distance macro its 2.2 mW, as
 far as the next M6 strap. With M5 straps 5.4 um and M6 straps 21.6 um apart the static drop reached 5.6% at the
-top row of distance macros, so both pitches were halved. The via arrays
+top row of distance macros, so both pitches were halved.
+
+The rows in a 4 um channel between two macros are about 3 um long and end at the halos, so their rails reach
+the grid only through the M5 straps that cross them inside the channel. The grid stage adds a pair at each end
+of such rows where no strap of the pitch lies within 1 um of that end, 0.2 um clear of the pitch's straps, and
+fails if the grid generator leaves one of them out (it dropped a strap 0.1 um from another without a message).
+At release 1.0 the worst node of each rail was a clock buffer in such a channel, fed through one via stack.
+M8 and M9 carry power only, so their straps are as wide as the pair pitch allows with the 1 um spacing between
+wide straps: 1.92 um (1.6 at release 1.0), which cut the mesh's part of the drop, the largest one, by a sixth.
+``runs/ir_grid2.rst`` records where the drop was made and what each change gave. The via arrays
 between M6 and M7 are spaced at 0.078 um and those between M8 and M9 at 0.114 um, since the default arrays
 break the kit's cut spacing rules. Signals route on M2 to M7, clocks on M4 to M7, and M8 and M9 carry power
 only.
@@ -213,8 +224,9 @@ only.
 Bumps lie on a 50 um grid centred on the die, VDD and VSS alternating in a checkerboard, and each is modelled as
 a 25 um pad. ``flow/bumps.py`` writes the bump map (``bumps.csv``) and the offsets that centre the M8 and M9
 pairs on the bump rows and columns. After the grid is built, ``flow/grid.tcl`` writes the feed points as the
-``[power]`` sources of the sign-off configuration (``power_sources.toml``), which you copy into
-``signoff/ebe.toml`` whenever the outline or the top straps change. A pad meets each M9 strap of its own net
+``[power]`` sources of the sign-off configuration (``power_sources.toml``). ``python3 scripts/feed_points.py
+--write`` copies them into ``signoff/ebe.toml`` whenever the outline or the top straps change, and ``make
+check-feeds`` (one of the checks) fails where the two differ. A pad meets each M9 strap of its own net
 under it along the strap's whole length, so a point stands wherever such a strap crosses an M8 strap of the
 same net under the pad: 16 points a bump, 64 a net. With one point a strap on the pad's centre line (16 a net)
 the drop on VDD came out at 3.35% instead of 2.27%.
@@ -263,7 +275,10 @@ without that balance, which puts those flops under 100 ps instead of near 400 ps
 The macros' clock pins are held off the register tree while it is built. They then get a tree of their own,
 hung directly on the mux output, so that no clock gate can stop them and they are clocked ahead of every
 register. Buffers go between the mux and the register tree's root until every macro leads the registers that
-drive it by at least 50 ps at FF, between late arrivals. The macro view is typical-only and needs its 55 ps of
+drive it by at least 45 ps at FF, between late arrivals. Each buffer is the one of six of the kit's buffers
+(``BUFx2`` to ``BUFx12f``) that gives the least lead over 45 ps, or the most where none reaches it. The bar was
+50 ps at release 1.0: there two ``BUFx4`` gave 49.0 ps and a third added 33 ps of insertion delay on every
+register at SS, while sign-off read 45 ps of hold slack left at the macro inputs at FF with that lead. The macro view is typical-only and needs its 55 ps of
 hold and the 8 ps of uncertainty at every corner, while a lead made of buffer delay shrinks to about 0.56 of its
 SS value at FF, so the lead is sized there. The registers' early-derated clocks take about 25 ps of that
 lead, which its clock-to-output delay covers, and hold repair covers the rest. The stage prints the lead at both
@@ -283,15 +298,23 @@ Routing
 Signals route on M2 to M7 and clocks on M4 to M7. Global routing keeps half of M2, 30% of M3 and 20% of M4 to M7
 in reserve, and the stage repairs setup and hold on the global routes. The congestion report
 (``reports/congestion.rpt``) is judged before detailed routing: it lists each gcell edge that is over its
-reserved capacity. Every row is filled with fill and decap cells of the three flavours before detailed routing,
+reserved capacity. The router reports such edges as exceeding the adjusted capacity, "all have free tracks": none
+is over its tracks, which would be overflow. ``runs/runs.csv`` counts them in the column
+``grt_edges_over_adjusted`` (4 to 7 edges by one track each in the 32-lane runs since the first sign-off), and no
+run has had overflow. Every row is filled with fill and decap cells of the three flavours before detailed routing,
 and the taps stay.
 
 Post-route ECO
 --------------
 
-The ECO stage (``flow/eco.tcl``) runs on the routed database twice, first with the scan shift constraints and
-then with the function constraints, so that function timing is the last that a repair answers. Each session
-extracts the routed wires, times SS and FF, and counts slew, capacitance and fanout violations. If setup slack
+The ECO stage (``flow/eco.tcl``) runs on the routed database four times: with the scan shift constraints and
+then with the function constraints, so that function timing is the last that a repair answers, each first with
+SS and FF loaded together and then with FF alone for hold. Each session extracts the routed wires, times its
+corners, and counts slew, capacitance and fanout violations. With both corners loaded the flow read FF hold up to
+9 ps better than with FF alone, and sign-off times each corner in a session of its own, so the passes with FF
+alone repair hold to ``ECO_FAST_HOLD_MARGIN_PS`` (10 ps). That margin also covers the register that sign-off
+takes as the ports' reference, nearest its own mean clock arrival: on the ``scan_in`` paths in scan shift it
+read hold 8.3 ps worse than the flow's FF timing (run ``s37``). If setup slack
 is under ``ECO_SETUP_MARGIN_PS`` (0), hold slack under ``ECO_HOLD_MARGIN_PS`` (2), or any limit is broken, it
 removes the fill, repairs by sizing and buffering alone, legalizes the new and resized cells with every other
 cell locked where it stands, takes the wires off each net whose pins changed or moved, routes those nets again

@@ -5,7 +5,7 @@ The engine is delivered as one hardened block, ``ebe``, which you place eight ti
 for each exposure head. It takes the rasterizer's bitmap stream on its left edge and gives the modulator's gray
 stream on its right edge, all on one clock, ``clk``, at 740.7 ps. This page tells you how to place, feed, clock,
 reset and test it. The function and the ports are specified in ``doc/plan.rst`` and ``doc/interface.rst``.
-Every figure below comes from the release run ``release10`` (release 1.0), unless another run is named.
+Every figure below comes from the release run ``release11`` (release 1.1), unless another run is named.
 
 Views
 -----
@@ -39,7 +39,7 @@ into ``build/handoff`` with a manifest.
 
 ``make handoff`` collects these views into ``build/handoff``, which it empties first, with a ``README.txt`` and a
 ``manifest.csv`` that gives each file's kind, size and sha256, the commit it was made from, whether the work tree
-had changes in tracked files, and the run (``HANDOFF_RUN``, ``release10`` for release 1.0). The constraints in
+had changes in tracked files, and the run (``HANDOFF_RUN``, ``release11`` for release 1.1). The constraints in
 ``constraints/`` source the sign-off command's helper, which counts each port budget from the mean clock arrival
 at the port registers, so the folder also holds ``ebe_func_resolved.sdc`` and ``ebe_shift_resolved.sdc``, which
 the timer wrote on the final layout with every budget referred to the clock pin of a register at that arrival,
@@ -48,11 +48,14 @@ and which need no other file.
 ``make handoff-check`` fails on any file that is missing, empty or differs from its sha256. It holds the abstract,
 the netlist, the three timing views and the pin order to one set of 245 signal pins with the same directions, with
 VDD and VSS only as supply pins, and every pin on the edge and layer given under Pins. It then reads the SS timing
-view against the port budgets, counted from the mean clock arrival at the port registers as the timer reads it on
-the final layout (300.0 ps, late-derated, against the sign-off's 280.0 ps mean), without the 22 ps setup
-uncertainty, which your timer adds. A setup arc on a stream input may therefore be at most
-740.7 - 22 - 333 - 300.0 = 85.7 ps, and a clock-to-output arc on a stream output at most
-740.7 - 22 - 296 + 300.0 = 722.7 ps.
+view against the port budgets, counted from the mean clock arrival at the port registers as sign-off counts
+it, which the sign-off command's helper gives on the final layout (276.6 ps on the flow's extraction; sign-off's own
+reads 277.8 ps), without the 22 ps setup uncertainty, which your timer adds. A setup arc on a stream input may
+therefore be at most 740.7 - 22 - 333 - 276.6 = 109.1 ps, and a clock-to-output arc on a stream output at most
+740.7 - 22 - 296 + 276.6 = 699.3 ps. The resolved constraints refer the budgets to one register's clock pin
+instead, ``u_front.active[188]``, which the timer reads at 300.0 ps: 285.7 ps as it stands, 9.1 ps after the mean,
+and 14.3 ps more with the 5% late derate. The check prints both and why they differ; until release 1.0 it counted
+from that register's late-derated arrival.
 
 .. list-table::
    :header-rows: 1
@@ -63,27 +66,29 @@ uncertainty, which your timer adds. A setup arc on a stream input may therefore 
      - margin (ps)
    * - ``in_valid``, ``in_data``, ``in_cfg``, ``in_sof``, ``in_eof``
      - setup
-     - 11.5
-     - 74.2
+     - 36.6
+     - 72.5
    * - ``out_ready``
      - setup
-     - 62.1
-     - 23.6
+     - 80.3
+     - 28.8
    * - ``in_ready``
      - clock-to-output
-     - 478.9
-     - 243.8
+     - 493.1
+     - 206.2
    * - ``out_valid``, ``out_data``, ``out_status``, ``out_sol``, ``out_eol``, ``out_sof``, ``out_eof``
      - clock-to-output
-     - 461.4
-     - 261.3
+     - 461.5
+     - 237.8
 
 Hold arcs, the TT and FF views' figures and the contents of the GDS and SPEF beyond their hashes are not checked.
-``make handoff-check-bad`` spoils copies of the folder in eleven ways and shows that the check fails on each.
+``make handoff-check-bad`` spoils copies of the folder in eleven ways and the clock arrival file in two, and
+shows that the check fails on each.
 
-The tables of bumps, grid and pins on this page are generated from the bump map, the final DEF and the grid
-script by ``python3 scripts/integration_tables.py``, which also fails when the DEF's straps differ from the grid
-script or the feed points from the sign-off configuration.
+The tables of bumps, grid, pins, IR drop and clock arrivals on this page are generated from the bump map, the
+final DEF, the grid script, the timing views and the release run by ``python3 scripts/integration_tables.py --run
+build/signoff/release --run-name release11``, which also fails when the DEF's straps differ from the grid script
+or the feed points from the sign-off configuration.
 
 Outline and keep-outs
 ---------------------
@@ -115,12 +120,14 @@ Supply
 ------
 
 The block has one supply, VDD, with its ground VSS. On the peak workload (45-degree lines and spaces three
-pixels wide at full rate, which the plan's power grid section explains) it draws 66.5 mW at SS and 0.63 V, which
-is 106 mA on each rail, and 132 mA at 1.25 times that power. Of the 66.5 mW, 37.4 mW are in the macros.
+pixels wide at full rate, which the plan's power grid section explains) it draws 65.2 mW at SS and 0.63 V, which
+is 104 mA on each rail, and 129 mA at 1.25 times that power. Of the 65.2 mW, 37.4 mW are in the macros.
 
-The grid is a mesh of M8 and M9 straps over the whole outline, in VDD and VSS pairs at a pitch of 6.25 um, with
-M7, M6 and M5 straps stepping down to the M1 and M2 rails. The M5 straps also cross every macro and join its M4
-supply pins. The table gives the centre of the first VDD and VSS strap of each layer from the block's origin.
+The grid is a mesh of M8 and M9 straps over the whole outline, in VDD and VSS pairs at a pitch of 6.25 um, 1.92 um
+wide (1.6 um until release 1.0), with M7, M6 and M5 straps stepping down to the M1 and M2 rails. The M5 straps
+also cross every macro and join its M4 supply pins, and six more M5 pairs stand at the ends of the rows in the
+channels between macros. The table gives the centre of the first VDD and VSS strap of each layer from the block's
+origin.
 
 .. include:: integration_tables.inc
    :start-after: .. grid table
@@ -178,41 +185,27 @@ The sign-off solved the static drop of each rail on the routed layout at SS (0.6
 power of the peak workload and ideal supplies at the 64 feed points of each net. Static drop is linear in the
 sink currents, so every node's drop at 1.25 times the peak power is 1.25 times its drop at the peak. The
 figures at 1.25 times are scaled in this way and not from a separate run. The limit is 3% at 1.25 times the
-peak power (18.90 mV), which is 2.4% at the peak.
+peak power (18.90 mV), which is 2.4% at the peak. Release 1.1 holds each rail to 1.92% at the peak (2.4% at
+1.25 times), a goal of its sign-off configuration, so that at least 0.6% of the 3% is left for the chip.
 
-.. list-table::
-   :header-rows: 1
+.. include:: integration_tables.inc
+   :start-after: .. ir table
+   :end-before: .. clock table
 
-   * - rail
-     - worst drop at the peak
-     - worst drop at 1.25 times
-     - where (um from the origin, layer)
-     - left of the 3% for the chip
-   * - VDD
-     - 13.69 mV, 2.17%
-     - 17.12 mV, 2.72%
-     - (120.204, 81.270), M1, between distance macros 2 and 3 in the top row
-     - 1.78 mV, 0.28%
-   * - VSS
-     - 14.65 mV, 2.33%
-     - 18.31 mV, 2.91%
-     - (120.204, 30.780), M1, between distance macros 0 and 1 in the bottom row
-     - 0.59 mV, 0.09%
+The last column is what the chip's own drop on the way to the bumps (package, bumps and pad vias) may take at
+1.25 times the peak power, per rail: 7.47 mV (1.19%) on VDD and 6.93 mV (1.10%) on VSS. Release 1.0 left 1.78 mV
+and 0.59 mV. Each rail's worst node is still the register tree's root buffer in the channel between two distance
+macros (the worst VDD node under the VSS bump at (117.016, 82.510) um, the worst VSS node under the VDD bump at
+(117.016, 32.510) um), but the rows there are now fed from both ends. ``runs/ir_grid2.rst`` gives the drop by
+layer before and after.
 
-Each rail's worst node lies at one of the register tree's four root buffers (``BUFx24``), in the channel between
-two distance macros, near a bump of the other net and 47 to 53 um from the centres of the nearest bumps of its
-own. The worst VDD node is above the VSS bump at (117.016, 82.510)
-um, and the worst VSS node is under the VDD bump at (117.016, 32.510) um. The 3% is for the whole path from the
-package, so the chip's own drop on the way to the bumps (package, bumps and pad vias) adds to the block's figure.
-At 1.25 times the peak power it must stay within the share in the last column, per rail.
-
-.. image:: ebe_ir_vdd.png
+.. image:: ebe_ir_rails.png
    :width: 700
 
-The picture shows the VDD drop at 1.25 times the peak power over the outline, on a scale from 0 to the 3%
-limit, with the bump pads, the macros (grey, whose inside the solver does not report) and the worst node. It
-was drawn from run ``release10`` by ``python3 scripts/ir_map.py build/signoff/release --run release10``, which also
-prints the figures in the table.
+The picture shows the drop of both rails at 1.25 times the peak power over the outline, on one scale from 0 to
+the 3% limit, with the bump pads, the macros (grey, whose inside the solver does not report) and each rail's
+worst node. It was drawn from run ``release11`` by ``make ir-maps IR_RUN=build/signoff/release
+IR_RUN_NAME=release11``, which also prints the figures in the table.
 
 Clock
 -----
@@ -220,48 +213,32 @@ Clock
 ``clk`` runs at 740.7 ps. Inside the block one tree behind the test clock mux reaches every register, and a
 separate early branch reaches the macros. What the chip must balance is the arrival at the registers on the
 stream ports, since only they exchange data with the rasterizer and the modulator. The table gives that
-arrival from the ``clk`` pin in run ``release10``, the port register farthest from that mean, and the rising
+arrival from the ``clk`` pin in run ``release11``, the port register farthest from that mean, and the rising
 clock tree path arcs of the ``clk`` pin in the Liberty views that ``make`` writes from the same layout, at an
 input transition of 20 ps.
 
-.. list-table::
-   :header-rows: 1
+.. include:: integration_tables.inc
+   :start-after: .. clock table
+   :end-before: .. end of tables
 
-   * - corner
-     - mean arrival at the port registers (ps)
-     - farthest port register (ps)
-     - Liberty minimum and maximum clock tree path (ps)
-   * - SS
-     - 280.0
-     - 262.2
-     - 157.3, 294.3
-   * - TT
-     - 209.0
-     - 195.3
-     - 120.9, 224.0
-   * - FF
-     - 171.3
-     - 183.9
-     - 101.2, 186.6
-
-The farthest port register is 12.6 to 17.7 ps from the mean, against the 37 ps (5% of the period) that the
-sign-off allows. The latest sink of all, the maximum arc, is within the 380 ps limit at SS. The minimum arc is the macro
-branch, which has no port paths, so balance the chip's tree on the maximum arc or on the mean arrival at the port
-registers, never on the minimum arc or a mean of the two.
+The farthest port register is 11.2 to 12.5 ps from the mean, against the 37 ps (5% of the period) that the
+sign-off allows. The latest sink of all, the maximum arc, is within the 380 ps limit at SS. The minimum arc is the
+macro branch, which has no port paths, so balance the chip's tree on the maximum arc or on the mean arrival at the
+port registers, never on the minimum arc or a mean of the two.
 
 To balance, give the block's ``clk`` pin an insertion delay equal to the mean arrival at its port registers, so
-that the chip's tree reaches it about 280 ps (at SS) ahead of the registers of the rasterizer and the modulator on
-the same tree. The block's delay is 0.74 of its SS value at TT and 0.60 at FF, so a balancing delay made of the
-kit's buffers follows it across corners better than one made of long wires. Check the balance at every corner,
-because any skew that remains between the block's port registers and their partners comes out of the port budgets
-below.
+that the chip's tree reaches it about 278 ps (at SS) ahead of the registers of the rasterizer and the modulator on
+the same tree (280 ps at release 1.0). The block's delay is 0.75 of its SS value at TT and 0.62 at FF, so a
+balancing delay made of the kit's buffers follows it across corners better than one made of long wires. Check the
+balance at every corner, because any skew that remains between the block's port registers and their partners comes
+out of the port budgets below.
 
-The project's own latency check (``make checks``) gives 278.2 to 319.3 ps at the registers and 182.2 to 187.4 ps at
+The project's own latency check (``make checks``) gives 276.4 to 315.6 ps at the registers and 184.7 to 192.6 ps at
 the macros at SS on the same layout, late-derated and from its own extraction.
 
-In function ``tck`` reaches the registers on the test pins 72.1 ps after the ``tck`` pin at SS (54.2 ps
-at TT, 44.4 ps at FF). In scan shift the port registers hang on the core tree behind the clock mux, and their
-mean arrival is 326.6 ps at SS (245.7 ps at TT, 202.6 ps at FF).
+In function ``tck`` reaches the registers on the test pins 71.5 ps after the ``tck`` pin at SS (53.7 ps
+at TT, 44.0 ps at FF). In scan shift the port registers hang on the core tree behind the clock mux, and their
+mean arrival is 323.9 ps at SS (245.4 ps at TT, 203.4 ps at FF).
 
 Port budgets
 ------------
@@ -383,7 +360,9 @@ power is left out. The power, the IR drop and the figures at 1.25 times the peak
 What was not run
 ----------------
 
-* The kit's DRC deck ran on 46 of the 228 windows of the die, a sample drawn by the sign-off command.
+* The kit's DRC deck ran on 46 of the 228 windows of the die, a sample drawn by the sign-off command. The M8 and
+  M9 straps, 1.92 um wide since release 1.1, repeat at one pitch over the whole die, so every sampled window holds
+  them and their vias; the six added M5 pairs lie in sampled windows only where the sample fell on them.
 * The kit has no LVS deck. The sign-off traced the GDS's metal and vias to the cells' pins and extracted no
   device. No other LVS was run.
 * The kit has no antenna rules, so no antenna check was made.
