@@ -1,3 +1,111 @@
+Release 1.1
+===========
+
+Release 1.1 was built from a fresh clone of commit ``9d4fffb``, where ``signoff lock`` finds the locked limits,
+with an empty build folder, in one whole sign-off run: ``make signoff RELEASE=1`` (run ``release11``) rebuilt the
+block from synthesis to the GDS and the hand-off views, ran the whole sign-off with the release bars and then the
+project's own checks with their bad-input tests, in 20 minutes 5 seconds; the make exited 0. The sign-off
+compared its figures with ``runs/signoff.csv``, which run ``s40`` had written from the same layout by ``make
+signoff RECORD=1``, since a release run may not write the record.
+
+Its verdict and checks::
+
+    SIGNOFF PASS ebe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 42 s
+    PASS  grid         7 of 7 items passed, 63 s
+    PASS  design       14 of 14 items passed, 65 s
+    PASS  size         2 of 2 items passed, 70 s
+    PASS  structure    6 of 6 items passed, 80 s
+    PASS  bench        16 of 16 items passed, 149 s
+    PASS  macros       11 of 11 items passed, 195 s
+    PASS  equiv        6 of 6 items passed, 197 s
+    PASS  crossings    7 of 7 items passed, 198 s
+    PASS  coverage     3 of 3 items passed, 256 s
+    PASS  parasitics   3 of 3 items passed, 298 s
+    PASS  electrical   13 of 13 items passed, 298 s
+    PASS  slack        42 of 42 items passed, 309 s
+    PASS  corners      11 of 11 items passed, 319 s
+    PASS  lvs          7 of 7 items passed, 418 s
+    PASS  routing      6 of 6 items passed, 553 s
+    PASS  gatesim      24 of 24 items passed, 681 s
+    PASS  power        3 of 3 items passed, 758 s
+    PASS  rtl          7 of 7 items passed, 773 s
+    PASS  drc          3 of 3 items passed, 779 s
+    PASS  constrained  19 of 19 items passed, 802 s
+    PASS  clocks       13 of 13 items passed, 802 s
+    PASS  exceptions   3 of 3 items passed, 802 s
+    PASS  sdc          21 of 21 items passed, 803 s
+    PASS  mutants      2 of 2 items passed, 813 s
+    PASS  ir           2 of 2 items passed, 860 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       19 of 19 items passed, 0 s
+
+The goals include the release's bar on the static drop::
+
+    goals ir_drop_pct 1.5197 (at most 1.92)
+    ir drop/VDD 1.4517 % (at most 2.4), 9.15 mV at clkbuf_0__08290_ (119.772, 81.27)
+    ir drop/VSS 1.5197 % (at most 2.4), 9.57 mV at clkbuf_0__08287_ (119.556, 30.24)
+
+The DEF (sha256 ``c36dc263c181...``) is that of run ``s39``, and every figure equals ``s39``'s but the
+simulator's run time. ``make handoff HANDOFF_RUN=release11`` then filled ``build/handoff`` (16 files, made from
+commit ``9d4fffb``, work tree clean), and ``make handoff-check`` (16 passed) and ``make handoff-check-bad`` (14
+spoiled inputs caught) passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``release11``
+     - ``release10``
+   * - setup slack in function at SS, TT, FF
+     - +22.5, +138.3, +191.3 ps
+     - +21.2, +139.9, +191.6 ps
+   * - hold slack in function at SS, TT, FF
+     - +25.5, +15.3, +8.6 ps
+     - +28.2, +15.8, +4.7 ps
+   * - setup and hold slack in scan shift
+     - setup +1,212.4 ps at SS; hold +25.5, +15.3, +8.6 ps at SS, TT, FF
+     - setup +1,226.5 ps; hold +28.2, +15.7, +3.2 ps
+   * - mean clk arrival at the port registers at SS, TT, FF
+     - 277.8, 209.2, 172.6 ps
+     - 280.0, 209.0, 171.3 ps
+   * - power on the peak workload, macros
+     - 65.2 mW, 37.4 mW
+     - 66.5 mW, 37.4 mW
+   * - static IR drop, VDD and VSS
+     - 1.45% and 1.52% (1.81% and 1.90% at 1.25 times)
+     - 2.17% and 2.33% (2.72% and 2.91% at 1.25 times)
+   * - cells synthesized, placed
+     - 38,041 and 42,355, utilization 65.3%
+     - 38,041 and 42,468, utilization 65.2%
+   * - wire length
+     - 338.9 mm
+     - 338.0 mm
+   * - coverage, mutants
+     - lines 100%, branches 99.7%; 29 of 30 caught
+     - the same
+   * - router and DRC violations
+     - 0 and 0
+     - 0 and 0
+
+The project's own checks on the release build: no control output unknown after reset on the RTL, the synthesized
+and the final netlist; all 16 chains shift with their lengths and polarities; insertion delay 276.4 to 315.6 ps at
+the registers and 184.7 to 192.6 ps at the macros at SS; SLVT 12.9% of 42,355 cells; the frozen outline and its
+aspect of 1.600; the synthesized and the final netlist equal to the RTL; the configured feed points equal to the
+grid stage's. Each check failed on its spoiled input.
+
+Not checked: antennas (the kit has none), a hardened level and planted faults (none listed). The DRC deck ran on
+46 of the 228 windows of the die, the sample that the sign-off command draws. Timing into and out of the macros
+rests on their typical-only views, and their power on the specified figures, so those are estimates. Whole
+sign-off runs for release 1.1: six (``s36`` to ``s40`` and ``release11``); ``s37`` failed hold at FF
+(``runs/ir_grid2.rst``).
+
 Release 1.0
 ===========
 
