@@ -319,7 +319,7 @@ def main():
     parser.add_argument("--bump-settings", default="build/flow/bumps.tcl")
     parser.add_argument("--plan", default="build/flow/plan.json")
     parser.add_argument("--factor", type=float, default=1.25, help="workload power against the peak")
-    parser.add_argument("--png", default="doc/ebe_ir_vdd.png")
+    parser.add_argument("--png", default="doc/ebe_ir_rails.png")
     parser.add_argument("--nets", nargs="+", choices=NETS, default=["VDD"],
                         help="rails to draw, one map each, stacked in this order")
     parser.add_argument("--width", type=int, default=480, help="width of the map in pixels")
