@@ -1,4 +1,4 @@
-run,lanes,stage,synth_cells,placed_cells,cell_area_um2,core_um,utilization,wns_ps,tns_ps,hold_ps,overflow,drc,record,whole_signoff
+run,lanes,stage,synth_cells,placed_cells,cell_area_um2,core_um,utilization,wns_ps,tns_ps,hold_ps,grt_edges_over_adjusted,drc,record,whole_signoff
 synth32,32,synthesis,39953,,5709.6,183.600x113.130,0.621,4,0,,,,first_synthesis.rst,
 synth16,16,synthesis,27680,,4040.2,170.208x104.760,0.622,3,0,,,,first_synthesis.rst,
 place32,32,placement,39953,43866,6587.2,183.600x113.130,0.634,11.7,0.0,,,,first_placement.rst,
@@ -22,3 +22,11 @@ signoff34,32,sign-off (chains by clock leaf; record failed on area and wire leng
 signoff35,32,sign-off from a fresh clone of 3128eb6 (make signoff),38041,42468,6236.4,179.712x110.700,0.652,21.2,0.0,3.2,6,0,release.rst,7
 release10,32,release sign-off (--release) of the same build,38041,42468,6236.4,179.712x110.700,0.652,21.2,0.0,3.2,6,0,release.rst,8
 route16,16,detailed routing through the ECO stage,26119,29355,,168.048x103.410,,12.1,0.0,5.2,,0,../doc/flow.rst,
+ir_rel10,32,power and IR only (release 1.0 layout rebuilt from 1790a16; same DEF),38041,42468,,179.712x110.700,,,,,6,,ir_grid2.rst,
+ir_g1,32,power and IR only (M5 pairs in the channels and wider M8/M9 straps),38041,43034,,179.712x110.700,,,,,4,0,ir_grid2.rst,
+s36,32,sign-off with the release bars (layout of ir_g1),38041,43034,6274.6,179.712x110.700,0.654,20.3,0.0,4.9,4,0,ir_grid2.rst,9
+s37,32,sign-off with the release bars (added pairs 0.2 um clear; failed hold at FF),38041,42956,6286.5,179.712x110.700,0.655,14.8,0.0,-5.5,7,0,ir_grid2.rst,10
+s38,32,sign-off with the release bars (ECO hold with FF alone),38041,43036,6293.0,179.712x110.700,0.655,14.8,0.0,7.2,7,0,ir_grid2.rst,11
+s39,32,sign-off with the release bars (macro lead 45 ps; two delay buffers),38041,42355,6239.3,179.712x110.700,0.653,22.5,0.0,8.6,6,0,ir_grid2.rst,12
+s40,32,sign-off writing the record (make signoff RECORD=1; layout of s39),38041,42355,6239.3,179.712x110.700,0.653,22.5,0.0,8.6,6,0,release.rst,13
+release11,32,release sign-off from a fresh clone of 9d4fffb (make signoff RELEASE=1),38041,42355,6239.3,179.712x110.700,0.653,22.5,0.0,8.6,6,0,release.rst,14
