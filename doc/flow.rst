@@ -322,8 +322,10 @@ globally and in detail, and puts the fill back. Each session ends with a line ``
 before and after and the cells added, resized and removed, or says that nothing changed. A later functional or
 metal-only ECO starts from ``12_eco``.
 
-Its hold repair, like the others, mends only the ends under the margin. At 16 lanes the stage found one scan
-shift end at -1.9 ps at FF, added 2 cells, routed 4 nets again and left hold at +5.0 ps. The repair path was also
+Its hold repair, like the others, mends only the ends under the margin. At 16 lanes, with the flow of release
+1.0, the stage found one scan shift end at -1.9 ps at FF, added 2 cells, routed 4 nets again and left hold at
++5.0 ps; with the flow of release 1.1 (run ``route16_11``) its pass with FF alone added 5 cells in scan shift and
+left hold at +8.3 ps at FF, with setup at +20.0 ps at SS and no router violation. The repair path was also
 run once on the 32-lane routed database with both margins at 12 ps, to see it work: hold repair
 added 1,096 cells and sized 233 at 96 failing endpoints, 2,666 nets were routed again with no router violation in
 about 20 s on eight threads, and hold at FF went from 6.7 to 14.5 ps. That trial was not kept.

@@ -30,3 +30,4 @@ s38,32,sign-off with the release bars (ECO hold with FF alone),38041,43036,6293.
 s39,32,sign-off with the release bars (macro lead 45 ps; two delay buffers),38041,42355,6239.3,179.712x110.700,0.653,22.5,0.0,8.6,6,0,ir_grid2.rst,12
 s40,32,sign-off writing the record (make signoff RECORD=1; layout of s39),38041,42355,6239.3,179.712x110.700,0.653,22.5,0.0,8.6,6,0,release.rst,13
 release11,32,release sign-off from a fresh clone of 9d4fffb (make signoff RELEASE=1),38041,42355,6239.3,179.712x110.700,0.653,22.5,0.0,8.6,6,0,release.rst,14
+route16_11,16,detailed routing through the ECO stage with the flow of release 1.1,26139,29224,,168.048x103.410,,20.0,0.0,8.3,1,0,../doc/flow.rst,
