@@ -277,15 +277,15 @@ def panel(net, run, factor, grid, scale, die, limit_mv, supply, bumps, pad, macr
 
     # Bump pads and centres
     half = pad / 2
-    for name, net, bx, by in bumps:
-        colour = (255, 255, 255) if net == "VDD" else (0, 0, 0)
+    for name, bump_net, bx, by in bumps:
+        colour = (255, 255, 255) if bump_net == "VDD" else (0, 0, 0)
         row0, row1, column0, column1 = pixel_box((bx - half, by - half, bx + half, by + half), die, scale)
         rectangle(image, left + column0, top + row0, left + column1, top + row1, colour, thickness=2)
         centre_x = left + int(round(bx * scale))
         centre_y = top + int(round((die[1] - by) * scale))
         image[centre_y - 4:centre_y + 5, centre_x - 1:centre_x + 2] = colour
         image[centre_y - 1:centre_y + 2, centre_x - 4:centre_x + 5] = colour
-        put_text(image, net, left + column0 + 5, top + row0 + 5, colour=colour)
+        put_text(image, bump_net, left + column0 + 5, top + row0 + 5, colour=colour)
 
     # Worst node
     worst_x = left + int(round(worst[0] * scale))
