@@ -31,7 +31,7 @@ define equiv_run
 	rm -rf $(2) && mkdir -p $(2)/in
 	@echo "equiv: reference of the RTL at $(LANES) lanes without scan_out"
 	$(SYNTH) ref --top ebe -G LANES=$(LANES) $(addprefix --lib ,$(EQUIV_LIBERTY)) --remove-port scan_out \
-		--findings $(2)/in/findings.txt -o $(2)/in/ref.v $(RTL_SOURCES) > $(2)/ref.log 2>&1 \
+		--findings $(2)/in/findings.txt -o $(2)/in/ref.v $(CHECK_RTL_SOURCES) > $(2)/ref.log 2>&1 \
 		|| { tail -20 $(2)/ref.log; echo "equiv: FAIL no reference of the RTL"; exit 1; }
 	$(PYTHON) scripts/drop_ports.py $(1) --top ebe --port scan_out -o $(2)/in/net.v
 	sed -e "s|@TOP@|ebe|" -e "s|@LIBERTY@|$(EQUIV_LIBERTY_LIST)|" -e "s|@THREADS@|$(CHECK_THREADS)|" \
