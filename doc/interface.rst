@@ -284,14 +284,25 @@ Status beats
      - malformed packets since reset, saturating at 255
    * - ``[63:56]``
      - marker errors since reset, saturating at 255
-   * - ``[127:64]``
+   * - ``[71:64]``
+     - held output cycles since reset, saturating at 255
+   * - ``[127:72]``
      - 0
 
-The counts are those at the moment the beat is queued, after the packet's own result is counted. A result-3
-beat does not count the interrupting bitmap word's own markers. Frames completed counts ``in_eof`` words that end
-a frame, not discarded words. Malformed packets counts results 1 to 3. Marker errors counts ``in_sof`` inside a
-frame only; such a word does not copy the shadow configuration. A BIST run leaves the configuration and the
+The counts in bits ``[63:32]`` are those at the moment the beat is queued, after the packet's own result is
+counted. A result-3 beat does not count the interrupting bitmap word's own markers. Frames completed counts
+``in_eof`` words that end a frame, not discarded words. Malformed packets counts results 1 to 3. Marker errors
+counts ``in_sof`` inside a frame only; such a word does not copy the shadow configuration. A BIST run leaves the configuration and the
 counts unchanged.
+
+A held output cycle is a ``clk`` cycle in which ``out_valid`` is high and ``out_ready`` is low. Bits ``[71:64]``
+are taken later than the other counts, when the beat is loaded into the output register: the field counts every
+held cycle before the first cycle in which the beat is offered on ``out_data``. The cycles in which the beat
+itself waits count toward later beats. A beat is loaded only in a cycle in which ``out_valid`` is low or
+``out_ready`` is high, so the loading cycle is never a held cycle, and the field never includes the cycle in which
+its beat is loaded. The count stops at 255 and does not wrap. A core reset clears it: the count is 0 in the first
+cycle after the core reset ends, and a beat loaded in that cycle carries 0. A BIST run and a test access port
+reset leave it unchanged. Pixel beats are not affected.
 
 Latency
 -------

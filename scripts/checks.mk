@@ -2,8 +2,13 @@
 
 include tools/checks.mk
 
-# Layout stage under check; the clock tree must be built for the latency
+# Build folder of the layout under check, its RTL, and the checks' own folder
+CHECK_FROM ?= $(FLOW_BUILD)
+CHECK_RTL_FILES ?= $(RTL_FILES)
+CHECK_RTL_SOURCES = $(shell cat $(CHECK_RTL_FILES) 2>/dev/null | grep -v '^ *[#/+]')
 CHECK_BUILD ?= build/checks
+
+# Layout stage under check; the clock tree must be built for the latency
 CHECK_STAGE ?= 13_final
 CHECK_LATENCY_STAGE ?= $(CHECK_STAGE)
 # The spoiled copy has unrouted clock buffers, which extraction refuses, so it is taken before routing
@@ -32,7 +37,7 @@ checks-bad: check-reset-bad check-scan-bad check-latency-bad check-layout-bad ch
 $(CHECK_CELLS): scripts/cell_models.py
 	$(PYTHON) scripts/cell_models.py --platform $(FLOW_HOME)/platforms/asap7 --out $(@D)
 
-$(CHECK_BUILD)/netlist/%.v: $(FLOW_BUILD)/%.odb scripts/write_netlist.tcl
+$(CHECK_BUILD)/netlist/%.v: $(CHECK_FROM)/%.odb scripts/write_netlist.tcl
 	mkdir -p $(@D)
 	CHECK_DB=$< CHECK_NETLIST=$@ $(call check_pnr,scripts/write_netlist.tcl,$(@:.v=.log),write_netlist)
 
@@ -40,32 +45,32 @@ $(CHECK_BUILD)/netlist/%.v: $(FLOW_BUILD)/%.odb scripts/write_netlist.tcl
 check-reset: check-reset-rtl check-reset-synth check-reset-stage
 
 check-reset-rtl: $(CHECK_CELLS)
-	$(PYTHON) tests/reset_x/run.py --simulate '$(CHECK_SIMULATE)' --rtl $(RTL_FILES) $(CHECK_MODELS) \
+	$(PYTHON) tests/reset_x/run.py --simulate '$(CHECK_SIMULATE)' --rtl $(CHECK_RTL_FILES) $(CHECK_MODELS) \
 		--work $(CHECK_BUILD)/reset_x/rtl
 
-check-reset-synth: $(CHECK_CELLS) $(FLOW_BUILD)/synth/ebe.v
-	$(PYTHON) tests/reset_x/run.py --simulate '$(CHECK_SIMULATE)' --netlist $(FLOW_BUILD)/synth/ebe.v \
+check-reset-synth: $(CHECK_CELLS) $(CHECK_FROM)/synth/ebe.v
+	$(PYTHON) tests/reset_x/run.py --simulate '$(CHECK_SIMULATE)' --netlist $(CHECK_FROM)/synth/ebe.v \
 		$(CHECK_MODELS) --work $(CHECK_BUILD)/reset_x/synth
 
 check-reset-stage: $(CHECK_CELLS) $(CHECK_NETLIST)
 	$(PYTHON) tests/reset_x/run.py --simulate '$(CHECK_SIMULATE)' --netlist $(CHECK_NETLIST) \
 		$(CHECK_MODELS) --work $(CHECK_BUILD)/reset_x/$(CHECK_STAGE)
 
-check-reset-bad: $(CHECK_CELLS) $(FLOW_BUILD)/synth/ebe.v
-	$(PYTHON) tests/reset_x/bad_inputs.py --simulate '$(CHECK_SIMULATE)' --rtl $(RTL_FILES) \
-		--netlist $(FLOW_BUILD)/synth/ebe.v $(CHECK_MODELS) --work $(CHECK_BUILD)/reset_x/bad
+check-reset-bad: $(CHECK_CELLS) $(CHECK_FROM)/synth/ebe.v
+	$(PYTHON) tests/reset_x/bad_inputs.py --simulate '$(CHECK_SIMULATE)' --rtl $(CHECK_RTL_FILES) \
+		--netlist $(CHECK_FROM)/synth/ebe.v $(CHECK_MODELS) --work $(CHECK_BUILD)/reset_x/bad
 
 # Scan shift through every chain of the stitched netlist
-check-scan: $(CHECK_CELLS) $(CHECK_NETLIST) $(FLOW_BUILD)/scan_chains.txt
+check-scan: $(CHECK_CELLS) $(CHECK_NETLIST) $(CHECK_FROM)/scan_chains.txt
 	$(PYTHON) tests/scan_shift/run.py --simulate '$(CHECK_SIMULATE)' --netlist $(CHECK_NETLIST) \
-		--chains $(FLOW_BUILD)/scan_chains.txt $(CHECK_MODELS) --work $(CHECK_BUILD)/scan_shift/$(CHECK_STAGE)
+		--chains $(CHECK_FROM)/scan_chains.txt $(CHECK_MODELS) --work $(CHECK_BUILD)/scan_shift/$(CHECK_STAGE)
 
-check-scan-bad: $(CHECK_CELLS) $(CHECK_NETLIST) $(FLOW_BUILD)/scan_chains.txt
+check-scan-bad: $(CHECK_CELLS) $(CHECK_NETLIST) $(CHECK_FROM)/scan_chains.txt
 	$(PYTHON) tests/scan_shift/bad_inputs.py --simulate '$(CHECK_SIMULATE)' --netlist $(CHECK_NETLIST) \
-		--chains $(FLOW_BUILD)/scan_chains.txt $(CHECK_MODELS) --work $(CHECK_BUILD)/scan_shift/bad
+		--chains $(CHECK_FROM)/scan_chains.txt $(CHECK_MODELS) --work $(CHECK_BUILD)/scan_shift/bad
 
 # Clock insertion delay at every sink
-check-latency: $(FLOW_BUILD)/$(CHECK_LATENCY_STAGE).odb scripts/clock_latency.tcl
+check-latency: $(CHECK_FROM)/$(CHECK_LATENCY_STAGE).odb scripts/clock_latency.tcl
 	mkdir -p $(CHECK_BUILD)/latency
 	CHECK_DB=$< CHECK_SDC=$(FLOW_SDC) CHECK_LATENCY_PS=$(CHECK_LATENCY_PS) FLOW_THREADS=$(CHECK_THREADS) \
 		$(call check_pnr,scripts/clock_latency.tcl,$(CHECK_BUILD)/latency/$(CHECK_LATENCY_STAGE).log,clock_latency)
@@ -82,24 +87,24 @@ check-latency-bad: $(FLOW_BUILD)/$(CHECK_LATENCY_BAD_STAGE).odb scripts/clock_la
 	else echo "clock_latency_bad: FAIL the check failed for another reason"; exit 1; fi
 
 # Threshold mix, utilization and outline of the stage's DEF
-check-layout: $(FLOW_BUILD)/$(CHECK_STAGE).odb
-	$(PYTHON) scripts/check_layout.py --def $(FLOW_BUILD)/$(CHECK_STAGE).def $(addprefix --lef ,$(CHECK_LEFS)) \
-		--plan $(FLOW_BUILD)/plan.json $(if $(CHECK_FROZEN),--frozen $(CHECK_FROZEN))
+check-layout: $(CHECK_FROM)/$(CHECK_STAGE).odb
+	$(PYTHON) scripts/check_layout.py --def $(CHECK_FROM)/$(CHECK_STAGE).def $(addprefix --lef ,$(CHECK_LEFS)) \
+		--plan $(CHECK_FROM)/plan.json $(if $(CHECK_FROZEN),--frozen $(CHECK_FROZEN))
 
-check-layout-bad: $(FLOW_BUILD)/$(CHECK_STAGE).odb
-	$(PYTHON) scripts/test_check_layout.py --def $(FLOW_BUILD)/$(CHECK_STAGE).def $(addprefix --lef ,$(CHECK_LEFS)) \
-		--plan $(FLOW_BUILD)/plan.json $(if $(CHECK_FROZEN),--frozen $(CHECK_FROZEN))
+check-layout-bad: $(CHECK_FROM)/$(CHECK_STAGE).odb
+	$(PYTHON) scripts/test_check_layout.py --def $(CHECK_FROM)/$(CHECK_STAGE).def $(addprefix --lef ,$(CHECK_LEFS)) \
+		--plan $(CHECK_FROM)/plan.json $(if $(CHECK_FROZEN),--frozen $(CHECK_FROZEN))
 
 # Equivalence of the synthesized and the stage's netlist with the RTL
 check-equiv: check-equiv-synth check-equiv-stage
 
-check-equiv-synth: $(FLOW_BUILD)/synth/ebe.v
+check-equiv-synth: $(CHECK_FROM)/synth/ebe.v
 	$(call equiv_run,$<,$(CHECK_BUILD)/equiv/synth,equal)
 
 check-equiv-stage: $(CHECK_NETLIST)
 	$(call equiv_run,$<,$(CHECK_BUILD)/equiv/$(CHECK_STAGE),equal)
 
-check-equiv-bad: $(FLOW_BUILD)/synth/ebe.v
+check-equiv-bad: $(CHECK_FROM)/synth/ebe.v
 	mkdir -p $(CHECK_BUILD)/equiv
 	$(PYTHON) scripts/spoil_netlist.py $< --port out_valid -o $(CHECK_BUILD)/equiv/spoiled.v
 	$(call equiv_run,$(CHECK_BUILD)/equiv/spoiled.v,$(CHECK_BUILD)/equiv/bad,different)
