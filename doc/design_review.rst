@@ -247,3 +247,62 @@ These were found after the first sign-off, by measuring the plan's assumptions o
      - The bar is 45 ps, backed by 45 ps of hold slack left at the macro inputs at FF with the larger lead, and each
        delay buffer is the kit's buffer that gives the least lead over it
      - ``doc/plan.rst`` (clock tree); runs ``s39`` and ``release11``
+
+Hazards of ECO 1
+----------------
+
+ECO 1 adds the count of held output cycles to the status beats (bits ``[71:64]``, see the interface). The change
+was worked through against the frozen framer and the routed layout before the patch was written. These are the
+cases in which it could go wrong.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 22 8 26 22 18
+
+   * - #
+     - hazard
+     - severity
+     - failing case
+     - fix or reason for none
+     - covered by
+   * - 1
+     - Sampling point of the count
+     - medium
+     - If the field were taken when the beat is queued, a beat that waits in the status queue behind held pixel
+       beats would miss them, and a beat held while offered could count itself if the loading cycle were a held
+       cycle
+     - The field is the count at the load into the output register, which happens only with ``out_valid`` low
+       or ``out_ready`` high, so the loading cycle is never held; the beat's own waiting counts for later beats
+     - Bench monitor in every run (held beats in ``malformed``, ``random1``, ``random2``, ``tap_fault``); model
+       tests of ``held_fields``
+   * - 2
+     - Saturation
+     - medium
+     - An 8-bit count wraps to 0 after 256 held cycles and reads as an idle output
+     - The count stops at 255
+     - ``tap_fault`` runs: planned holds of 254, 255, 256, 511, 512 and 811 cycles; a wrapping RTL fails five runs
+   * - 3
+     - Reset
+     - medium
+     - A count not cleared by the core reset carries the last frame's backpressure into the next; one cleared by
+       BIST or by ``trst_n`` loses it
+     - The core reset alone clears it; BIST and the test access port leave it, as they leave the other counts
+     - ``reset`` runs (count 13 to 15 before the reset, exact small count after), the request taken at the first
+       edge after reset (field 0), ``tap_bist`` (40 before and after BIST and ``trst_n``); each seen failing on an
+       RTL copy with the fault
+   * - 4
+     - Scan
+     - medium
+     - New flops outside the chains are neither controllable nor observable, and an extra flop in one chain makes
+       it the longest
+     - One new flop into each of eight of the ten shortest chains: every chain has 433 or 434 flops, as before.
+       The chain file is written by the ECO script
+     - Scan shift check through all 16 chains of the ECO's netlist (``make eco1-checks``)
+   * - 5
+     - A faster path from ``out_ready``
+     - low
+     - With the count ORed in at each field flop's D pin, ``out_ready`` reached eight flops through three cells,
+       and hold in scan shift at FF fell from +8.6 to +5.4 ps in a partial sign-off run
+     - The count is ORed into the value that the frozen AO32 loads, so ``out_ready`` reaches the field flops
+       through the frozen cells alone
+     - ``runs/eco1.rst``; sign-off hold at FF in both modes

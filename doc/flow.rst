@@ -337,6 +337,41 @@ micron), which the platform leaves out. ``flow/stream.py`` merges the final DEF 
 KLayout, with the platform's layer map, every cell as an instance and the macros as empty black boxes with their
 outline.
 
+Functional ECO
+--------------
+
+Release 1.2 is the routed database of release 1.1 with one functional ECO (ECO 1, the held output cycles in the
+status beats). The frozen design's RTL and flow scripts are unchanged, so ``make`` still rebuilds the database
+of release 1.1, and ``make eco1-base-check`` compares the final DEF with the released one by its SHA-256. The
+ECO lives in ``eco/``, and ``make eco1`` builds it under ``build/eco1/``:
+
+#. ``eco/patched_copy.py`` copies ``rtl/``, ``model/`` and ``tb/`` to ``build/eco1/src/``, applies
+   ``eco/eco1.patch`` (it must fit exactly), and writes a design description that points at the copy. Synthesis
+   of the patched copy with the flow's own script gives ``build/eco1/synth/ebe.v``, the netlist that the ECO is
+   proved against.
+#. ``eco/eco1.py`` reads the database after the post-route ECO stage (``build/flow/12_eco.odb``) by query
+   (``eco/query.tcl``): the framer's flops by name, the nets behind the reset register and ``out_ready``, the
+   clock leaves and every scan flop. It writes the netlist change, chooses a place for every new cell, a clock
+   leaf and a scan chain position for every new flop, and runs ``eco/apply.tcl``, which creates the cells,
+   legalizes them into free sites with every frozen cell locked, routes the changed nets incrementally and
+   fills the rows again. Every step prints what it did.
+#. The four passes of the flow's post-route ECO stage repair timing, hold and limits with the same margins as
+   in the flow, and the flow's final stage, GDS merge and views follow, all under ``build/eco1/``.
+
+The netlist change is written by the script rather than taken from the resynthesized netlist, since the
+resynthesis is structured differently throughout the framer and a copy of its cones would replace far more
+cells. It is proved instead: sign-off's ``equiv`` and ``rtl`` checks compare the ECO's netlist with the
+resynthesis and the patched RTL, and ``make eco1-checks`` proves it equal to the patched RTL and runs the reset
+and scan shift benches on it. The script stops if the frozen cells it connects to are not as it expects (for
+example, a field flop whose D input is not driven by a load-or-hold AO32).
+
+Placement follows what each cell connects to. A new cell that loads a frozen flop's output or ``out_ready``
+sits at that net's driver, so that the frozen net gains a pin and almost no wire; the others sit at the mean
+place of the cells they drive and are driven by. The new flops take the nearest leaf of the tree that clocks
+the framer. Each goes into one of the shortest scan chains, at the place where it adds the least wire, so that
+the chains stay within one flop of each other. ``signoff/ebe_eco1.toml`` signs off the result with the same
+limits and a ``[frozen]`` table that starts from the released DEF. ``runs/eco1.rst`` records the run.
+
 Hand-off views
 --------------
 

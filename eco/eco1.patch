@@ -102,7 +102,7 @@
 +
 +
 +def test_held_count_survives_idle_stretches():
-+    # a BIST run or a test access port reset only leaves the output idle
++    # BIST and the test access port reset reach the count only as idle output cycles
 +    pattern = "Nhhht" + "-" * 1500 + "_" * 1500 + "Nt n"
 +    assert m.held_fields(trace(pattern)) == [0, 4, 5]
 +

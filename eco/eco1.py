@@ -190,16 +190,22 @@ def main():
               f"now the AO21 of status select, count bit {bit} and {value}")
 
     # Places: each new cell at the mean place of what it drives and is driven by
-    fixed.setdefault(ready, []).append(flops[source["out_valid"]]["at"])
-    fixed.pop(reset["net"], None)
+    fixed[ready] = [ready_nets[0]["summary"]["at"]]
     fixed[reset["net"]] = [reset["summary"]["at"]]
+
+    # A new cell that loads a frozen flop's output or out_ready sits at its driver, so that the frozen net gains
+    # a pin and no wire: the stall flop's net, for one, feeds the pipeline's enable tree, the design's worst path.
+    tapped = {flops[source[key]]["pins"]["QN"] for key in SOURCES if key != "rst"} | {ready}
     flop_names = [rf"u_framer.held_count\[{bit}\]$_DFFE_PP_" for bit in range(COUNT_BITS)]
     for bit, name in enumerate(flop_names):
         change.flop(name, {"D": next_state[bit], "QN": count_qn[bit]})
     place = {name: framer_at for name in change.cells}
     for _ in range(50):
         for name, cell in change.cells.items():
-            points = []
+            points = [point for net in cell["pins"].values() if net in tapped for point in fixed[net]]
+            if points:
+                place[name] = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+                continue
             for net in cell["pins"].values():
                 points += fixed.get(net, [])
                 points += [place[other] for other, entry in change.cells.items()

@@ -27,6 +27,9 @@ def main():
     for folder in FOLDERS:
         shutil.copytree(folder, out / folder, ignore=shutil.ignore_patterns("__pycache__", "*.pyc"))
 
+    # Generated cases, which the model's tests compare with and the patch leaves as they are
+    shutil.copytree("tests/cases", out / "tests" / "cases")
+
     # Apply the patch, which must fit exactly
     patch = Path(args.patch).resolve()
     result = subprocess.run(["patch", "-p1", "--forward", "--no-backup-if-mismatch", "-F0", "-d", str(out),
@@ -61,7 +64,7 @@ def main():
                 design["bench"]["plusargs"].append(line)
                 print(f"patched_copy: bench run {line}")
     (out / "design.json").write_text(json.dumps(design, indent=2) + "\n")
-    print(f"patched_copy: {out} holds {', '.join(FOLDERS)} with {args.patch} applied, and design.json")
+    print(f"patched_copy: {out} holds {', '.join(FOLDERS)} with {args.patch} applied, tests/cases and design.json")
 
 
 if __name__ == "__main__":
