@@ -31,3 +31,6 @@ s39,32,sign-off with the release bars (macro lead 45 ps; two delay buffers),3804
 s40,32,sign-off writing the record (make signoff RECORD=1; layout of s39),38041,42355,6239.3,179.712x110.700,0.653,22.5,0.0,8.6,6,0,release.rst,13
 release11,32,release sign-off from a fresh clone of 9d4fffb (make signoff RELEASE=1),38041,42355,6239.3,179.712x110.700,0.653,22.5,0.0,8.6,6,0,release.rst,14
 route16_11,16,detailed routing through the ECO stage with the flow of release 1.1,26139,29224,,168.048x103.410,,20.0,0.0,8.3,1,0,../doc/flow.rst,
+eco1_a1,32,ECO 1 trial (count ORed at the field flops' D pins; partial sign-off: frozen; slack; equiv and rtl),38047,,,179.712x110.700,,22.5,0.0,5.4,,,eco1.rst,
+eco1_a2,32,ECO 1 trial (count ORed into the AO32's loaded value; stall tap 17 um from its flop; partial: slack and clocks),38047,,,179.712x110.700,,20.9,0.0,8.6,,,eco1.rst,
+eco1_s1,32,ECO 1 sign-off writing its record (make signoff RECORD=1; stall tap at its flop),38047,42421,6247.7,179.712x110.700,0.653,22.5,0.0,8.6,,0,eco1.rst,15

@@ -16,3 +16,20 @@ ebe,setup_slack_ns,0.022529
 ebe,synth_cells,38041
 ebe,timed_endpoints,31289
 ebe,wire_length_um,338940
+ebe_eco1,bench_latency_cycles,12
+ebe_eco1,bench_pixels_per_lane_cycle,1
+ebe_eco1,bench_stream_end_ns,5743.86
+ebe_eco1,bench_stream_start_ns,1191.9
+ebe_eco1,cell_area_um2,6247.66
+ebe_eco1,core_area_um2,19894.1
+ebe_eco1,die_area_um2,21167.4
+ebe_eco1,excepted_endpoints,186
+ebe_eco1,exceptions,16
+ebe_eco1,hold_slack_ns,0.008555
+ebe_eco1,max_delays_ns,8.7407
+ebe_eco1,period_ns,0.7407
+ebe_eco1,power_mw,65.2608
+ebe_eco1,setup_slack_ns,0.02252
+ebe_eco1,synth_cells,38047
+ebe_eco1,timed_endpoints,31321
+ebe_eco1,wire_length_um,340383
