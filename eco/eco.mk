@@ -8,7 +8,7 @@ ECO1_FINAL := $(ECO1_BUILD)/final
 # DEF of release 1.1, which make must still rebuild bit for bit
 BASE_DEF_SHA256 := c36dc263c1813c791682533367ee909e0050d8162a87dcb635dd4569d2594684
 
-.PHONY: eco1 eco1-src eco1-views eco1-base-check eco1-base-check-bad eco1-checks
+.PHONY: eco1 eco1-src eco1-views eco1-base-check eco1-base-check-bad eco1-checks eco1-picture
 
 eco1: eco1-views
 
@@ -85,3 +85,10 @@ ECO1_CHECKS = CHECK_FROM=$(ECO1_BUILD) CHECK_RTL_FILES=$(ECO1_SRC)/rtl/files.f C
 	SIGNOFF_CONFIG=signoff/ebe_eco1.toml
 eco1-checks: eco1-views
 	$(MAKE) $(ECO1_CHECKS) check-reset check-scan check-latency check-layout check-equiv
+
+# Picture of the ECO's cells and scan neighbours over the layout, for runs/eco1.rst
+ECO1_PICTURE_RUN ?= local
+eco1-picture: $(ECO1_BUILD)/13_final.odb
+	$(PYTHON) eco/eco1_picture.py --base $(FLOW_BUILD)/13_final.def --def $(ECO1_BUILD)/13_final.def \
+		--chains $(ECO1_BUILD)/scan_chains.txt $(addprefix --lef ,$(PICTURE_LEFS)) --run $(ECO1_PICTURE_RUN) \
+		--png runs/eco1_cells.png
