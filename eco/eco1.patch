@@ -49,7 +49,33 @@
  def beat_words(gray_row):
 --- a/model/test_model.py
 +++ b/model/test_model.py
-@@ -366,6 +366,71 @@
+@@ -241,6 +241,25 @@
+     assert run[4, 4] == 255 and run[5, 4] == 1 and run[6, 4] == 2
+ 
+ 
++def test_tall_stripe_grays():
++    # Figures typed into the testbench's stripe frame
++    bitmap = blank(66, 128)
++    bitmap[:, 10:19] = 1
++    bitmap[65, 19] = 1
++    config = m.config_from_fields(bias=[0] * 16 + [-8] * 16)
++    gray = m.gray_frame(bitmap, config)
++    middle = [0, 0, 8] + [15] * 7 + [8, 0]
++    assert list(gray[0, 8:20]) == [0, 0] + [8] * 9 + [0]
++    assert all(list(gray[y, 8:20]) == middle for y in range(1, 64))
++    assert list(gray[64, 8:20]) == middle[:10] + [10, 0]
++    assert list(gray[65, 8:20]) == [0, 0] + [8] * 8 + [10, 8]
++    assert not gray[:, :8].any() and not gray[:, 20:].any()
++    assert config.registers[2] == config.registers[3] == 0x1818181818181818
++
++    # the run of column 18 passes 64 above row 64, where the pixel reads it
++    assert m.column_run(bitmap)[63, 18] == 64
++
++
+ def test_column_run_matches_window():
+     rng = np.random.default_rng(3)
+     bitmap = (rng.random((40, 60)) < 0.5).astype(np.uint8)
+@@ -366,6 +385,71 @@
      assert pixels[-1].complete == (1 << 31) | (769 << 20) | 1023
  
  
@@ -151,9 +177,33 @@
        end
      end
    end
+--- a/tb/ebe_tap_driver.sv
++++ b/tb/ebe_tap_driver.sv
+@@ -162,6 +162,13 @@
+     end
+   endtask
+ 
++  // Cycles that stay in Test-Logic-Reset
++  task automatic reset_cycles(input int count);
++    logic sampled;
++    for (int i = 0; i < count; i++)
++      step(1'b1, 1'b0, sampled);
++  endtask
++
+   // Scan with a stop in Pause after the first part
+   task automatic scan_paused(input bit instruction, input int length, input int first_part,
+                              input logic [31:0] value, output logic [31:0] captured);
 --- a/tb/ebe_tb.sv
 +++ b/tb/ebe_tb.sv
-@@ -17,6 +17,11 @@
+@@ -11,12 +11,17 @@
+   localparam int ROW_BEATS = 256;
+   localparam int LATENCY_LIMIT = 20;
+ 
+-  localparam int MAX_WORDS = 8192;
+-  localparam int MAX_BEATS = 8192;
++  localparam int MAX_WORDS = 16384;
++  localparam int MAX_BEATS = 32768;
+   localparam int MAX_STATUS = 1024;
    localparam int MAX_ERRORS = 20;
    localparam int STALL_LIMIT = 6000;
    localparam int QUIET_CYCLES = 300;
@@ -165,7 +215,15 @@
  
    // Test access port registers
    localparam logic [31:0] IDCODE = 32'h1EB5E001;
-@@ -156,6 +161,35 @@
+@@ -28,6 +33,7 @@
+ 
+   // March C- needs ten accesses to each of 128 words of a single-port macro
+   localparam int MARCH_CYCLES = 10 * 128;
++  localparam int RUN_MARGIN = 32;
+   localparam int BACKGROUND_CYCLES = 6 * ROW_WORDS * WORD_CYCLES;
+ 
+   // Ports
+@@ -156,6 +162,44 @@
    bit           pixel_figures;
    longint       cycle_limit;
  
@@ -198,10 +256,19 @@
 +  int           request_seen;
 +  bit           offered_request;
 +
++  // in_ready around a BIST run
++  bit           ready_seen;
++  longint       ready_fall_cycle;
++  longint       ready_rise_cycle;
++
++  // Pixel beats of testbench frames are not timed, and test mode drives the ports from its own task
++  bit           latency_on;
++  bit           ports_manual;
++
    // Reset observation
    bit           reset_applied;
    int           edges_low;
-@@ -174,6 +208,8 @@
+@@ -174,6 +218,8 @@
  
    task automatic finish_run();
      errors += tap.errors;
@@ -210,7 +277,7 @@
      $display("%s: %0d errors at %0t ps, cycle %0d", test_name, errors, $realtime, cycle);
      if (errors == 0)
        $display("BENCH PASS");
-@@ -348,6 +384,7 @@
+@@ -348,10 +394,12 @@
    // Sample both streams at the rising edge
    always @(posedge clk) begin
      cycle = cycle + 1;
@@ -218,7 +285,12 @@
      watch_reset();
      if (counting) begin
        take_input();
-@@ -362,12 +399,45 @@
+       watch_output();
++      watch_ready();
+     end
+     if (stream_on && cycle - last_progress > STALL_LIMIT)
+       fail_stalled();
+@@ -362,12 +410,45 @@
    end
  
    task automatic fail_stalled();
@@ -267,7 +339,22 @@
    // Reset rules at the ports
    task automatic watch_reset();
      if (!reset_applied)
-@@ -398,6 +468,14 @@
+@@ -391,6 +472,14 @@
+     end
+   endtask
+ 
++  task automatic watch_ready();
++    if (ready_seen && in_ready === 1'b0)
++      ready_fall_cycle = cycle;
++    if (!ready_seen && in_ready === 1'b1)
++      ready_rise_cycle = cycle;
++    ready_seen = in_ready === 1'b1;
++  endtask
++
+   task automatic take_input();
+     if (!(in_valid && in_ready))
+       return;
+@@ -398,6 +487,14 @@
        fail("testbench fault: a transfer with no word offered");
        return;
      end
@@ -282,7 +369,7 @@
      word_cycle[sent] = cycle;
      sent++;
      offered = 1'b0;
-@@ -448,15 +526,54 @@
+@@ -448,15 +545,54 @@
                     expected[135:128], expected[127:0], got[135:128], got[127:0], detail));
    endtask
  
@@ -339,7 +426,7 @@
          pre_status_seen++;
        end else begin
          if (pre_pixel_seen >= pre_pixel_total)
-@@ -470,14 +587,20 @@
+@@ -470,14 +606,20 @@
      end
  
      if (beat[132]) begin
@@ -364,7 +451,17 @@
        end
        status_seen++;
        return;
-@@ -574,10 +697,12 @@
+@@ -491,7 +633,8 @@
+     end
+     if (beat !== pixel_expect[pixel_seen])
+       report_mismatch("pixel", pixel_seen, pixel_expect[pixel_seen], beat, 1'b1);
+-    check_latency(pixel_seen);
++    if (latency_on)
++      check_latency(pixel_seen);
+     if (pixel_seen == 0) begin
+       first_pixel_cycle = cycle;
+       first_pixel_time = $realtime;
+@@ -574,10 +717,12 @@
      return 17 + next_random() % 64;
    endfunction
  
@@ -378,14 +475,19 @@
      if (segment_left == 0) begin
        segment_kind = next_random() % 3;
        case (segment_kind)
-@@ -597,15 +722,21 @@
+@@ -597,15 +742,25 @@
      endcase
    endfunction
  
 -  // Drive both streams at the falling edge
-+  // Drive both streams at the falling edge, with the testbench's status requests ahead of the case's next word
-   always @(negedge clk) begin
+-  always @(negedge clk) begin
 -    if (stream_on && !offered && sent < word_total) begin
++  // Drive both streams at the falling edge, with the testbench's status requests ahead of the case's next word
++  always @(negedge clk)
++    if (!ports_manual)
++      drive_ports();
++
++  task automatic drive_ports();
 +    if (!offered && (request_next < request_total || (stream_on && sent < word_total))) begin
        if (gap_left > 0)
          gap_left--;
@@ -404,16 +506,18 @@
        in_valid = 1'b1;
        {in_cfg, in_sof, in_eof} = input_words[sent][66:64];
        in_data = input_words[sent][63:0];
-@@ -615,6 +746,8 @@
+@@ -615,7 +770,9 @@
        in_data = {next_random(), next_random()};
      end
      out_ready = next_ready();
+-  end
 +    if (hold_left > 0)
 +      out_ready = 1'b0;
-   end
++  endtask
  
    // Power-up: both resets, the stream offered throughout
-@@ -643,8 +776,22 @@
+   task automatic power_up();
+@@ -643,8 +800,22 @@
      rst_n = 1'b1;
    endtask
  
@@ -437,7 +541,7 @@
      repeat (QUIET_CYCLES) @(posedge clk);
      $display("stream done: %0d words, %0d pixel beats, %0d status beats; latency held to %0d cycles on %0d beats, %0d beats after backpressure not held",
               sent, pixel_seen, status_seen, LATENCY_LIMIT, latency_checked, latency_skipped);
-@@ -693,6 +840,9 @@
+@@ -693,6 +864,9 @@
    // Core reset in mid-traffic
    task automatic run_reset();
      int reset_after;
@@ -447,7 +551,7 @@
      int extra_cycles;
      int low_cycles;
      real fall_fraction;
-@@ -713,23 +863,40 @@
+@@ -713,23 +887,40 @@
      ready_mode = (seed % 2 == 0) ? 1 : 0;
      pre_phase = 1'b1;
      stream_on = 1'b1;
@@ -490,7 +594,7 @@
    endtask
  
    task automatic expect_value(string what, logic [31:0] got, logic [31:0] expected);
-@@ -771,6 +938,10 @@
+@@ -771,7 +962,12 @@
      int frame_b_first;
      int frame_a_last;
      int gap;
@@ -499,9 +603,11 @@
 +    int after_bist;
 +    logic [31:0] counts;
      longint reset_cycle;
++    longint requested;
  
      load_case("bist");
-@@ -790,6 +961,9 @@
+     request_after = meta_value("tests/cases/bist/meta.txt", "bist_request_after_word");
+@@ -790,6 +986,9 @@
      end
      gap_mode = 0;
      ready_mode = 0;
@@ -511,7 +617,7 @@
      power_up();
  
      // Identification and bypass
-@@ -833,7 +1007,8 @@
+@@ -833,7 +1032,8 @@
      // Test access port reset with tck stopped, during frame B
      tap.stop_in_shift_dr(3);
      tap.assert_reset();
@@ -521,7 +627,7 @@
      tap.shift_dr(32, 32'd0, captured);
      expect_value("IDCODE after trst_n", captured, IDCODE);
      tap.shift_ir(IR_BIST_STATUS, instruction);
-@@ -843,7 +1018,29 @@
+@@ -843,7 +1043,29 @@
      tap.shift_dr(1, 32'd0, captured);
      expect_value("BIST request after trst_n", captured, 32'd0);
  
@@ -551,10 +657,123 @@
      gap = int'(word_cycle[frame_a_last + 1] - word_cycle[frame_a_last]);
      $display("in_ready held the stream for %0d cycles after frame A's last word", gap);
      if (gap < BACKGROUND_CYCLES + MARCH_CYCLES)
-@@ -882,6 +1079,59 @@
-     expect_value("BIST request after Test-Logic-Reset through tms", captured, 32'd1);
-   endtask
+@@ -851,12 +1073,16 @@
+                      gap, BACKGROUND_CYCLES + MARCH_CYCLES));
  
+     // A core reset abandons a run
+-    request_bist();
+-    #300;
++    // The reset lands in the second march element, so the next run fails if any of the march state outlives it.
++    tap.shift_ir(IR_BIST_CTRL, instruction);
++    tap.shift_dr(1, 32'd0, captured);
++    tap.shift_dr(1, 32'd1, captured);
++    repeat (MARCH_CYCLES / 5) @(posedge clk);
+     reset_cycle = cycle;
+     core_reset(8, 0.3, 0.6);
+-    $display("core reset at cycle %0d during the run", reset_cycle);
++    $display("core reset at cycle %0d, %0d cycles after the request", reset_cycle, MARCH_CYCLES / 5);
+     repeat (2 * MARCH_CYCLES) @(posedge clk);
++    tap.shift_ir(IR_BIST_STATUS, instruction);
+     read_status(captured);
+     expect_value("BIST status after a core reset during the run", captured, 32'd0);
+ 
+@@ -880,6 +1106,278 @@
+     tap.capture_update(1'b0);
+     tap.shift_dr(1, 32'd1, captured);
+     expect_value("BIST request after Test-Logic-Reset through tms", captured, 32'd1);
++
++    // A request after a copied result clears and arms the copy again
++    requested = cycle;
++    request_bist();
++    read_status(captured);
++    expect_value("BIST status just after a request that follows a copied result", captured, 32'd0);
++    poll_done("BIST after a copied result", captured);
++    expect_value("BIST status of the third run", captured, 32'd1);
++    check_run_length("third run", requested);
++
++    run_test_clock();
++  endtask
++
++  // A run on an idle engine holds in_ready low for the march and a few cycles around it
++  task automatic check_run_length(string what, longint requested);
++    longint length;
++    if (ready_fall_cycle < requested || ready_rise_cycle < ready_fall_cycle) begin
++      fail($sformatf("%s: in_ready did not fall and rise again after the request at cycle %0d (fell at %0d, rose at %0d)",
++                     what, requested, ready_fall_cycle, ready_rise_cycle));
++      return;
++    end
++    length = ready_rise_cycle - ready_fall_cycle;
++    if (length < MARCH_CYCLES || length > MARCH_CYCLES + RUN_MARGIN)
++      fail($sformatf("%s: in_ready was low for %0d cycles, a March C- run takes %0d to %0d", what, length,
++                     MARCH_CYCLES, MARCH_CYCLES + RUN_MARGIN));
++    else
++      $display("%s: in_ready low for %0d cycles from cycle %0d", what, length, ready_fall_cycle);
++  endtask
++
++  // Test mode clocks the core from tck
++  // The core must hold still while clk runs with tck stopped, then take a status request and give its beat on
++  // tck alone. The test access port stays in Test-Logic-Reset, so those tck cycles reach only the core.
++  task automatic run_test_clock();
++    logic ready_before;
++    bit taken;
++    bit answered;
++    counting = 1'b0;
++    edge_watch = 1'b0;
++    tap.tms_reset();
++
++    // Raise test_mode while clk and tck are both low
++    @(negedge clk);
++    ports_manual = 1'b1;
++    in_valid = 1'b1;
++    {in_cfg, in_sof, in_eof} = 3'b100;
++    in_data = {4'd2, 4'd0, 8'd0, 32'd0, 16'h7E57};
++    out_ready = 1'b1;
++    ready_before = in_ready;
++    test_mode = 1'b1;
++    $display("test_mode raised at cycle %0d with in_ready %b and out_valid %b", cycle, in_ready, out_valid);
++    if (in_ready !== 1'b1 || out_valid !== 1'b0)
++      fail("the engine was not idle and ready when test_mode rose");
++
++    // clk alone
++    for (int i = 0; i < 64; i++) begin
++      @(negedge clk);
++      if (in_ready !== ready_before || out_valid !== 1'b0) begin
++        fail($sformatf("in_ready %b and out_valid %b changed on clk %0d cycles after test_mode rose, with tck stopped",
++                       in_ready, out_valid, i + 1));
++        break;
++      end
++    end
++
++    // tck alone, the request taken at the first edge with in_ready high
++    taken = 1'b0;
++    answered = 1'b0;
++    for (int i = 0; i < 32 && !answered; i++) begin
++      if (!taken && in_ready === 1'b1)
++        taken = 1'b1;
++      if (out_valid === 1'b1) begin
++        answered = 1'b1;
++        if (out_status !== 1'b1 || out_data[127:72] !== 56'd0 || out_data[31:0] !== {8'd0, 4'd0, 4'd2, 16'h7E57})
++          fail($sformatf("status beat in test mode: flags %b data %032h, expected a status beat with tag 7E57",
++                         {out_status, out_sol, out_eol, out_sof, out_eof}, out_data));
++        else
++          $display("status beat in test mode after %0d tck cycles: %016h", i, out_data[63:0]);
++      end
++      tap.reset_cycles(1);
++      if (taken)
++        in_valid = 1'b0;
++    end
++    if (!taken)
++      fail("in_ready stayed low for 32 tck cycles in test mode");
++    else if (!answered)
++      fail("no status beat in 32 tck cycles of test mode");
++
++    // Back to function with both clocks low
++    @(negedge clk);
++    test_mode = 1'b0;
++    ports_manual = 1'b0;
++    $display("test_mode lowered at cycle %0d", cycle);
++  endtask
++
 +  task automatic wait_requests();
 +    stream_on = 1'b1;
 +    last_progress = cycle;
@@ -608,10 +827,144 @@
 +    $display("planned holds done: %0d held cycles since reset", held_total);
 +  endtask
 +
++  // Words and beats of frames made by the testbench, added to the stream
++  task automatic add_word(logic cfg, logic sof, logic eof, logic [63:0] data);
++    input_words[word_total] = {1'b0, cfg, sof, eof, data};
++    word_total++;
++  endtask
++
++  task automatic add_status_request(logic [15:0] tag, logic [15:0] frames, logic [7:0] markers);
++    add_word(1'b1, 1'b0, 1'b0, {4'd2, 4'd0, 8'd0, 32'd0, tag});
++    status_expect[status_total] = {8'h10, 56'd0, 8'd0, markers, 8'd0, frames, 8'd0, 4'd0, 4'd2, tag};
++    status_total++;
++  endtask
++
++  // A background row gives gray 0 under any thresholds above 0, as after a core reset
++  task automatic add_background_row(bit first, bit last);
++    for (int j = 0; j < ROW_BEATS; j++) begin
++      pixel_expect[pixel_total] = {4'b0000, j == 0, j == ROW_BEATS - 1, first && j == 0, last && j == ROW_BEATS - 1,
++                                   128'd0};
++      pixel_total++;
++    end
++  endtask
++
++  task automatic wait_all_beats();
++    wait (sent == word_total && pixel_seen >= pixel_total && status_seen >= status_total);
++  endtask
++
++  // Frames of one background row after a core reset, for the status counts
++  // The status beats of the last frame queue up behind a held one, and the frame's marker error and in_eof
++  // arrive while the last of them still waits, so its counts must stay those of its own packet.
++  task automatic run_count_frames();
++    int frames;
++    int waiting;
++    latency_on = 1'b0;
++    ready_mode = 0;
++    gap_mode = 0;
++    frames = 0;
++
++    // Seven frames of one word that carries both markers
++    for (int f = 0; f < 7; f++) begin
++      add_word(1'b0, 1'b1, 1'b1, 64'd0);
++      add_background_row(1'b1, 1'b1);
++    end
++    stream_on = 1'b1;
++    last_progress = cycle;
++    wait_all_beats();
++    frames = 7;
++    $display("frame count: %0d frames of one word done at cycle %0d", frames, cycle);
++
++    // Fill the status queue while out_ready holds its first beat, then a marker error and in_eof
++    hold_left = 48;
++    add_word(1'b0, 1'b1, 1'b0, 64'd0);
++    for (int k = 0; k < 5; k++)
++      add_status_request(16'hC0C0 + 16'(k), 16'(frames), 8'd0);
++    waiting = word_total;
++    add_word(1'b0, 1'b1, 1'b0, 64'd0);
++    add_word(1'b0, 1'b0, 1'b1, 64'd0);
++    add_background_row(1'b1, 1'b1);
++    wait (hold_left == 0);
++    if (sent != word_total)
++      fail($sformatf("only %0d of the frame's %0d words after its five status requests were taken while a status beat was held with no pixel beat in flight",
++                     sent - waiting, word_total - waiting));
++    else
++      $display("frame count: the marker error and in_eof were taken at cycle %0d while status beats waited", cycle);
++    wait_all_beats();
++    frames++;
++
++    // The counts after the eighth frame
++    add_status_request(16'hC0C8, 16'(frames), 8'd1);
++    wait_all_beats();
++    repeat (QUIET_CYCLES) @(posedge clk);
++    stream_on = 1'b0;
++    $display("frame count: %0d frames, %0d pixel beats and %0d status beats at cycle %0d", frames, pixel_seen,
++             status_seen, cycle);
++    run_tall_stripe(frames, 8'd1);
++  endtask
++
++  // Gray values of the stripe frame in beat 0 of each row, from the reference model
++  function automatic logic [127:0] stripe_beat(int row, int last_row);
++    logic [3:0] gray [32];
++    logic [127:0] beat;
++    foreach (gray[x])
++      gray[x] = (x >= 10 && x <= 18) ? 4'd15 : 4'd0;
++    gray[10] = 4'd8;
++    gray[18] = 4'd8;
++    if (row == 0 || row == last_row)
++      for (int x = 10; x <= 18; x++)
++        gray[x] = 4'd8;
++    if (row >= last_row - 1)
++      gray[18] = 4'd10;
++    if (row == last_row)
++      gray[19] = 4'd8;
++    foreach (gray[x])
++      beat[4 * x +: 4] = gray[x];
++    return beat;
++  endfunction
++
++  // A feature stripe taller than 64 rows, with the bias table's feature entries at -8
++  // Columns 10 to 18 are feature from row 0, so the column run of lane 18 passes 64. A feature pixel at column 19
++  // of the last row gives pixel (18, 64) a vertical gradient, and its gray then depends on that run.
++  task automatic run_tall_stripe(logic [15:0] frames, logic [7:0] markers);
++    localparam int STRIPE_ROWS = 66;
++    logic [63:0] data;
++    add_word(1'b1, 1'b0, 1'b0, {4'd1, 4'd2, 8'd2, 32'd0, 16'hB1A5});
++    add_word(1'b1, 1'b0, 1'b0, {8{8'h18}});
++    add_word(1'b1, 1'b0, 1'b0, {8{8'h18}});
++    status_expect[status_total] = {8'h10, 56'd0, 8'd0, markers, 8'd0, frames, 8'd0, 4'd2, 4'd1, 16'hB1A5};
++    status_total++;
++    for (int y = 0; y < STRIPE_ROWS; y++)
++      for (int w = 0; w < ROW_WORDS; w++) begin
++        data = 64'd0;
++        if (w == 0)
++          data = (y == STRIPE_ROWS - 1) ? 64'h000F_FC00 : 64'h0007_FC00;
++        add_word(1'b0, y == 0 && w == 0, y == STRIPE_ROWS - 1 && w == ROW_WORDS - 1, data);
++      end
++    for (int y = 0; y < STRIPE_ROWS; y++)
++      for (int j = 0; j < ROW_BEATS; j++) begin
++        pixel_expect[pixel_total] = {4'b0000, j == 0, j == ROW_BEATS - 1, y == 0 && j == 0,
++                                     y == STRIPE_ROWS - 1 && j == ROW_BEATS - 1,
++                                     j == 0 ? stripe_beat(y, STRIPE_ROWS - 1) : 128'd0};
++        pixel_total++;
++      end
++    stream_on = 1'b1;
++    last_progress = cycle;
++    wait_all_beats();
++    repeat (QUIET_CYCLES) @(posedge clk);
++    stream_on = 1'b0;
++    $display("tall stripe: %0d rows, %0d pixel beats in all at cycle %0d", STRIPE_ROWS, pixel_seen, cycle);
+   endtask
+ 
    // An injected macro fault, and the fail map across a core reset
-   task automatic run_tap_fault();
-     string fault;
-@@ -908,18 +1158,31 @@
+@@ -890,6 +1388,7 @@
+     logic [31:0] expected;
+     logic [31:0] captured;
+     logic [3:0] instruction;
++    longint requested;
+     macro_index = -1;
+     fault = "";
+     if ($value$plusargs("sram_fault=%s", fault))
+@@ -908,18 +1407,33 @@
      end
      expected = 32'd1 | (32'd1 << (1 + macro_index));
      $display("fault in macro %0d (%s)", macro_index, fault);
@@ -623,15 +976,17 @@
      power_up();
 +    run_held_steps();
  
++    requested = cycle;
      request_bist();
      read_status(captured);
      poll_done("BIST with a fault", captured);
      expect_value("BIST status with a fault", captured, expected);
- 
++    check_run_length("BIST with a fault", requested);
++
 +    // A status request after the run still sees the saturated count
 +    queue_request(16'hB15F, 0, HELD_LIMIT, 32'd0);
 +    wait_requests();
-+
+ 
      // Read during the reset and in the first test clock cycle after it
      #(0.3 * period_ns);
      rst_n = 1'b0;
@@ -643,16 +998,18 @@
      tap.stop_in_capture_dr();
      #(0.45 * period_ns);
      rst_n = 1'b1;
-@@ -928,6 +1191,8 @@
+@@ -928,6 +1442,10 @@
      repeat (100) @(posedge clk);
      read_status(captured);
      expect_value("BIST status later", captured, expected);
 +    if (request_seen < request_total)
 +      fail("the status request offered during the core reset gave no status beat");
++
++    run_count_frames();
    endtask
  
    initial begin
-@@ -976,6 +1241,23 @@
+@@ -976,6 +1494,28 @@
      worst_pixel_latency = 0;
      pixel_figures = 1'b0;
      cycle_limit = 400000;
@@ -673,6 +1030,11 @@
 +    request_next = 0;
 +    request_seen = 0;
 +    offered_request = 1'b0;
++    ready_seen = 1'b0;
++    ready_fall_cycle = 0;
++    ready_rise_cycle = 0;
++    latency_on = 1'b1;
++    ports_manual = 1'b0;
      reset_applied = 1'b0;
      edges_low = 0;
      edges_high = 0;
