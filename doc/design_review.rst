@@ -306,3 +306,13 @@ cases in which it could go wrong.
      - The count is ORed into the value that the frozen AO32 loads, so ``out_ready`` reaches the field flops
        through the frozen cells alone
      - ``runs/eco1.rst``; sign-off hold at FF in both modes
+   * - 6
+     - Which word waits while four status beats wait
+     - low
+     - The interface said that the next packet header waits; the frozen RTL takes the header and every data word
+       of a write but the last, which waits, so by the RTL's reading ``in_ready`` falls two words later than the
+       sentence implied for a three-word write
+     - The interface now names the word that ends the packet as the one that waits; the RTL is frozen and right
+       by its own rule
+     - ``tap_fault`` runs: a table write sent while four beats wait, checked through the gray values that use
+       it; the cycle in which ``in_ready`` falls is not checked

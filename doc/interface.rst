@@ -347,8 +347,10 @@ Where requests meet
    * - status beats and pixel beats
      - a status beat leaves only in a cycle in which no pixel beat is ready, so pixel beats are never delayed by
        status beats. Status beats keep the order of their packets. Their order against pixel beats is
-       otherwise free. Four status beats can wait; when that queue is full, the next packet header waits, and
-       ``in_ready`` falls once the input skid buffer fills
+       otherwise free. Four status beats can wait. When they do, the words of the next configuration packet
+       are taken up to the word that ends it (a status request's header, a write's last data word, or the
+       bitmap word that cuts a packet short), which waits until a beat leaves, and ``in_ready`` falls once the
+       input skid buffer fills
    * - two packets back to back
      - each gives its own status beat, in order
 

@@ -677,7 +677,7 @@
      read_status(captured);
      expect_value("BIST status after a core reset during the run", captured, 32'd0);
  
-@@ -880,6 +1106,278 @@
+@@ -880,6 +1106,293 @@
      tap.capture_update(1'b0);
      tap.shift_dr(1, 32'd1, captured);
      expect_value("BIST request after Test-Logic-Reset through tms", captured, 32'd1);
@@ -928,11 +928,26 @@
 +  task automatic run_tall_stripe(logic [15:0] frames, logic [7:0] markers);
 +    localparam int STRIPE_ROWS = 66;
 +    logic [63:0] data;
++    int waiting;
++
++    // Table write behind a full status queue
++    // The first status beat is held so that the queue is full when the write arrives. Both data words must still
++    // be written, and the first holds the entries that the stripe's non-diagonal edges use.
++    hold_left = 48;
++    for (int k = 0; k < 5; k++)
++      add_status_request(16'hC0D0 + 16'(k), frames, markers);
++    waiting = word_total;
 +    add_word(1'b1, 1'b0, 1'b0, {4'd1, 4'd2, 8'd2, 32'd0, 16'hB1A5});
 +    add_word(1'b1, 1'b0, 1'b0, {8{8'h18}});
 +    add_word(1'b1, 1'b0, 1'b0, {8{8'h18}});
 +    status_expect[status_total] = {8'h10, 56'd0, 8'd0, markers, 8'd0, frames, 8'd0, 4'd2, 4'd1, 16'hB1A5};
 +    status_total++;
++    stream_on = 1'b1;
++    last_progress = cycle;
++    wait (hold_left == 0);
++    $display("tall stripe: %0d of the table write's 3 words taken at the port by cycle %0d behind a full status queue",
++             sent - waiting, cycle);
++    wait_all_beats();
 +    for (int y = 0; y < STRIPE_ROWS; y++)
 +      for (int w = 0; w < ROW_WORDS; w++) begin
 +        data = 64'd0;
@@ -956,7 +971,7 @@
    endtask
  
    // An injected macro fault, and the fail map across a core reset
-@@ -890,6 +1388,7 @@
+@@ -890,6 +1403,7 @@
      logic [31:0] expected;
      logic [31:0] captured;
      logic [3:0] instruction;
@@ -964,7 +979,7 @@
      macro_index = -1;
      fault = "";
      if ($value$plusargs("sram_fault=%s", fault))
-@@ -908,18 +1407,33 @@
+@@ -908,18 +1422,33 @@
      end
      expected = 32'd1 | (32'd1 << (1 + macro_index));
      $display("fault in macro %0d (%s)", macro_index, fault);
@@ -998,7 +1013,7 @@
      tap.stop_in_capture_dr();
      #(0.45 * period_ns);
      rst_n = 1'b1;
-@@ -928,6 +1442,10 @@
+@@ -928,6 +1457,10 @@
      repeat (100) @(posedge clk);
      read_status(captured);
      expect_value("BIST status later", captured, expected);
@@ -1009,7 +1024,7 @@
    endtask
  
    initial begin
-@@ -976,6 +1494,28 @@
+@@ -976,6 +1509,28 @@
      worst_pixel_latency = 0;
      pixel_figures = 1'b0;
      cycle_limit = 400000;

@@ -150,10 +150,34 @@ What was not run or is open
 ---------------------------
 
 * The sign-off command's mutants check draws its mutants over the whole design; its default draw put one on the
-  new lines (``out_valid && !out_ready`` stuck at 0, caught). RTL copies with a wrapping count, a count not
-  cleared by the core reset, one cleared by BIST and one cleared by ``trst_n`` each failed the patched bench.
-  Draws with other seeds (2, 3 and 4) put none on the new lines and left survivors in the frozen design's RTL,
-  listed in the README.
+  new lines (``out_valid && !out_ready`` stuck at 0, caught) and leaves only the known survivor of the frozen
+  design (``ebe_distance_lane.sv:135``). RTL copies with a wrapping count, a count not cleared by the core reset,
+  one cleared by BIST and one cleared by ``trst_n`` each failed the patched bench.
+* As a probe, draws with seeds 2, 3 and 4 were run, and the default draw of a copy under other paths. They put no
+  mutant on the new lines and left 20 survivors in the frozen design's RTL. New stimulus and checks in the
+  patched bench, inside the existing twelve runs (the limit), now catch 11 of them: a stall (``ebe_framer.sv:125``),
+  status counts taken while a beat waits (``ebe_front.sv:292``, two), the frame count (``ebe_front.sv:453``), a
+  run over 64 rows (``ebe_distance_lane.sv:85``), BIST's reset, restart, copy and length (``ebe_mbist.sv:157``
+  and ``:112``, ``ebe_tap.sv:155``), the clock mux in test mode (``ebe_clock_mux.sv:14`` and ``:19``), and a
+  configuration write while the status queue is full (``ebe_front.sv:226``). Nine remain, each with its reason:
+
+  * ``ebe_mbist.sv:278``, the all-ones compare of ``u_line8``: the bench's fault runs place their stuck bit in
+    ``u_line4`` and ``u_dist5``, the bench may not reach into the design, and the twelve runs are all taken.
+  * ``ebe_mbist.sv:189`` (a constant under reset) and ``ebe_distance_row.sv:83`` (``advance`` stuck at 1): they
+    change only pins of idle macros or reads whose data no output uses, so they are equivalent by reasoning.
+  * ``ebe_sram_sp.sv:27``, ``ebe_sram_tp.sv:32`` and ``ebe_clock_gate.sv:9``: a macro or a shadow register
+    clocked on the falling edge. Reads of one macro are never back to back in function, and the shadow register
+    is never read in the cycle it is written, so RTL simulation shows nothing; on silicon these are timing
+    faults.
+  * ``ebe_mbist.sv:95``: differs only when a request's synchronized rise lands in the one cycle in which a run
+    starts, which the bench cannot aim at from the ports.
+  * ``ebe_window.sv:89`` (``line_ce`` stuck at 1): only extra macro accesses, whose data no output uses.
+  * ``ebe_window.sv:262``: ``last_age`` reloads the last word's own age, so nothing changes.
+
+  None of these was proved by the command.
+* While four status beats wait, the frozen RTL takes a configuration packet's header and every data word but the
+  last, and holds the last; the interface said that the next packet header waits. The interface now says what the
+  RTL does (``doc/design_review.rst``, hazards of ECO 1, row 6).
 * The bench cannot reach a status beat loaded in the very first cycle after the core reset ends: the earliest
   beat leaves about 8 cycles after its request is taken, and the request taken at the first edge after reset
   carries 0. The bench also keeps ``out_ready`` high during BIST, so counting during a BIST run is not tested.
