@@ -5,13 +5,17 @@ The engine is delivered as one hardened block, ``ebe``, which you place eight ti
 for each exposure head. It takes the rasterizer's bitmap stream on its left edge and gives the modulator's gray
 stream on its right edge, all on one clock, ``clk``, at 740.7 ps. This page tells you how to place, feed, clock,
 reset and test it. The function and the ports are specified in ``doc/plan.rst`` and ``doc/interface.rst``.
-Every figure below comes from the release run ``release11`` (release 1.1), unless another run is named.
+Release 1.2 is the routed database of release 1.1 with one functional ECO, which adds the count of held output
+cycles to the status beats (bits ``[71:64]``, see ``doc/interface.rst``). The ports, pins, pin order, outline,
+grid and bump map are those of release 1.1. Every figure below comes from the release run ``release12``
+(release 1.2), unless another run is named.
 
 Views
 -----
 
-``make`` rebuilds every view from the repository and the installed tools, and ``make handoff`` collects them
-into ``build/handoff`` with a manifest.
+``make`` rebuilds every view from the repository and the installed tools, release 1.1's layout under
+``build/flow/`` and the ECO's under ``build/eco1/``, and ``make handoff`` collects the ECO's views into
+``build/handoff`` with a manifest (``make handoff DESIGN=base`` collects those of release 1.1).
 
 .. list-table::
    :header-rows: 1
@@ -19,27 +23,27 @@ into ``build/handoff`` with a manifest.
    * - view
      - file
    * - layout
-     - ``build/flow/final/ebe.gds``, with the kit's cells as instances and the macros as their outlines
+     - ``build/eco1/final/ebe.gds``, with the kit's cells as instances and the macros as their outlines
    * - abstract and pin order
-     - ``build/flow/views/ebe.lef``, ``build/flow/views/ebe_pins.csv`` (edge, order, layer and place of every pin)
+     - ``build/eco1/views/ebe.lef``, ``build/eco1/views/ebe_pins.csv`` (edge, order, layer and place of every pin)
    * - timing views
-     - ``build/flow/views/ebe_slow.lib``, ``ebe_typical.lib``, ``ebe_fast.lib``, each written in a session of
+     - ``build/eco1/views/ebe_slow.lib``, ``ebe_typical.lib``, ``ebe_fast.lib``, each written in a session of
        its own from constraints without driving cells
    * - scan-inserted netlist
-     - ``build/flow/final/ebe.v``
+     - ``build/eco1/final/ebe.v``
    * - parasitics
-     - ``build/flow/final/ebe.spef``
+     - ``build/eco1/final/ebe.spef``
    * - constraints
      - ``constraints/ebe_func.sdc`` with ``constraints/ebe_func_scan_off.sdc`` for function, and
        ``constraints/ebe_shift.sdc`` for scan shift
    * - bump map
      - ``build/flow/bumps.csv`` (bump centres and nets, in um from the block's origin)
    * - scan chains
-     - ``build/flow/scan_chains.txt`` (every chain's flops in shift order)
+     - ``build/eco1/scan_chains.txt`` (every chain's flops in shift order)
 
 ``make handoff`` collects these views into ``build/handoff``, which it empties first, with a ``README.txt`` and a
 ``manifest.csv`` that gives each file's kind, size and sha256, the commit it was made from, whether the work tree
-had changes in tracked files, and the run (``HANDOFF_RUN``, ``release11`` for release 1.1). The constraints in
+had changes in tracked files, and the run (``HANDOFF_RUN``, ``release12`` for release 1.2). The constraints in
 ``constraints/`` source the sign-off command's helper, which counts each port budget from the mean clock arrival
 at the port registers, so the folder also holds ``ebe_func_resolved.sdc`` and ``ebe_shift_resolved.sdc``, which
 the timer wrote on the final layout with every budget referred to the clock pin of a register at that arrival,
@@ -49,12 +53,12 @@ and which need no other file.
 the netlist, the three timing views and the pin order to one set of 245 signal pins with the same directions, with
 VDD and VSS only as supply pins, and every pin on the edge and layer given under Pins. It then reads the SS timing
 view against the port budgets, counted from the mean clock arrival at the port registers as sign-off counts
-it, which the sign-off command's helper gives on the final layout (276.6 ps on the flow's extraction; sign-off's own
-reads 277.8 ps), without the 22 ps setup uncertainty, which your timer adds. A setup arc on a stream input may
-therefore be at most 740.7 - 22 - 333 - 276.6 = 109.1 ps, and a clock-to-output arc on a stream output at most
-740.7 - 22 - 296 + 276.6 = 699.3 ps. The resolved constraints refer the budgets to one register's clock pin
-instead, ``u_front.active[188]``, which the timer reads at 300.0 ps: 285.7 ps as it stands, 9.1 ps after the mean,
-and 14.3 ps more with the 5% late derate. The check prints both and why they differ; until release 1.0 it counted
+it, which the sign-off command's helper gives on the final layout (276.7 ps on the flow's extraction; sign-off's own
+reads 278.0 ps), without the 22 ps setup uncertainty, which your timer adds. A setup arc on a stream input may
+therefore be at most 740.7 - 22 - 333 - 276.7 = 109.0 ps, and a clock-to-output arc on a stream output at most
+740.7 - 22 - 296 + 276.7 = 699.4 ps. The resolved constraints refer the budgets to one register's clock pin
+instead, ``u_window.slot_valid``, which the timer reads at 299.3 ps: 285.1 ps as it stands, 8.4 ps after the mean,
+and 14.2 ps more with the 5% late derate. The check prints both and why they differ; until release 1.0 it counted
 from that register's late-derated arrival.
 
 .. list-table::
@@ -86,8 +90,9 @@ Hold arcs, the TT and FF views' figures and the contents of the GDS and SPEF bey
 shows that the check fails on each.
 
 The tables of bumps, grid, pins, IR drop and clock arrivals on this page are generated from the bump map, the
-final DEF, the grid script, the timing views and the release run by ``python3 scripts/integration_tables.py --run
-build/signoff/release --run-name release11``, which also fails when the DEF's straps differ from the grid script
+final DEF, the grid script, the timing views and the release run by ``python3 scripts/integration_tables.py --def
+build/eco1/13_final.def --config signoff/ebe_eco1.toml --views build/eco1/views --run build/signoff/release
+--run-name release12``, which also fails when the DEF's straps differ from the grid script
 or the feed points from the sign-off configuration.
 
 Outline and keep-outs
@@ -193,8 +198,8 @@ peak power (18.90 mV), which is 2.4% at the peak. Release 1.1 holds each rail to
    :end-before: .. clock table
 
 The last column is what the chip's own drop on the way to the bumps (package, bumps and pad vias) may take at
-1.25 times the peak power, per rail: 7.47 mV (1.19%) on VDD and 6.93 mV (1.10%) on VSS. Release 1.0 left 1.78 mV
-and 0.59 mV. Each rail's worst node is still the register tree's root buffer in the channel between two distance
+1.25 times the peak power, per rail: 7.46 mV (1.18%) on VDD and 6.93 mV (1.10%) on VSS (7.47 mV and 6.93 mV at
+release 1.1, whose grid ECO 1 kept). Release 1.0 left 1.78 mV and 0.59 mV. Each rail's worst node is still the register tree's root buffer in the channel between two distance
 macros (the worst VDD node under the VSS bump at (117.016, 82.510) um, the worst VSS node under the VDD bump at
 (117.016, 32.510) um), but the rows there are now fed from both ends. ``runs/ir_grid2.rst`` gives the drop by
 layer before and after.
@@ -204,8 +209,8 @@ layer before and after.
 
 The picture shows the drop of both rails at 1.25 times the peak power over the outline, on one scale from 0 to
 the 3% limit, with the bump pads, the macros (grey, whose inside the solver does not report) and each rail's
-worst node. It was drawn from run ``release11`` by ``make ir-maps IR_RUN=build/signoff/release
-IR_RUN_NAME=release11``, which also prints the figures in the table.
+worst node. It was drawn from run ``release12`` by ``make ir-maps IR_RUN=build/signoff/release
+IR_RUN_NAME=release12``, which also prints the figures in the table.
 
 Clock
 -----
@@ -213,7 +218,7 @@ Clock
 ``clk`` runs at 740.7 ps. Inside the block one tree behind the test clock mux reaches every register, and a
 separate early branch reaches the macros. What the chip must balance is the arrival at the registers on the
 stream ports, since only they exchange data with the rasterizer and the modulator. The table gives that
-arrival from the ``clk`` pin in run ``release11``, the port register farthest from that mean, and the rising
+arrival from the ``clk`` pin in run ``release12``, the port register farthest from that mean, and the rising
 clock tree path arcs of the ``clk`` pin in the Liberty views that ``make`` writes from the same layout, at an
 input transition of 20 ps.
 
@@ -221,7 +226,7 @@ input transition of 20 ps.
    :start-after: .. clock table
    :end-before: .. end of tables
 
-The farthest port register is 11.2 to 12.5 ps from the mean, against the 37 ps (5% of the period) that the
+The farthest port register is 11.1 to 12.4 ps from the mean, against the 37 ps (5% of the period) that the
 sign-off allows. The latest sink of all, the maximum arc, is within the 380 ps limit at SS. The minimum arc is the
 macro branch, which has no port paths, so balance the chip's tree on the maximum arc or on the mean arrival at the
 port registers, never on the minimum arc or a mean of the two.
@@ -233,7 +238,7 @@ balancing delay made of the kit's buffers follows it across corners better than 
 balance at every corner, because any skew that remains between the block's port registers and their partners comes
 out of the port budgets below.
 
-The project's own latency check (``make checks``) gives 276.4 to 315.6 ps at the registers and 184.7 to 192.6 ps at
+The project's own latency check (``make eco1-checks``) gives 276.7 to 315.7 ps at the registers and 184.7 to 192.7 ps at
 the macros at SS on the same layout, late-derated and from its own extraction.
 
 In function ``tck`` reaches the registers on the test pins 71.5 ps after the ``tck`` pin at SS (53.7 ps
@@ -277,8 +282,9 @@ earlier than the edge, and an output changes no earlier than the edge either.
      - scan shift
      - 3,000 ps in and out against ``tck`` (30% of its period)
 
-Every output comes straight from a register. ``out_ready`` drives the output register's hold select and the skid
-buffer's write enable directly, so keep its wire from the modulator short.
+Every output comes straight from a register. ``out_ready`` drives the output register's hold select, the skid
+buffer's write enable and, since release 1.2, the enable of the held-cycle count directly, so keep its wire from
+the modulator short.
 
 Resets and their order
 ----------------------
@@ -304,8 +310,10 @@ Test
 ----
 
 In scan shift ``test_mode`` and ``scan_en`` are 1 and every register runs on ``tck``, at up to 100 MHz. The
-sixteen chains hold 433 or 434 flops each (6,934 in all), between ``scan_in[i]`` and ``scan_out[i]``. The kit's
-scan flops have only an inverted output, so some chains invert. ``build/flow/scan_chains.txt`` gives each
+sixteen chains hold 433 or 434 flops each (6,942 in all: chains 0 and 1 hold 433), between ``scan_in[i]`` and
+``scan_out[i]``. The eight flops of the held count, added by the ECO, went into eight of the ten chains that had
+433 flops in release 1.1, so every chain's length changed by at most one and the scan ports are as before. The
+kit's scan flops have only an inverted output, so some chains invert. ``build/eco1/scan_chains.txt`` gives each
 chain's order, and the scan shift check (``make check-scan``) the polarity of each. ``scan_out`` is low in
 function. The clock gates take ``scan_en`` as their test enable. The 71 flops of the test access port are not on
 the chains and are tested through its own pins.

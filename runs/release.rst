@@ -1,3 +1,51 @@
+Release 1.2
+===========
+
+Release 1.2 is the routed database of release 1.1 with ECO 1, the held output cycles in the status beats
+(``runs/eco1.rst``). It was built from a fresh clone of commit ``57e6103``, where ``signoff lock`` finds the
+locked limits, with an empty build folder, in one whole sign-off run: ``make signoff RELEASE=1`` (run
+``release12``) rebuilt release 1.1 from synthesis to its final database, checked its DEF against the released
+SHA-256 (``c36dc263c181...``, equal), applied ECO 1 and built its GDS and views, ran the whole sign-off of
+``signoff/ebe_eco1.toml`` with the release bars, then the project's own checks with their bad-input tests on the
+base layout and the checks of the ECO's layout against the patched RTL, in 26 minutes 15 seconds; the make exited
+0. The sign-off compared its figures with the rows of ``ebe_eco1`` in ``runs/signoff.csv``, which run ``eco1_s1``
+had written from the same layout (the ECO's DEF, sha256 ``c705e0411a7c...``, is the same in both runs).
+
+Its verdict and checks::
+
+    SIGNOFF PASS ebe_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    PASS  placement    4 of 4 items passed, 67 s
+    PASS  bench        16 of 16 items passed, 181 s
+    PASS  slack        42 of 42 items passed, 293 s
+    PASS  equiv        6 of 6 items passed, 296 s
+    PASS  frozen       5 of 5 items passed, 354 s
+    PASS  lvs          7 of 7 items passed, 515 s
+    PASS  routing      6 of 6 items passed, 605 s
+    PASS  gatesim      24 of 24 items passed, 682 s
+    PASS  mutants      2 of 2 items passed, 787 s
+    PASS  drc          3 of 3 items passed, 857 s
+    PASS  ir           2 of 2 items passed, 911 s
+    PASS  rtl          7 of 7 items passed, 949 s
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+
+The frozen check starts from release 1.1's DEF and keeps its ports, pins, pin order, outline and placement: 66
+cells added, 0 removed, 0 resized, 0 moved, 112 nets rerouted. The goals hold cells added to 80 (the change's 61
+and room for repair), cells moved to 0 and the static drop to 1.92% at the peak. Setup is +22.5 ps at SS, hold
++8.6 ps at FF in both modes, the drop 1.45% (VDD) and 1.52% (VSS), as in release 1.1.
+
+The project's own checks on the release build passed: on release 1.1's layout as before (reset, scan shift,
+latency, layout, equivalence, feed points, each with its bad-input test), and on the ECO's: no control output
+unknown after reset on the patched RTL, its resynthesis and the ECO's netlist, scan shift through all 16 chains
+(433 or 434 flops), insertion delay 276.7 to 315.7 ps at the registers, SLVT 12.8% of 42,421 cells, the frozen
+outline, and equivalence of the resynthesis and of the ECO's netlist with the patched RTL. ``make handoff
+HANDOFF_RUN=release12`` then filled ``build/handoff`` from the ECO's views (16 files, commit ``57e6103``, work
+tree clean); ``make handoff-check`` passed 16 checks and ``make handoff-check-bad`` caught 14 spoiled inputs.
+
+Not checked: antennas (the kit has none), a hardened level and planted faults (none listed). The DRC deck ran on
+the sample of windows that the sign-off command draws. Timing into and out of the macros rests on their
+typical-only views, and their power on the specified figures, so those figures are estimates.
+
 Release 1.1
 ===========
 

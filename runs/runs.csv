@@ -34,3 +34,4 @@ route16_11,16,detailed routing through the ECO stage with the flow of release 1.
 eco1_a1,32,ECO 1 trial (count ORed at the field flops' D pins; partial sign-off: frozen; slack; equiv and rtl),38047,,,179.712x110.700,,22.5,0.0,5.4,,,eco1.rst,
 eco1_a2,32,ECO 1 trial (count ORed into the AO32's loaded value; stall tap 17 um from its flop; partial: slack and clocks),38047,,,179.712x110.700,,20.9,0.0,8.6,,,eco1.rst,
 eco1_s1,32,ECO 1 sign-off writing its record (make signoff RECORD=1; stall tap at its flop),38047,42421,6247.7,179.712x110.700,0.653,22.5,0.0,8.6,,0,eco1.rst,15
+release12,32,release sign-off of ECO 1 from a fresh clone of 57e6103 (make signoff RELEASE=1),38047,42421,6247.7,179.712x110.700,0.653,22.5,0.0,8.6,,0,release.rst,16
