@@ -346,9 +346,9 @@ of release 1.1, and ``make eco1-base-check`` compares the final DEF with the rel
 ECO lives in ``eco/``, and ``make eco1`` builds it under ``build/eco1/``:
 
 #. ``eco/patched_copy.py`` copies ``rtl/``, ``model/`` and ``tb/`` to ``build/eco1/src/``, applies
-   ``eco/eco1.patch`` (it must fit exactly), and writes a design description that points at the copy. Synthesis
-   of the patched copy with the flow's own script gives ``build/eco1/synth/ebe.v``, the netlist that the ECO is
-   proved against.
+   ``eco/eco1.patch`` (it must fit exactly; a copy of the patch with one context line changed was refused), and
+   writes a design description that points at the copy. Synthesis of the patched copy with the flow's own
+   script gives ``build/eco1/synth/ebe.v``, the netlist that the ECO is proved against.
 #. ``eco/eco1.py`` reads the database after the post-route ECO stage (``build/flow/12_eco.odb``) by query
    (``eco/query.tcl``): the framer's flops by name, the nets behind the reset register and ``out_ready``, the
    clock leaves and every scan flop. It writes the netlist change, chooses a place for every new cell, a clock
