@@ -124,7 +124,10 @@ placement::
     PASS  goals        6 of 6 items passed, 0 s
     SIGNOFF PASS ebe_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
-The project's checks on the ECO's netlist (``make eco1-checks``) passed: the four-state reset bench, the scan
+The patched bench covers every line and branch of the patched RTL (100% of both, nothing in the coverage
+check's list of uncovered points, in the partial run of the final bench and in ``release12``), the new lines
+among them, and its gate-level runs on the ECO's netlist pass (24 of 24). The project's checks on the ECO's
+netlist (``make eco1-checks``) passed: the four-state reset bench, the scan
 shift through all 16 chains with the new flops in place, the insertion delay, the layout's threshold mix and
 outline, and equivalence with the patched RTL (38 s).
 
