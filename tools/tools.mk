@@ -17,14 +17,14 @@ EQUIV ?= eqcheck
 
 # Run the synthesis script: $(1) is the output folder
 define synth_run
-	SYNTH_TOP=ebe SYNTH_FILES=$(RTL_FILES) SYNTH_LANES=$(LANES) SYNTH_SDC=$(FLOW_SDC) \
+	SYNTH_TOP=ebe SYNTH_FILES=$(RTL_FILES) SYNTH_LANES=$(LANES) SYNTH_SDC=$(firstword $(FLOW_SDC)) \
 	SYNTH_OUT=$(1) SYNTH_THREADS=$(FLOW_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
 	$(SYNTH) $(SYNTH_SCRIPT) > $(1)/synth.log 2>&1 || (tail -20 $(1)/synth.log; exit 1)
 endef
 
 # Run the synthesis script on another file list: $(1) is the output folder, $(2) the file list
 define synth_run_files
-	SYNTH_TOP=ebe SYNTH_FILES=$(2) SYNTH_LANES=$(LANES) SYNTH_SDC=$(FLOW_SDC) \
+	SYNTH_TOP=ebe SYNTH_FILES=$(2) SYNTH_LANES=$(LANES) SYNTH_SDC=$(firstword $(FLOW_SDC)) \
 	SYNTH_OUT=$(1) SYNTH_THREADS=$(FLOW_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
 	$(SYNTH) $(SYNTH_SCRIPT) > $(1)/synth.log 2>&1 || (tail -20 $(1)/synth.log; exit 1)
 endef
