@@ -15,8 +15,11 @@ eco1: eco1-views
 # Patched copy of the RTL, model and testbench, and its resynthesis
 STAGE_INPUTS_eco1_src := eco/eco1.patch eco/eco1_bench.txt eco/patched_copy.py design.json \
 	$(sort $(wildcard rtl/* model/*.py tb/* tests/cases/*/*))
+# A speed grade's own make reads the copy that the top level made, and leaves it alone
+ifeq ($(GRADE),)
 $(ECO1_SRC)/design.json: $(STAMPS)/eco1_src.sha256
 	$(PYTHON) eco/patched_copy.py --patch eco/eco1.patch --runs eco/eco1_bench.txt --out $(ECO1_SRC)
+endif
 
 eco1-src: $(ECO1_SRC)/design.json
 

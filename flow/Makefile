@@ -4,20 +4,20 @@ include flow/config.mk
 include tools/tools.mk
 include flow/pictures.mk
 
-export FLOW_BUILD FLOW_THREADS FLOW_SDC FLOW_HOME LANES
+export FLOW_BUILD FLOW_THREADS FLOW_SDC FLOW_HOME LANES FLOW_GRADE_TCL
 
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 PLATFORM_LEF := $(PLATFORM)/lef
 PLAN_LEFS := $(foreach vt,R L SL,$(PLATFORM_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(PLATFORM_LEF)/fakeram7_128x64.lef $(PLATFORM_LEF)/fakeregfile_128x64.lef
 RTL_SOURCES := $(shell cat $(RTL_FILES) 2>/dev/null | grep -v '^ *[#/+]')
-FLOW_COMMON := flow/common.tcl $(FLOW_SDC)
+FLOW_COMMON := flow/common.tcl $(FLOW_SDC) $(FLOW_GRADE_TCL)
 STAMPS := $(FLOW_BUILD)/stamps
 VIEWS := $(FLOW_BUILD)/views
 FINAL := $(FLOW_BUILD)/final
 CORNERS := slow typical fast
 
-.PHONY: flow-synth flow-floorplan flow-place flow-picture flow-early flow-check flow-check-test flow-cts \
+.PHONY: flow-synth flow-floorplan flow-place flow-picture flow-early flow-grade-design flow-check flow-check-test flow-cts \
 	flow-global-route flow-route flow-eco flow-final flow-gds flow-summary-check flow-summary-check-test flow-ci \
 	flow-macro-views flow-abstract flow-liberty flow-views flow-readme-picture flow-clean FORCE
 
@@ -76,8 +76,13 @@ $(FLOW_BUILD)/bumps.tcl: $(FLOW_BUILD)/plan.tcl
 $(FLOW_BUILD)/2_floorplan.odb: $(STAMPS)/2_floorplan.sha256 $(FLOW_BUILD)/plan.tcl
 	$(call pnr_run,flow/floorplan.tcl,$(FLOW_BUILD)/2_floorplan.log)
 
-$(FLOW_BUILD)/3_pins.odb: $(STAMPS)/3_pins.sha256 $(FLOW_BUILD)/2_floorplan.odb $(FLOW_BUILD)/pins.tcl
+PIN_PLACES := $(if $(PIN_REFERENCE_DEF),$(FLOW_BUILD)/pin_places.tcl)
+$(FLOW_BUILD)/3_pins.odb: $(STAMPS)/3_pins.sha256 $(FLOW_BUILD)/2_floorplan.odb $(FLOW_BUILD)/pins.tcl $(PIN_PLACES)
 	$(call pnr_run,flow/pins.tcl,$(FLOW_BUILD)/3_pins.log)
+
+# Pin places of a reference layout, which a speed grade takes over
+$(FLOW_BUILD)/pin_places.tcl: $(PIN_REFERENCE_DEF) flow/pin_places.py
+	$(PYTHON) flow/pin_places.py --def $(PIN_REFERENCE_DEF) --tcl $@
 
 $(FLOW_BUILD)/4_taps.odb: $(STAMPS)/4_taps.sha256 $(FLOW_BUILD)/3_pins.odb
 	$(call pnr_run,flow/taps.tcl,$(FLOW_BUILD)/4_taps.log)
@@ -155,8 +160,16 @@ flow-readme-picture:
 	@echo "flow-readme-picture: doc/ebe_layout.png from $(PICTURE_DEF)"
 
 # Constraints and taps on the placed layout
-flow-early: $(FLOW_BUILD)/9_place.odb
-	signoff run signoff/ebe.toml --early $(FLOW_BUILD)/9_place.def --out $(FLOW_BUILD)/early
+flow-early: $(FLOW_BUILD)/9_place.odb $(VIEWS)/macros.stamp $(EARLY_INPUTS)
+	signoff run $(EARLY_CONFIG) --early $(FLOW_BUILD)/9_place.def --out $(FLOW_BUILD)/early
+
+# Design description of a speed grade, from that of the RTL it takes
+flow-grade-design: $(FLOW_BUILD)/src/design.json
+
+$(FLOW_BUILD)/src/design.json: $(GRADE_DESIGN) flow/grade_design.py $(GRADE_SETTINGS)
+	$(if $(GRADE_DESIGN),,@echo "flow-grade-design: no speed grade given (GRADE=...)"; exit 1)
+	$(PYTHON) flow/grade_design.py --design $(GRADE_DESIGN) --clock clk --period-ns $(GRADE_PERIOD_NS) \
+		--sdc $(FLOW_SDC) --out $@
 
 # Floorplan targets on the placed layout
 flow-check: $(FLOW_BUILD)/9_place.odb

@@ -63,11 +63,18 @@ proc set_wire_values {} {
     set_wire_rc -clock -layer M5
 }
 
+# Read the flow's constraints, one file or several in order
+proc read_flow_sdc {} {
+    foreach file $::env(FLOW_SDC) {
+        read_sdc $file
+    }
+}
+
 # Open the database of an earlier stage with its constraints
 proc open_stage {name} {
     global build
     read_db $build/$name.odb
-    read_sdc $::env(FLOW_SDC)
+    read_flow_sdc
     set_wire_values
 }
 
@@ -90,6 +97,19 @@ proc macros_of {master} {
         lappend found [list $index $inst]
     }
     return [lsort -integer -index 0 $found]
+}
+
+# Settings of a speed grade
+# A grade's script defines procedures grade_STEP, which the stages call at named steps. Without a grade
+# nothing is sourced, and every stage runs as written.
+if {[info exists ::env(FLOW_GRADE_TCL)] && $::env(FLOW_GRADE_TCL) ne ""} {
+    source $::env(FLOW_GRADE_TCL)
+}
+proc grade_step {step} {
+    if {[info procs ::grade_$step] ne ""} {
+        puts "grade: $step"
+        ::grade_$step
+    }
 }
 
 set_thread_count $::env(FLOW_THREADS)

@@ -1,5 +1,12 @@
 # Flow settings
 
+# Speed grade: GRADE=fast takes the 1.5 GHz grade's settings ahead of the defaults below
+GRADE ?=
+ifneq ($(GRADE),)
+GRADE_SETTINGS := flow/grade_$(GRADE).mk
+include $(GRADE_SETTINGS)
+endif
+
 # Design and lane count
 RTL_FILES ?= rtl/files.f
 LANES ?= 32
@@ -12,9 +19,16 @@ FROZEN_DIE ?= $(FROZEN_DIE_$(LANES))
 FLOW_BUILD ?= build/flow
 FLOW_THREADS ?= 8
 
-# Constraints of the flow; scan_en stays free
+# Constraints of the flow, one file or several read in order; scan_en stays free
 FLOW_SDC ?= constraints/ebe_func.sdc
 FLOW_SHIFT_SDC ?= constraints/ebe_shift.sdc
+
+# Script of a speed grade's settings, none for release 1.2
+FLOW_GRADE_TCL ?=
+
+# Sign-off configuration of the early run, and what it reads besides the placed layout
+EARLY_CONFIG ?= signoff/ebe.toml
+EARLY_INPUTS ?=
 
 # Post-route ECO: slack to keep in hand, in ps, on extracted wires
 ECO_SETUP_MARGIN_PS ?= 0

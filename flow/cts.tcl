@@ -159,6 +159,11 @@ while {[set least [least_lead fast late]] < $lead} {
 detailed_placement
 estimate_parasitics -placement
 puts "cts: $delays delay buffers ahead of the register tree"
+
+# Settings of a speed grade on the built trees
+grade_step cts
+
+# Report the macros' lead
 foreach corner {slow fast} {
     puts [format "cts: at the %s corner the macros lead the registers that drive them by %.1f ps or more, %.1f from their early clock" \
         $corner [least_lead $corner late] [least_lead $corner early]]
@@ -184,7 +189,7 @@ source flow/scan_order.tcl
 
 # Budget the ports against the built trees
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
+read_flow_sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

@@ -9,7 +9,7 @@ set mode $::env(FLOW_ECO_MODE)
 read_db $build/$::env(FLOW_ECO_FROM).odb
 set_dont_use $dont_use_cells
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
+read_flow_sdc
 set_propagated_clock [all_clocks]
 set_routing_layers -signal M2-M7 -clock M4-M7
 set block [ord::get_db_block]

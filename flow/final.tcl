@@ -4,7 +4,7 @@ source flow/common.tcl
 read_corners {slow fast}
 open_stage 12_eco
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
+read_flow_sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set reports $build/reports

@@ -7,7 +7,7 @@ read_corners slow
 # Netlist and constraints
 read_verilog $build/synth/$top.v
 link_design $top
-read_sdc $::env(FLOW_SDC)
+read_flow_sdc
 
 # Outline from the plan
 source $build/plan.tcl

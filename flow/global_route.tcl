@@ -5,7 +5,7 @@ read_corners {slow fast}
 open_stage 10_cts
 set_dont_use $dont_use_cells
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
+read_flow_sdc
 set_propagated_clock [all_clocks]
 
 # Signals on M2 to M7, clocks from M4; M8 and M9 carry power only

@@ -10,6 +10,7 @@ set_dont_use $dont_use_cells
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
 repair_design
+grade_step design
 
 # Legalize, then repair setup
 detailed_placement

@@ -8,7 +8,7 @@ read_corners {slow fast}
 open_stage 10_cts
 set_dont_use $dont_use_cells
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
+read_flow_sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

@@ -72,14 +72,14 @@ check-scan-bad: $(CHECK_CELLS) $(CHECK_NETLIST) $(CHECK_FROM)/scan_chains.txt
 # Clock insertion delay at every sink
 check-latency: $(CHECK_FROM)/$(CHECK_LATENCY_STAGE).odb scripts/clock_latency.tcl
 	mkdir -p $(CHECK_BUILD)/latency
-	CHECK_DB=$< CHECK_SDC=$(FLOW_SDC) CHECK_LATENCY_PS=$(CHECK_LATENCY_PS) FLOW_THREADS=$(CHECK_THREADS) \
+	CHECK_DB=$< CHECK_SDC="$(FLOW_SDC)" CHECK_LATENCY_PS=$(CHECK_LATENCY_PS) FLOW_THREADS=$(CHECK_THREADS) \
 		$(call check_pnr,scripts/clock_latency.tcl,$(CHECK_BUILD)/latency/$(CHECK_LATENCY_STAGE).log,clock_latency)
 
 check-latency-bad: $(FLOW_BUILD)/$(CHECK_LATENCY_BAD_STAGE).odb scripts/clock_latency.tcl scripts/clock_latency_spoil.tcl
 	mkdir -p $(CHECK_BUILD)/latency/bad
 	CHECK_DB=$< CHECK_SPOILED_DB=$(CHECK_BUILD)/latency/bad/spoiled.odb FLOW_THREADS=$(CHECK_THREADS) \
 		$(call check_pnr,scripts/clock_latency_spoil.tcl,$(CHECK_BUILD)/latency/bad/spoil.log,clock_latency_spoil)
-	if CHECK_DB=$(CHECK_BUILD)/latency/bad/spoiled.odb CHECK_SDC=$(FLOW_SDC) CHECK_LATENCY_PS=$(CHECK_LATENCY_PS) \
+	if CHECK_DB=$(CHECK_BUILD)/latency/bad/spoiled.odb CHECK_SDC="$(FLOW_SDC)" CHECK_LATENCY_PS=$(CHECK_LATENCY_PS) \
 		FLOW_THREADS=$(CHECK_THREADS) $(call check_pnr,scripts/clock_latency.tcl,$(CHECK_BUILD)/latency/bad/check.log,clock_latency); \
 	then echo "clock_latency_bad: FAIL the late macro clock was not caught"; exit 1; \
 	elif grep -q "^clock_latency: over $(CHECK_LATENCY_PS) ps: .*u_macro/clk" $(CHECK_BUILD)/latency/bad/check.log; \

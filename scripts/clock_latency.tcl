@@ -9,7 +9,9 @@ set clock_name clk
 
 # Constraints with the built tree
 set ::clock_tree_built 1
-read_sdc $::env(CHECK_SDC)
+foreach file $::env(CHECK_SDC) {
+    read_sdc $file
+}
 set_propagated_clock [all_clocks]
 puts "clock_latency: [$block getName] from $::env(CHECK_DB), [llength [all_registers -clock_pins]] clock pins"
 
