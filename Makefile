@@ -4,25 +4,38 @@ LANES ?= 32
 PYTHON ?= python3
 SIGNOFF ?= signoff
 
-# Design that ships: release 1.1's layout with ECO 1. DESIGN=base signs off release 1.1 itself.
+# Designs that ship: release 1.1's layout with ECO 1 (eco1, release 1.2), and the 1.5 GHz grade of the same
+# RTL (fast). DESIGN selects one, and DESIGN=base is release 1.1 itself. make signoff without DESIGN signs off
+# both designs that ship, one after the other.
 DESIGN ?= eco1
-SIGNOFF_CONFIG := $(if $(filter base,$(DESIGN)),signoff/ebe.toml,signoff/ebe_eco1.toml)
+SIGNOFF_DESIGNS := $(if $(filter command line environment,$(origin DESIGN)),$(DESIGN),eco1 fast)
 
-# Patched copy of the design that the ECO's configuration reads
-DESIGN_SOURCES := $(if $(filter base,$(DESIGN)),,eco1-src)
+SIGNOFF_CONFIG_base := signoff/ebe.toml
+SIGNOFF_CONFIG_eco1 := signoff/ebe_eco1.toml
+SIGNOFF_CONFIG_fast := signoff/ebe_fast.toml
+SIGNOFF_CONFIG := $(SIGNOFF_CONFIG_$(DESIGN))
 
-# Layouts and views the design that ships is signed off and handed off from
-SIGNOFF_VIEWS := $(if $(filter base,$(DESIGN)),flow-views,flow-views eco1-views)
+# Design descriptions that the configuration reads
+DESIGN_SOURCES_eco1 := eco1-src
+DESIGN_SOURCES_fast := eco1-src fast-src
+DESIGN_SOURCES := $(DESIGN_SOURCES_$(DESIGN))
+
+# Layouts and views the design is signed off and handed off from; the grade's frozen table reads release 1.2's DEF
+SIGNOFF_VIEWS_base := flow-views
+SIGNOFF_VIEWS_eco1 := flow-views eco1-views
+SIGNOFF_VIEWS_fast := flow-views eco1-views fast-views
+SIGNOFF_VIEWS := $(SIGNOFF_VIEWS_$(DESIGN))
 
 include flow/Makefile
 include eco/eco.mk
+include flow/grade.mk
 include flow/handoff.mk
 include flow/ir.mk
 -include scripts/checks.mk
 
-.PHONY: all ci ci-function ci-layout handoff-ci model cases bench function early signoff clean
+.PHONY: all ci ci-function ci-layout handoff-ci model cases bench function early signoff signoff-design clean
 
-all: flow-views eco1-views
+all: flow-views eco1-views fast-views
 
 # Reference model and the cases it generates, and the patched model of the ECO
 model: $(DESIGN_SOURCES)
@@ -44,16 +57,23 @@ function: $(DESIGN_SOURCES)
 early: $(FLOW_BUILD)/9_place.odb $(VIEWS)/macros.stamp
 	$(SIGNOFF) run signoff/ebe.toml --early $(FLOW_BUILD)/9_place.def --out build/signoff/early
 
-# Whole sign-off of the routed layout, then the project's own checks
+# Whole sign-off of each design that ships, then the project's own checks
 # RELEASE=1 runs it with the release bars, so that one run serves as the release run; RECORD=1 instead writes
 # its figures to runs/signoff.csv, which a release run compares with and so may not write.
 # The ECO's own checks come after those of the base layout, which it is built from.
 RELEASE ?=
 RECORD ?=
-SIGNOFF_OUT ?= build/signoff/$(if $(RELEASE),release,$(basename $(notdir $(SIGNOFF_CONFIG))))
-SIGNOFF_CHECKS := checks checks-bad $(if $(filter base,$(DESIGN)),,eco1-base-check eco1-base-check-bad eco1-checks)
-signoff: $(SIGNOFF_VIEWS)
+SIGNOFF_OUT ?= build/signoff/$(if $(RELEASE),release_)$(basename $(notdir $(SIGNOFF_CONFIG)))
+SIGNOFF_CHECKS_base := checks checks-bad
+SIGNOFF_CHECKS_eco1 := checks checks-bad eco1-base-check eco1-base-check-bad eco1-checks
+SIGNOFF_CHECKS_fast := eco1-base-check fast-checks
+SIGNOFF_CHECKS := $(SIGNOFF_CHECKS_$(DESIGN))
+signoff:
 	$(if $(and $(RELEASE),$(RECORD)),@echo "signoff: a release run compares its figures with the record: write the record in a run of its own (RECORD=1 alone)"; exit 1)
+	status=0; for design in $(SIGNOFF_DESIGNS); do $(MAKE) signoff-design DESIGN=$$design || status=1; done; \
+	exit $$status
+
+signoff-design: $(SIGNOFF_VIEWS) $(DESIGN_SOURCES)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(if $(RELEASE),--release) $(if $(RECORD),--record); \
 	status=$$?; \
 	$(MAKE) $(SIGNOFF_CHECKS) || status=1; exit $$status
@@ -64,7 +84,7 @@ ci:
 
 ci-function: model function
 
-ci-layout: flow-ci early checks checks-bad eco1-ci handoff-ci
+ci-layout: flow-ci early checks checks-bad eco1-ci handoff-ci fast-ci
 
 # The ECO applied to the base layout that the flow just built, and proved against the patched RTL
 eco1-ci: flow-ci
@@ -74,4 +94,4 @@ handoff-ci: handoff
 	$(MAKE) handoff-check handoff-check-bad
 
 clean:
-	rm -rf build/flow build/flow16 build/eco1 build/signoff
+	rm -rf build/flow build/flow16 build/eco1 build/fast build/signoff

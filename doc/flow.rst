@@ -372,6 +372,31 @@ the framer. Each goes into one of the shortest scan chains, at the place where i
 the chains stay within one flop of each other. ``signoff/ebe_eco1.toml`` signs off the result with the same
 limits and a ``[frozen]`` table that starts from the released DEF. ``runs/eco1.rst`` records the run.
 
+Speed grade at 1.5 GHz
+----------------------
+
+The 1.5 GHz grade is laid out by the same stages from the patched RTL of release 1.2, in ``build/fast``. You
+build it with ``make fast-views`` (``make GRADE=fast`` and a flow target reach the same), and its design
+description for the sign-off command with ``make fast-src``. ``GRADE=fast`` reads ``flow/grade_fast.mk`` ahead
+of the defaults in ``flow/config.mk``. That file names the patched file list, the build folder, the period
+(0.6666 ns), the function constraints (``constraints/ebe_fast_func.sdc``, then
+``constraints/ebe_func_scan_off.sdc``) and ``flow/grade_fast.tcl``, the grade's own settings.
+
+The grade's constraints equal release 1.2's but for the period of ``clk``, the bounds of one ``clk`` period on
+the crossings between ``clk`` and ``tck``, and the bound on ``rst_n``, whose reason stands beside it. The flow
+reads them with ``scan_en`` held low, as sign-off's function mode does. Left free, ``scan_en`` reached every scan
+flop's SE pin within one ``clk`` period, a path that no mode has, and timing-driven placement spent its effort on
+that net: the first placement at 666.6 ps missed by 38.9 ps on the lanes, and the same netlist placed with
+``scan_en`` held low met by 29.4 ps. Hold of the shift paths is repaired in the scan shift sessions of the
+clock tree and post-route ECO stages.
+
+``flow/common.tcl`` sources the grade's script when ``FLOW_GRADE_TCL`` names one, and the stages call
+``grade_step NAME`` at fixed points, which runs the procedure ``grade_NAME`` if the script defines it. Without a
+grade nothing is sourced, so release 1.1 still rebuilds bit for bit (``make eco1-base-check``). The grade's
+script sets high effort for every stage, and after the clock trees are built (``grade_step cts``) puts one
+buffer behind each of the four lane group clock gates, so that the lanes' registers are clocked about 25 ps
+later. ``runs/fast_grade.rst`` records the classes of late paths before and after each lever.
+
 Hand-off views
 --------------
 

@@ -496,3 +496,86 @@ early against the registers that drive them by at least 45 ps at FF (about 85 ps
 was 50 ps until release 1.0; sign-off then read 45 ps of hold slack at the macro inputs at FF with a lead of
 66 ps, and the lower bar spares a third delay buffer (about 33 ps of insertion delay at SS) where two give
 just under 50 ps.
+
+Speed grade at 1.5 GHz
+----------------------
+
+The 1.5 GHz grade is the same block for a faster member of the imager family. It takes the RTL of release 1.2
+exactly (the frozen RTL with ECO 1), so its function, its 12 cycles of latency, its throughput of one pixel per
+lane per cycle, its status fields and its scan ports are those of release 1.2. It drops into the same slot of the
+chip: the outline (184.032 x 115.020 um), ports, pin shapes, pin order, bump map and M8/M9 straps are those of
+release 1.2. Its synthesis, placement, clock tree and routing are its own, built by the same flow from the
+grade's constraints (``constraints/ebe_fast_func.sdc``) and settings (``flow/grade_fast.mk``), in
+``build/fast``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2
+     - 1.5 GHz grade
+   * - ``clk`` period
+     - 740.7 ps
+     - 666.6 ps
+   * - setup and hold uncertainty
+     - 22 and 8 ps
+     - 22 and 8 ps
+   * - input and output delay of the stream ports
+     - 333 and 296 ps
+     - 333 and 296 ps, the figures of the slower grade's neighbours
+   * - inside an input path, from the mean clock arrival
+     - 407.7 ps
+     - 333.6 ps
+   * - inside an output path
+     - 444.7 ps
+     - 370.6 ps
+   * - bound on the crossings between ``clk`` and ``tck``
+     - 740.7 ps
+     - 666.6 ps
+   * - scan shift and ``tck``
+     - 100 MHz
+     - 100 MHz
+   * - memory BIST
+     - ``clk``
+     - ``clk``, at 1.5 GHz
+
+Every other target holds as in release 1.2: SS with 5% OCV on cells and nets and 10% on the typical-only macro
+views, insertion delay at most 380 ps at every sink, SLVT at most 32% of cells, signals on M1 to M7, and a static
+drop of at most 1.92% per rail at the peak workload's power.
+
+Budgets at 666.6 ps
+~~~~~~~~~~~~~~~~~~~
+
+A register-to-register stage keeps 644.6 ps once the setup uncertainty is taken off. A scan flop's
+clock-to-output (about 55 ps) and setup (30 to 36 ps at the D pin) leave about 555 ps for logic and wire, before
+the 5% late derate. In release 1.2 the longest class of paths runs from the window spine
+(``u_window.slot_window``) into the distance lanes' width registers (``u_distance_lane.width``), 17 to 23 cells
+and about 646 ps of data path at 740.7 ps, so it needs about 10% less delay. The bias lanes' paths from the
+active configuration (``u_front.active``) and from ``coverage_q`` into ``gray`` come next.
+
+A macro read keeps its 240 ps with the derate, and its data is still captured beside the macro. The macros'
+clock branch keeps its lead of at least 45 ps at FF over the registers that drive them (about 90 ps at SS), so a
+register-to-macro path keeps about 666.6 - 22 - 90 = 555 ps before the macro's setup. The BIST runs at the
+grade's clock through the same paths to the macros.
+
+Hold does not depend on the period, but faster cells on the critical cones (more SLVT) shorten the short paths
+too, so hold at FF is repaired as before, in both modes.
+
+The reset input ``rst_n`` is bounded with ``-ignore_clock_latency`` from a port whose input delay counts from the
+mean clock arrival, so that arrival (about 280 ps at SS) stays in the launch while the capture loses its
+latency. At 740.7 ps that left about 50 ps. At 666.6 ps no layout meets a bound of one period, so the grade
+bounds ``rst_n`` to one period after the mean clock arrival, which leaves the port the same time inside as
+every other input.
+
+Power grows with the clock: the logic's switching and internal power by 666.6 / 740.7, leakage not. With the
+macros at their specified 36.8 mW the peak workload is estimated at about 69 mW, and about 73 mW with the macros
+scaled to 1.5 GHz as well. By linearity from release 1.2 (1.52% on VSS at 65.3 mW) that is about 1.62% and 1.71%.
+
+Closure
+~~~~~~~
+
+The grade closes by the layout alone. At placement the failing paths are classed by unit and register, and each
+lever that the paths justify goes into the next run: SLVT on the critical cones within the share, a later clock on
+capturing registers whose own outgoing paths have slack (inside the insertion limit), the spine placed against the
+lanes, sizing, and the long spine nets on M5 to M7. If the grade cannot close, the RTL change that it would need
+is the split of the distance lane's stage, which adds one cycle of latency.

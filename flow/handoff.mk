@@ -1,11 +1,23 @@
 # Hand-off folder for chip integration
 
-HANDOFF_DIR ?= build/handoff
+HANDOFF_DIR ?= build/handoff$(if $(filter fast,$(DESIGN)),_fast)
 HANDOFF_SCRATCH ?= build/handoff_scratch
 HANDOFF_RUN ?= local
 
-# Build folder of the design that ships: the ECO's, or the base layout's with DESIGN=base
-HANDOFF_BUILD ?= $(if $(filter base,$(DESIGN)),$(FLOW_BUILD),$(ECO1_BUILD))
+# Build folder of the design: the ECO's by default, the base layout's with DESIGN=base, the 1.5 GHz grade's with
+# DESIGN=fast
+HANDOFF_BUILD_base := $(FLOW_BUILD)
+HANDOFF_BUILD_eco1 := $(ECO1_BUILD)
+HANDOFF_BUILD_fast := build/fast
+HANDOFF_BUILD ?= $(HANDOFF_BUILD_$(DESIGN))
+
+# Title of the folder's README
+HANDOFF_TITLE_base := release 1.1 at 1.35 GHz
+HANDOFF_TITLE_eco1 := release 1.2 at 1.35 GHz
+HANDOFF_TITLE_fast := 1.5 GHz grade of release 1.2
+
+# Function constraints of the design's clock, handed off as ebe_func.sdc
+HANDOFF_FUNC_SDC := $(if $(filter fast,$(DESIGN)),constraints/ebe_fast_func.sdc,constraints/ebe_func.sdc)
 HANDOFF_VIEWS := $(HANDOFF_BUILD)/views
 HANDOFF_FINAL := $(HANDOFF_BUILD)/final
 
@@ -16,9 +28,10 @@ HANDOFF_ARRIVAL = $(HANDOFF_VIEWS)/clk_arrival.txt
 .PHONY: handoff handoff-check handoff-check-bad
 
 # Constraints of each mode as the timer holds them on the final layout, one session a mode
-$(HANDOFF_VIEWS)/ebe_func_resolved.sdc: flow/write_constraints.tcl $(HANDOFF_BUILD)/13_final.odb $(FLOW_SDC) constraints/ebe_func_scan_off.sdc
+$(HANDOFF_VIEWS)/ebe_func_resolved.sdc: flow/write_constraints.tcl $(HANDOFF_BUILD)/13_final.odb $(HANDOFF_FUNC_SDC) \
+		constraints/ebe_func_scan_off.sdc
 	mkdir -p $(@D)
-	FLOW_BUILD=$(HANDOFF_BUILD) FLOW_MODE_SDC="$(FLOW_SDC) constraints/ebe_func_scan_off.sdc" FLOW_SDC_OUT=$@ \
+	FLOW_BUILD=$(HANDOFF_BUILD) FLOW_MODE_SDC="$(HANDOFF_FUNC_SDC) constraints/ebe_func_scan_off.sdc" FLOW_SDC_OUT=$@ \
 		FLOW_ARRIVAL_OUT=$(HANDOFF_ARRIVAL) $(call pnr_run,flow/write_constraints.tcl,$(HANDOFF_VIEWS)/constraints_func.log)
 
 $(HANDOFF_VIEWS)/ebe_shift_resolved.sdc: flow/write_constraints.tcl $(HANDOFF_BUILD)/13_final.odb $(FLOW_SHIFT_SDC)
@@ -34,10 +47,11 @@ handoff: $(SIGNOFF_VIEWS) $(HANDOFF_BUILD)/scan_chains.txt $(HANDOFF_VIEWS)/ebe_
 	cp $(HANDOFF_FINAL)/ebe.gds $(HANDOFF_FINAL)/ebe.v $(HANDOFF_FINAL)/ebe.spef $(HANDOFF_DIR)/
 	cp $(HANDOFF_VIEWS)/ebe.lef $(HANDOFF_VIEWS)/ebe_pins.csv $(foreach corner,$(CORNERS),$(HANDOFF_VIEWS)/ebe_$(corner).lib) \
 		$(HANDOFF_DIR)/
-	cp constraints/ebe_func.sdc constraints/ebe_func_scan_off.sdc constraints/ebe_shift.sdc $(HANDOFF_DIR)/
+	cp $(HANDOFF_FUNC_SDC) $(HANDOFF_DIR)/ebe_func.sdc
+	cp constraints/ebe_func_scan_off.sdc constraints/ebe_shift.sdc $(HANDOFF_DIR)/
 	cp $(HANDOFF_VIEWS)/ebe_func_resolved.sdc $(HANDOFF_VIEWS)/ebe_shift_resolved.sdc $(HANDOFF_DIR)/
 	cp $(HANDOFF_BUILD)/scan_chains.txt $(HANDOFF_BUILD)/bumps.csv $(HANDOFF_DIR)/
-	$(PYTHON) scripts/handoff_manifest.py $(HANDOFF_DIR) --run '$(HANDOFF_RUN)'
+	$(PYTHON) scripts/handoff_manifest.py $(HANDOFF_DIR) --run '$(HANDOFF_RUN)' --design '$(HANDOFF_TITLE_$(DESIGN))'
 
 # Views against each other, the plan and the port budgets
 handoff-check:

@@ -37,10 +37,10 @@ def git(*arguments):
     return result.stdout
 
 
-def readme(commit, tree, run):
+def readme(commit, tree, run, design):
     changes = "with changes in tracked files" if tree == "modified" else "clean"
     lines = [
-        "Hand-off views of ebe",
+        f"Hand-off views of ebe, {design}" if design else "Hand-off views of ebe",
         "",
         f"Made from commit {commit} (work tree {changes}) in run {run}.",
         "The folder is rebuilt by 'make handoff', which copies the views and writes this file and",
@@ -62,6 +62,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("folder", type=Path)
     parser.add_argument("--run", required=True)
+    parser.add_argument("--design", default="", help="which design and clock the views are of")
     args = parser.parse_args()
 
     # Commit and state of the work tree
@@ -70,7 +71,7 @@ def main():
     print(f"handoff_manifest: commit {commit}, work tree {tree}, run {args.run}")
 
     # Description of the folder
-    (args.folder / "README.txt").write_text(readme(commit, tree, args.run))
+    (args.folder / "README.txt").write_text(readme(commit, tree, args.run, args.design))
 
     # Every file must be a known view, and every view must be there
     present = sorted(path.name for path in args.folder.iterdir() if path.name != MANIFEST)
