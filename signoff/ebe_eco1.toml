@@ -88,8 +88,8 @@ start = "build/flow/13_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 reason = "functional ECO on the routed database of release 1.1: new cells go into free sites only"
 
-# Cells of the ECO: 63 in the netlist change (8 flops, 55 gates), and up to 17 from the flow's repair passes,
-# one for each of the 7 scan nets that the change stretches across the die and 10 for timing and hold
+# Cells of the ECO: 61 in the netlist change (8 flops, 53 gates), and up to 19 from the flow's repair passes,
+# one for each of the 7 scan nets that the change stretches across the die and 12 for timing and hold
 [[goal]]
 figure = "cells_added"
 max = 80
