@@ -393,9 +393,27 @@ clock tree and post-route ECO stages.
 ``flow/common.tcl`` sources the grade's script when ``FLOW_GRADE_TCL`` names one, and the stages call
 ``grade_step NAME`` at fixed points, which runs the procedure ``grade_NAME`` if the script defines it. Without a
 grade nothing is sourced, so release 1.1 still rebuilds bit for bit (``make eco1-base-check``). The grade's
-script sets high effort for every stage, and after the clock trees are built (``grade_step cts``) puts one
-buffer behind each of the four lane group clock gates, so that the lanes' registers are clocked about 25 ps
-later. ``runs/fast_grade.rst`` records the classes of late paths before and after each lever.
+script does the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - setting
+   * - every stage
+     - high effort, which repairs setup further and places again around new logic
+   * - ``pins``
+     - every signal pin at the layer, shape and place that release 1.2's final DEF gives it
+       (``flow/pin_places.py`` writes the commands), because the pin placer follows the netlist it reads
+   * - ``design`` (placement)
+     - slew and load repair again with a fifth of each limit in hand, nets of ports under case analysis
+       included, and every port's buffer kept through later repairs
+   * - ``cts``
+     - one buffer behind each of the four lane group clock gates, the kit's buffer with the least delay of 25 ps
+       or more at SS, so that the lanes' registers are clocked later; the stage fails if the latest lane
+       register is then clocked after 355 ps at SS
+
+``runs/fast_grade.rst`` records the classes of late paths before and after each lever.
 
 Hand-off views
 --------------

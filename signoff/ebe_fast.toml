@@ -5,7 +5,7 @@ design = "build/fast/src/design.json"
 
 # Bench run whose activity gives the power, the three-pixel pattern at the grade's period
 [vars]
-workload = "test=workload +period_ns=0.6666"
+workload = "test=workload,period_ns=0.6666"
 
 # Resynthesis of the patched RTL of release 1.2, and the grade's own layout
 [files]
