@@ -55,9 +55,10 @@ set_input_delay {*}$core_clock -min 0 [get_ports rst_n]
 
 # Bound the core reset
 # rst_n is asynchronous to clk and reaches only the first stage of its synchronizer while test_mode is low.
-# Its input delay counts from the mean clock arrival at the registers, which -ignore_clock_latency leaves in
-# the launch, so the bound is one clk period plus the 380 ps insertion limit. That keeps the wire about as short
-# as another input's. The synchronizer makes a hold check meaningless.
+# Its input delay counts from the reference register's late-derated clock, which -ignore_clock_latency leaves
+# in the launch while the capture loses its latency, so a bound of one period would leave the port nothing. The
+# bound is one clk period plus the 380 ps insertion limit, which still keeps the one-buffer wire short (about
+# 150 ps looser than a stream input at SS). The synchronizer makes a hold check meaningless.
 set_max_delay 1046.6 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 

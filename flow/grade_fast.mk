@@ -12,8 +12,9 @@ PIN_REFERENCE_DEF := build/eco1/13_final.def
 GRADE_PERIOD_NS := 0.6666
 
 # Function constraints with scan_en held low, as sign-off reads them
-# The scan_en paths into the scan flops' SE pins are timed only in scan shift, at tck. Left free at 666.6 ps
-# they cost repair on paths that no mode has; hold of the shift paths is repaired in scan shift instead.
+# Both signed-off modes hold scan_en by case analysis, low in function and high in scan shift, so its paths into
+# the scan flops' SE pins are timed in neither. Left free at 666.6 ps they cost repair on paths that no mode
+# has. Hold of the shift paths is repaired in the scan shift sessions instead.
 FLOW_SDC := constraints/ebe_fast_func.sdc constraints/ebe_func_scan_off.sdc
 
 # Levers of the grade, at named steps of the stages
