@@ -35,3 +35,13 @@ eco1_a1,32,ECO 1 trial (count ORed at the field flops' D pins; partial sign-off:
 eco1_a2,32,ECO 1 trial (count ORed into the AO32's loaded value; stall tap 17 um from its flop; partial: slack and clocks),38047,,,179.712x110.700,,20.9,0.0,8.6,,,eco1.rst,
 eco1_s1,32,ECO 1 sign-off writing its record (make signoff RECORD=1; stall tap at its flop),38047,42421,6247.7,179.712x110.700,0.653,22.5,0.0,8.6,,0,eco1.rst,15
 release12,32,release sign-off of ECO 1 from a fresh clone of 57e6103 (make signoff RELEASE=1),38047,42421,6247.7,179.712x110.700,0.653,22.5,0.0,8.6,,0,release.rst,16
+fast_p0,32,1.5 GHz grade: placement and global route before any lever (clk at 666.6 ps),38023,,,179.712x110.700,,-36.2,,5.5,,,fast_grade.rst,
+fast_a0,32,1.5 GHz grade: global route (scan_en held low in the flow; rst_n bound),38023,,,179.712x110.700,,8.4,0.0,6.2,4,,fast_grade.rst,
+fast_a,32,1.5 GHz grade: global route (as fast_a0; lanes clocked 25 ps later),38023,,,179.712x110.700,,7.7,0.0,5.2,6,,fast_grade.rst,
+fast_b0,32,1.5 GHz grade: global route (as fast_a0; high effort),38023,,,179.712x110.700,,9.7,0.0,5.9,7,,fast_grade.rst,
+fast_b,32,1.5 GHz grade: detailed routing through the ECO stage (as fast_a; high effort),38023,,,179.712x110.700,,16.9,0.0,10.0,5,0,fast_grade.rst,
+fast_t1,32,1.5 GHz grade: partial sign-off (timing; frozen) of fast_b's settings at 8 threads,38023,,,179.712x110.700,,28.3,0.0,6.8,5,,fast_grade.rst,
+fast_t2,32,1.5 GHz grade: partial sign-off (timing; frozen) with release 1.2's pins and a slew margin; failed on a port buffer,38023,,,179.712x110.700,,11.0,0.0,9.7,,,fast_grade.rst,
+fast_t3,32,1.5 GHz grade: partial sign-off (timing; frozen) with the port buffers kept,38023,,,179.712x110.700,,20.1,0.0,7.8,14,,fast_grade.rst,
+fast_s1,32,1.5 GHz grade: whole sign-off (power and IR stopped on the workload's name; everything else passed),38003,41887,6267.0,179.712x110.700,0.655,20.1,0.0,7.8,14,0,fast_grade.rst,17
+fast_s2,32,1.5 GHz grade: whole sign-off writing its record (make signoff DESIGN=fast RECORD=1),38003,41887,6267.0,179.712x110.700,0.655,20.1,0.0,7.8,14,0,fast_grade.rst,18

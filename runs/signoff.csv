@@ -33,3 +33,20 @@ ebe_eco1,setup_slack_ns,0.02252
 ebe_eco1,synth_cells,38047
 ebe_eco1,timed_endpoints,31321
 ebe_eco1,wire_length_um,340383
+ebe_fast,bench_latency_cycles,12
+ebe_fast,bench_pixels_per_lane_cycle,1
+ebe_fast,bench_stream_end_ns,5172.92
+ebe_fast,bench_stream_start_ns,1075.54
+ebe_fast,cell_area_um2,6267.02
+ebe_fast,core_area_um2,19894.1
+ebe_fast,die_area_um2,21167.4
+ebe_fast,excepted_endpoints,186
+ebe_fast,exceptions,16
+ebe_fast,hold_slack_ns,0.007781
+ebe_fast,max_delays_ns,9.7132
+ebe_fast,period_ns,0.6666
+ebe_fast,power_mw,68.5737
+ebe_fast,setup_slack_ns,0.020116
+ebe_fast,synth_cells,38003
+ebe_fast,timed_endpoints,31321
+ebe_fast,wire_length_um,328776
