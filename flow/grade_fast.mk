@@ -23,3 +23,6 @@ FLOW_GRADE_TCL := flow/grade_fast.tcl
 # Early sign-off run of the grade's placed layout
 EARLY_CONFIG := signoff/ebe_fast.toml
 EARLY_INPUTS := build/fast/src/design.json
+
+# Picture of the grade's cells by unit, for its run record
+UNIT_PICTURE_PNG := runs/fast_units.png
