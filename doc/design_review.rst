@@ -316,3 +316,80 @@ cases in which it could go wrong.
        by its own rule
      - ``tap_fault`` runs: a table write sent while four beats wait, checked through the gray values that use
        it; the cycle in which ``in_ready`` falls is not checked
+
+Review of the 1.5 GHz grade
+---------------------------
+
+Before the grade's flow work the grade's plan (``doc/plan.rst``, Speed grade at 1.5 GHz) and the requirements
+were reviewed by working release 1.2's routed layout through the grade's constraints at SS, TT and FF, since the
+netlist is the same and every setup path loses exactly 74.1 ps. Only SS failed there, at 441 endpoints. Each
+finding was then judged on the grade's own layout. Runs are those of ``runs/runs.csv``, and the class slacks on
+the grade's layout are the router's timer on the SS parasitics of run ``fast_s2``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 22 8 26 22 18
+
+   * - #
+     - finding
+     - severity
+     - failing case
+     - fix or reason for none
+     - covered by
+   * - 1
+     - ``out_ready`` misses its port budget on release 1.2's cells
+     - high
+     - From the pin to ``u_framer.stall`` takes 267 ps (input buffer and six gates) where about 222 ps are left
+       at SS; ``stall`` -46.8 ps, ``data_valid`` -41.3 ps, ``out_valid`` -32.2 ps. A later clock on the framer is
+       bounded by the 33.3 ps port skew rule, and ``stall`` also feeds the macro enables
+     - The plan states the cone's budget. The grade's own placement and sizing close it: the worst ``out_ready``
+       path keeps +52.5 ps at SS
+     - ``fast_s2``: setup in function at SS, TT and FF; the hand-off check's setup arcs of the grade's SS view
+   * - 2
+     - The register-to-macro budget was overstated
+     - medium
+     - The plan gave 555 ps from the 90 ps lead between late arrivals, but setup runs from the register's late
+       clock to the macro's early one (about 130 ps apart) and the macro's setup is 50 ps: about 475 ps. On
+       release 1.2's cells ``stall`` to ``wen_in`` misses by 16.0 ps, ``ren_in`` by 4.0 ps
+     - Plan corrected to 475 ps. On the grade's layout ``stall`` to ``wen_in`` keeps +98.2 ps and to ``ren_in``
+       +73.2 ps, the line macros' addresses +68.2 ps
+     - ``fast_s2``: setup at the macro pins; the clock tree stage's lead report (45.6 ps at FF)
+   * - 3
+     - The plan named the wrong worst class, and most late endpoints lie inside a lane
+     - medium
+     - On release 1.2's cells the bias lane's ``feature_q`` to ``coverage_q`` is worst (-51.6 ps), ahead of the
+       spine into ``width`` (-39.4 ps); 251 of 441 endpoints lie inside a lane group, where the lanes' later clock
+       does not reach, nor would the split of the distance lane's stage
+     - Plan corrected: every class closes by cells and placement, and the RTL change that a later revision
+       would need names the bias lane's coverage stage too. On the grade's layout ``feature_q`` to
+       ``coverage_q`` keeps +29.6 ps and ``coverage_q`` to ``gray`` +29.7 ps
+     - ``runs/fast_grade.rst`` (classes at placement, run ``fast_p0``); ``fast_s2`` setup at SS
+   * - 4
+     - The lanes' later clock is bounded by the port skew rule, not only by the insertion limit
+     - medium
+     - Sign-off holds every register on a port path within 5% of the period (33.3 ps) of the mean arrival, and
+       scan chains can start in the lanes: with a lane register at the head of a chain, the lanes could move
+       about 34 ps at most, against about 64 ps under the 380 ps limit
+     - The lanes move 25 ps. The plan names the rule beside the insertion limit. The worst port register of
+       the grade is a lane's chain head, 16.6 ps from the mean at SS
+     - ``fast_s2``: clocks, port skew at SS, TT and FF; the clock tree stage's own bound of 355 ps
+   * - 5
+     - The supply is no drop-in for a chip path sized to release 1.2's share
+     - medium
+     - Release 1.2 left the chip 6.93 mV on VSS at 1.25 times its peak current. A chip path of that resistance
+       carries the grade's larger current, and with the grade's own drop the rail reaches about 3.1 to 3.4% at
+       1.25 times, over the 3% limit
+     - No change to the grid: the grade meets its goal of 1.92% per rail. The plan and the integration notes
+       give the grade's current and the chip's share at the grade's power, which a chip that takes both grades
+       must meet
+     - ``fast_s2``: IR check; ``doc/integration.rst`` (1.5 GHz grade)
+   * - 6
+     - The ``rst_n`` bound and its reasons disagreed, and two ``scan_en`` comments were stale
+     - low
+     - The plan said one period after the mean arrival (944.6 ps), the constraints set one period plus the
+       insertion limit (1,046.6 ps), and both said the port kept as much time as another input, where it keeps
+       about 150 ps more. The scan-off file said that the flow never reads it, and the grade's settings said
+       that scan shift times ``scan_en``, which it holds high
+     - The bound stays at 1,046.6 ps, a loose bound on a one-buffer wire, and the plan, the constraints and the
+       settings now say so and say what each mode does with ``scan_en``
+     - ``fast_s2``: sdc, constrained and exceptions checks; ``rst_n`` keeps +344.1 ps at SS

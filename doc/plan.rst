@@ -523,12 +523,12 @@ grade's constraints (``constraints/ebe_fast_func.sdc``) and settings (``flow/gra
    * - input and output delay of the stream ports
      - 333 and 296 ps
      - 333 and 296 ps, the figures of the slower grade's neighbours
-   * - inside an input path, from the mean clock arrival
-     - 407.7 ps
-     - 333.6 ps
-   * - inside an output path
-     - 444.7 ps
-     - 370.6 ps
+   * - inside an input path, from the mean clock arrival, less the setup uncertainty
+     - 385.7 ps
+     - 311.6 ps
+   * - inside an output path, likewise
+     - 422.7 ps
+     - 348.6 ps
    * - bound on the crossings between ``clk`` and ``tck``
      - 740.7 ps
      - 666.6 ps
@@ -547,35 +547,54 @@ Budgets at 666.6 ps
 ~~~~~~~~~~~~~~~~~~~
 
 A register-to-register stage keeps 644.6 ps once the setup uncertainty is taken off. A scan flop's
-clock-to-output (about 55 ps) and setup (30 to 36 ps at the D pin) leave about 555 ps for logic and wire, before
-the 5% late derate. In release 1.2 the longest class of paths runs from the window spine
-(``u_window.slot_window``) into the distance lanes' width registers (``u_distance_lane.width``), 17 to 23 cells
-and about 646 ps of data path at 740.7 ps, so it needs about 10% less delay. The bias lanes' paths from the
-active configuration (``u_front.active``) and from ``coverage_q`` into ``gray`` come next.
+clock-to-output (55 ps, and up to 112 ps on a loaded RVT flop) and setup (30 to 38 ps at the D pin) leave at
+most about 555 ps for logic and wire, before the 5% late derate and the spread between the launch register's
+late clock and the capture register's early one. Timed with the grade's constraints, the routed layout of
+release 1.2 misses at SS only, by up to 51.6 ps over 441 endpoints (TT keeps +60.5 ps and FF +117.1 ps). The
+worst classes there are, in order, the bias lane's ``feature_q`` into ``coverage_q`` (-51.6 ps), the active
+configuration (``u_front.active``) into ``gray`` (-46.8 ps), ``out_ready`` into the framer (-46.8 ps), the
+distance lane's ``edge_class`` into the bias lane's ``shift_x_q`` and ``shift_y_q`` (-43.4 ps), and the window
+spine (``u_window.slot_window``) into the distance lanes' width registers (``u_distance_lane.width``, -39.4 ps,
+the longest data path at about 646 ps). Of the 441 endpoints, 251 lie inside a lane group, so a later clock on
+the lanes as a whole cannot reach them, and every class must close by cells and placement.
+
+An input path keeps 666.6 - 333 - 22 = 311.6 ps from the mean clock arrival, and an output path 348.6 ps, before
+the register's setup or clock-to-output and the clock spread. On ``out_ready``, whose cone of an input buffer and
+six gates reaches the framer's ``stall``, that leaves about 222 ps from the pin to the D pin at SS, where release
+1.2 takes 267 ps, so the grade must place that cone near the pin and size it.
 
 A macro read keeps its 240 ps with the derate, and its data is still captured beside the macro. The macros'
-clock branch keeps its lead of at least 45 ps at FF over the registers that drive them (about 90 ps at SS), so a
-register-to-macro path keeps about 666.6 - 22 - 90 = 555 ps before the macro's setup. The BIST runs at the
-grade's clock through the same paths to the macros.
+clock branch keeps its lead of at least 45 ps at FF over the registers that drive them. Setup into a macro is
+timed from the register's late clock to the macro's early one, about 130 ps apart at SS, and the macro's setup
+is 50 ps, so a register-to-macro path keeps about 666.6 - 22 - 130 - 50 + 10 (reconvergence credit) = 475 ps at
+SS for clock-to-output, logic and wire. The macro enables from ``stall`` and the line macros' addresses from the
+window are the tightest of these. The BIST runs at the grade's clock through the same paths to the macros.
 
 Hold does not depend on the period, but faster cells on the critical cones (more SLVT) shorten the short paths
-too, so hold at FF is repaired as before, in both modes.
+too, so hold at FF is repaired as before, in both modes. A macro's hold check is its 50 ps hold time and the
+8 ps uncertainty.
 
 The reset input ``rst_n`` is bounded with ``-ignore_clock_latency`` from a port whose input delay counts from the
-mean clock arrival, so that arrival (about 280 ps at SS) stays in the launch while the capture loses its
-latency. At 740.7 ps that left about 50 ps. At 666.6 ps no layout meets a bound of one period, so the grade
-bounds ``rst_n`` to one period after the mean clock arrival, which leaves the port the same time inside as
-every other input.
+reference register's late-derated clock (about 300 ps at SS), which stays in the launch while the capture loses
+its latency. At 740.7 ps a bound of one period left about 50 ps, and at 666.6 ps it would leave nothing. The
+grade bounds ``rst_n`` to one period plus the 380 ps insertion limit (1,046.6 ps), which leaves the one-buffer
+wire from the pin to the synchronizer about 376 ps at SS, about 150 ps more than a stream input.
 
-Power grows with the clock: the logic's switching and internal power by 666.6 / 740.7, leakage not. With the
-macros at their specified 36.8 mW the peak workload is estimated at about 69 mW, and about 73 mW with the macros
-scaled to 1.5 GHz as well. By linearity from release 1.2 (1.52% on VSS at 65.3 mW) that is about 1.62% and 1.71%.
+Power grows with the clock: the logic's switching and internal power by 740.7 / 666.6, leakage not. With the
+macros at their specified 36.8 mW the peak workload is estimated at about 68 to 69 mW, and about 72 to 73 mW with
+the macros scaled to 1.5 GHz as well. By linearity from release 1.2 (1.52% on VSS at 65.3 mW) that is about 1.6%
+and 1.7%, under the 1.92% goal. The chip's own path to the bumps carries the grade's larger current, so a chip
+path sized to the share that release 1.2 leaves (6.93 mV on VSS at 1.25 times its peak power) would not fit
+beside the grade: the chip must meet the grade's share, which ``doc/integration.rst`` gives.
 
 Closure
 ~~~~~~~
 
-The grade closes by the layout alone. At placement the failing paths are classed by unit and register, and each
+The grade closes by the layout alone. At placement the late paths are classed by unit and register, and each
 lever that the paths justify goes into the next run: SLVT on the critical cones within the share, a later clock on
-capturing registers whose own outgoing paths have slack (inside the insertion limit), the spine placed against the
-lanes, sizing, and the long spine nets on M5 to M7. If the grade cannot close, the RTL change that it would need
-is the split of the distance lane's stage, which adds one cycle of latency.
+capturing registers whose own outgoing paths have slack, sizing, placement of the spine against the lanes, and
+the long spine nets on M5 to M7. A later clock is bounded twice: by the 380 ps insertion limit, and by sign-off's
+rule that every register on a port path stays within 5% of the period (33.3 ps) of the mean arrival, which
+holds the lanes too, since scan chains can start in them. If the grade cannot close, the RTL changes that it
+would need are the split of the distance lane's stage and of the bias lane's coverage stage, each of which adds
+one cycle of latency.
