@@ -1,3 +1,61 @@
+Release 1.3
+===========
+
+Release 1.3 ships two designs of one RTL, the patched RTL of release 1.2: release 1.2 at 1.35 GHz as it was, and
+the 1.5 GHz grade (``runs/fast_grade.rst``). It was built from a fresh clone of commit ``078698a``, where
+``signoff lock`` finds the locked limits, bench, ECO 1's patch and bench list and the cases, with an empty build
+folder, by ``make signoff RELEASE=1`` (run ``release13``), which signs off both designs one after the other:
+
+#. release 1.1 rebuilt from synthesis, its DEF equal to the released one (``c36dc263c181...``), ECO 1 applied (the
+   ECO's DEF ``c705e0411a7c...``, as in ``release12``), the whole sign-off of ``signoff/ebe_eco1.toml`` with the
+   release bars, then the project's own checks with their bad-input tests on release 1.1's layout, the base DEF
+   check and its bad-input test, and the ECO's checks;
+#. the grade built from synthesis with release 1.2's pins (its DEF ``9dd8eb26cf5b...``, as in ``fast_s2``), the
+   whole sign-off of ``signoff/ebe_fast.toml`` with the release bars, the base DEF check, then the project's
+   checks on the grade's layout.
+
+It took 47 minutes 6 seconds, and the make exited 0. Each sign-off compared its figures with the rows of its
+design in ``runs/signoff.csv``, written from the same layouts by runs ``eco1_s1`` and ``fast_s2``.
+
+Their verdicts and the longest checks::
+
+    SIGNOFF PASS ebe_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    PASS  slack        42 of 42 items passed, 286 s
+    PASS  frozen       5 of 5 items passed, 326 s
+    PASS  gatesim      24 of 24 items passed, 762 s
+    PASS  mutants      2 of 2 items passed, 848 s
+    PASS  drc          3 of 3 items passed, 878 s
+    PASS  ir           2 of 2 items passed, 992 s
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+
+    SIGNOFF PASS ebe_fast: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    PASS  slack        42 of 42 items passed, 275 s
+    PASS  frozen       4 of 4 items passed, 258 s
+    PASS  gatesim      24 of 24 items passed, 742 s
+    PASS  mutants      2 of 2 items passed, 792 s
+    PASS  drc          3 of 3 items passed, 793 s
+    PASS  ir           2 of 2 items passed, 863 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+
+The grade's frozen check starts from release 1.2's DEF and finds no change in its ports, pins, pin order and
+outline. Its goals hold the period to 666.6 ps and the drop to 1.92% per rail. The grade's own checks passed: no
+control output unknown after reset on the patched RTL, its resynthesis at 666.6 ps and the grade's netlist, scan
+shift through all 16 chains (433 or 434 flops), insertion delay 280.8 to 321.5 ps at the registers and 186.9 to
+195.1 ps at the macros, SLVT 12.8% of 41,887 cells, the frozen outline, both netlists proved equal to the patched
+RTL, and the feed points.
+
+From the same clone, ``make handoff HANDOFF_RUN=release13`` and ``make handoff DESIGN=fast HANDOFF_RUN=release13``
+wrote ``build/handoff`` and ``build/handoff_fast`` (origin: commit ``078698abf8bd``, work tree clean). Each passed
+``make handoff-check`` (16 checks) and ``make handoff-check-bad`` (14 spoiled inputs caught). The grade's port
+margins on its SS view are 68.5 ps on the bitmap inputs, 58.0 ps on ``out_ready``, 162.1 ps on ``in_ready`` and
+164.3 ps on the gray outputs. ``doc/integration_fast_tables.inc`` was generated from this run, and its bump,
+grid and pin tables equal release 1.2's.
+
+Whole sign-off runs for release 1.3: four (``fast_s1``, ``fast_s2`` writing the record, and the two of
+``release13``), the most that the release allowed; 20 since the first.
+
 Release 1.2
 ===========
 
