@@ -3,7 +3,8 @@ Integration notes
 
 The engine is delivered as one hardened block, ``ebe``, which you place eight times on the data-path chip, once
 for each exposure head. It takes the rasterizer's bitmap stream on its left edge and gives the modulator's gray
-stream on its right edge, all on one clock, ``clk``, at 740.7 ps. This page tells you how to place, feed, clock,
+stream on its right edge, all on one clock, ``clk``, at 740.7 ps, or at 666.6 ps in the 1.5 GHz grade, which
+goes into the same slot (see 1.5 GHz grade below). This page tells you how to place, feed, clock,
 reset and test it. The function and the ports are specified in ``doc/plan.rst`` and ``doc/interface.rst``.
 Release 1.2 is the routed database of release 1.1 with one functional ECO, which adds the count of held output
 cycles to the status beats (bits ``[71:64]``, see ``doc/interface.rst``). The ports, pins, pin order, outline,
@@ -354,6 +355,95 @@ Memory BIST runs March C- over all twenty macros in parallel at ``clk`` and take
 
 Only function and scan shift are signed-off modes. Capture, with ``test_mode`` high and ``scan_en`` low, is not
 timed as a mode of its own, and no test patterns or fault coverage are delivered.
+
+1.5 GHz grade
+-------------
+
+The 1.5 GHz grade is the same block for a faster member of the imager family, and it goes into the same slot:
+its outline, ports, pin shapes, pin order, bump map and M8/M9 straps are those of release 1.2, and so are its
+function, latency in cycles, resets, test access port, scan ports and firmware view. Everything on this page
+holds for it but what this section gives. ``make handoff DESIGN=fast`` collects its views into
+``build/handoff_fast``, with the same files as release 1.2's folder; its ``ebe_func.sdc`` is
+``constraints/ebe_fast_func.sdc``. The figures below come from run ``release13``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 1.5 GHz grade
+     - release 1.2
+   * - ``clk``
+     - 666.6 ps
+     - 740.7 ps
+   * - bound on the crossings between ``clk`` and ``tck``
+     - 666.6 ps
+     - 740.7 ps
+   * - bound on ``rst_n``
+     - 1,046.6 ps (one period plus the insertion limit)
+     - 740.7 ps
+   * - timing views, netlist, parasitics, GDS
+     - the grade's own, in ``build/fast/``
+     - ``build/eco1/``
+   * - mean clock arrival at the port registers at SS
+     - 276.1 ps (274.7 ps on the flow's extraction)
+     - 278.0 ps (276.7 ps)
+   * - setup arc limit on a stream input, clock-to-output limit on a stream output, in the hand-off check
+     - 666.6 - 22 - 333 - 274.7 = 36.9 ps; 666.6 - 22 - 296 + 274.7 = 623.3 ps
+     - 109.0 ps; 699.4 ps
+   * - power on the peak workload
+     - 68.6 mW (36.8 mW of macros at their specified figures)
+     - 65.3 mW
+   * - current at the peak workload, and at 1.25 times
+     - 108.8 mA, 136.1 mA
+     - 103.7 mA, 129.6 mA
+
+The port budgets in ns are those of the slower grade's neighbours, 333 ps on inputs and 296 ps on outputs, so a
+rasterizer and a modulator that meet release 1.2's budgets meet the grade's. The hand-off check of the grade's
+folder holds its SS view to them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - arc
+     - worst arc at SS (ps)
+     - margin (ps)
+   * - ``in_valid``, ``in_data``, ``in_cfg``, ``in_sof``, ``in_eof``
+     - setup
+     - -31.6
+     - 68.5
+   * - ``out_ready``
+     - setup
+     - -21.1
+     - 58.0
+   * - ``in_ready``
+     - clock-to-output
+     - 461.2
+     - 162.1
+   * - ``out_valid``, ``out_data``, ``out_status``, ``out_sol``, ``out_eol``, ``out_sof``, ``out_eof``
+     - clock-to-output
+     - 459.0
+     - 164.3
+
+Balance the grade's ``clk`` pin as release 1.2's, on the mean arrival at its port registers or on the maximum
+arc of its views, never on the minimum arc, which is the macros' branch:
+
+.. include:: integration_fast_tables.inc
+   :start-after: .. clock table
+   :end-before: .. end of tables
+
+The grade draws more current, and its own drop is larger. A chip path on the way to the bumps that was sized to
+the share release 1.2 leaves carries the grade's current too, and its drop grows with it, so beside the grade
+that path would take the rail over 3% at 1.25 times the peak power. Size the chip's path to the grade's share
+below, which holds for release 1.2 as well:
+
+.. include:: integration_fast_tables.inc
+   :start-after: .. ir table
+   :end-before: .. clock table
+
+The macros count at their specified figures, which the specification gives without a clock. Scaled to 1.5 GHz
+by linearity, the macros would draw 41.7 mW, and every node's drop would grow by at most 740.7 / 666.6 = 1.111:
+VDD at most 1.65% and VSS at most 1.82% at the peak, and 2.06% and 2.28% at 1.25 times, which leaves the chip at least 5.9 mV (0.94%) on VDD and 4.6 mV (0.72%) on VSS at 1.25 times the scaled current.
 
 Estimates
 ---------
