@@ -20,7 +20,7 @@ def move_pin(text):
     """Move in_valid from the left edge to the right edge"""
     die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
     right = int(die.group(3))
-    pattern = r"(- in_valid \+ NET in_valid.*?\+ PLACED \( )(-?\d+)( -?\d+ \) )(\w+)"
+    pattern = r"(- in_valid \+ NET in_valid.*?\+ (?:PLACED|FIXED) \( )(-?\d+)( -?\d+ \) )(\w+)"
     return re.sub(pattern, lambda found: f"{found.group(1)}{right}{found.group(3)}W", text, count=1, flags=re.S)
 
 
