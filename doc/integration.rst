@@ -127,7 +127,8 @@ Supply
 
 The block has one supply, VDD, with its ground VSS. On the peak workload (45-degree lines and spaces three
 pixels wide at full rate, which the plan's power grid section explains) it draws 65.2 mW at SS and 0.63 V, which
-is 104 mA on each rail, and 129 mA at 1.25 times that power. Of the 65.2 mW, 37.4 mW are in the macros.
+is 104 mA on each rail, and 129 mA at 1.25 times that power. Of the 65.2 mW, 36.8 mW are the macros' specified
+figures and 0.6 mW the switching of the nets that they drive.
 
 The grid is a mesh of M8 and M9 straps over the whole outline, in VDD and VSS pairs at a pitch of 6.25 um, 1.92 um
 wide (1.6 um until release 1.0), with M7, M6 and M5 straps stepping down to the M1 and M2 rails. The M5 straps
@@ -442,18 +443,22 @@ below, which holds for release 1.2 as well:
    :end-before: .. clock table
 
 The macros count at their specified figures, which the specification gives without a clock. Scaled to 1.5 GHz
-by linearity, the macros would draw 41.7 mW, and every node's drop would grow by at most 740.7 / 666.6 = 1.111:
-VDD at most 1.65% and VSS at most 1.82% at the peak, and 2.06% and 2.28% at 1.25 times, which leaves the chip at least 5.9 mV (0.94%) on VDD and 4.6 mV (0.72%) on VSS at 1.25 times the scaled current.
+by linearity, the macros would draw 40.9 mW in place of 36.8 mW, the block 72.7 mW, and every node's drop would
+grow by at most 740.7 / 666.6 = 1.111: VDD at most 1.65% and VSS at most 1.82% at the peak, and 2.06% and 2.28%
+at 1.25 times, which leaves the chip at least 5.9 mV (0.94%) on VDD and 4.6 mV (0.72%) on VSS at 1.25 times the
+scaled current.
 
 Estimates
 ---------
 
 The macros have typical-only timing views, which the constraints derate by 10% at every corner. Timing into and
 out of the macros, including the macros' hold at FF, therefore rests on that view. The macros' power is their
-specified figure (1.6 mW for a line macro, 2.2 mW for a distance macro, 36.8 mW in all), with every power value
-of the kit's views taken out. On the peak workload the sign-off counted 37.4 mW in the macros, slightly over the
-specified sum, which the estimate carries. The activity comes from a simulation without cell delays, so glitch
-power is left out. The power, the IR drop and the figures at 1.25 times the peak power are therefore estimates.
+specified figure (1.6 mW for a line macro, 2.2 mW for a distance macro, 36.8 mW in all), with every power value of
+the kit's views taken out. On the peak workload the sign-off's power report books 37.4 mW to the macros of release
+1.2 and 37.5 mW to the grade's: the specified sum and the switching of the nets that the macros drive (0.63 mW and
+0.70 mW, split by ``scripts/power_parts.py`` in runs ``pw_eco1`` and ``pw_fast``). The activity comes from a
+simulation without cell delays, so glitch power is left out. The power, the IR drop and the figures at 1.25 times
+the peak power are therefore estimates.
 
 What was not run
 ----------------

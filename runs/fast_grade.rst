@@ -167,9 +167,9 @@ and the feed points.
    * - SLVT share
      - 12.8% of 42,421 cells
      - 12.8% of 41,887 cells
-   * - power on the peak workload, of which leakage and macros
-     - 65.3 mW, leakage 0.63 mW (read in ``release13``), macros 37.4 mW
-     - 68.6 mW, leakage 0.62 mW, macros 37.5 mW
+   * - power on the peak workload: logic (of it leakage), nets that the macros drive, macros' specified figure
+     - 65.3 mW: 27.8 mW (0.63 mW), 0.63 mW, 36.8 mW
+     - 68.6 mW: 31.1 mW (0.62 mW), 0.70 mW, 36.8 mW
    * - static drop at the peak workload, VDD and VSS
      - 1.45% (9.15 mV), 1.52% (9.57 mV)
      - 1.48% (9.34 mV), 1.64% (10.32 mV)
@@ -179,3 +179,11 @@ and the feed points.
    * - cells, synthesized and placed
      - 38,047 and 42,421
      - 38,003 and 41,887
+
+The power rows are split by ``scripts/power_parts.py`` from the per-instance table of sign-off's power check, run
+alone (``signoff run ... --only power`` with an ``--out`` of its own) on layouts that CI built at commit
+``375bcd4`` with the release run's SHA-256: runs ``pw_fast`` (68.574 mW) and ``pw_eco1`` (65.261 mW), equal to
+the release run's totals. The report books to each macro the switching of the nets that it drives, so its macro
+sum is the specified 36.8 mW plus 0.70 mW (grade) or 0.63 mW (release 1.2); the first version of this record and
+of the README read the 37.5 mW as the macros' own figure and scaled it to 41.7 mW at 1.5 GHz, where the specified
+figure scales to 40.9 mW.

@@ -47,3 +47,5 @@ fast_s1,32,1.5 GHz grade: whole sign-off (power and IR stopped on the workload's
 fast_s2,32,1.5 GHz grade: whole sign-off writing its record (make signoff DESIGN=fast RECORD=1),38003,41887,6267.0,179.712x110.700,0.655,20.1,0.0,7.8,14,0,fast_grade.rst,18
 release13_eco1,32,release sign-off of release 1.2 in release 1.3 from a fresh clone of 078698a (make signoff RELEASE=1),38047,42421,6247.7,179.712x110.700,0.653,22.5,0.0,8.6,,0,release.rst,19
 release13_fast,32,release sign-off of the 1.5 GHz grade in the same run,38003,41887,6267.0,179.712x110.700,0.655,20.1,0.0,7.8,14,0,release.rst,20
+pw_fast,32,1.5 GHz grade: partial sign-off (power alone) of CI's layout at 375bcd4 (DEF as release13) to split the power,38003,41887,,179.712x110.700,,,,,,,fast_grade.rst,
+pw_eco1,32,release 1.2: partial sign-off (power alone) of CI's layout at 375bcd4 (DEF as release13) to split the power,38047,42421,,179.712x110.700,,,,,,,fast_grade.rst,
