@@ -53,6 +53,13 @@ margins on its SS view are 68.5 ps on the bitmap inputs, 58.0 ps on ``out_ready`
 164.3 ps on the gray outputs. ``doc/integration_fast_tables.inc`` was generated from this run, and its bump,
 grid and pin tables equal release 1.2's.
 
+CI (``.ci/run`` from a fresh clone with an empty home folder) failed at ``078698a`` in the grade's part: the
+floorplan check's bad-input test "pin on the wrong edge" moved ``in_valid``'s pin only where the DEF marks it
+``PLACED``, the grade's pins are ``FIXED``, so the spoiled copy equalled the original and the test reported the
+check as blind. Commit ``375bcd4`` moves the pin in either case; CI there passed in 11 minutes 6 seconds on a
+machine that had not built the design before, and its layouts had the release run's SHA-256 (release 1.1
+``c36dc263c181...``, ECO 1 ``c705e0411a7c...``, the grade ``9dd8eb26cf5b...``).
+
 Whole sign-off runs for release 1.3: four (``fast_s1``, ``fast_s2`` writing the record, and the two of
 ``release13``), the most that the release allowed; 20 since the first.
 
