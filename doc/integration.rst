@@ -52,9 +52,12 @@ and which need no other file.
 
 ``make handoff-check`` fails on any file that is missing, empty or differs from its sha256. It holds the abstract,
 the netlist, the three timing views and the pin order to one set of 245 signal pins with the same directions, with
-VDD and VSS only as supply pins, and every pin on the edge and layer given under Pins. It then reads the SS timing
-view against the port budgets, counted from the mean clock arrival at the port registers as sign-off counts
-it, which the sign-off command's helper gives on the final layout (276.7 ps on the flow's extraction; sign-off's own
+VDD and VSS only as supply pins, and every pin on the edge and layer given under Pins. It holds the three timing
+views to their corners: each output's clock-to-output arc from ``clk`` and the clock's latest insertion delay must
+fall from SS to TT to FF, as they would not in a view written with several corners loaded, which takes the slow
+corner's delays (on both designs' views the FF arcs are 0.58 of the SS ones or less). It then reads the SS timing
+view against the port budgets, counted from the mean clock arrival at the port registers as sign-off counts it,
+which the sign-off command's helper gives on the final layout (276.7 ps on the flow's extraction; sign-off's own
 reads 278.0 ps), without the 22 ps setup uncertainty, which your timer adds. A setup arc on a stream input may
 therefore be at most 740.7 - 22 - 333 - 276.7 = 109.0 ps, and a clock-to-output arc on a stream output at most
 740.7 - 22 - 296 + 276.7 = 699.4 ps. The resolved constraints refer the budgets to one register's clock pin
@@ -86,9 +89,9 @@ from that register's late-derated arrival.
      - 461.5
      - 237.8
 
-Hold arcs, the TT and FF views' figures and the contents of the GDS and SPEF beyond their hashes are not checked.
-``make handoff-check-bad`` spoils copies of the folder in eleven ways and the clock arrival file in two, and
-shows that the check fails on each.
+Hold arcs, the TT and FF views' figures beyond their order, and the contents of the GDS and SPEF beyond their
+hashes are not checked. ``make handoff-check-bad`` spoils copies of the folder in twelve ways (one of them the FF
+view carrying the SS view's delays) and the clock arrival file in two, and shows that the check fails on each.
 
 The tables of bumps, grid, pins, IR drop and clock arrivals on this page are generated from the bump map, the
 final DEF, the grid script, the timing views and the release run by ``python3 scripts/integration_tables.py --def

@@ -732,6 +732,55 @@ def check_budgets(pins, known, path, budgets, arrival, ports, checks):
                               f"({arc_name} {arc:.1f} ps, limit {limit:.1f} ps)")
 
 
+def check_corner_order(liberty, ports, checks):
+    """Each view was written at its own corner: every output's clock-to-output arc from clk (outputs with none
+    in any view, such as the scan and test outputs, are left out) and clk's latest insertion delay fall from SS
+    to TT to FF. A view written with several corners loaded takes the slow corner's delays,
+    which would hide hold misses at the chip."""
+    order = ("liberty_ss", "liberty_tt", "liberty_ff")
+    faults = []
+    ratios = []
+    outputs = 0
+    for port in sorted(ports, key=bit_order):
+        values = []
+        for kind in order:
+            library, pins, _ = liberty[kind]
+            group = pins.get(port)
+            if group is None or group.value("direction") != "output":
+                values = None
+                break
+            values.append(worst_clock_to_output(group, templates(library), kind))
+        if values is None or values == [None, None, None]:
+            continue
+        outputs += 1
+        if None in values:
+            faults.append(f"{port} lacks a clock-to-output arc at {order[values.index(None)][8:].upper()}")
+        elif not values[0] > values[1] > values[2]:
+            faults.append(f"{port} {values[0]:.1f} / {values[1]:.1f} / {values[2]:.1f} ps")
+        else:
+            ratios.append((values[2] / values[0], port, values))
+    trees = []
+    for kind in order:
+        library, pins, _ = liberty[kind]
+        tree = clock_tree_range(pins, templates(library), kind)
+        trees.append(tree[1] if tree else None)
+    if None in trees:
+        faults.append(f"clk has no insertion delay at {order[trees.index(None)][8:].upper()}")
+    elif not trees[0] > trees[1] > trees[2]:
+        faults.append(f"clk insertion {trees[0]:.1f} / {trees[1]:.1f} / {trees[2]:.1f} ps")
+    if outputs == 0:
+        faults.append("no output port with a view at every corner")
+    if faults:
+        checks.expect(False, "corner order", f"{len(faults)} arcs do not fall from SS to TT to FF, such as "
+                      f"{'; '.join(faults[:3])}")
+    else:
+        ratio, port, values = max(ratios)
+        checks.expect(True, "corner order",
+                      f"clock-to-output of {outputs} outputs timed from clk and clk's insertion fall from SS to TT to FF; closest "
+                      f"{port} {values[0]:.1f} / {values[1]:.1f} / {values[2]:.1f} ps (FF {ratio:.2f} of SS); "
+                      f"insertion {trees[0]:.1f} / {trees[1]:.1f} / {trees[2]:.1f} ps")
+
+
 def read_arrivals(path, checks):
     """Mean clk arrival at the port registers, and why the reference register of the resolved constraints differs"""
     keys = {"mean_ps": float, "reference_pin": str, "reference_late_ps": float, "reference_plain_ps": float}
@@ -824,6 +873,7 @@ def main():
         check_directions(directions, checks)
         check_edges(state["size"], state["lef"], state["netlist"], checks)
         check_pin_order(state["order"], state["size"], state["lef"], checks)
+        run_section(checks, "corner order", lambda: check_corner_order(state["liberty"], state["netlist"], checks))
 
         # Port budgets at SS
         def budgets():

@@ -132,6 +132,16 @@ def edit_bumps(text):
     return text.replace("VDD", "VSS", 1)
 
 
+def slow_delays_in(folder):
+    """The FF view with the SS view's delays, as a view written with both corners loaded would have them"""
+    slow = (folder / "ebe_slow.lib").read_text()
+
+    def spoil(text):
+        name = re.search(r"library\s*\(\s*(\w+)\s*\)", text).group(1)
+        return re.sub(r"library\s*\(\s*\w+\s*\)", f"library ({name})", slow, count=1)
+    return spoil
+
+
 def die_width(folder):
     found = re.search(r"^\s*SIZE\s+(\S+)\s+BY", (folder / "ebe.lef").read_text(), re.M)
     return float(found.group(1))
@@ -152,6 +162,7 @@ def cases(folder):
         ("no setup arc on in_cfg", {"ebe_slow.lib": drop_setup}, [], [], "input budget"),
         ("a clock-to-output arc on out_data[7] beyond the budget", {"ebe_slow.lib": slow_output}, [], [],
          "output budget"),
+        ("the FF view with the SS view's delays", {"ebe_fast.lib": slow_delays_in(folder)}, [], [], "corner order"),
         ("a view file missing", {}, ["ebe_shift.sdc"], [], "view files"),
         ("a view file changed after the manifest", {}, [], [("bumps.csv", edit_bumps)], "view files"),
     ]
