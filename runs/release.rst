@@ -60,6 +60,12 @@ check as blind. Commit ``375bcd4`` moves the pin in either case; CI there passed
 machine that had not built the design before, and its layouts had the release run's SHA-256 (release 1.1
 ``c36dc263c181...``, ECO 1 ``c705e0411a7c...``, the grade ``9dd8eb26cf5b...``).
 
+After the release, the hand-off check also holds the three Liberty views to their corners: every output's
+clock-to-output arc from ``clk`` and the clock's latest insertion must fall from SS to TT to FF (commit
+``167d1ee``: 17 checks, and 15 spoiled inputs caught, the new one an FF view carrying the SS delays). On the folders
+of both designs, built from layouts with the release run's SHA-256, it passes: the FF arcs are at most 0.58 of the
+SS ones. CI passed there in 11 minutes 1 second.
+
 Whole sign-off runs for release 1.3: four (``fast_s1``, ``fast_s2`` writing the record, and the two of
 ``release13``), the most that the release allowed; 20 since the first.
 
