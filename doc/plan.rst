@@ -598,3 +598,158 @@ rule that every register on a port path stays within 5% of the period (33.3 ps) 
 holds the lanes too, since scan chains can start in them. If the grade cannot close, the RTL changes that it
 would need are the split of the distance lane's stage and of the bias lane's coverage stage, each of which adds
 one cycle of latency.
+
+Spare cells and metal-only changes
+----------------------------------
+
+Both designs that ship (release 1.2 at 1.35 GHz and the 1.5 GHz grade) carry spare cells, so that a late logic
+fix can be made by a change of the metal and via layers alone, without new base layers. The spares are added to
+each released routed database by a placement-only ECO that moves, removes and resizes no cell of it, and the
+first metal-only change, ECO 2, is built from them.
+
+Spare group
+~~~~~~~~~~~
+
+A group holds the cells that a small fix of one cone needs: a state bit or two, two levels of two-input logic, a
+buffer to repair a long detour, and a parity gate for a counter.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - count
+     - width (um)
+     - use
+   * - ``SDFHx1_ASAP7_75t_R``
+     - 2
+     - 1.350
+     - a state bit, the design's own scan flop
+   * - ``NAND2x1_ASAP7_75t_L``
+     - 2
+     - 0.324
+     - two-input logic
+   * - ``NOR2x1_ASAP7_75t_L``
+     - 2
+     - 0.324
+     - two-input logic
+   * - ``INVx1_ASAP7_75t_L``
+     - 2
+     - 0.162
+     - polarity
+   * - ``BUFx2_ASAP7_75t_L``
+     - 1
+     - 0.270
+     - repair of a long or loaded net
+   * - ``AOI21x1_ASAP7_75t_L``
+     - 1
+     - 0.432
+     - an OR into an AND term, a counter's enable
+   * - ``OAI21x1_ASAP7_75t_L``
+     - 1
+     - 0.432
+     - an AND into an OR term
+   * - ``XOR2x1_ASAP7_75t_L``
+     - 1
+     - 0.648
+     - a counter bit or parity
+   * - ``TIELOx1_ASAP7_75t_L``
+     - 1
+     - 0.162
+     - holds every input of the group at 0
+
+A group is 13 cells, 6.264 um of row and 1.69 um2. The gates are LVT, the main flavour, at the x1 strength that
+the design already uses (the don't-use list bars the xp5 and x1p5 sizes). The tie cell's output goes to all 27
+input pins of the group, the flops' ``D``, ``SI``, ``SE`` and ``CLK`` included, so the spare flops see no clock
+edge, stay off the clock tree and off the scan chains, and hold whatever state they powered up in. Spare
+outputs are left unconnected, so a spare adds no load to any net of the design. A fix disconnects the pins it
+uses from the tie net and leaves the others tied.
+
+Reach of a metal-only fix
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A fix built from spares adds at most two gate levels to the path it joins and a detour out to the group and
+back. At SS an x1 LVT two-input gate takes about 20 ps with a short load and 5.1 ps more for each fF it drives
+(the NAND2's table at 5 ps input slew). Signal wire carries 0.173 fF/um (the flow's average signal RC), so an x1
+driver spends about 0.9 ps on each um of wire, and the wire's own resistance adds ``0.38 R C L^2``, about 2 ps at
+20 um. A fix is held to 80 ps at SS, an eighth of the grade's 666.6 ps period: 40 ps for its two gates and 40 ps
+for the detour. The detour to a group at a Manhattan distance ``d`` is about ``2 d`` of wire, so ``d`` is at most
+40 / (2 x 0.9) = 22 um. That is the reach.
+
+Grid and share
+~~~~~~~~~~~~~~
+
+On a square grid of pitch ``p`` no point lies farther than ``p`` from the nearest grid point (Manhattan
+distance). The pitch is 20 um, under the 22 um reach, which gives 9 columns by 6 rows over the 179.712 x
+110.700 um core, centred on it (first column 9.856 um and first row 5.350 um inside the core's lower left corner). A
+grid point that falls on a macro or within 1 um of one moves straight to the nearest side of that macro, 1.5 um
+outside it, so the channels beside the macros keep their groups and every standard-cell region is covered. On
+the cells of release 1.2 the farthest placed cell is 21.6 um from its nearest grid point, and 99% of them are
+within 19.1 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - groups
+     - 54
+   * - spare cells
+     - 702 (648 gates and flops, 54 ties)
+   * - share of release 1.2's 42,421 placed cells
+     - 1.65%
+   * - share of the grade's 41,887 placed cells
+     - 1.68%
+   * - spare area
+     - 91 um2, 0.46% of the core
+
+The share follows from the reach: a pitch of 22 um would give the same 54 points, and one of 24 um (40 groups,
+520 cells, 1.2%) leaves cells 24.6 um from a group. Each unit has groups within the reach: the front end and
+the test access port in the strip left of the line macros and along the bottom, the window and spine in the
+channels between the line macro columns and east of them, the distance and bias lanes over the lane field and in
+the channels between the distance macros, and the framer at the right edge. The spare script prints the
+farthest placed cell of each unit from its nearest group, and fails if any is farther than the reach.
+
+Placing the spares
+~~~~~~~~~~~~~~~~~~
+
+Every free site of a routed layout holds fill (``FILLER`` and ``DECAP`` cells of the three flavours). The spare
+script reads the layout by query and takes each group's cells, widest first, into the fill nearest to its grid
+point: a run of adjacent fill cells in one row that can hold the cell, with the cell site-aligned and in the
+row's orientation as close to the point as the run allows. Only the fill cells under a spare are removed, and
+the rest of their span is filled again, so every other cell, fill included, stays where it is. A group whose
+cells land more than 6 um from its point fails the script. The tie nets are routed by the incremental router,
+and no other net is touched. Removing fill takes at most 91 um2 of decap and filler from the core.
+
+Each spared layout has its own sign-off configuration with the release limits (``signoff/ebe_spare.toml`` and
+``signoff/ebe_fast_spare.toml``). Its frozen table compares it with the released DEF and keeps ports, pins, pin
+order, outline, placement and clock tree, with 702 cells added and none moved, removed or resized. The spare
+outputs are constant and listed as such. The scan check and the floorplan check name the spare flops as off the
+chains by pattern (``spare_*_flop*``).
+
+ECO 2 from spares
+~~~~~~~~~~~~~~~~~
+
+ECO 2 counts a bitmap word that is discarded between frames and carries ``in_eof`` as a marker error
+(``doc/interface.rst``). In the RTL the marker count's increment condition becomes
+``(frame_word & head_sof) | (discard & head_eof)``, still held at 255. The two terms never meet, because
+``frame_word`` needs state FRAME and ``discard`` state IDLE.
+
+The netlist change is found by function, not by name, since synthesis renames and merges the cone. The ECO script
+reads the start layout's netlist, evaluates candidate nets over every value of the registers and inputs in their
+support, and finds the nets that carry the frozen increment condition's terms (``frame_word``, ``head_sof``, the
+core reset and the saturation test) at the cell that forms the count's enable, and nets or cheapest spare trees
+that give ``discard & head_eof``. It then ORs ``discard & head_eof`` into the increment condition at that cell's
+inputs, with a NOR2 and an inverter or an AOI21 and an inverter from the groups nearest the cone, and adds no
+other cell. Each spare is the nearest unused one of the needed function to the cells that it connects. A fix that
+the timing needs also uses spares (a buffer, or the other structure), and no cell is resized.
+
+The enable cone is the tight one: on the grade's routed layout the marker count's D pins keep 88.5 ps at SS in the
+flow's timing (bit 1; 110 to 154 ps on the others), and release 1.2 more at 740.7 ps. The fix spends up to 80 ps
+by the reach above, so the spares are chosen nearest the enable cell, and the script reports each spare's
+distance from the cell it joins. The changed nets are routed by the incremental router on M2 to M4, where the
+front end's local routes lie, so that the M5 to M9 masks and their vias can stay as they were. Every cell and
+fill cell stays in place. Each ECO 2 layout has its own sign-off configuration (``signoff/ebe_eco2.toml`` and
+``signoff/ebe_fast_eco2.toml``) whose frozen table compares it with its spared DEF and keeps the base layers,
+ports, pins, pin order, outline, clock tree and the layers that the change leaves as they were, with no cell
+added, removed, resized or moved. The record names the mask layers that changed, found by comparing the two
+layouts layer by layer, and the spares used with their distance from the logic they joined.

@@ -12,9 +12,11 @@ FOLDERS = ("rtl", "model", "tb")
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--patch", required=True, help="unified diff of rtl/, model/ and tb/")
+    parser.add_argument("--patch", action="append", required=True,
+                        help="unified diff of rtl/, model/ and tb/, applied in the order given")
     parser.add_argument("--design", default="design.json", help="design description of the frozen design")
-    parser.add_argument("--runs", help="bench runs of the patched testbench to add, one set of plusargs a line")
+    parser.add_argument("--runs", action="append", default=[],
+                        help="bench runs of the patched testbench to add, one set of plusargs a line")
     parser.add_argument("--out", required=True, help="folder of the copy, emptied first")
     args = parser.parse_args()
 
@@ -30,14 +32,15 @@ def main():
     # Generated cases, which the model's tests compare with and the patch leaves as they are
     shutil.copytree("tests/cases", out / "tests" / "cases")
 
-    # Apply the patch, which must fit exactly
-    patch = Path(args.patch).resolve()
-    result = subprocess.run(["patch", "-p1", "--forward", "--no-backup-if-mismatch", "-F0", "-d", str(out),
-                             "-i", str(patch)], capture_output=True, text=True)
-    print(result.stdout.strip())
-    if result.returncode != 0 or "offset" in result.stdout or "fuzz" in result.stdout:
-        print(result.stderr.strip())
-        sys.exit(f"patched_copy: FAIL {args.patch} does not apply exactly to {', '.join(FOLDERS)}")
+    # Apply each patch, which must fit exactly
+    for name in args.patch:
+        patch = Path(name).resolve()
+        result = subprocess.run(["patch", "-p1", "--forward", "--no-backup-if-mismatch", "-F0", "-d", str(out),
+                                 "-i", str(patch)], capture_output=True, text=True)
+        print(result.stdout.strip())
+        if result.returncode != 0 or "offset" in result.stdout or "fuzz" in result.stdout:
+            print(result.stderr.strip())
+            sys.exit(f"patched_copy: FAIL {name} does not apply exactly to {', '.join(FOLDERS)}")
 
     # Point the file list and the design description at the copy
     file_list = out / "rtl" / "files.f"
@@ -57,14 +60,14 @@ def main():
     design["files"] = [moved(name) for name in design["files"]]
     design["bench"]["files"] = [moved(name) for name in design["bench"]["files"]]
     design["model"] = moved(design["model"])
-    if args.runs:
-        for line in Path(args.runs).read_text().splitlines():
+    for runs in args.runs:
+        for line in Path(runs).read_text().splitlines():
             line = line.split("#")[0].strip()
             if line:
                 design["bench"]["plusargs"].append(line)
                 print(f"patched_copy: bench run {line}")
     (out / "design.json").write_text(json.dumps(design, indent=2) + "\n")
-    print(f"patched_copy: {out} holds {', '.join(FOLDERS)} with {args.patch} applied, tests/cases and design.json")
+    print(f"patched_copy: {out} holds {', '.join(FOLDERS)} with {', '.join(args.patch)} applied, tests/cases and design.json")
 
 
 if __name__ == "__main__":
