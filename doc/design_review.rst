@@ -393,3 +393,111 @@ the grade's layout are the router's timer on the SS parasitics of run ``fast_s2`
      - The bound stays at 1,046.6 ps, a loose bound on a one-buffer wire, and the plan, the constraints and the
        settings now say so and say what each mode does with ``scan_en``
      - ``fast_s2``: sdc, constrained and exceptions checks; ``rst_n`` keeps +344.1 ps at SS
+
+Review of the spare cells and ECO 2
+-----------------------------------
+
+Before any script of the spare cells or of ECO 2 was written, their plan (``doc/plan.rst``, Spare cells and
+metal-only changes) and the requirements were reviewed by working release 1.2's and the grade's routed layouts
+and netlists through it: the enable cone evaluated on 4,096 random register states, the spare placement
+simulated with the plan's rules, routed distances taken with the macros as obstacles on M1 to M4, and timing
+at SS with each layout's parasitics and the change made in memory (new wires modelled at M4's RC, so those
+slacks are estimates). The plan was then fixed as the rows say.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 22 8 26 22 18
+
+   * - #
+     - finding
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - 1
+     - ORing the new term into one pin of the enable cell changes nothing
+     - high
+     - The count's enable is one OA332, ``(rst | sof | sof) & (rst | not saturated) & (rst | frame_word)``
+       (``_48888_`` on the grade, ``_49000_`` on release 1.2). ``frame_word`` and ``head_sof`` are in
+       different OR groups, so ``discard & head_eof`` ORed into either leaves the enable as it was. No net
+       carries ``discard``
+     - The change rewires two pins: the second ``head_sof`` pin takes ``bitmap_head & IDLE & ~head_sof &
+       head_eof`` and the ``frame_word`` pin takes ``frame_word`` ORed with it. The script finds the nets by
+       function and evaluates the changed cone against the rule before routing
+     - ECO 2 script's cone evaluation; sign-off equiv and rtl, and the project's equivalence check, against
+       the patched RTL
+   * - 2
+     - The fix spans the die, and spares nearest the enable cell miss timing at 666.6 ps
+     - high
+     - The enable cell sits at x 164 to 171 um, the drivers of ``head_eof``, ``~head_sof`` and
+       ``bitmap_head & IDLE`` at x 22.8, 25.0 and 74.1 um: 100 to 150 um of new wire. With the spares beside
+       the enable cell the grade reads -27.9 ps at ``marker_count[1]`` and -31.5 ps at ``frame_count[11]``
+       (the frozen nets gain long branches); with the first gates beside the skid buffer -11.1 ps; with the
+       long nets on M6 over the macros +15 ps. Release 1.2 reads -22.9 ps and -82 ps at ``settle_count[1]``
+       until ``bitmap_head & IDLE`` is buffered (+42 ps)
+     - A spare that loads a frozen net goes beside its driver, and each long net is driven by a spare gate or
+       the x4 buffer, which replaces the group's x2 buffer. The changed nets may use M2 to M7, so the long
+       nets cross the distance macros
+     - ECO 2 runs of both designs: setup at SS, TT and FF in both modes
+   * - 3
+     - Routing ECO 2 on M2 to M4 alone is not possible
+     - medium
+     - The ``frame_word`` net that feeds the pin to be moved runs on M6 and M7 over the top distance macros
+       and drops to the pin by an M5 via stack; rerouting it changes M5 to M7. New nets on M2 to M4 cannot
+       cross the macros
+     - M2 to M7 for the changed nets; M8, M9 and their vias stay. The record names the masks that changed,
+       found by comparing the layouts layer by layer, and the frozen table keeps the layers that did not
+     - ECO 2 record: layer comparison; sign-off frozen (layers)
+   * - 4
+     - The reach was measured to the grid points, not to the spares
+     - medium
+     - A group's cells lie up to 6 um from its point, so 21.6 um to the point can be 27.6 um to a spare. M2
+       and M4 carry 0.185 to 0.189 fF/um, not 0.173, which gives 0.96 ps/um and a reach of 20.8 um, not 22
+     - The reach is 20.8 um. The spare script measures every placed cell's distance to the nearest placed
+       spare of each kind, by unit, and fails a unit without a group within the reach. On release 1.2, 256
+       cells (0.6%) are up to 23.0 um from a spare of some kind, which stays open
+     - Spare script's report on both layouts (``runs/spare.rst``)
+   * - 5
+     - Grid points in narrow channels beside macros find too little fill
+     - medium
+     - Release 1.2's point (1,2) in the line macro channel has room for one spare flop within 6 um, and the
+       grade's point (6,1) between ``u_dist1`` and ``u_dist4`` has no 1.35 um run of fill within 6 um
+     - A point whose fill cannot hold its group within 6 um moves on, in steps of 1 um, to the nearest place
+       that can, and the script reports each such point
+     - Spare script's report on both layouts
+   * - 6
+     - The spare flops count as new sinks of the frozen clock tree
+     - medium
+     - Every cell with a clock pin is a sink for the frozen check's clock tree, so 108 tied spare flops on each
+       layout fail it
+     - Both spare configurations list ``spare_*_flop*`` as an exception to the frozen table, with that reason
+     - Partial sign-off of logic on the first insertion
+   * - 7
+     - A spare flop cannot be used under the plan's own frozen rules
+     - low
+     - Using a spare flop means connecting its clock pin to a leaf, which adds a sink that a frozen clock tree
+       refuses, and loads the leaf
+     - A fix that uses a spare flop lists it as an exception to the clock tree and checks the leaf's timing
+       again (plan and integration notes). ECO 2 uses no flop
+     - None yet: no fix uses a spare flop
+   * - 8
+     - An allowance for the spares' constant outputs may match nothing
+     - low
+     - The structure check's constant outputs may cover output ports only, and an allowance that matches
+       nothing fails
+     - Kept as the specification of the spare configurations asks, and judged by the partial sign-off of logic
+     - Partial sign-off of logic on the first insertion
+   * - 9
+     - Release 1.2's slack at the count was stated as larger than the grade's
+     - low
+     - At 740.7 ps release 1.2's count keeps 86.9 ps (bit 3), less than the grade's 88.5 to 92.0 ps
+     - Corrected in the plan; release 1.2's fix is timed on its own
+     - ECO 2 run of release 1.2
+   * - 10
+     - The interface did not state the new rule's cases before any frame
+     - low
+     - The interface counted ``in_sof`` inside a frame only, and ``discard`` also covers words after a core
+       reset or a BIST run, before any frame
+     - The interface states ECO 2's rule with its cases (after reset, after the background rows, after BIST,
+       both markers, a result-3 interruption, saturation), and the patched bench checks each
+     - Patched bench, all twelve runs, on RTL and in gate simulation

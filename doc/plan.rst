@@ -636,9 +636,9 @@ buffer to repair a long detour, and a parity gate for a counter.
      - 2
      - 0.162
      - polarity
-   * - ``BUFx2_ASAP7_75t_L``
+   * - ``BUFx4f_ASAP7_75t_L``
      - 1
-     - 0.270
+     - 0.432
      - repair of a long or loaded net
    * - ``AOI21x1_ASAP7_75t_L``
      - 1
@@ -657,10 +657,13 @@ buffer to repair a long detour, and a parity gate for a counter.
      - 0.162
      - holds every input of the group at 0
 
-A group is 13 cells, 6.264 um of row and 1.69 um2. The gates are LVT, the main flavour, at the x1 strength that
+A group is 13 cells, 6.426 um of row and 1.74 um2. The buffer is the x4 one, because a fix that
+crosses the die needs a driver for a long wire (2.6 ps for each fF it drives at SS, half the x1 gates'). The gates are LVT, the main flavour, at the x1 strength that
 the design already uses (the don't-use list bars the xp5 and x1p5 sizes). The tie cell's output goes to all 27
-input pins of the group, the flops' ``D``, ``SI``, ``SE`` and ``CLK`` included, so the spare flops see no clock
-edge, stay off the clock tree and off the scan chains, and hold whatever state they powered up in. Spare
+input pins of the group (about 22 fF), the flops' ``D``, ``SI``, ``SE`` and ``CLK`` included, so the spare flops
+see no clock edge, stay off the clock tree and off the scan chains, and hold whatever state they powered up in.
+A fix that uses a spare flop connects its ``CLK`` to the nearest clock leaf, which adds a sink to the tree: that
+fix's frozen table must list the flop as an exception to the clock tree, and the leaf's timing is checked again. Spare
 outputs are left unconnected, so a spare adds no load to any net of the design. A fix disconnects the pins it
 uses from the tie net and leaves the others tied.
 
@@ -669,22 +672,28 @@ Reach of a metal-only fix
 
 A fix built from spares adds at most two gate levels to the path it joins and a detour out to the group and
 back. At SS an x1 LVT two-input gate takes about 20 ps with a short load and 5.1 ps more for each fF it drives
-(the NAND2's table at 5 ps input slew). Signal wire carries 0.173 fF/um (the flow's average signal RC), so an x1
-driver spends about 0.9 ps on each um of wire, and the wire's own resistance adds ``0.38 R C L^2``, about 2 ps at
-20 um. A fix is held to 80 ps at SS, an eighth of the grade's 666.6 ps period: 40 ps for its two gates and 40 ps
+(the NAND2's table at 5 ps input slew). Signal wire on M2 and M4, where a local fix is routed, carries 0.185 to 0.189 fF/um (the
+platform's layer RC), so an x1 driver spends about 0.96 ps on each um of wire, and the wire's own resistance adds
+``0.38 R C L^2``, about 2 ps at 20 um. A fix is held to 80 ps at SS, an eighth of the grade's 666.6 ps period: 40 ps for its two gates and 40 ps
 for the detour. The detour to a group at a Manhattan distance ``d`` is about ``2 d`` of wire, so ``d`` is at most
-40 / (2 x 0.9) = 22 um. That is the reach.
+40 / (2 x 0.96) = 20.8 um. That is the reach.
 
 Grid and share
 ~~~~~~~~~~~~~~
 
 On a square grid of pitch ``p`` no point lies farther than ``p`` from the nearest grid point (Manhattan
-distance). The pitch is 20 um, under the 22 um reach, which gives 9 columns by 6 rows over the 179.712 x
-110.700 um core, centred on it (first column 9.856 um and first row 5.350 um inside the core's lower left corner). A
-grid point that falls on a macro or within 1 um of one moves straight to the nearest side of that macro, 1.5 um
-outside it, so the channels beside the macros keep their groups and every standard-cell region is covered. On
-the cells of release 1.2 the farthest placed cell is 21.6 um from its nearest grid point, and 99% of them are
-within 19.1 um.
+distance). The pitch is 20 um, which gives 9 columns by 6 rows over the 179.712 x 110.700 um core, centred on it
+(first column 9.856 um and first row 5.350 um inside the core's lower left corner). A grid point that falls on a
+macro or within 1 um of one moves straight to the nearest side of that macro, 1.5 um outside it. Where the fill
+there cannot hold the group within 6 um of the point (the channels between the line macro columns hold the
+capture registers), the point moves on, in steps of 1 um, to the nearest place that can. A group's cells then
+lie up to 6 um from its point, so a cell can be up to about 26 um from a spare of some kind although it is within
+20 um of a grid point. The spare script therefore measures, for every placed cell, the distance to the nearest
+placed spare of each kind. On release 1.2 (a trial placement of the script) 42,165 of the 42,421 placed cells
+have every kind within the 20.8 um reach, and the other 256 (0.6%, most in the distance row between the
+distance macros) are at most 23.0 um from one, where a fix has about 4 ps less than its budget. A pitch of 18 um
+would give 70 groups (910 cells, 2.15%), and its points in the channels between the distance macros found no
+room for a group within the search.
 
 .. list-table::
    :header-rows: 1
@@ -702,12 +711,12 @@ within 19.1 um.
    * - spare area
      - 91 um2, 0.46% of the core
 
-The share follows from the reach: a pitch of 22 um would give the same 54 points, and one of 24 um (40 groups,
-520 cells, 1.2%) leaves cells 24.6 um from a group. Each unit has groups within the reach: the front end and
+A pitch of 24 um (40 groups, 520 cells, 1.2%) leaves cells 24.6 um from a grid point. Each unit has groups
+within the reach: the front end and
 the test access port in the strip left of the line macros and along the bottom, the window and spine in the
 channels between the line macro columns and east of them, the distance and bias lanes over the lane field and in
-the channels between the distance macros, and the framer at the right edge. The spare script prints the
-farthest placed cell of each unit from its nearest group, and fails if any is farther than the reach.
+the channels between the distance macros, and the framer at the right edge. The spare script prints, for each unit, its nearest group, the cells that have every
+kind of spare within the reach and the farthest cell, and fails if a unit has no group within the reach.
 
 Placing the spares
 ~~~~~~~~~~~~~~~~~~
@@ -716,14 +725,16 @@ Every free site of a routed layout holds fill (``FILLER`` and ``DECAP`` cells of
 script reads the layout by query and takes each group's cells, widest first, into the fill nearest to its grid
 point: a run of adjacent fill cells in one row that can hold the cell, with the cell site-aligned and in the
 row's orientation as close to the point as the run allows. Only the fill cells under a spare are removed, and
-the rest of their span is filled again, so every other cell, fill included, stays where it is. A group whose
-cells land more than 6 um from its point fails the script. The tie nets are routed by the incremental router,
+the rest of their span is filled again, so every other cell, fill included, stays where it is. A cell may not go where a first-metal wire or first via of a signal route lies
+over the fill. A group whose cells cannot all land within 6 um of some point near its own fails the script. The tie nets are routed by the incremental router,
 and no other net is touched. Removing fill takes at most 91 um2 of decap and filler from the core.
 
 Each spared layout has its own sign-off configuration with the release limits (``signoff/ebe_spare.toml`` and
 ``signoff/ebe_fast_spare.toml``). Its frozen table compares it with the released DEF and keeps ports, pins, pin
 order, outline, placement and clock tree, with 702 cells added and none moved, removed or resized. The spare
-outputs are constant and listed as such. The scan check and the floorplan check name the spare flops as off the
+flops have a clock pin, so the frozen check counts them as new sinks of the clock tree, and the table lists them
+(``spare_*_flop*``) as an exception to it with that reason. The spare outputs are constant and listed as
+such. The scan check and the floorplan check name the spare flops as off the
 chains by pattern (``spare_*_flop*``).
 
 ECO 2 from spares
@@ -734,22 +745,53 @@ ECO 2 counts a bitmap word that is discarded between frames and carries ``in_eof
 ``(frame_word & head_sof) | (discard & head_eof)``, still held at 255. The two terms never meet, because
 ``frame_word`` needs state FRAME and ``discard`` state IDLE.
 
-The netlist change is found by function, not by name, since synthesis renames and merges the cone. The ECO script
-reads the start layout's netlist, evaluates candidate nets over every value of the registers and inputs in their
-support, and finds the nets that carry the frozen increment condition's terms (``frame_word``, ``head_sof``, the
-core reset and the saturation test) at the cell that forms the count's enable, and nets or cheapest spare trees
-that give ``discard & head_eof``. It then ORs ``discard & head_eof`` into the increment condition at that cell's
-inputs, with a NOR2 and an inverter or an AOI21 and an inverter from the groups nearest the cone, and adds no
-other cell. Each spare is the nearest unused one of the needed function to the cells that it connects. A fix that
-the timing needs also uses spares (a buffer, or the other structure), and no cell is resized.
+The netlist change is found by function, not by name, since synthesis renames and merges the cone. In both
+layouts the count's enable is one OA332 cell, ``(rst | sof | sof) & (rst | not saturated) & (rst | frame_word)``,
+whose output and its inverse select, in one AO32 a bit, between the incremented and the held value. The two
+terms of the new rule sit in different OR groups of that cell, so ORing ``discard & head_eof`` into one pin would
+change nothing. The change rewires two pins: the second ``head_sof`` pin takes ``D = bitmap_head & IDLE &
+~head_sof & head_eof``, and the ``frame_word`` pin takes ``frame_word | D``. Then the enable is
+``rst | (sof | D) & (frame_word | D) & not saturated``, which equals ``rst | ((frame_word & sof) | D) & not
+saturated``, because ``D & frame_word`` is never true (IDLE against FRAME). No net of either layout carries
+``discard``, but both carry ``bitmap_head & IDLE``, ``head_eof`` and ``~head_sof``.
 
-The enable cone is the tight one: on the grade's routed layout the marker count's D pins keep 88.5 ps at SS in the
-flow's timing (bit 1; 110 to 154 ps on the others), and release 1.2 more at 740.7 ps. The fix spends up to 80 ps
-by the reach above, so the spares are chosen nearest the enable cell, and the script reports each spare's
-distance from the cell it joins. The changed nets are routed by the incremental router on M2 to M4, where the
-front end's local routes lie, so that the M5 to M9 masks and their vias can stay as they were. Every cell and
-fill cell stays in place. Each ECO 2 layout has its own sign-off configuration (``signoff/ebe_eco2.toml`` and
+The ECO script reads the start layout's netlist and finds these nets by function: it evaluates each candidate
+net over every value of the registers in its support, and takes the nets that equal ``bitmap_head & IDLE``,
+``head_sof`` (either polarity) and ``head_eof`` (either polarity), the enable cell, and the pins on which it
+reads ``head_sof`` and ``frame_word``. Before any routing, the cone of the changed cell is evaluated again with
+the spares in it and must equal the new rule for every value of its support.
+
+The sources and the enable cell are far apart: the skid buffer's ``head_eof`` and ``head_sof`` are driven near
+the input pins (x about 23 to 25 um), ``bitmap_head & IDLE`` in the front end (x about 74 um), and the enable
+cell and the count sit by the framer at the right edge (x 164 to 171 um). The fix therefore spans some 150 um,
+far beyond the 20.8 um reach of a local fix, and on the grade the new path from ``skid_read`` reaches
+``head_eof`` at about 526 ps at SS. A spare gate that loads one of these nets goes beside its driver, so that
+the frozen net gains a pin and almost no wire, and each long net is driven by a spare gate or the x4 buffer:
+
+#. beside the skid buffer, a NAND2 of ``head_eof`` and ``~head_sof`` (or a NOR2 of their complements), and an
+   inverter or buffer to drive the wire east;
+#. beside the driver of ``bitmap_head & IDLE``, a NAND2 of it and the first result, and the x4 buffer or an
+   inverter, to drive ``D`` across the lane field;
+#. beside the enable cell, a NOR2 of ``frame_word`` and ``D`` and an inverter, whose output takes the
+   ``frame_word`` pin, while ``D`` takes the second ``head_sof`` pin.
+
+Each spare is the nearest unused one of its kind to the cells it connects, and the script reports its distance.
+A repair that the timing needs uses spares too, and no cell is resized. The changed nets are routed by the
+incremental router on M2 to M7: the long nets must cross the distance macros, which block M1 to M4, on M5 to M7,
+and the frozen ``frame_word`` net already runs on M6 and M7 above them. So M8, M9 and their vias stay as they
+were, and the record names the other masks that changed, found by comparing the layouts layer by layer. Every
+cell and fill cell stays in place.
+
+On the routed layouts the marker count's D pins keep 88.5 ps at SS on the grade (bit 1) and 86.9 ps on release
+1.2 at its own 740.7 ps (bit 3) in the flow's timing. Those paths run through ``frame_word`` and gain the NOR2
+and inverter, about 35 ps. The new path through ``D`` is longer, and a trial with the wire modelled on M4 and no
+route over the macros missed by 11 ps on the grade, so the script takes the spares nearest the sources and the
+enable cell as above and lets the router cross the macros. If the routed timing still misses, the next levers are
+the second inverter taken out by using the other polarity of ``head_sof`` and a spare buffer at the middle of the
+long net.
+
+Each ECO 2 layout has its own sign-off configuration (``signoff/ebe_eco2.toml`` and
 ``signoff/ebe_fast_eco2.toml``) whose frozen table compares it with its spared DEF and keeps the base layers,
 ports, pins, pin order, outline, clock tree and the layers that the change leaves as they were, with no cell
-added, removed, resized or moved. The record names the mask layers that changed, found by comparing the two
-layouts layer by layer, and the spares used with their distance from the logic they joined.
+added, removed, resized or moved. The record lists the spares used with their distance from the logic they
+joined.
