@@ -29,6 +29,7 @@ SIGNOFF_VIEWS := $(SIGNOFF_VIEWS_$(DESIGN))
 include flow/Makefile
 include eco/eco.mk
 include eco/spare.mk
+include eco/eco2.mk
 include flow/grade.mk
 include flow/handoff.mk
 include flow/ir.mk

@@ -50,3 +50,20 @@ ebe_fast,setup_slack_ns,0.020116
 ebe_fast,synth_cells,38003
 ebe_fast,timed_endpoints,31321
 ebe_fast,wire_length_um,328776
+ebe_spare,bench_latency_cycles,12
+ebe_spare,bench_pixels_per_lane_cycle,1
+ebe_spare,bench_stream_end_ns,5743.86
+ebe_spare,bench_stream_start_ns,1191.9
+ebe_spare,cell_area_um2,6341.35
+ebe_spare,core_area_um2,19894.1
+ebe_spare,die_area_um2,21167.4
+ebe_spare,excepted_endpoints,186
+ebe_spare,exceptions,16
+ebe_spare,hold_slack_ns,0.008551
+ebe_spare,max_delays_ns,8.7407
+ebe_spare,period_ns,0.7407
+ebe_spare,power_mw,65.268
+ebe_spare,setup_slack_ns,0.02252
+ebe_spare,synth_cells,38047
+ebe_spare,timed_endpoints,31321
+ebe_spare,wire_length_um,340932
