@@ -4,26 +4,39 @@ LANES ?= 32
 PYTHON ?= python3
 SIGNOFF ?= signoff
 
-# Designs that ship: release 1.1's layout with ECO 1 (eco1, release 1.2), and the 1.5 GHz grade of the same
-# RTL (fast). DESIGN selects one, and DESIGN=base is release 1.1 itself. make signoff without DESIGN signs off
-# both designs that ship, one after the other.
-DESIGN ?= eco1
-SIGNOFF_DESIGNS := $(if $(filter command line environment,$(origin DESIGN)),$(DESIGN),eco1 fast)
+# Designs that ship in release 1.4: release 1.2 with spare cells and ECO 2 (eco2), and the 1.5 GHz grade with
+# spare cells and ECO 2 (fast_eco2). Their spared layouts (spare, fast_spare) are signed off too, since a chip
+# may take them before ECO 2. DESIGN selects one: base is release 1.1, eco1 release 1.2, fast the grade of
+# release 1.3. make signoff without DESIGN signs off the four layouts of release 1.4, one after the other.
+DESIGN ?= eco2
+SIGNOFF_DESIGNS := $(if $(filter command line environment,$(origin DESIGN)),$(DESIGN),spare fast_spare eco2 fast_eco2)
 
 SIGNOFF_CONFIG_base := signoff/ebe.toml
 SIGNOFF_CONFIG_eco1 := signoff/ebe_eco1.toml
 SIGNOFF_CONFIG_fast := signoff/ebe_fast.toml
+SIGNOFF_CONFIG_spare := signoff/ebe_spare.toml
+SIGNOFF_CONFIG_fast_spare := signoff/ebe_fast_spare.toml
+SIGNOFF_CONFIG_eco2 := signoff/ebe_eco2.toml
+SIGNOFF_CONFIG_fast_eco2 := signoff/ebe_fast_eco2.toml
 SIGNOFF_CONFIG := $(SIGNOFF_CONFIG_$(DESIGN))
 
 # Design descriptions that the configuration reads
 DESIGN_SOURCES_eco1 := eco1-src
 DESIGN_SOURCES_fast := eco1-src fast-src
+DESIGN_SOURCES_spare := eco1-src
+DESIGN_SOURCES_fast_spare := eco1-src fast-src
+DESIGN_SOURCES_eco2 := eco1-src eco2-src
+DESIGN_SOURCES_fast_eco2 := eco1-src fast_eco2-src
 DESIGN_SOURCES := $(DESIGN_SOURCES_$(DESIGN))
 
 # Layouts and views the design is signed off and handed off from; the grade's frozen table reads release 1.2's DEF
 SIGNOFF_VIEWS_base := flow-views
 SIGNOFF_VIEWS_eco1 := flow-views eco1-views
 SIGNOFF_VIEWS_fast := flow-views eco1-views fast-views
+SIGNOFF_VIEWS_spare := flow-views eco1-views spare-views
+SIGNOFF_VIEWS_fast_spare := flow-views eco1-views fast-views fast_spare-views
+SIGNOFF_VIEWS_eco2 := flow-views eco1-views spare-views eco2-views build/eco2/synth/ebe.v
+SIGNOFF_VIEWS_fast_eco2 := flow-views eco1-views fast-views fast_spare-views fast_eco2-views build/eco2/synth/ebe.v
 SIGNOFF_VIEWS := $(SIGNOFF_VIEWS_$(DESIGN))
 
 include flow/Makefile
@@ -37,12 +50,13 @@ include flow/ir.mk
 
 .PHONY: all ci ci-function ci-layout handoff-ci model cases bench function early signoff signoff-design clean
 
-all: flow-views eco1-views fast-views
+all: flow-views eco1-views fast-views spare-views fast_spare-views eco2-views fast_eco2-views
 
 # Reference model and the cases it generates, and the patched model of the ECO
 model: $(DESIGN_SOURCES)
 	$(PYTHON) -m pytest -q model
 	$(if $(DESIGN_SOURCES),$(PYTHON) -m pytest -q $(ECO1_SRC)/model)
+	$(if $(filter eco2-src fast_eco2-src,$(DESIGN_SOURCES)),$(PYTHON) -m pytest -q $(ECO2_SRC)/model)
 
 cases:
 	$(PYTHON) model/gen_cases.py
@@ -69,6 +83,10 @@ SIGNOFF_OUT ?= build/signoff/$(if $(RELEASE),release_)$(basename $(notdir $(SIGN
 SIGNOFF_CHECKS_base := checks checks-bad
 SIGNOFF_CHECKS_eco1 := checks checks-bad eco1-base-check eco1-base-check-bad eco1-checks
 SIGNOFF_CHECKS_fast := eco1-base-check fast-checks
+SIGNOFF_CHECKS_spare := eco1-base-check spare-checks
+SIGNOFF_CHECKS_fast_spare := eco1-base-check fast_spare-checks
+SIGNOFF_CHECKS_eco2 := eco1-base-check eco2-checks
+SIGNOFF_CHECKS_fast_eco2 := eco1-base-check fast_eco2-checks
 SIGNOFF_CHECKS := $(SIGNOFF_CHECKS_$(DESIGN))
 signoff:
 	$(if $(and $(RELEASE),$(RECORD)),@echo "signoff: a release run compares its figures with the record: write the record in a run of its own (RECORD=1 alone)"; exit 1)
@@ -86,7 +104,7 @@ ci:
 
 ci-function: model function
 
-ci-layout: flow-ci early checks checks-bad eco1-ci handoff-ci fast-ci
+ci-layout: flow-ci early checks checks-bad eco1-ci handoff-ci fast-ci spare-ci fast_spare-ci eco2-ci fast_eco2-ci
 
 # The ECO applied to the base layout that the flow just built, and proved against the patched RTL
 eco1-ci: flow-ci

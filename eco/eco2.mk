@@ -5,7 +5,7 @@ ECO2_LIBS := $(foreach vt,LVT RVT SLVT,$(PLATFORM)/lib/NLDM/asap7sc7p5t_SEQ_$(vt
 	$(foreach group,INVBUF_$(vt)_SS_nldm_220122 SIMPLE_$(vt)_SS_nldm_211120 AO_$(vt)_SS_nldm_211120 \
 	OA_$(vt)_SS_nldm_211120,$(PLATFORM)/lib/NLDM/asap7sc7p5t_$(group).lib.gz))
 
-.PHONY: eco2-src fast_eco2-src eco2-layout eco2-views fast_eco2-layout fast_eco2-views
+.PHONY: eco2-src fast_eco2-src eco2-layout eco2-views eco2-checks eco2-ci fast_eco2-layout fast_eco2-views fast_eco2-checks fast_eco2-ci
 
 # Patched copy of the RTL, model and testbench: ECO 1's patch, then ECO 2's
 STAGE_INPUTS_eco2_src := eco/eco1.patch eco/eco1_bench.txt eco/eco2.patch eco/eco2_bench.txt eco/patched_copy.py \
@@ -71,3 +71,21 @@ endef
 
 $(eval $(call eco2_layout,eco2,build/spare,constraints/ebe_func.sdc))
 $(eval $(call eco2_layout,fast_eco2,build/fast_spare,constraints/ebe_fast_func.sdc constraints/ebe_func_scan_off.sdc))
+
+# The project's own checks on an ECO 2 layout, against the RTL patched by both ECOs
+eco2-checks: eco2-views eco2-src
+	$(MAKE) CHECK_FROM=build/eco2 CHECK_RTL_FILES=$(ECO2_SRC)/rtl/files.f CHECK_BUILD=build/checks_eco2 \
+		SIGNOFF_CONFIG=signoff/ebe_eco2.toml $(SPARE_CHECK_LIST)
+
+fast_eco2-checks: fast_eco2-views fast_eco2-src
+	$(MAKE) GRADE=fast DESIGN=fast CHECK_FROM=build/fast_eco2 CHECK_RTL_FILES=$(ECO2_SRC)/rtl/files.f \
+		CHECK_BUILD=build/checks_fast_eco2 SIGNOFF_CONFIG=signoff/ebe_fast_eco2.toml $(SPARE_CHECK_LIST)
+
+# Continuous integration: each ECO 2 layout through routing, its early sign-off run and the floorplan check
+eco2-ci: eco2-layout eco2-src build/eco2/synth/ebe.v
+	$(SIGNOFF) run signoff/ebe_eco2.toml --early build/eco2/13_final.def --out build/eco2/early
+	$(MAKE) CHECK_FROM=build/eco2 CHECK_BUILD=build/checks_eco2 check-floorplan-spare
+
+fast_eco2-ci: fast_eco2-layout fast_eco2-src build/eco2/synth/ebe.v
+	$(SIGNOFF) run signoff/ebe_fast_eco2.toml --early build/fast_eco2/13_final.def --out build/fast_eco2/early
+	$(MAKE) CHECK_FROM=build/fast_eco2 CHECK_BUILD=build/checks_fast_eco2 check-floorplan-spare

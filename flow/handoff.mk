@@ -1,23 +1,35 @@
 # Hand-off folder for chip integration
 
-HANDOFF_DIR ?= build/handoff$(if $(filter fast,$(DESIGN)),_fast)
+HANDOFF_DIR ?= build/handoff$(if $(filter-out eco1,$(DESIGN)),_$(DESIGN))
 HANDOFF_SCRATCH ?= build/handoff_scratch
 HANDOFF_RUN ?= local
 
-# Build folder of the design: the ECO's by default, the base layout's with DESIGN=base, the 1.5 GHz grade's with
-# DESIGN=fast
+# Build folder of the design: release 1.1's with DESIGN=base, release 1.2's with DESIGN=eco1, the 1.5 GHz grade's
+# with DESIGN=fast, and those with spare cells and with ECO 2
 HANDOFF_BUILD_base := $(FLOW_BUILD)
 HANDOFF_BUILD_eco1 := $(ECO1_BUILD)
 HANDOFF_BUILD_fast := build/fast
+HANDOFF_BUILD_spare := build/spare
+HANDOFF_BUILD_fast_spare := build/fast_spare
+HANDOFF_BUILD_eco2 := build/eco2
+HANDOFF_BUILD_fast_eco2 := build/fast_eco2
 HANDOFF_BUILD ?= $(HANDOFF_BUILD_$(DESIGN))
 
 # Title of the folder's README
 HANDOFF_TITLE_base := release 1.1 at 1.35 GHz
 HANDOFF_TITLE_eco1 := release 1.2 at 1.35 GHz
 HANDOFF_TITLE_fast := 1.5 GHz grade of release 1.2
+HANDOFF_TITLE_spare := release 1.2 at 1.35 GHz with spare cells
+HANDOFF_TITLE_fast_spare := 1.5 GHz grade with spare cells
+HANDOFF_TITLE_eco2 := release 1.4 at 1.35 GHz: release 1.2 with spare cells and ECO 2
+HANDOFF_TITLE_fast_eco2 := release 1.4 at 1.5 GHz: the grade with spare cells and ECO 2
+
+# Lists of the spares and of those that ECO 2 uses, among the views where the design has them
+HANDOFF_SPARES := $(if $(filter spare fast_spare eco2 fast_eco2,$(DESIGN)),spares.csv)
+HANDOFF_USED := $(if $(filter eco2 fast_eco2,$(DESIGN)),spares_used.csv)
 
 # Function constraints of the design's clock, handed off as ebe_func.sdc
-HANDOFF_FUNC_SDC := $(if $(filter fast,$(DESIGN)),constraints/ebe_fast_func.sdc,constraints/ebe_func.sdc)
+HANDOFF_FUNC_SDC := $(if $(filter fast fast_spare fast_eco2,$(DESIGN)),constraints/ebe_fast_func.sdc,constraints/ebe_func.sdc)
 HANDOFF_VIEWS := $(HANDOFF_BUILD)/views
 HANDOFF_FINAL := $(HANDOFF_BUILD)/final
 
@@ -50,8 +62,10 @@ handoff: $(SIGNOFF_VIEWS) $(HANDOFF_BUILD)/scan_chains.txt $(HANDOFF_VIEWS)/ebe_
 	cp $(HANDOFF_FUNC_SDC) $(HANDOFF_DIR)/ebe_func.sdc
 	cp constraints/ebe_func_scan_off.sdc constraints/ebe_shift.sdc $(HANDOFF_DIR)/
 	cp $(HANDOFF_VIEWS)/ebe_func_resolved.sdc $(HANDOFF_VIEWS)/ebe_shift_resolved.sdc $(HANDOFF_DIR)/
-	cp $(HANDOFF_BUILD)/scan_chains.txt $(HANDOFF_BUILD)/bumps.csv $(HANDOFF_DIR)/
-	$(PYTHON) scripts/handoff_manifest.py $(HANDOFF_DIR) --run '$(HANDOFF_RUN)' --design '$(HANDOFF_TITLE_$(DESIGN))'
+	cp $(HANDOFF_BUILD)/scan_chains.txt $(HANDOFF_BUILD)/bumps.csv $(addprefix $(HANDOFF_BUILD)/,$(HANDOFF_SPARES) \
+		$(HANDOFF_USED)) $(HANDOFF_DIR)/
+	$(PYTHON) scripts/handoff_manifest.py $(HANDOFF_DIR) --run '$(HANDOFF_RUN)' --design '$(HANDOFF_TITLE_$(DESIGN))' \
+		$(if $(HANDOFF_SPARES),--spares) $(if $(HANDOFF_USED),--used)
 
 # Views against each other, the plan and the port budgets
 handoff-check:

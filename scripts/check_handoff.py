@@ -557,6 +557,29 @@ def port_delay(port, delays):
 
 # Checks
 
+def check_spares(folder, manifest, checks):
+    """Every spare of the list is an instance of its master in the netlist"""
+    if "spare_cells" not in manifest:
+        return
+    cells = dict((name.lstrip("\\"), master) for master, name in
+                 re.findall(r"^\s*(\w+)\s+(\\?\S+)\s*\(", read_text(view(folder, manifest, "netlist")), re.M))
+    lists = [("spare_cells", view(folder, manifest, "spare_cells"))]
+    if "spares_used" in manifest:
+        lists.append(("spares_used", view(folder, manifest, "spares_used")))
+    wrong = []
+    count = 0
+    for kind, path in lists:
+        rows = list(csv.DictReader(line for line in read_text(path).splitlines() if not line.startswith("#")))
+        if not rows or "instance" not in rows[0] or "master" not in rows[0]:
+            raise Unreadable(f"{path}: no instance and master columns")
+        for row in rows:
+            count += kind == "spare_cells"
+            if cells.get(row["instance"]) != row["master"]:
+                wrong.append(f"{row['instance']} ({row['master']}) of {path.name}")
+    checks.expect(count and not wrong, "spare cells", f"{count} spares in the netlist as listed" if count and not wrong
+                  else f"{len(wrong)} listed spares are not in the netlist as listed, such as {wrong[:1]}")
+
+
 def check_pin_sets(sets, checks):
     reference = set(sets["netlist"])
     every = set().union(*sets.values())
@@ -874,6 +897,7 @@ def main():
         check_edges(state["size"], state["lef"], state["netlist"], checks)
         check_pin_order(state["order"], state["size"], state["lef"], checks)
         run_section(checks, "corner order", lambda: check_corner_order(state["liberty"], state["netlist"], checks))
+        run_section(checks, "spare cells", lambda: check_spares(folder, manifest, checks))
 
         # Port budgets at SS
         def budgets():

@@ -27,6 +27,13 @@ VIEWS = {
     "bumps.csv": ("bump_map", "bump centres and nets in um from the block's origin"),
     "README.txt": ("readme", "this folder's description"),
 }
+# Views of a layout with spare cells, and of a metal-only change built from them
+SPARE_VIEWS = {
+    "spares.csv": ("spare_cells", "spare cells: instance, master, group and place in um"),
+}
+USED_VIEWS = {
+    "spares_used.csv": ("spares_used", "spare cells that ECO 2 uses, with their distance from the logic they join"),
+}
 MANIFEST = "manifest.csv"
 
 
@@ -63,7 +70,13 @@ def main():
     parser.add_argument("folder", type=Path)
     parser.add_argument("--run", required=True)
     parser.add_argument("--design", default="", help="which design and clock the views are of")
+    parser.add_argument("--spares", action="store_true", help="the layout has spare cells, whose list is a view")
+    parser.add_argument("--used", action="store_true", help="the layout uses spares, whose list is a view")
     args = parser.parse_args()
+    if args.spares:
+        VIEWS.update(SPARE_VIEWS)
+    if args.used:
+        VIEWS.update(USED_VIEWS)
 
     # Commit and state of the work tree
     commit = git("rev-parse", "HEAD").strip()

@@ -147,6 +147,10 @@ def die_width(folder):
     return float(found.group(1))
 
 
+def rename_spare(text):
+    return re.sub(r"^spare_g00_tie,", "spare_g00_tie_moved,", text, count=1, flags=re.M)
+
+
 def cases(folder):
     width = die_width(folder)
     edge_lef, edge_order = move_pin_edge(width)
@@ -165,7 +169,8 @@ def cases(folder):
         ("the FF view with the SS view's delays", {"ebe_fast.lib": slow_delays_in(folder)}, [], [], "corner order"),
         ("a view file missing", {}, ["ebe_shift.sdc"], [], "view files"),
         ("a view file changed after the manifest", {}, [], [("bumps.csv", edit_bumps)], "view files"),
-    ]
+    ] + ([("a spare of the list missing from the netlist", {"spares.csv": rename_spare}, [], [], "spare cells")]
+         if (folder / "spares.csv").is_file() else [])
 
 
 def link_folder(source, target):
