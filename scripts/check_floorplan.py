@@ -2,6 +2,8 @@
 """Floorplan targets on a placed layout"""
 
 import argparse
+import csv
+import fnmatch
 import json
 import os
 import re
@@ -22,6 +24,14 @@ CHAINS = 16
 LINE_MACRO = "fakeram7_128x64"
 DISTANCE_MACRO = "fakeregfile_128x64"
 EAST_FACING = {"FN", "S"}
+SCAN_FLOP = "SDF*"
+SPARE_PATTERN = "spare_*_flop*"
+SPARE_REASON = "spare flops of the metal-only ECO groups, tied off and on no chain"
+SPARE_TIED_PINS = ("D", "SI", "SE", "CLK")
+SHOWN = 3
+
+# Group of a spare is its name without the kind, and the group's tie cell drives this net
+TIE_NET = "{group}_tie_lo"
 
 SIDES = {
     "left": ["in_valid", "in_ready", "in_data", "in_cfg", "in_sof", "in_eof"],
@@ -255,11 +265,23 @@ def check_layers(layout, flow_dir, checks):
                   if settings else "no set_routing_layers in the flow's scripts")
 
 
-def check_chains(layout, checks):
+def such_as(names):
+    return ", ".join(sorted(names)[:SHOWN]) + (" ..." if len(names) > SHOWN else "")
+
+
+def pin_nets(layout):
     pins_of = {}
     for net, pins in layout.nets.items():
         for inst, pin in pins:
             pins_of[(inst, pin)] = net
+    return pins_of
+
+
+def check_chains(layout, checks):
+    """Trace every chain, and return the flops and nets that the chains run through"""
+    pins_of = pin_nets(layout)
+    chain_flops = {}
+    chain_nets = set()
 
     # Next scan input or scan_out behind a net, through buffers, inverters and the test_mode gate
     def follow(net, chain):
@@ -270,6 +292,7 @@ def check_chains(layout, checks):
             if net is None or net in seen:
                 continue
             seen.add(net)
+            chain_nets.add(net)
             for inst, pin in layout.nets[net]:
                 if inst == "PIN" and pin == f"scan_out[{chain}]":
                     return "end"
@@ -287,6 +310,7 @@ def check_chains(layout, checks):
         count = 0
         while step not in (None, "end") and count <= len(layout.components):
             count += 1
+            chain_flops.setdefault(step, chain)
             step = follow(pins_of.get((step, "QN")), chain)
         if step != "end":
             broken.append(chain)
@@ -295,6 +319,68 @@ def check_chains(layout, checks):
                   else f"chains {broken} do not reach their scan_out")
     checks.expect(max(lengths) - min(lengths) <= 1 and min(lengths) > 0, "chain balance",
                   f"{min(lengths)} to {max(lengths)} flops a chain")
+    return chain_flops, chain_nets
+
+
+def check_spare_flops(layout, chain_flops, chain_nets, pattern, reason, checks):
+    scan_flops = {name for name, (master, *_) in layout.components.items() if fnmatch.fnmatchcase(master, SCAN_FLOP)}
+    spares = {name for name in scan_flops if fnmatch.fnmatchcase(name, pattern)}
+    chained = (set(chain_flops) & scan_flops) - spares
+    unchained = scan_flops - spares - chained
+    if unchained:
+        detail = f"{len(unchained)} scan flops on no chain and not matching {pattern}, such as {such_as(unchained)}"
+    else:
+        detail = f"{len(chained)} scan flops on the chains and {len(spares)} spare flops matching {pattern} on none " \
+                 f"({reason})"
+    checks.expect(not unchained, "flops on the chains", detail)
+
+    # Spare flops stay off the chains with every input on their own group's tie net
+    pins_of = pin_nets(layout)
+    stitched = []
+    for name in sorted(spares):
+        tie = TIE_NET.format(group=name.rsplit("_", 1)[0])
+        faults = [f"on chain {chain_flops[name]}"] if name in chain_flops else []
+        faults += [f"{pin} on {pins_of.get((name, pin)) or 'no net'}" for pin in SPARE_TIED_PINS
+                   if pins_of.get((name, pin)) != tie]
+        if pins_of.get((name, "QN")) in chain_nets:
+            faults.append(f"QN on chain net {pins_of[(name, 'QN')]}")
+        if faults:
+            stitched.append(f"{name} ({', '.join(faults)}, not {tie})")
+    if stitched:
+        detail = f"{len(stitched)} spare flops stitched or not tied off, such as " + "; ".join(stitched[:SHOWN])
+    elif spares:
+        detail = f"{len(spares)} spare flops with D, SI, SE and CLK on their group's tie net and QN on no chain"
+    else:
+        detail = f"no cell matches {pattern}"
+    checks.expect(not stitched, "spare flops off the chains", detail)
+
+
+def check_spare_sites(layout, path, pattern, checks):
+    try:
+        with open(path, newline="") as handle:
+            listed = list(csv.DictReader(line for line in handle if not line.startswith("#")))
+        sites = {row["instance"]: (row["master"], round(float(row["x_um"]) * layout.units),
+                                   round(float(row["y_um"]) * layout.units), row["orient"]) for row in listed}
+    except (OSError, KeyError, ValueError) as error:
+        checks.expect(False, "spare sites", f"unreadable spare list {path}: {error!r}")
+        return
+
+    # Every listed spare on its own site, and no spare flop left out of the list
+    moved = []
+    for name, site in sites.items():
+        master, status, x, y, orient = layout.components.get(name, (None, None, None, None, None))
+        if master is None or x is None:
+            moved.append(f"{name} {'unplaced' if master else 'missing'}")
+        elif (master, round(x * layout.units), round(y * layout.units), orient) != site:
+            moved.append(f"{name} {master} at {x:.3f} {y:.3f} {orient}, listed {site[0]} at "
+                         f"{site[1] / layout.units:.3f} {site[2] / layout.units:.3f} {site[3]}")
+    moved += [f"{name} not in the list" for name in sorted(layout.components)
+              if fnmatch.fnmatchcase(name, pattern) and name not in sites]
+    if moved:
+        detail = f"{len(moved)} spares off their listed sites, such as " + "; ".join(moved[:SHOWN])
+    else:
+        detail = f"{len(sites)} spares on their sites in {path}" if sites else f"no spares in {path}"
+    checks.expect(sites and not moved, "spare sites", detail)
 
 
 def main():
@@ -305,6 +391,10 @@ def main():
     parser.add_argument("--lef", action="append")
     parser.add_argument("--frozen", nargs=2, type=float, metavar=("WIDTH", "HEIGHT"),
                         help="die size in um fixed at RTL freeze")
+    parser.add_argument("--spares", help="list of the spare cells and their sites")
+    parser.add_argument("--spare-pattern", default=SPARE_PATTERN,
+                        help="instance names of the scan flops that no chain holds")
+    parser.add_argument("--spare-reason", default=SPARE_REASON, help="why those flops are on no chain")
     args = parser.parse_args()
 
     platform = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/lef"
@@ -320,7 +410,12 @@ def main():
     check_macros(layout, plan, sizes, checks)
     check_pins(layout, checks)
     check_layers(layout, args.flow, checks)
-    check_chains(layout, checks)
+    chain_flops, chain_nets = check_chains(layout, checks)
+    check_spare_flops(layout, chain_flops, chain_nets, args.spare_pattern, args.spare_reason, checks)
+    if args.spares:
+        check_spare_sites(layout, args.spares, args.spare_pattern, checks)
+    else:
+        print("check_floorplan: spare sites not checked, no spare list given (--spares)")
     print(f"{checks.passed} passed, {checks.failed} failed")
     sys.exit(1 if checks.failed else 0)
 

@@ -24,9 +24,17 @@ CHECK_MODELS = --cells $(CHECK_CELLS) $(addprefix --macro ,$(CHECK_MACROS))
 CHECK_NETLIST := $(CHECK_BUILD)/netlist/$(CHECK_STAGE).v
 CHECK_LEFS := $(PLAN_LEFS)
 
+# Spare flops, which no chain holds, the one that the bad inputs stitch in, and the list of the spares' sites
+CHECK_SPARE_FLOPS ?= spare_*_flop*
+CHECK_SPARE_REASON ?= spare flops of the metal-only ECO groups, tied off and on no chain
+CHECK_SPARE_OPTIONS = --spare-pattern '$(CHECK_SPARE_FLOPS)' --spare-reason '$(CHECK_SPARE_REASON)'
+CHECK_SPARE_STITCHED ?= spare_g00_flop0
+CHECK_SPARES ?= $(CHECK_FROM)/spares.csv
+
 .PHONY: checks checks-bad check-reset check-reset-rtl check-reset-synth check-reset-stage check-reset-bad \
 	check-scan check-scan-bad check-latency check-latency-bad check-layout check-layout-bad \
-	check-equiv check-equiv-synth check-equiv-stage check-equiv-bad check-feeds check-feeds-bad
+	check-equiv check-equiv-synth check-equiv-stage check-equiv-bad check-feeds check-feeds-bad \
+	checks-spare checks-spare-bad check-scan-spare check-scan-spare-bad check-floorplan-spare check-floorplan-spare-bad
 
 checks: check-reset check-scan check-latency check-layout check-equiv check-feeds
 
@@ -68,6 +76,30 @@ check-scan: $(CHECK_CELLS) $(CHECK_NETLIST) $(CHECK_FROM)/scan_chains.txt
 check-scan-bad: $(CHECK_CELLS) $(CHECK_NETLIST) $(CHECK_FROM)/scan_chains.txt
 	$(PYTHON) tests/scan_shift/bad_inputs.py --simulate '$(CHECK_SIMULATE)' --netlist $(CHECK_NETLIST) \
 		--chains $(CHECK_FROM)/scan_chains.txt $(CHECK_MODELS) --work $(CHECK_BUILD)/scan_shift/bad
+
+# Scan shift and floorplan of a layout with spare cells, whose spare flops are on no chain
+checks-spare: check-scan-spare check-floorplan-spare
+
+checks-spare-bad: check-scan-spare-bad check-floorplan-spare-bad
+
+check-scan-spare: $(CHECK_CELLS) $(CHECK_NETLIST) $(CHECK_FROM)/scan_chains.txt
+	$(PYTHON) tests/scan_shift/run.py --simulate '$(CHECK_SIMULATE)' --netlist $(CHECK_NETLIST) \
+		--chains $(CHECK_FROM)/scan_chains.txt $(CHECK_MODELS) $(CHECK_SPARE_OPTIONS) \
+		--work $(CHECK_BUILD)/scan_shift/spare
+
+check-scan-spare-bad: $(CHECK_CELLS) $(CHECK_NETLIST) $(CHECK_FROM)/scan_chains.txt
+	$(PYTHON) tests/scan_shift/bad_inputs.py --simulate '$(CHECK_SIMULATE)' --netlist $(CHECK_NETLIST) \
+		--chains $(CHECK_FROM)/scan_chains.txt $(CHECK_MODELS) $(CHECK_SPARE_OPTIONS) \
+		--stitch-spare $(CHECK_SPARE_STITCHED) --work $(CHECK_BUILD)/scan_shift/spare_bad
+
+check-floorplan-spare: $(CHECK_FROM)/$(CHECK_STAGE).odb $(CHECK_SPARES)
+	$(PYTHON) scripts/check_floorplan.py --def $(CHECK_FROM)/$(CHECK_STAGE).def --plan $(CHECK_FROM)/plan.json \
+		$(if $(CHECK_FROZEN),--frozen $(CHECK_FROZEN)) --spares $(CHECK_SPARES) $(CHECK_SPARE_OPTIONS)
+
+check-floorplan-spare-bad: $(CHECK_FROM)/$(CHECK_STAGE).odb $(CHECK_SPARES)
+	$(PYTHON) scripts/test_check_floorplan.py --def $(CHECK_FROM)/$(CHECK_STAGE).def --plan $(CHECK_FROM)/plan.json \
+		$(if $(CHECK_FROZEN),--frozen $(CHECK_FROZEN)) --spares $(CHECK_SPARES) $(CHECK_SPARE_OPTIONS) \
+		--work $(CHECK_BUILD)/floorplan/spare_bad
 
 # Clock insertion delay at every sink
 check-latency: $(CHECK_FROM)/$(CHECK_LATENCY_STAGE).odb scripts/clock_latency.tcl

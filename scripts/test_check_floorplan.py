@@ -9,6 +9,8 @@ import tempfile
 from pathlib import Path
 
 CHECK = Path(__file__).with_name("check_floorplan.py")
+STITCHED_SPARE = "spare_g00_flop0"
+MOVED_SPARE = "spare_g00_nand20"
 
 
 def turn_macro(text):
@@ -52,21 +54,75 @@ def drop_taps(text):
     return re.sub(pattern, lambda tap: "" if x0 <= int(tap.group(1)) < x0 + count * step else tap.group(0), text)
 
 
+def add_unchained_flop(text):
+    """Add a copy of the first scan flop, on no net"""
+    found = re.search(r"^(\s*- )(\S+)( SDF\S* \+ (?:PLACED|FIXED) .*?;)$", text, re.M)
+    if not found:
+        return text
+    count = int(re.search(r"^COMPONENTS (\d+) ;", text, re.M).group(1))
+    text = re.sub(r"^COMPONENTS \d+ ;", f"COMPONENTS {count + 1} ;", text, count=1, flags=re.M)
+    copy = f"{found.group(1)}unchained_flop{found.group(3)}"
+    return text.replace(found.group(0), f"{found.group(0)}\n{copy}", 1)
+
+
+def stitch_spare(text):
+    """Run the chain of the scan flop nearest the spare flop through it"""
+    found = re.search(rf"^\s*- {STITCHED_SPARE} \S+ \+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", text, re.M)
+    if not found:
+        return text
+    x, y = int(found.group(1)), int(found.group(2))
+    flops = [(abs(int(fx) - x) + abs(int(fy) - y), name) for name, fx, fy in
+             re.findall(r"^\s*- (\S+) SDF\S* \+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", text, re.M)
+             if not name.startswith("spare_")]
+    follower = min(flops)[1]
+
+    # Take the spare's inputs off its tie net and onto the follower's chain, enable and clock nets
+    for pin in ("SI", "SE", "CLK"):
+        text = text.replace(f" ( {STITCHED_SPARE} {pin} )", "", 1)
+    text = text.replace(f"( {follower} SI )", f"( {STITCHED_SPARE} SI )", 1)
+    for pin in ("SE", "CLK"):
+        text = text.replace(f"( {follower} {pin} )", f"( {follower} {pin} ) ( {STITCHED_SPARE} {pin} )", 1)
+
+    # Add the net from the spare's QN to the follower's scan input
+    count = int(re.search(r"^NETS (\d+) ;", text, re.M).group(1))
+    text = re.sub(r"^NETS \d+ ;", f"NETS {count + 1} ;", text, count=1, flags=re.M)
+    bridge = f"    - {STITCHED_SPARE}_qn ( {STITCHED_SPARE} QN ) ( {follower} SI ) + USE SIGNAL ;"
+    return text.replace("\nEND NETS", f"\n{bridge}\nEND NETS", 1)
+
+
+def move_spare(text):
+    """Move one spare a site to the right of its listed site"""
+    step = int(re.search(r"^ROW \S+ \S+ -?\d+ -?\d+ \S+ DO \d+ BY \d+ STEP (\d+)", text, re.M).group(1))
+    pattern = rf"(- {MOVED_SPARE} \S+ \+ (?:PLACED|FIXED) \( )(-?\d+)"
+    return re.sub(pattern, lambda found: f"{found.group(1)}{int(found.group(2)) + step}", text, count=1)
+
+
 CASES = [
     ("macro turned west", turn_macro, "macro orientation"),
     ("pin on the wrong edge", move_pin, "pin sides"),
     ("square die", stretch_die, "aspect"),
     ("taps of a channel row removed", drop_taps, "row taps"),
+    ("scan flop on no chain", add_unchained_flop, "flops on the chains"),
 ]
 FROZEN_CASES = [
     ("die one row taller than the frozen outline", grow_die, "frozen outline"),
 ]
+SPARE_CASES = [
+    (f"{STITCHED_SPARE} stitched into a chain", stitch_spare, "spare flops off the chains"),
+    (f"{MOVED_SPARE} moved a site off its listed one", move_spare, "spare sites"),
+]
+# A case that adds or moves a cell must fail on that cell, not on a missing list or another cell
+NAMED = {"flops on the chains": "unchained_flop", "spare flops off the chains": STITCHED_SPARE,
+         "spare sites": MOVED_SPARE}
 
 
-def run(def_file, plan, flow, frozen):
-    command = [sys.executable, str(CHECK), "--def", str(def_file), "--plan", str(plan), "--flow", flow]
-    if frozen:
-        command += ["--frozen"] + [str(value) for value in frozen]
+def run(def_file, args):
+    command = [sys.executable, str(CHECK), "--def", str(def_file), "--plan", str(args.plan), "--flow", args.flow]
+    if args.frozen:
+        command += ["--frozen"] + [str(value) for value in args.frozen]
+    for option in ("spares", "spare_pattern", "spare_reason"):
+        if getattr(args, option):
+            command += ["--" + option.replace("_", "-"), getattr(args, option)]
     result = subprocess.run(command, capture_output=True, text=True)
     return result.returncode, result.stdout
 
@@ -77,11 +133,15 @@ def main():
     parser.add_argument("--plan", required=True)
     parser.add_argument("--flow", default="flow")
     parser.add_argument("--frozen", nargs=2, type=float, metavar=("WIDTH", "HEIGHT"))
+    parser.add_argument("--spares", help="list of the spare cells, for the spare cases")
+    parser.add_argument("--spare-pattern")
+    parser.add_argument("--spare-reason")
+    parser.add_argument("--work", help="folder for the spoiled copies, a temporary one if not given")
     args = parser.parse_args()
 
     passed = 0
     failed = 0
-    code, output = run(args.def_file, args.plan, args.flow, args.frozen)
+    code, output = run(args.def_file, args)
     if code == 0:
         passed += 1
         print("test_check_floorplan: pass: the placed layout passes")
@@ -89,17 +149,23 @@ def main():
         failed += 1
         print("test_check_floorplan: FAIL: the placed layout does not pass\n" + output)
 
+    if not args.spares:
+        print("test_check_floorplan: no spare list given (--spares), so the spare cases do not run")
+    cases = CASES + (FROZEN_CASES if args.frozen else []) + (SPARE_CASES if args.spares else [])
     text = Path(args.def_file).read_text()
-    with tempfile.TemporaryDirectory() as folder:
-        for name, spoil, expected in CASES + (FROZEN_CASES if args.frozen else []):
+    with tempfile.TemporaryDirectory() as temporary:
+        folder = Path(args.work or temporary)
+        folder.mkdir(parents=True, exist_ok=True)
+        for name, spoil, expected in cases:
+            print(f"test_check_floorplan: checking a copy with {name}", flush=True)
             spoiled = spoil(text)
-            path = Path(folder) / "spoiled.def"
+            path = folder / "spoiled.def"
             path.write_text(spoiled)
-            code, output = run(path, args.plan, args.flow, args.frozen)
-            caught = spoiled != text and code != 0 and f"FAIL {expected}:" in output
+            code, output = run(path, args)
+            line = next((line for line in output.splitlines() if f"FAIL {expected}:" in line), "")
+            caught = spoiled != text and code != 0 and line and NAMED.get(expected, "") in line
             if caught:
                 passed += 1
-                line = next(line for line in output.splitlines() if f"FAIL {expected}:" in line)
                 print(f"test_check_floorplan: pass: {name} is caught ({line.split(': ', 1)[1]})")
             else:
                 failed += 1
