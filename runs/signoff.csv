@@ -50,6 +50,23 @@ ebe_fast,setup_slack_ns,0.020116
 ebe_fast,synth_cells,38003
 ebe_fast,timed_endpoints,31321
 ebe_fast,wire_length_um,328776
+ebe_fast_spare,bench_latency_cycles,12
+ebe_fast_spare,bench_pixels_per_lane_cycle,1
+ebe_fast_spare,bench_stream_end_ns,5172.92
+ebe_fast_spare,bench_stream_start_ns,1075.54
+ebe_fast_spare,cell_area_um2,6360.71
+ebe_fast_spare,core_area_um2,19894.1
+ebe_fast_spare,die_area_um2,21167.4
+ebe_fast_spare,excepted_endpoints,186
+ebe_fast_spare,exceptions,16
+ebe_fast_spare,hold_slack_ns,0.008168
+ebe_fast_spare,max_delays_ns,9.7132
+ebe_fast_spare,period_ns,0.6666
+ebe_fast_spare,power_mw,68.5807
+ebe_fast_spare,setup_slack_ns,0.020116
+ebe_fast_spare,synth_cells,38003
+ebe_fast_spare,timed_endpoints,31321
+ebe_fast_spare,wire_length_um,329305
 ebe_spare,bench_latency_cycles,12
 ebe_spare,bench_pixels_per_lane_cycle,1
 ebe_spare,bench_stream_end_ns,5743.86
