@@ -415,6 +415,39 @@ script does the following.
 
 ``runs/fast_grade.rst`` records the classes of late paths before and after each lever.
 
+Spare cells and ECO 2
+---------------------
+
+Release 1.4 adds spare cells to both released layouts and builds ECO 2 from them, each as a script on a routed
+database (``eco/spare.mk``, ``eco/eco2.mk``):
+
+.. code-block:: text
+
+    make spare-views fast_spare-views     # spares into release 1.2 (build/spare) and the grade (build/fast_spare)
+    make eco2-views fast_eco2-views       # ECO 2 on each spared layout (build/eco2, build/fast_eco2)
+    make spare-checks eco2-checks         # the project's checks, also fast_spare-checks and fast_eco2-checks
+
+``eco/spare.py`` reads the released DEF, lays a 20 um grid over the core, moves a point that falls on a macro to
+that macro's nearest side, and moves a point on again, in 1 um steps, until the fill within 6 um can hold its
+group. Each cell of a group, widest first, goes into the run of adjacent fill cells nearest the point that holds
+it, site-aligned, in the row's orientation, and clear of first-metal wires and first vias over the fill. The
+script prints the cells of each unit that lie beyond the 20.8 um reach from a spare of some kind, fails a unit
+without a group within it, and writes ``spares.csv`` and the edit that ``eco/spare_apply.tcl`` makes: the fill
+under the spares removed, the spares placed FIXED, every input on the group's TIELO net, the sites left beside
+them filled with new fill cells (``SPAREFILL_*``), and the tie nets routed incrementally. Every other cell,
+fill included, stays where it was.
+
+``eco/eco2.py`` reads the spared layout's netlist and the Liberty functions of its cells, and evaluates every net
+that follows from fourteen front-end registers over all 16,384 of their values. It finds by function the nets
+that carry ``head_sof``, ``head_eof``, ``bitmap_head & IDLE`` and the core reset, the enable cell of the marker
+count (the cell that reaches every count bit's D logic with the reset and ``head_sof`` on its inputs), and the
+OR groups of that cell by pin letter. It checks that the frozen enable reads as the rule of release 1.2, builds
+the change from the nearest unused spares, and evaluates the changed enable against ECO 2's rule before any
+routing; ``eco/eco2_query.tcl`` gives the arrival at SS of each candidate source net, and the earliest is taken.
+``eco/eco2_apply.tcl`` moves the spare pins from their tie nets, routes every changed net again on M2 to M7, and
+saves the database without touching a cell. ``eco/compare_layers.py`` compares two GDS files layer by layer, as
+the masks see them.
+
 Hand-off views
 --------------
 
@@ -452,9 +485,15 @@ Checks
 
 ``scripts/check_floorplan.py`` holds the placed DEF and the flow's scripts to the targets above: utilization,
 aspect, macro count, orientation and rows, cells off the macros, row pieces and their taps, blockages, pin edges,
-signal layers and the router's layer settings, and the scan chains and their balance.
-``scripts/test_check_floorplan.py`` spoils a copy of the placed DEF in four ways (a macro turned west, a pin on
-the wrong edge, a square die, the taps of a channel row removed) and expects the check to fail on each.
+signal layers and the router's layer settings, and the scan chains and their balance. Every scan flop must be on
+a chain or match the spare pattern (``spare_*_flop*``), and a spare flop must be on no chain with its inputs on
+its group's tie net; with ``--spares`` every listed spare must be on its listed site.
+``scripts/test_check_floorplan.py`` spoils a copy of the placed DEF (a macro turned west, a pin on the wrong
+edge, a square die, the taps of a channel row removed, a die one row taller than the frozen outline, a scan flop
+on no chain, and with a spare list a spare flop stitched into a chain and a spare moved one site) and expects
+the check to fail on each. The scan shift check (``tests/scan_shift/run.py``) likewise accounts for every scan
+flop of the netlist, and its bad inputs add a spare flop stitched into a chain, with and without its name in the
+chain file.
 
 ``scripts/check_flow.py`` reads ``reports/route_summary.json`` and fails on router violations, wiring faults,
 unrouted nets, supply pins or grids that are not joined, illegal placement, and negative setup or hold slack at

@@ -463,6 +463,66 @@ the kit's views taken out. On the peak workload the sign-off's power report book
 simulation without cell delays, so glitch power is left out. The power, the IR drop and the figures at 1.25 times
 the peak power are therefore estimates.
 
+Spare cells and metal fixes
+---------------------------
+
+Both designs of release 1.4 carry 702 spare cells, so that a late logic fix can be made on the chip's metal
+and via masks alone. They are 54 groups of 13 cells on a 20 um grid over the core, 9 columns by 6 rows, where a
+group whose grid point lies on a macro is beside that macro instead. Every unit has groups within 20.8 um, the
+reach of a fix at 666.6 ps (``doc/plan.rst``, Spare cells and metal-only changes). The list of the spares
+(instance, master, group and place of the lower left corner in um) is ``spares.csv`` in the hand-off folder, and
+the picture ``runs/spare_cells.png`` shows the groups over the units.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - per group
+     - name
+   * - ``SDFHx1_ASAP7_75t_R`` (scan flop)
+     - 2
+     - ``spare_gCR_flop0``, ``spare_gCR_flop1``
+   * - ``XOR2x1_ASAP7_75t_L``
+     - 1
+     - ``spare_gCR_xor2``
+   * - ``AOI21x1_ASAP7_75t_L``, ``OAI21x1_ASAP7_75t_L``
+     - 1 each
+     - ``spare_gCR_aoi21``, ``spare_gCR_oai21``
+   * - ``BUFx4f_ASAP7_75t_L``
+     - 1
+     - ``spare_gCR_buf4``
+   * - ``NAND2x1_ASAP7_75t_L``, ``NOR2x1_ASAP7_75t_L``, ``INVx1_ASAP7_75t_L``
+     - 2 each
+     - ``spare_gCR_nand20``, ``spare_gCR_nand21`` and so on
+   * - ``TIELOx1_ASAP7_75t_L``
+     - 1
+     - ``spare_gCR_tie``, driving net ``spare_gCR_tie_lo``
+
+``C`` is the group's column (0 at the left) and ``R`` its row (0 at the bottom). Every input of a group,
+the flops' ``D``, ``SI``, ``SE`` and ``CLK`` included, is on the group's tie net, and every output is open. The
+spare flops are on no scan chain and no clock tree, so the chains and the scan ports are as without spares.
+
+To make a fix, disconnect the spare pins that you need from the tie net, connect them to the logic, and route
+the changed nets; the other pins of the group stay tied. Take the nearest unused spare of each kind, and put a
+spare that loads an existing net beside that net's driver, so that the net gains a pin and little wire. A fix
+across the die needs the x4 buffer of a group to drive the long net, and the macros block M1 to M4, so a long net
+crosses them on M5 to M7. A fix that uses a spare flop connects its ``CLK`` to the nearest leaf of the ``clk``
+tree, which adds a sink to the tree: time that leaf again. ``spares_used.csv`` in the hand-off folder lists the
+spares that ECO 2 takes (seven on the grade, six on release 1.2), which are no longer free.
+
+ECO 2 for the firmware
+----------------------
+
+ECO 2 is the first metal-only change. A bitmap word that is discarded between frames (it arrives while the
+engine waits for a frame, without ``in_sof``) and carries ``in_eof`` now counts as a marker error in bits
+``[63:56]`` of the status beats, still saturating at 255 (``doc/interface.rst``). A frame whose ``in_sof`` word
+the rasterizer dropped therefore shows as a marker error, where releases 1.2 and 1.3 discarded it silently. The
+count is taken in the same way as before, when the status beat is queued, and it is cleared by a core reset
+only. Firmware that compared the marker count of two status beats to find an ``in_sof`` inside a frame now also
+counts such frames; nothing else at the ports, no register and no timing arc changes. The change costs no base
+layer: the masks from the front-end layers to M1, and V7, M8, V8 and M9, are those of the spared layout, and M2
+to M7 with the vias V1 to V6 change (``runs/eco2.rst``).
+
 What was not run
 ----------------
 

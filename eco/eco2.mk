@@ -5,7 +5,7 @@ ECO2_LIBS := $(foreach vt,LVT RVT SLVT,$(PLATFORM)/lib/NLDM/asap7sc7p5t_SEQ_$(vt
 	$(foreach group,INVBUF_$(vt)_SS_nldm_220122 SIMPLE_$(vt)_SS_nldm_211120 AO_$(vt)_SS_nldm_211120 \
 	OA_$(vt)_SS_nldm_211120,$(PLATFORM)/lib/NLDM/asap7sc7p5t_$(group).lib.gz))
 
-.PHONY: eco2-src fast_eco2-src eco2-layout eco2-views eco2-checks eco2-ci fast_eco2-layout fast_eco2-views fast_eco2-checks fast_eco2-ci
+.PHONY: spare-pictures eco2-src fast_eco2-src eco2-layout eco2-views eco2-checks eco2-ci fast_eco2-layout fast_eco2-views fast_eco2-checks fast_eco2-ci
 
 # Patched copy of the RTL, model and testbench: ECO 1's patch, then ECO 2's
 STAGE_INPUTS_eco2_src := eco/eco1.patch eco/eco1_bench.txt eco/eco2.patch eco/eco2_bench.txt eco/patched_copy.py \
@@ -89,3 +89,13 @@ eco2-ci: eco2-layout eco2-src build/eco2/synth/ebe.v
 fast_eco2-ci: fast_eco2-layout fast_eco2-src build/eco2/synth/ebe.v
 	$(SIGNOFF) run signoff/ebe_fast_eco2.toml --early build/fast_eco2/13_final.def --out build/fast_eco2/early
 	$(MAKE) CHECK_FROM=build/fast_eco2 CHECK_BUILD=build/checks_fast_eco2 check-floorplan-spare
+
+# Pictures of the spares over the units with those that ECO 2 uses, for the run records
+SPARE_PICTURE_RUN ?= local
+spare-pictures: eco2-layout fast_eco2-layout
+	$(PYTHON) eco/spare_picture.py --def build/eco2/13_final.def --spares build/eco2/spares.csv \
+		--used build/eco2/spares_used.csv $(addprefix --lef ,$(SPARE_LEFS)) \
+		--title "Release 1.2 with ECO 2, run $(SPARE_PICTURE_RUN)" --png runs/spare_cells.png
+	$(PYTHON) eco/spare_picture.py --def build/fast_eco2/13_final.def --spares build/fast_eco2/spares.csv \
+		--used build/fast_eco2/spares_used.csv $(addprefix --lef ,$(SPARE_LEFS)) \
+		--title "1.5 GHz grade with ECO 2, run $(SPARE_PICTURE_RUN)" --png runs/fast_spare_cells.png

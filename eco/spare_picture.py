@@ -64,7 +64,7 @@ def main():
         canvas.fill((box[0] - grow, box[1] - grow, box[2] + grow, box[3] + grow), BLACK)
 
     # Spares that ECO 2 uses, joined in the order of the change
-    caption = f"{args.title}: {len(groups)} spare groups of {len(spares) // max(1, len(groups))} cells in black"
+    caption = f"{args.title}: {len(groups)} spare groups (black)"
     if args.used:
         used = read_list(args.used)
         points = []
@@ -79,7 +79,7 @@ def main():
             steps = int(max(abs(x1 - x0), abs(y1 - y0))) + 1
             for x, y in zip(np.linspace(x0, x1, steps), np.linspace(y0, y1, steps)):
                 canvas.pixels[int(y):int(y) + 2, int(x):int(x) + 2] = USED
-        caption += f", the {len(used)} that ECO 2 uses in red, joined in the order of the change"
+        caption += f", the {len(used)} spares of ECO 2 (red, in order)"
     canvas.text(caption, 10, canvas.height_layout + 25, 12)
     canvas.save(args.png, args.def_file)
     print(f"spare_picture: wrote {args.png}")
