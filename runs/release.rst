@@ -69,6 +69,215 @@ SS ones. CI passed there in 11 minutes 1 second.
 Whole sign-off runs for release 1.3: four (``fast_s1``, ``fast_s2`` writing the record, and the two of
 ``release13``), the most that the release allowed; 20 since the first.
 
+Targets and open points of release 1.3
+--------------------------------------
+
+These are the figures and open points of release 1.3, as its README gave them.
+
+
+Each run is listed in ``runs/runs.csv``, and ``runs/`` holds a record of each run that decided something. Both
+columns come from the release run ``release13``; release 1.2's figures there equal those of its own release run
+``release12``, since make rebuilds its layout bit for bit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - 1.5 GHz grade
+     - release 1.2 at 1.35 GHz
+     - note
+   * - ``clk`` period
+     - 740.7 ps at most; the grade's goal 666.6 ps
+     - 666.6 ps
+     - 740.7 ps
+     -
+   * - throughput (pixels per lane per cycle)
+     - at least 1.0
+     - 1.0000
+     - 1.0000
+     - bench ``workload``
+   * - latency (cycles, worst pixel)
+     - at most 20
+     - 12 (8.0 ns)
+     - 12 (8.9 ns)
+     - bench ``workload``
+   * - setup slack in function at SS, TT, FF
+     - not negative
+     - +20.1, +128.4, +168.6 ps
+     - +22.5, +134.6, +191.2 ps
+     -
+   * - hold slack in function at SS, TT, FF
+     - not negative
+     - +24.9, +15.1, +9.0 ps
+     - +25.5, +15.3, +8.6 ps
+     -
+   * - setup and hold slack in scan shift
+     - not negative
+     - setup +1,295 ps at SS; hold +24.9, +14.6, +7.8 ps at SS, TT, FF
+     - setup +1,213 ps at SS; hold +25.5, +15.3, +8.6 ps at SS, TT, FF
+     -
+   * - worst setup slack at SS after placement
+     - -5% of the period or better
+     - +19.4 ps (the grade's placement)
+     - +11.7 ps (run ``place32``; the ECO starts after routing)
+     -
+   * - clock insertion delay at SS
+     - at most 380 ps
+     - registers 280.8 to 321.5 ps, macros 186.9 to 195.1 ps; mean arrival at the port registers 276.1 ps
+     - registers 276.7 to 315.7 ps, macros 184.7 to 192.7 ps; mean arrival at the port registers 278.0 ps
+     - ``make checks`` for the ranges
+   * - static IR drop on the peak workload
+     - at most 2.4% (3% at 1.25 times); goal 1.92%
+     - VDD 1.48% (9.34 mV), VSS 1.64% (10.32 mV); 1.85% and 2.05% at 1.25 times, by linearity
+     - VDD 1.45% (9.15 mV), VSS 1.52% (9.57 mV); 1.82% and 1.90% at 1.25 times, by linearity
+     -
+   * - left of the 3% for the chip at 1.25 times, at each design's own current
+     - at least 0.6%
+     - VDD 7.23 mV (1.15%), VSS 6.00 mV (0.95%), at 136.1 mA
+     - VDD 7.46 mV (1.18%), VSS 6.93 mV (1.10%), at 129.6 mA
+     - see below
+   * - SLVT share
+     - at most 32%
+     - 12.8% of 41,887 cells
+     - 12.8% of 42,421 cells
+     - ``make checks``
+   * - die area (outline frozen at RTL freeze)
+     - at most 21,168 um2
+     - 21,167 um2, 184.032 x 115.020 um, 1.600 : 1
+     - the same
+     -
+   * - routing
+     - M1 to M7 for signals, M8 and M9 for power
+     - 0 router and 0 DRC violations; 14 gcell edges over the global router's reserve, none over its tracks
+     - 0 router and 0 DRC violations; the ECO's nets routed incrementally over release 1.1's global routes
+     -
+   * - power on the peak workload (three-pixel 45-degree lines at full rate)
+     - (estimate)
+     - 68.6 mW: the macros' specified 36.8 mW, 31.1 mW in the logic (0.62 mW of it leakage), 0.70 mW on the
+       nets that the macros drive
+     - 65.3 mW: the macros' specified 36.8 mW, 27.8 mW in the logic (0.63 mW of it leakage), 0.63 mW on the
+       nets that the macros drive
+     - split by ``scripts/power_parts.py`` (runs ``pw_fast``, ``pw_eco1``)
+   * - cells
+     - about 80,000 (estimate)
+     - 38,003 synthesized from the patched RTL at 666.6 ps, 41,887 placed
+     - 38,047 synthesized from the patched RTL, 42,421 placed
+     -
+   * - wire length
+     -
+     - 328.8 mm
+     - 340.4 mm
+     -
+   * - whole sign-off runs
+     - about a dozen
+     - 20 in all, 4 for release 1.3 (``fast_s1``, ``fast_s2``, and both designs in ``release13``)
+     - 16 to release 1.2 (``eco1_s1`` and ``release12`` for it)
+     - ``runs/runs.csv``
+
+The grade draws 68.6 mW on the peak workload in run ``release13``. Split by ``scripts/power_parts.py`` from partial
+runs of sign-off's power check on layouts with the release run's SHA-256 (``pw_fast`` and ``pw_eco1``, whose totals
+of 68.574 and 65.261 mW equal the release run's): 18.5 mW of internal and 12.0 mW of switching power in the logic,
+0.62 mW of leakage, 0.70 mW of switching on the nets that the macros drive, which sign-off books to the macros, and
+the macros' specified 36.8 mW (1.6 mW a line macro, 2.2 mW a distance macro). Release 1.2 has 16.4, 10.8, 0.63, 0.63
+and 36.8 mW. The specification gives the macros' power without a clock, so sign-off counts them at those figures for
+both designs. Scaled to 1.5 GHz by linearity (740.7 / 666.6 = 1.111), the macros would draw 40.9 mW and the block
+72.7 mW. The static drop is linear in the sink currents and no node takes more than its whole drop from the macros,
+so with the macros scaled every node drops at most 1.111 times as much: VDD at most 1.65% and VSS at most 1.82% at
+the peak, under the 1.92% goal, and 2.06% and 2.28% at 1.25 times, which leaves the chip at least 0.94% (5.9 mV) on
+VDD and 0.72% (4.6 mV) on VSS. The grade's larger current also raises the chip's own drop on its way to the bumps,
+so a chip path sized to release 1.2's share would not fit beside the grade (``doc/design_review.rst``, Review of the
+1.5 GHz grade, row 5). A chip that takes either grade must meet the grade's share, which ``doc/integration.rst``
+gives per rail.
+
+The cell count is about half the plan's estimate, because the lanes came out at about 280 (distance) and 380
+(bias) cells against the estimated 1,000 and 900. ``LANES`` is 32, the value that brings the count nearer
+80,000. Timing into and out of the macros rests on their typical-only views, and their power on the specified
+figures, so those figures are estimates.
+
+
+What was closed and open at release 1.3:
+
+
+Closed, for both designs: the function at each design's period, timing in both modes at every corner, the layout
+and its rules, the IR drop on the peak workload within the goal of 1.92% per rail, the outline in the locked
+limits, the frozen tables (ECO 1 on release 1.1's database; the grade's ports, pins, pin order and outline
+against release 1.2's), the hand-off views and their check. The 1.5 GHz grade met its period at the first set of
+levers, so no RTL change was needed. ``signoff/pending`` and ``tb/pending`` do not exist, because no item is
+open.
+
+Open points, each written down where it belongs (this is the one list):
+
+* The 1.5 GHz grade's supply is a drop-in only for a chip path that meets the grade's share of the drop, which is
+  smaller than release 1.2's (``doc/integration.rst``, 1.5 GHz grade). Its macro power at 1.5 GHz is an estimate
+  by linearity from the specified figures.
+* The grade keeps +20.1 ps of setup at SS, where the flow's own extraction read +15.8 ps. Its lanes are clocked
+  25 ps later, which sign-off's port skew rule bounds: the worst port register, a lane register at the head of
+  a scan chain, is 16.6 ps from the mean arrival against 33.3 ps.
+
+* Only the static drop was analysed. The chip's own path to the bumps must stay within 7.46 mV (VDD) and 6.93 mV
+  (VSS) at 1.25 times the peak power (``doc/integration.rst``), and the macro power under it is the specified
+  figure, an estimate.
+* ECO 1 stretches seven scan chains by 38 to 233 um each (964 um of scan wire in all), because only the chains
+  of 433 flops could take a new flop with the lengths kept within one, and only one of them passes the framer.
+  Scan shift keeps over 1.2 ns of setup slack; the repair put 5 buffers on those nets.
+* The bench cannot reach a status beat loaded in the very first cycle after a core reset ends (the earliest
+  beat leaves about 8 cycles after its request), and it keeps ``out_ready`` high during BIST, so the count
+  during a BIST run is not tested.
+* The sign-off command's default draw of mutants of the patched RTL leaves its one known survivor
+  (``rtl/ebe_distance_lane.sv:135``, bit 0 of ``gx`` in ``2 ay <= ax``), equivalent by reasoning since the left
+  side is even, and not proved by the command. Draws with other seeds, run as a probe, left 20 survivors in the
+  frozen design's RTL; better tests in the patched bench catch 11, and ``runs/eco1.rst`` lists the other nine
+  with the reason for each (one needs a fault run on another macro, which the twelve bench runs leave no room
+  for).
+* The ECO's 10 ps hold margin with FF alone covers the 8.3 ps by which sign-off's reference register for the ports
+  read the ``scan_in`` paths worse than the flow did in one run (``s37``); that difference is measured, not
+  bounded. ECO 1 met the same: the flow read 10.2 ps where sign-off read 5.4 ps, until the change kept
+  ``out_ready`` off new paths.
+* The macros' lead of 45 ps at FF rests on the 45 ps of hold slack that sign-off read at the macro inputs with a
+  66 ps lead in one run (``s38``); at 48.1 ps of lead the release runs pass hold at every corner.
+* The hand-off check takes the mean clock arrival from the flow's extraction (276.7 ps at SS), 1.3 ps under
+  sign-off's (278.0 ps).
+* ``make ir-layers`` reads the worst cell nodes 0.1 to 2.2 mV above sign-off (its sources are points where
+  sign-off's are pin boxes); it is a diagnosis, not a sign-off figure.
+* The DRC deck runs on a sample of the die's windows, chosen by the sign-off command.
+* One-pixel lines and isolated pixels are class FLAT, so feature entries never shrink them (the plan's limits of
+  the method).
+* About 300 hold cells remain, most behind the input ports, whose minimum delay of 0 is the conservative reading
+  of the port budget (``runs/hold_buffers.rst``).
+* ``LANES`` = 16 routes clean through the ECO stage with the flow of release 1.1 (run ``route16_11``: setup
+  +20.0 ps at SS, hold +8.3 ps at FF on the flow's extraction, 29,224 placed cells), but has no frozen outline and
+  was not signed off, and ECO 1 was not applied to it.
+
+
+How ECO 1 was built (release 1.2):
+
+ECO 1 follows the rule for a change asked as an ECO. The frozen design's RTL and scripts are as in release 1.1,
+and ``make`` rebuilds its database bit for bit (``make eco1-base-check`` compares the DEF's SHA-256 with the
+release's). ``make eco1`` applies the patch to a copy, resynthesizes it, and runs ``eco/eco1.py`` on the routed
+database after the post-route ECO stage: it writes the netlist change (8 flops and 53 gates), places the new
+cells in free sites with every frozen cell locked, hangs the flops on the nearest clock leaf, stitches one into
+each of eight of the shortest scan chains, and routes the changed nets; the flow's own ECO passes, final stage
+and views follow. ``signoff/ebe_eco1.toml`` signs it off with the same limits and a ``[frozen]`` table that starts
+from release 1.1's DEF. ``make signoff DESIGN=eco1`` signs off release 1.2, and ``make signoff DESIGN=base``
+release 1.1 itself. ``runs/eco1.rst`` records where each cell went and what failed on the way.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO 1 (sign-off's frozen check)
+     - figure
+   * - cells added, removed, resized, moved
+     - 66 (61 of the change, 5 buffers of the repair on stretched scan nets), 0, 0, 0; goals at most 80 added
+       and 0 moved
+   * - nets rerouted
+     - 112
+   * - scan chains
+     - 433 or 434 flops each (6,942 in all), the same spread as before the change
+   * - ports, pins, pin order, outline, placement of release 1.1
+     - unchanged
+
+
 Release 1.2
 ===========
 

@@ -33,6 +33,23 @@ ebe_eco1,setup_slack_ns,0.02252
 ebe_eco1,synth_cells,38047
 ebe_eco1,timed_endpoints,31321
 ebe_eco1,wire_length_um,340383
+ebe_eco2,bench_latency_cycles,12
+ebe_eco2,bench_pixels_per_lane_cycle,1
+ebe_eco2,bench_stream_end_ns,5743.86
+ebe_eco2,bench_stream_start_ns,1191.9
+ebe_eco2,cell_area_um2,6341.35
+ebe_eco2,core_area_um2,19894.1
+ebe_eco2,die_area_um2,21167.4
+ebe_eco2,excepted_endpoints,186
+ebe_eco2,exceptions,16
+ebe_eco2,hold_slack_ns,0.008551
+ebe_eco2,max_delays_ns,8.7407
+ebe_eco2,period_ns,0.7407
+ebe_eco2,power_mw,65.271
+ebe_eco2,setup_slack_ns,0.02252
+ebe_eco2,synth_cells,38104
+ebe_eco2,timed_endpoints,31321
+ebe_eco2,wire_length_um,341125
 ebe_fast,bench_latency_cycles,12
 ebe_fast,bench_pixels_per_lane_cycle,1
 ebe_fast,bench_stream_end_ns,5172.92
