@@ -148,6 +148,8 @@ without markers, 128 words a row.
   carry both markers, which makes a frame of one row.
 * ``in_sof`` on a word inside a frame is ignored and counted as a marker error: the word is taken as the frame's
   next word.
+* ``in_eof`` on a discarded word is counted as a marker error, because the frame that it ends has lost its
+  ``in_sof`` word. The word is discarded all the same.
 
 A frame has any number of rows from 1 up. The engine generates six background rows after ``in_eof``, which
 complete the windows of the last six rows, and ``in_ready`` is low while it does.
@@ -292,8 +294,7 @@ Status beats
 The counts in bits ``[63:32]`` are those at the moment the beat is queued, after the packet's own result is
 counted. A result-3 beat does not count the interrupting bitmap word's own markers. Frames completed counts
 ``in_eof`` words that end a frame, not discarded words. Malformed packets counts results 1 to 3. Marker errors
-counts ``in_sof`` inside a frame only; such a word does not copy the shadow configuration. A BIST run leaves the configuration and the
-counts unchanged.
+are counted as described below. A BIST run leaves the configuration and the counts unchanged.
 
 A held output cycle is a ``clk`` cycle in which ``out_valid`` is high and ``out_ready`` is low. Bits ``[71:64]``
 are taken later than the other counts, when the beat is loaded into the output register: the field counts every
@@ -303,6 +304,43 @@ itself waits count toward later beats. A beat is loaded only in a cycle in which
 its beat is loaded. The count stops at 255 and does not wrap. A core reset clears it: the count is 0 in the first
 cycle after the core reset ends, and a beat loaded in that cycle carries 0. A BIST run and a test access port
 reset leave it unchanged. Pixel beats are not affected.
+
+Marker errors
+~~~~~~~~~~~~~
+
+Bits ``[63:56]`` count the accepted bitmap words whose frame markers cannot be right. From release 1.4 (ECO 2)
+two kinds of word are counted:
+
+* a word with ``in_sof`` inside a frame. It is taken as the frame's next word and does not copy the shadow
+  configuration.
+* a word with ``in_eof`` and without ``in_sof`` that arrives while the engine waits for a frame. It is discarded,
+  and it counts as neither a frame nor a frame start.
+
+Releases 1.2 and 1.3 count the first kind only and discard the second without counting it. The count stops at
+255 and does not wrap, whichever kind of word reaches the limit. A core reset clears it, and a BIST run or a test
+access port reset leaves it unchanged. In the cases below the count stands at ``n`` before the word, and the
+table gives what the next status beat carries.
+
+.. list-table::
+   :header-rows: 1
+
+   * - word
+     - marker errors in the next status beat
+   * - the first word accepted after a core reset, with ``in_eof`` and without ``in_sof``
+     - 1, since the reset cleared the count
+   * - a word with ``in_eof`` and without ``in_sof`` that waits while a frame's six background rows are
+       generated and is accepted after them
+     - ``n + 1``, since the frame has ended
+   * - the first word accepted after a BIST run, with ``in_eof`` and without ``in_sof``
+     - ``n + 1``
+   * - a word between frames with both ``in_sof`` and ``in_eof``
+     - ``n``. The word starts and ends a frame of one row, which counts as a completed frame
+   * - a word with ``in_eof`` and without ``in_sof`` that cuts a configuration packet short between frames
+     - ``n`` in the packet's result-3 beat, and ``n + 1`` in the beat after it
+   * - a configuration word with ``in_eof`` or ``in_sof``
+     - ``n``, since markers on configuration words are ignored
+   * - a counted word while the count is 255
+     - 255
 
 Latency
 -------
