@@ -38,7 +38,7 @@ STAGE_INPUTS_eco2_edit := eco/eco2.py eco/eco2_query.tcl eco/eco2_apply.tcl eco/
 define eco2_layout
 $(1)_ECO2 := build/$(1)
 
-$$($(1)_ECO2)/12_eco.odb $$($(1)_ECO2)/spares_used.csv &: $$(STAMPS)/eco2_edit.sha256 $(2)/13_final.odb $(2)/spares.csv
+$$($(1)_ECO2)/12_eco.odb $$($(1)_ECO2)/spares_used.csv $$($(1)_ECO2)/scan_chains.txt $$($(1)_ECO2)/spares.csv &: $$(STAMPS)/eco2_edit.sha256 $(2)/13_final.odb $(2)/spares.csv
 	mkdir -p $$($(1)_ECO2)
 	FLOW_SDC='$(3)' $$(PYTHON) eco/eco2.py --pnr '$$(PNR_RUN)' --start $(2)/13_final.odb --def $(2)/13_final.def \
 		--netlist $(2)/final/ebe.v --spef $(2)/final/ebe.spef $$(addprefix --lib ,$$(ECO2_LIBS)) \

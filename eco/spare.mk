@@ -12,7 +12,7 @@ define spare_layout
 $(1)_SPARE := build/$(1)
 $(1)_SPARE_SDC := $(4)
 
-$$($(1)_SPARE)/12_eco.odb $$($(1)_SPARE)/spares.csv &: $$(STAMPS)/spare_edit.sha256 $(2)/13_final.odb
+$$($(1)_SPARE)/12_eco.odb $$($(1)_SPARE)/spares.csv $$($(1)_SPARE)/scan_chains.txt &: $$(STAMPS)/spare_edit.sha256 $(2)/13_final.odb
 	mkdir -p $$($(1)_SPARE)
 	$$(PYTHON) eco/spare.py --pnr '$$(PNR_RUN)' --start $(2)/13_final.odb --def $(2)/13_final.def \
 		$$(addprefix --lef ,$$(SPARE_LEFS)) --out $$($(1)_SPARE) --to 12_eco --list $$($(1)_SPARE)/spares.csv \

@@ -67,6 +67,23 @@ ebe_fast,setup_slack_ns,0.020116
 ebe_fast,synth_cells,38003
 ebe_fast,timed_endpoints,31321
 ebe_fast,wire_length_um,328776
+ebe_fast_eco2,bench_latency_cycles,12
+ebe_fast_eco2,bench_pixels_per_lane_cycle,1
+ebe_fast_eco2,bench_stream_end_ns,5172.92
+ebe_fast_eco2,bench_stream_start_ns,1075.54
+ebe_fast_eco2,cell_area_um2,6360.71
+ebe_fast_eco2,core_area_um2,19894.1
+ebe_fast_eco2,die_area_um2,21167.4
+ebe_fast_eco2,excepted_endpoints,186
+ebe_fast_eco2,exceptions,16
+ebe_fast_eco2,hold_slack_ns,0.007643
+ebe_fast_eco2,max_delays_ns,9.7132
+ebe_fast_eco2,period_ns,0.6666
+ebe_fast_eco2,power_mw,68.5846
+ebe_fast_eco2,setup_slack_ns,0.020116
+ebe_fast_eco2,synth_cells,38104
+ebe_fast_eco2,timed_endpoints,31321
+ebe_fast_eco2,wire_length_um,329480
 ebe_fast_spare,bench_latency_cycles,12
 ebe_fast_spare,bench_pixels_per_lane_cycle,1
 ebe_fast_spare,bench_stream_end_ns,5172.92
