@@ -104,7 +104,11 @@ ci:
 
 ci-function: model function
 
-ci-layout: flow-ci early checks checks-bad eco1-ci handoff-ci fast-ci spare-ci fast_spare-ci eco2-ci fast_eco2-ci
+# The layouts that start from another are made after it, so that no two makes build one folder at once
+ci-layout:
+	$(MAKE) flow-ci early checks checks-bad eco1-ci
+	$(MAKE) fast-ci
+	$(MAKE) spare-ci fast_spare-ci eco2-ci fast_eco2-ci handoff-ci
 
 # The ECO applied to the base layout that the flow just built, and proved against the patched RTL
 eco1-ci: flow-ci

@@ -12,6 +12,12 @@ fast-src: eco1-src
 fast-views: eco1-src $(ECO1_BUILD)/13_final.odb
 	$(GRADE_MAKE) flow-views
 
+# The grade's routed database, which the spared grade starts from, as the grade's own make builds it
+ifeq ($(GRADE),)
+build/fast/13_final.odb: eco1-src $(ECO1_BUILD)/13_final.odb FORCE
+	$(GRADE_MAKE) flow-final
+endif
+
 # Flow through the post-route ECO stage with its summary check, the early sign-off run and the floorplan check
 fast-ci: eco1-src fast-src $(ECO1_BUILD)/13_final.odb
 	$(GRADE_MAKE) flow-ci flow-early
