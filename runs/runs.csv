@@ -49,3 +49,14 @@ release13_eco1,32,release sign-off of release 1.2 in release 1.3 from a fresh cl
 release13_fast,32,release sign-off of the 1.5 GHz grade in the same run,38003,41887,6267.0,179.712x110.700,0.655,20.1,0.0,7.8,14,0,release.rst,20
 pw_fast,32,1.5 GHz grade: partial sign-off (power alone) of CI's layout at 375bcd4 (DEF as release13) to split the power,38003,41887,,179.712x110.700,,,,,,,fast_grade.rst,
 pw_eco1,32,release 1.2: partial sign-off (power alone) of CI's layout at 375bcd4 (DEF as release13) to split the power,38047,42421,,179.712x110.700,,,,,,,fast_grade.rst,
+spare_logic1,32,release 1.2 with spares: partial sign-off (size structure equiv crossings frozen) of the first insertion; structure failed on an allowance that matched nothing,38047,43123,,179.712x110.700,,,,,,,spare.rst,
+spare_s1,32,release 1.2 with spares: whole sign-off writing its record,38047,43123,6341.4,179.712x110.700,0.658,22.5,0.0,8.6,,0,spare.rst,21
+fast_spare_e1,32,1.5 GHz grade with spares: whole sign-off stopped in 2 s with every check in error (the grade's design description not built),,,,,,,,,,,spare.rst,22
+fast_spare_s1,32,1.5 GHz grade with spares: whole sign-off writing its record,38003,42589,6360.7,179.712x110.700,0.659,20.1,0.0,8.2,,0,spare.rst,23
+eco2_t1,32,ECO 2 trial on release 1.2 with spares: term formed at the skid buffer (final stage's timing),,43123,,179.712x110.700,,-31.3,-61.3,10.2,,0,eco2.rst,
+eco2_t2,32,ECO 2 trial on release 1.2 with spares: term formed beside bitmap_head & IDLE (final stage's timing),,43123,,179.712x110.700,,12.8,0.0,10.2,,0,eco2.rst,
+fast_eco2_t1,32,ECO 2 trial on the grade with spares (final stage's timing),,42589,,179.712x110.700,,11.6,0.0,10.0,,0,eco2.rst,
+eco2_logic1,32,release 1.2 with ECO 2: partial sign-off (size structure equiv frozen); frozen failed on M1 (first vias),38104,43123,,179.712x110.700,,,,,,,eco2.rst,
+eco2_logic2,32,release 1.2 with ECO 2: partial sign-off (frozen) with V7 M8 V8 M9 frozen,38104,43123,,179.712x110.700,,,,,,,eco2.rst,
+eco2_s1,32,release 1.2 with spares and ECO 2: whole sign-off writing its record,38104,43123,6341.4,179.712x110.700,0.658,22.5,0.0,8.6,,0,eco2.rst,24
+fast_eco2_s1,32,1.5 GHz grade with spares and ECO 2: whole sign-off writing its record,38104,42589,6360.7,179.712x110.700,0.659,20.1,0.0,7.6,,0,eco2.rst,25
