@@ -19,6 +19,8 @@ PLACE_TOLERANCE_UM = 0.005
 KINDS = ["layout", "netlist", "abstract", "pin_order", "liberty_ss", "liberty_tt", "liberty_ff", "parasitics",
          "sdc_func", "sdc_func_scan_off", "sdc_shift", "sdc_func_resolved", "sdc_shift_resolved", "scan_chains",
          "bump_map", "readme"]
+# Views that only a layout with spare cells has, and only one whose change uses them
+OPTIONAL_KINDS = ["spare_cells", "spares_used"]
 LIBERTY_KINDS = ["liberty_ss", "liberty_tt", "liberty_ff"]
 
 # Pin edges and layers
@@ -115,7 +117,9 @@ def read_manifest(folder, checks):
     kinds = [row["kind"] for row in rows]
     missing = [kind for kind in KINDS if kind not in kinds]
     repeated = sorted({kind for kind in kinds if kinds.count(kind) > 1})
-    unknown = sorted(set(kinds) - set(KINDS))
+    unknown = sorted(set(kinds) - set(KINDS) - set(OPTIONAL_KINDS))
+    if "spares_used" in kinds and "spare_cells" not in kinds:
+        missing.append("spare_cells")
     checks.expect(not missing and not repeated and not unknown, "manifest",
                   f"{len(rows)} views" if not (missing or repeated or unknown)
                   else f"kinds missing {missing}, repeated {repeated}, unknown {unknown}")
