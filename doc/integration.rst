@@ -6,10 +6,14 @@ for each exposure head. It takes the rasterizer's bitmap stream on its left edge
 stream on its right edge, all on one clock, ``clk``, at 740.7 ps, or at 666.6 ps in the 1.5 GHz grade, which
 goes into the same slot (see 1.5 GHz grade below). This page tells you how to place, feed, clock,
 reset and test it. The function and the ports are specified in ``doc/plan.rst`` and ``doc/interface.rst``.
-Release 1.2 is the routed database of release 1.1 with one functional ECO, which adds the count of held output
-cycles to the status beats (bits ``[71:64]``, see ``doc/interface.rst``). The ports, pins, pin order, outline,
-grid and bump map are those of release 1.1. Every figure below comes from the release run ``release12``
-(release 1.2), unless another run is named.
+Release 1.4 ships both designs with spare cells and with ECO 2, a metal-only change that counts a frame whose
+``in_sof`` word was dropped as a marker error (see Spare cells and metal fixes, and ECO 2 for the firmware,
+below). Release 1.2 is the routed database of release 1.1 with one functional ECO, which adds the count of held
+output cycles to the status beats (bits ``[71:64]``, see ``doc/interface.rst``). The ports, pins, pin order,
+outline, grid and bump map of every release are those of release 1.1. Every figure below comes from the release
+run ``release12`` (release 1.2), unless another run is named. With the spares and ECO 2 the sign-off's setup
+and hold slacks and the insertion delays of both designs stay within 0.6 ps of release 1.3's (``runs/spare.rst``,
+``runs/eco2.rst``).
 
 Views
 -----
