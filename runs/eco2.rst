@@ -55,6 +55,58 @@ part takes a NAND2 and an inverter where release 1.2 takes one NOR2.
 The picture (run ``eco2_s1``'s layout) shows the six spares of release 1.2 in red, joined in the order of the
 change; ``fast_spare_cells.png`` shows the grade's seven.
 
+Testbench
+---------
+
+The patched testbench predicts bits ``[63:56]`` of every status beat with its own monitor of the input port,
+under ECO 2's rule and under release 1.2's, which the locked cases were made with: the cases' expected beats must
+equal the old rule, and the beat must equal the new one. Every other bit is still compared with the cases. It
+reaches each case of the rule inside the twelve runs that the sign-off allows (``eco/eco2_bench.txt`` adds none):
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - runs
+   * - a discarded ``in_eof`` word as the first word after a core reset, or between two status requests
+     - ``reset`` (seeds 1 to 3; odd seeds put it first after the reset)
+   * - frames of one word with both markers (not counted), then an ``in_eof`` word that waits for the
+       background rows
+     - both ``tap_fault`` runs, which check that the word is taken only after the rows
+   * - a discarded ``in_eof`` word offered while a BIST run holds ``in_ready`` low, counted after the run
+     - ``tap_bist`` and both ``tap_fault`` runs
+   * - a write cut short by a discarded ``in_eof`` word: the result-3 beat carries ``n``, the next ``n + 1``
+     - both ``tap_fault`` runs
+   * - 257 discarded ``in_eof`` words, the count held at 255
+     - both ``tap_fault`` runs (8 beats at 255 in each)
+   * - discarded ``in_eof`` words already in the locked cases
+     - ``edges`` (2 beats above release 1.2's count) and ``malformed`` (3)
+
+Each check was seen failing on a copy of the RTL with the change wrong. Runs that failed, out of twelve:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL copy
+     - failing runs
+   * - no ECO 2 (release 1.2's rule)
+     - 7: ``edges``, ``malformed``, the three ``reset`` runs, both ``tap_fault`` runs
+   * - counts a discarded word without ``in_eof``
+     - 6: ``edges``, the three ``reset`` runs, both ``tap_fault`` runs
+   * - counts a word with both markers
+     - 3: ``edges``, both ``tap_fault`` runs
+   * - counts an ``in_eof`` word that cuts a configuration packet short as it arrives (open packet left out)
+     - 3: ``malformed``, both ``tap_fault`` runs
+   * - the new term not held at 255
+     - 2: both ``tap_fault`` runs
+   * - count not cleared by a core reset
+     - 5: the three ``reset`` runs, both ``tap_fault`` runs
+
+The whole sign-off runs also passed every run on the resynthesized RTL and the ECO 2 netlists in gate
+simulation. Coverage of the patched RTL is 100% of its lines and branches. The sign-off's default draw caught 29
+of 30 mutants; draws with other seeds, run as a probe, put mutants on the changed line (``head_sof`` stuck at 0,
+``frame_word && head_sof`` stuck at 1, the saturation test stuck at 1), and each was caught.
+
 Masks
 -----
 
