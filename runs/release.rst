@@ -1,3 +1,79 @@
+Release 1.4
+===========
+
+Release 1.4 ships two designs of the RTL patched by ECO 1 and ECO 2, each with 702 spare cells: release 1.2 at
+1.35 GHz and the 1.5 GHz grade, on which ECO 2 is a metal-only change built from the spares (``runs/spare.rst``,
+``runs/eco2.rst``). It was built from a fresh clone of commit ``e401d0c``, where ``signoff lock`` finds the locked
+limits, bench, ECO 1's patch and bench list and the cases, with an empty build folder, by ``make signoff
+RELEASE=1`` (run ``release14``), which signs off the four layouts of the release one after the other:
+
+#. release 1.1 rebuilt from synthesis (DEF ``c36dc263c181...``, equal to the released one), ECO 1 on it
+   (``c705e0411a7c...``), the grade (``9dd8eb26cf5b...``), and release 1.2 with spares (``548c629940fe...``, as in
+   ``spare_s1``): the whole sign-off of ``signoff/ebe_spare.toml`` with the release bars, the base DEF check and
+   the project's checks on that layout;
+#. the grade with spares (``efdc5ff2ba82...``, as in ``fast_spare_s1``) and ``signoff/ebe_fast_spare.toml``,
+   likewise;
+#. ECO 2 on release 1.2's spared layout (``e983bef38d6b...``, as in ``eco2_s1``) and ``signoff/ebe_eco2.toml``;
+#. ECO 2 on the grade's spared layout (``0d9d0ebe5d50...``, as in ``fast_eco2_s1``) and
+   ``signoff/ebe_fast_eco2.toml``.
+
+It took 2 hours 6 minutes, with a CI run beside it for its first 40 minutes and probe draws of mutants for most of it, and the make exited 0. Each sign-off compared its figures with the rows of its configuration in ``runs/signoff.csv``, written
+from the same layouts by runs ``spare_s1``, ``fast_spare_s1``, ``eco2_s1`` and ``fast_eco2_s1``.
+
+Their verdicts and the longest checks::
+
+    SIGNOFF PASS ebe_spare: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    PASS  frozen       7 of 7 items passed, 431 s
+    PASS  gatesim      24 of 24 items passed, 1154 s
+    PASS  ir           2 of 2 items passed, 1301 s
+    PASS  goals        9 of 9 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+
+    SIGNOFF PASS ebe_fast_spare: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    PASS  frozen       7 of 7 items passed, 350 s
+    PASS  goals        10 of 10 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+
+    SIGNOFF PASS ebe_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    PASS  frozen       10 of 10 items passed, 379 s
+    PASS  gatesim      24 of 24 items passed, 885 s
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+
+    SIGNOFF PASS ebe_fast_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    PASS  frozen       10 of 10 items passed, 449 s
+    PASS  gatesim      24 of 24 items passed, 848 s
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+
+Every figure of the four runs equals that of its record run (setup and hold in each mode and corner, power,
+drop, wire, cells and the frozen figures), since make rebuilt each layout with the SHA-256 of the record run.
+
+Each design's own checks passed after its sign-off: four-state reset, scan shift through all 16 chains with the
+108 spare flops named off them, the floorplan check with every spare on its listed site and its bad inputs
+(a spare flop stitched into a chain, a spare moved one site), insertion delay, SLVT share and outline, and the
+final netlist proved equal to the RTL that the layout carries.
+
+From the same clone, ``make handoff DESIGN=eco2 HANDOFF_RUN=release14`` and ``make handoff DESIGN=fast_eco2
+HANDOFF_RUN=release14`` wrote ``build/handoff_eco2`` and ``build/handoff_fast_eco2`` (origin: commit
+``e401d0cdd1fb``, work tree clean), each with ``spares.csv`` and ``spares_used.csv`` among the views. Each passed
+``make handoff-check`` (18 checks, the new one that every listed spare is in the netlist as listed) and ``make
+handoff-check-bad`` (16 spoiled inputs caught, the new one a spare renamed in the list). The port margins on the
+SS views are those of releases 1.2 and 1.3: 72.4 ps on the bitmap inputs and 24.0 ps on ``out_ready`` for
+release 1.2, 68.5 ps and 58.1 ps for the grade.
+
+CI (``.ci/run`` from a fresh clone with an empty home folder), which now builds every layout through routing with
+the early run and the floorplan check on each, passed at ``e401d0c`` in 40 minutes 34 seconds beside the release
+run, and again at ``eda36bc`` (later commits change documents only) in 31 minutes 6 seconds beside probe draws of
+mutants, a minute over the 30-minute aim. Three earlier CI runs stopped: at ``ee9644f`` with no rule naming the
+chain file of the ECO 2 layout that the hand-off folder copies, at ``3d294f9`` with no rule for the grade's routed
+database that the spared grade starts from, and at ``2a989be`` in the hand-off check, which did not know the
+spare lists as views.
+
+Whole sign-off runs for release 1.4: nine, at most two of each new configuration before the release as
+planned (``spare_s1``; ``fast_spare_e1``, which stopped in 2 s with every check in error, and ``fast_spare_s1``;
+``eco2_s1``; ``fast_eco2_s1``), then the four of ``release14``; 29 since the first.
+
 Release 1.3
 ===========
 

@@ -60,3 +60,7 @@ eco2_logic1,32,release 1.2 with ECO 2: partial sign-off (size structure equiv fr
 eco2_logic2,32,release 1.2 with ECO 2: partial sign-off (frozen) with V7 M8 V8 M9 frozen,38104,43123,,179.712x110.700,,,,,,,eco2.rst,
 eco2_s1,32,release 1.2 with spares and ECO 2: whole sign-off writing its record,38104,43123,6341.4,179.712x110.700,0.658,22.5,0.0,8.6,,0,eco2.rst,24
 fast_eco2_s1,32,1.5 GHz grade with spares and ECO 2: whole sign-off writing its record,38104,42589,6360.7,179.712x110.700,0.659,20.1,0.0,7.6,,0,eco2.rst,25
+release14_spare,32,release sign-off of release 1.2 with spares in release 1.4 from a fresh clone of e401d0c (make signoff RELEASE=1),38047,43123,6341.4,179.712x110.700,0.658,22.5,0.0,8.6,,0,release.rst,26
+release14_fast_spare,32,release sign-off of the grade with spares in the same run,38003,42589,6360.7,179.712x110.700,0.659,20.1,0.0,8.2,,0,release.rst,27
+release14_eco2,32,release sign-off of release 1.2 with spares and ECO 2 in the same run,38104,43123,6341.4,179.712x110.700,0.658,22.5,0.0,8.6,,0,release.rst,28
+release14_fast_eco2,32,release sign-off of the grade with spares and ECO 2 in the same run,38104,42589,6360.7,179.712x110.700,0.659,20.1,0.0,7.6,,0,release.rst,29
