@@ -104,8 +104,15 @@ Each check was seen failing on a copy of the RTL with the change wrong. Runs tha
 
 The whole sign-off runs also passed every run on the resynthesized RTL and the ECO 2 netlists in gate
 simulation. Coverage of the patched RTL is 100% of its lines and branches. The sign-off's default draw caught 29
-of 30 mutants; draws with other seeds, run as a probe, put mutants on the changed line (``head_sof`` stuck at 0,
-``frame_word && head_sof`` stuck at 1, the saturation test stuck at 1), and each was caught.
+of 30 mutants. Probe draws with seeds 1 to 40 put nine mutants on the count (``head_sof`` stuck at 0,
+``frame_word && head_sof`` stuck at 1, the whole condition stuck at 1, the saturation test stuck at 1 and at 0,
+and four on the increment), and each was caught. None landed on ``discard`` or ``head_eof`` inside the new term,
+so those faults rest on the wrong copies of the RTL above, not on the mutant check. Seed 21 fails the bar (25 of
+30): its seven survivors lie in code that ECO 2 does not touch, and the same seed on release 1.2's RTL and bench
+leaves the same seven; the draws ran on a loaded machine, which can turn slow equivalence proofs into survivors.
+The model's tests of the cases after BIST and after the background rows are at the stream level only, since the
+model has no cycles or BIST, and the locked ``tests/cases/README.rst`` no longer says exactly what the case files
+hold: they keep release 1.2's count, which the patched generator selects for them.
 
 Masks
 -----
