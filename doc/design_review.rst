@@ -501,3 +501,97 @@ slacks are estimates). The plan was then fixed as the rows say.
      - The interface states ECO 2's rule with its cases (after reset, after the background rows, after BIST,
        both markers, a result-3 interruption, saturation), and the patched bench checks each
      - Patched bench, all twelve runs, on RTL and in gate simulation
+
+Review of the compact derivative
+--------------------------------
+
+Before any script of the compact design was written, its plan (``doc/plan.rst``, Compact derivative) and the
+specification were reviewed by working the outline, the macro field, the pins, the bumps, the spare grid and the
+clock of the spare flops through it with the kit's LEF, Liberty and track pitches. The plan was then fixed as
+the rows say.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 22 8 26 22 18
+
+   * - #
+     - finding
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - 1
+     - The band between the distance macro rows loses 13.6% of its area, so the lanes do not keep their room
+     - high
+     - The band is the core's height less two macros: 43.5 um becomes 37.56 um and 1,930 um2 of free area about
+       1,660 um2, where release 1.2's cells would stand at 67%. Its west mouth keeps 1,368 of 1,585 M4 and M6
+       tracks, and M3 demand there rises by 1.16 (95th percentile 0.88 to 1.02). The bands above and below the
+       line macro stack go from 12.0 to 9.0 um
+     - The plan states the band's loss and counts band and framer strip together as the bias lanes' field
+       (58.7%). Both are judged on the first trial's density and congestion map, with a wider distance macro
+       pitch as the lever held in reserve
+     - Density and congestion map of the compact trials at placement and global route (``runs/compact.rst``)
+   * - 2
+     - Tiled at the signed-off bump phase, eight engines take the same chip area as before
+     - high
+     - Two engines in one orientation must stand a multiple of 50 um apart with an even sum of steps, so side by
+       side both dies need 200 um, and the smallest slot is 200 x 150 um for both
+     - The plan states the tiling: the straps take a pad at any phase, so stacked engines can stand about 110
+       um apart (116 um before); side by side, a phase with three bump columns over the die is not signed off,
+       and its estimated drop is over the goal. The integration notes give the phase and the pitch
+     - Integration notes, bump map of the hand-off
+   * - 3
+     - Four spare grid points would move outside the core, and the compact plan measured no reach
+     - medium
+     - The points 2.38 um inside the bottom and top edges at x = 105.1 and 145.1 um lie on distance macros 0, 3,
+       2 and 7, whose nearest side is the core's edge. A cell at (112.6, 12.0) um in a distance macro channel is
+       22.1 um from the nearest point
+     - A point moves only to a side of the macro whose outside lies in the core. The spare report measures every
+       cell's distance to each kind of spare after routing and fails on a unit without a group within the reach
+     - Spare report of the compact layout, which fails on a unit without a group within the reach
+   * - 4
+     - The scan stitcher would take the clocked spare flops into the chains, and their power was understated
+     - medium
+     - The spares exist before stitching, as the design's own scan flop with a live clock; stitched with SE on
+       the tie cell, each would capture 0 in shift and break its chain. Clock pin 0.477 fF, 0.60 fJ a cycle:
+       0.81 uW a flop, and with its leaf wire about 0.3 mW for 108, not 0.1 mW
+     - Stitching leaves out cells named ``spare_*``; the spares are don't-touch; the scan check and the
+       floorplan check hold every chain and keep the spare flops off them; the plan gives 0.3 mW
+     - Scan shift check and floorplan check on the compact layout, and their bad inputs with a spare flop
+       stitched in
+   * - 5
+     - The outer pads do not keep 16 feed points on both nets
+     - medium
+     - Only 22.6 um of an outer pad lies over strapped core, and four straps of one net span 20.67 um; the
+       two nets' straps are 3 um apart, so both cannot fit. A net then has 60 feed points, not 64
+     - The plan states 60 a net, and the record counts the grid stage's points by bump
+     - Feed points of the grid stage, counted by bump in ``runs/compact.rst``; sign-off ir
+   * - 6
+     - The drop estimate's upper end is not an upper bound
+     - low
+     - The 11% mesh factor was applied to the whole drop; the rest scales with local density, up 16% in the
+       bias band, and the mesh is 11.6% smaller, not 10%. Worst node in the band: 1.64% VDD, 1.72% VSS
+     - The estimate is 1.6 to 1.75%; sign-off's analysis gives the figure
+     - Sign-off ir of the compact layout
+   * - 7
+     - A larger drop takes part of the chip's share, and the plan did not say so
+     - medium
+     - 3% at 1.25 times is 18.9 mV. At 1.72% the compact block leaves the chip 5.4 mV where release 1.2 left
+       6.93 mV on VSS; a chip path sized to 6.93 mV would reach 3.21%
+     - The integration notes give the compact design's own share for the chip
+     - Integration notes
+   * - 8
+     - Pins scaled with the edge can land in a macro's shadow
+     - low
+     - A test pin at die x 155.1 to 158.5 um, just east of the bottom distance row, scales to 147.1 to 150.3 um,
+       under distance macro 3
+     - Pins follow the edge piecewise, between the corners and the ends of the distance rows that touch the top
+       and bottom edges, and the pin script fails on a pin in a macro's shadow
+     - Pin script of the compact layout
+   * - 9
+     - Some figures did not add up
+     - low
+     - The 20.736 um pitch leaves 4.016 um channels (111, 83 and 62 tracks), not 4.05 um; 54 groups take 93.7
+       um2, not 91.3 (and release 1.4's spare table said 91 um2)
+     - Figures corrected, release 1.4's table too
+     - None needed

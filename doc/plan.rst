@@ -709,7 +709,7 @@ room for a group within the search.
    * - share of the grade's 41,887 placed cells
      - 1.68%
    * - spare area
-     - 91 um2, 0.46% of the core
+     - 94 um2, 0.47% of the core
 
 A pitch of 24 um (40 groups, 520 cells, 1.2%) leaves cells 24.6 um from a grid point. Each unit has groups
 within the reach: the front end and
@@ -727,7 +727,7 @@ point: a run of adjacent fill cells in one row that can hold the cell, with the 
 row's orientation as close to the point as the run allows. Only the fill cells under a spare are removed, and
 the rest of their span is filled again, so every other cell, fill included, stays where it is. A cell may not go where a first-metal wire or first via of a signal route lies
 over the fill. A group whose cells cannot all land within 6 um of some point near its own fails the script. The tie nets are routed by the incremental router,
-and no other net is touched. Removing fill takes at most 91 um2 of decap and filler from the core.
+and no other net is touched. Removing fill takes at most 94 um2 of decap and filler from the core.
 
 Each spared layout has its own sign-off configuration with the release limits (``signoff/ebe_spare.toml`` and
 ``signoff/ebe_fast_spare.toml``). Its frozen table compares it with the released DEF and keeps ports, pins, pin
@@ -795,3 +795,306 @@ Each ECO 2 layout has its own sign-off configuration (``signoff/ebe_eco2.toml`` 
 ports, pins, pin order, outline, clock tree and the layers that the change leaves as they were, with no cell
 added, removed, resized or moved. The record lists the spares used with their distance from the logic they
 joined.
+
+Compact derivative
+------------------
+
+The compact design is a derivative of release 1.4's 1.35 GHz design for a chip that pays for every square micron
+of its eight engines. It has the same function and clock as that design (release 1.2's RTL with ECO 1 and ECO 2),
+the same ports, pin sides and pin order, and a die at least a tenth smaller: at most 19,050 um2, 1.6 to 1 with
+the long side horizontal. It is a new implementation from the patched RTL, built by the same flow with the
+outline, the macro field, the pins and the bump map taken from settings of its own (``flow/grade_compact.mk``),
+in ``build/compact``. Every other target is release 1.4's: the limits of ``signoff/ebe.limits.toml`` in both
+modes at every corner at 740.7 ps, insertion delay at most 380 ps, SLVT at most 32%, a static drop of at most
+1.92% per rail at the peak workload, and the bench's throughput and latency.
+
+Area that the cells need
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The cells of release 1.2's routed layout (DEF ``c705e0411a7c...``, as released), by kind, from
+``scripts/region_use.py`` (``make region-use``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cells
+     - area (um2)
+   * - synthesized, flops at their scan size
+     - 37,856
+     - 5,777.2
+   * - timing and slew repair buffers
+     - 3,760
+     - 320.0
+   * - taps
+     - 5,545
+     - 161.7
+   * - clock tree
+     - 469
+     - 123.6
+   * - hold cells
+     - 304
+     - 24.3
+   * - scan stitching
+     - 32
+     - 2.6
+   * - spares (54 groups)
+     - 702
+     - 93.7
+   * - total
+     - 48,668
+     - 6,503.1
+
+ECO 2 adds 57 synthesized cells and 2.5 um2, which is within the spread of one synthesis to the next. The macros
+take 6,581 um2 whatever the outline.
+
+Placed density
+~~~~~~~~~~~~~~
+
+Release 1.2's core is 19,894 um2, of which 13,313 um2 are free of macros, so its cells, taps included, take 48.1% of the
+free area (it has no spares). That average hides an uneven layout. By region, with the share of each layer's tracks that the global
+routes use (mean and 95th percentile over the region's gcells, from release 1.1's route guides, the routes that
+ECO 1 started from):
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - free (um2)
+     - density
+     - M2
+     - M3
+     - M4
+     - M5
+     - M6
+     - M7
+   * - front strip, left of the line macros
+     - 1,698
+     - 15.4%
+     - 0.07/0.47
+     - 0.09/0.56
+     - 0.06/0.42
+     - 0.03/0.25
+     - 0.05/0.33
+     - 0.02/0.11
+   * - line macro field with its channels
+     - 2,108
+     - 53.3%
+     - 0.10/0.53
+     - 0.14/0.69
+     - 0.12/0.58
+     - 0.11/0.50
+     - 0.30/0.62
+     - 0.14/0.56
+   * - window spine and distance lanes
+     - 3,702
+     - 61.2%
+     - 0.40/0.80
+     - 0.57/1.00
+     - 0.37/0.67
+     - 0.29/0.67
+     - 0.30/0.62
+     - 0.31/0.67
+   * - bias lane band between the distance macro rows
+     - 1,930
+     - 57.7%
+     - 0.40/0.80
+     - 0.44/0.88
+     - 0.41/0.67
+     - 0.14/0.42
+     - 0.37/0.67
+     - 0.13/0.33
+   * - distance macro rows
+     - 909
+     - 46.9%
+     - 0.07/0.45
+     - 0.10/0.59
+     - 0.09/0.46
+     - 0.08/0.46
+     - 0.47/0.78
+     - 0.10/0.39
+   * - framer strip, right of the distance macros
+     - 2,966
+     - 41.1%
+     - 0.25/0.73
+     - 0.31/0.81
+     - 0.21/0.58
+     - 0.11/0.42
+     - 0.12/0.44
+     - 0.11/0.44
+
+Every gcell at or over its tracks on its worst layer (911 of 64,722, mostly M3 and counting the via stacks at the
+pins) lies in the lanes between x = 84 and 110 um: bias lanes 56% and distance lanes 26% of their cells. Where the
+window bus meets the macro field, over the line macro columns, M6 is used at 0.14 to 0.43 on average (0.56 to 1.0
+at the worst gcell), and no gcell over a line macro exceeds its tracks. The units' own density, over the box that
+holds the middle 80% of each unit's cells, is 56 to 63%, and the framer's 67%.
+
+So the density that the lanes carry today is the bound, and the free room lies in the front strip, the framer
+strip and the line macro field. A placed density of 58% over the free area, the bias lane band's own figure, gives
+``6,503 / 0.58 + 6,581 = 17,793 um2`` of core. That core, rounded to rows and sites at 1.6 to 1, is 170.208 x
+104.760 um (17,831 um2, 388 rows), and the die, with the 2.16 um pin margin, 174.528 x 109.080 um (19,037.5
+um2), 89.9% of release 1.4's 21,167 um2. The core taken by cells and macros after routing is then about 73%
+(65.8% in release 1.4), and the synthesized cells with scan flops and the macros take 69.5% of it, the
+compact design's starting utilization (62% in release 1.2).
+
+Macro field
+~~~~~~~~~~~
+
+The macros stand as in release 1.2, pin edges facing east, and only the gaps between them change. The core is
+104.760 um tall, under the 131 um that two columns of six would need, so the twelve line macros stand in three
+columns of four (86.69 um) in the systolic row order: macro 0 at the top of the western column, down to macro 3,
+up the middle column from macro 4 and down the eastern one to macro 11. Each macro's word is written into the
+next one slot later, so neighbours in that order stand one above the other or side by side across a channel. The
+stack is centred on the core, with 9.0 um of rows above and below it (12.0 um before).
+
+The channels between the line macro columns stay 4.016 um wide (a pitch of 20.736 um). Each channel carries 64
+systolic write bits and about 30 address, enable and BIST wires upward, about 100 wires against 111 M3, 83 M5 and
+62 M7 tracks (39% of the 256), and it holds the 64 capture registers of each macro beside it (about 28% of its
+rows). The crossing over the eastern column is unchanged, since the column is as tall as before: 664 wires over
+about 1,260 free M6 tracks (53%). The eight distance macros stand in two rows of four at the bottom and top edges
+of the core, with 4.17 um channels (a pitch of 12.528 um) as before. Their buses leave north and south on M5 and
+M7. The band between the two rows is the core's height less two macros, so the 5.9 um that the core loses in
+height come out of it: it shrinks from 43.5 to 37.6 um, and its free area from 1,930 to 1,660 um2 (13.6%).
+Release 1.2's cells there would stand at 67%, and the band's west mouth, where the distance lanes hand over to
+the bias lanes, keeps 1,368 of its 1,585 M4 and M6 tracks. The bias lanes already spread east of the band into
+the framer strip (the middle 80% of their cells span x = 102 to 166 um), so band and framer strip together are
+their field: 4,896 um2 free at 47.7% in release 1.2, 3,974 um2 at 58.7% here. The bands above and below the line
+macro stack shrink likewise, from 12.0 to 9.0 um. These are the places to judge on the first trial's placement
+density and congestion map. The lever held in reserve is a wider distance macro pitch, which widens the band at
+the framer strip's cost.
+
+The width is cut where the layout has room. From the left:
+
+.. list-table::
+   :header-rows: 1
+
+   * - strip
+     - release 1.2 (um)
+     - compact (um)
+     - density of release 1.2's cells there
+   * - front strip, to the first line macro
+     - 15.34
+     - 8.64
+     - 15% then 29%
+   * - line macro field, three columns and two channels
+     - 58.19
+     - 58.19
+     - 53% then 64%
+   * - spine and distance lanes, to the first distance macro
+     - 33.45
+     - 35.34
+     - 61% then 61%
+   * - distance macro rows and the band between them
+     - 45.94
+     - 45.94
+     - 54% then 60%
+   * - framer strip
+     - 26.79
+     - 22.09
+     - 41% then 53%
+   * - core
+     - 179.71
+     - 170.21
+     -
+
+The spine band gains 1.9 um so that it keeps the area of release 1.2's (3,702 um2), since its M3 is the fullest
+layer of the layout. The densities of the right-hand column assume that each region keeps release 1.2's cells,
+which the placer need not do. The line macro field's 64% is an average over the channels, which hold the
+capture registers, and the bands above and below the stack, which would stand at about 84% with release 1.2's
+cells. Rows beside macros that are too short for taps are blocked as before.
+
+Pins
+~~~~
+
+Every pin keeps its edge, its layer and its order along the edge. Release 1.4's pins are release 1.1's, since
+no ECO moved a pin, and they are moved onto the new outline: a pin's place along its edge follows the edge's
+length piecewise, between the corners and, on the top and bottom edges, the ends of the distance macro rows,
+which touch those edges, so that a pin clear of the macros' shadow stays clear. Pins packed at the minimum pitch
+of 0.096 um stay packed. The pin script fails if a pin lands within a macro's shadow on its edge. The left edge keeps its 69 input and configuration pins
+on M4 at 0.096 um, the right edge its 135 output pins on M4 at 0.096 um, the top edge ``clk`` and ``rst_n`` on M5
+about 3 um east of the centre, and the bottom edge the 39 scan and test pins on M5 in the chains' stretches. Each
+pin lands on a track of its layer.
+
+Bumps and static drop
+~~~~~~~~~~~~~~~~~~~~~
+
+The chip's bumps stand on a 50 um grid, VDD and VSS alternating. The M8 and M9 straps are pairs of VDD and VSS
+every 6.25 um, a quarter of the 25 um pad, so a pad covers three or four straps of each net wherever it lands, and
+the block can take the bumps at any phase of the grid. Its drop is signed off at one phase, on which its straps
+are centred. On release 1.2's outline four columns and two rows of bumps lie over the block,
+four of each net. Across the compact die, 174.528 um, four bump columns fit only if the outer pads reach 0.236 um
+past the outline. That part of a pad lies over the die's 2.16 um pin margin, where no strap runs, so it loses no
+feed point. With the bump centres kept at least 12.5 um inside the outline there would be three columns, three
+bumps of each net, each carrying a third more current. The compact design takes the four columns, at x = 12.264,
+62.264, 112.264 and 162.264 um and y = 29.54 and 79.54 um, centred on the outline. Inner pads hold 16 feed
+points each as in release 1.2. An outer pad lies over 22.6 um of strapped core, and four straps of one net span
+20.67 um, so at most one net gets four straps there: with a pair centred on each bump line, the VSS pad of the
+west column and the VDD pad of the east column keep three straps (12 points), and each net has 60 feed points
+against release 1.2's 64. The grid stage writes the feed points, and the record counts them by bump.
+
+Each rail's drop, scaled from release 1.1's grid figures (1.45% on VDD and 1.52% on VSS at the peak, two thirds of
+it in the M8 and M9 mesh): the current is the same (65.3 mW, with the spare flops adding about 0.3 mW), the feed
+points are 60 of 64, and no node is farther from its nearest bumps of its own net than before (91.8 um at most,
+against 99.5 um), while the same current flows through a mesh 11.6% smaller. The mesh's part rises by up to that
+factor, and the rest, in the M7 to M1 straps, rails and vias, with the local density, which rises by up to 16%
+in the bias band. The estimate is 1.6 to 1.75% per rail at the peak (2.0 to 2.2% at 1.25 times), under the
+1.92% goal, and sign-off's analysis with the feed points counted gives the figure. With three columns it would
+be about 1.93% and 2.03%, over the goal.
+
+A compact block that drops more than release 1.2 leaves the chip less of the 3% at 1.25 times: at 1.75% it
+leaves 5.4 mV where release 1.2 left 6.9 mV on VSS. The chip's path must be sized to the compact design's own
+figure, which the integration notes give.
+
+The saving that the chip sees depends on how it tiles the engines. At the signed-off phase, two engines in the
+same orientation stand 200 um apart side by side, as with release 1.2's die, because a bump column must again
+fall 12.264 um inside the edge. Stacked, any phase gives two or three rows over a 109.08 um die, so the engines
+can stand about 110 um apart where release 1.2 needs about 116. A chip that tiles the engines closer side by
+side puts three columns over some of them, at a drop that sign-off did not measure and that the estimate above
+puts over the goal. The M8 and M9
+straps keep their width and pitch (1.92 um at 6.25 um a pair), and the channel-end M5 pairs of the grid stage are
+found by query as before.
+
+Clock tree
+~~~~~~~~~~
+
+``clk`` enters at the top, 3 um east of the centre as in release 1.2. The farthest sink lies about 195 um away in Manhattan
+distance (206 um in release 1.2), so the tree is shorter, and release 1.2's insertion of 276.7 to 315.7 ps at the
+registers and the macro branch's 45 ps lead at FF are expected to hold, against the 380 ps limit.
+
+Spares
+~~~~~~
+
+The spares are placed by the flow, before global placement, as fixed cells, so that the placer works around
+them. The group and the reach are those of release 1.4: 13 cells a group, a 20 um grid, a reach of 20.8 um at
+666.6 ps. Over the 170.208 x 104.760 um core the grid has 9 columns by 6 rows, 54 groups and 702 cells, 1.65% of
+about 42,500 placed cells, centred on the core (first column 5.104 um and first row 2.380 um inside its lower
+left corner). A grid point on a macro or within 1 um of one moves to the nearest side of that macro whose outside
+lies in the core, 1.5 um outside it. The first and last rows of the grid (2.38 um inside the core's bottom and top
+edges) fall on the distance macros at four points, which therefore move to a west or east side. Each group's
+cells go, widest first, into the free sites of the rows nearest to the point, clear of taps and row blockages.
+With no cell placed yet, every group fits within about 4 um of its point. The stage writes the list of the
+spares, and the floorplan check fails on a spare that is not on its listed site. The spares are marked
+don't-touch, so that no repair or clean-up step resizes, moves or removes them. After routing, the spare report
+measures for every placed cell the distance to the nearest spare of each kind, as in release 1.4, and fails if a
+unit has no group within the reach. Some cells in the channels between the distance macros are about 22 um from
+the nearest grid points, beyond the reach before the groups' own spread, as in release 1.4.
+
+The spare flops join the clock tree. Their clock pins are connected to the register tree's root net before the
+tree is built, so that the tree builder balances them with every other register, and their ``D``, ``SI`` and
+``SE`` are tied low. A later metal-only fix can then take a spare flop with no new sink on the tree, no exception
+in its frozen table and no new timing of a clock leaf, which is why no fix could use one in release 1.4 (row 7
+of the review of the spare cells and ECO 2). The cost is 108 more sinks beside the 7,013 registers (1.5%) and about 0.3 mW:
+0.81 uW a flop at its clock pin (0.60 fJ a cycle at TT) and about as much in the leaf wire to it, since many
+grid points lie far from other registers. The spare flops stay off the scan chains, whose stitching step leaves
+out every cell named ``spare_*``, hold 0 after the first clock edge, and drive nothing. A fix that needs a register behind a lane group's clock gate builds its enable from the spare gates.
+
+Sign-off of the compact design
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff/ebe_compact.toml`` takes the locked limits and adds goals of ``die_area_um2`` at most 19,050 and
+``ir_drop_pct`` at most 1.92. Its frozen table compares the layout with release 1.4's ECO 2 layout and keeps only
+``ports`` and ``pin_order`` (edge and order), so that a change of the pin order fails. The project's own checks
+run on the compact layout as on the others: scan shift through every chain, the four-state reset, the floorplan
+check (outline, keep-outs, pin sides, macro orientation, chains, routing layers and the spares on their sites),
+insertion and the arrival at the port registers, the SLVT share and equivalence of the final netlist with the
+RTL.

@@ -28,3 +28,10 @@ flow-congestion-picture:
 		$(addprefix --lef ,$(PICTURE_LEFS)) --reserve-from flow/global_route.tcl \
 		--router-log $(FLOW_BUILD)/11_global_route.log --router-report $(FLOW_BUILD)/reports/congestion.rpt \
 		--png $(CONGESTION_PICTURE_PNG)
+
+# Cell density and global-route use by region and by unit of release 1.2's layout, on release 1.1's route guides
+.PHONY: region-use
+region-use: build/eco1/13_final.odb build/flow/11_global_route.odb
+	$(PYTHON) scripts/region_use.py --def build/eco1/13_final.def --plan build/flow/plan.json \
+		--route-def build/flow/11_global_route.def --guide build/flow/reports/11_global_route.guide \
+		$(addprefix --lef ,$(PICTURE_LEFS)) --json build/region_use.json
