@@ -250,6 +250,89 @@ def place_group(layout, name, x, y):
     return placed
 
 
+def place_groups(layout, blocks, core, points):
+    """Cells of each group into the fill nearest its point"""
+    # A point can land in a channel beside a macro too full to hold a group (the channels between the line
+    # macro columns hold the capture registers), and then moves on to the nearest place outside the macros,
+    # in steps of one micron, where the fill holds the group within the bound.
+    units = layout.units
+    widest = max(layout.cell_width[master] for _, master, _, _ in GROUP)
+    spares = []
+    for name, column, row, x, y, moved, _ in points:
+        steps = range(-SHIFT_LIMIT, SHIFT_LIMIT + 1)
+        nearby = [(x + dx * units, y + dy * units) for dx in steps for dy in steps
+                  if 0 < abs(dx) + abs(dy) <= SHIFT_LIMIT]
+        options = [(x, y)] + sorted(nearby, key=lambda point: (abs(point[0] - x) + abs(point[1] - y), point))
+        for option in options:
+            if not core[0] < option[0] < core[2] or not core[1] < option[1] < core[3]:
+                continue
+            if any(box[0] <= option[0] <= box[2] and box[1] <= option[1] <= box[3] for _, _, box in blocks):
+                continue
+            if room_near(layout, option[0], option[1], GROUP_BOUND * units, widest) < 2:
+                continue
+            saved = {row_y: [list(run) for run in runs] for row_y, runs in layout.runs.items()
+                     if abs(row_y - option[1]) < (SEARCH_ROWS + 2) * layout.row_height}
+            group = place_group(layout, name, *option)
+            farthest = max(cell["distance"] for cell in group)
+            if farthest <= GROUP_BOUND:
+                break
+            layout.runs.update(saved)
+        else:
+            sys.exit(f"spare: FAIL group {name} at {x / units:.3f} {y / units:.3f} um fits within {GROUP_BOUND} um "
+                     f"nowhere within {SHIFT_LIMIT} um")
+        if option != (x, y):
+            print(f"spare: group {name} moved on from {x / units:.3f} {y / units:.3f} to {option[0] / units:.3f} "
+                  f"{option[1] / units:.3f} um, where the fill holds it", flush=True)
+        for cell in group:
+            cell["group"] = name
+            cell["point"] = option
+        spares += group
+    return spares
+
+
+def report_reach(design, spares, layout, placed_cells):
+    """How far each unit's cells are from the nearest spare of each kind"""
+    # A unit without a group within the reach fails. Cells farther than the reach from a spare of some kind
+    # are counted, since a fix there spends more than its budget on wire.
+    units = layout.units
+    labels, _, _ = assign_units(design)
+    by_kind = defaultdict(list)
+    for cell in spares:
+        if cell["kind"] != "tie":
+            by_kind[cell["kind"]].append((cell["x"] + cell["width"] / 2, cell["y"] + layout.row_height / 2))
+    points_at = [cell["point"] for cell in spares if cell["kind"] == "tie"]
+    units_seen = defaultdict(lambda: {"cells": 0, "beyond": 0, "worst": (0.0, None, None), "group": math.inf})
+    measured = {name for name, _, _ in placed_cells}
+    for (name, master, box), label in zip(design.cells, labels):
+        if name not in measured:
+            continue
+        cx = (box[0] + box[2]) / 2
+        cy = (box[1] + box[3]) / 2
+        unit = units_seen[label[0].replace("_lane", " lanes").replace("_", " ")]
+        unit["cells"] += 1
+        unit["group"] = min(unit["group"], min(abs(cx - px) + abs(cy - py) for px, py in points_at) / units)
+        farthest = (0.0, None)
+        for kind, where in by_kind.items():
+            distance = min(abs(cx - px) + abs(cy - py) for px, py in where) / units
+            farthest = max(farthest, (distance, kind))
+        unit["beyond"] += farthest[0] > REACH
+        if farthest[0] > unit["worst"][0]:
+            unit["worst"] = (farthest[0], farthest[1], name)
+    failed = []
+    for name, unit in sorted(units_seen.items()):
+        distance, kind, cell = unit["worst"]
+        print(f"spare: {name}: {unit['cells']} cells, nearest group {unit['group']:.1f} um; "
+              f"{unit['cells'] - unit['beyond']} have every kind of spare within {REACH} um, {unit['beyond']} do not; "
+              f"farthest {cell} is {distance:.1f} um from the nearest {kind}", flush=True)
+        if unit["group"] > REACH:
+            failed.append(name)
+    beyond = sum(unit["beyond"] for unit in units_seen.values())
+    print(f"spare: {beyond} of {len(placed_cells)} placed cells lie farther than {REACH} um from a spare of some kind",
+          flush=True)
+    if failed:
+        sys.exit(f"spare: FAIL {', '.join(failed)} have no group within the reach of {REACH} um")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--pnr", required=True, help="command that runs a script of the router's Tcl")
@@ -287,79 +370,12 @@ def main():
           "of the placed cells", flush=True)
 
     # Cells of each group into the fill nearest its point
-    # A point can land in a channel beside a macro too full to hold a group (the channels between the line
-    # macro columns hold the capture registers), and then moves on to the nearest place outside the macros,
-    # in steps of one micron, where the fill holds the group within the bound.
-    widest = max(layout.cell_width[master] for _, master, _, _ in GROUP)
-    spares = []
-    for name, column, row, x, y, moved, _ in points:
-        steps = range(-SHIFT_LIMIT, SHIFT_LIMIT + 1)
-        nearby = [(x + dx * units, y + dy * units) for dx in steps for dy in steps
-                  if 0 < abs(dx) + abs(dy) <= SHIFT_LIMIT]
-        options = [(x, y)] + sorted(nearby, key=lambda point: (abs(point[0] - x) + abs(point[1] - y), point))
-        for option in options:
-            if not core[0] < option[0] < core[2] or not core[1] < option[1] < core[3]:
-                continue
-            if any(box[0] <= option[0] <= box[2] and box[1] <= option[1] <= box[3] for _, _, box in design.blocks):
-                continue
-            if room_near(layout, option[0], option[1], GROUP_BOUND * units, widest) < 2:
-                continue
-            saved = {row_y: [list(run) for run in runs] for row_y, runs in layout.runs.items()
-                     if abs(row_y - option[1]) < (SEARCH_ROWS + 2) * layout.row_height}
-            group = place_group(layout, name, *option)
-            farthest = max(cell["distance"] for cell in group)
-            if farthest <= GROUP_BOUND:
-                break
-            layout.runs.update(saved)
-        else:
-            sys.exit(f"spare: FAIL group {name} at {x / units:.3f} {y / units:.3f} um fits within {GROUP_BOUND} um "
-                     f"nowhere within {SHIFT_LIMIT} um")
-        if option != (x, y):
-            print(f"spare: group {name} moved on from {x / units:.3f} {y / units:.3f} to {option[0] / units:.3f} "
-                  f"{option[1] / units:.3f} um, where the fill holds it", flush=True)
-        for cell in group:
-            cell["group"] = name
-            cell["point"] = option
-        spares += group
+    spares = place_groups(layout, design.blocks, core, points)
     print(f"spare: {len(spares)} spares placed, each within {max(c['distance'] for c in spares):.2f} um "
           f"of its group's point; {len({f for c in spares for f in c['fills']})} fill cells to be replaced", flush=True)
 
-    # Reach: how far each unit's cells are from the nearest spare of each kind
-    # A unit without a group within the reach fails. Cells farther than the reach from a spare of some kind
-    # are counted, since a fix there spends more than its budget on wire.
-    labels, _, _ = assign_units(design)
-    by_kind = defaultdict(list)
-    for cell in spares:
-        if cell["kind"] != "tie":
-            by_kind[cell["kind"]].append((cell["x"] + cell["width"] / 2, cell["y"] + layout.row_height / 2))
-    points_at = [cell["point"] for cell in spares if cell["kind"] == "tie"]
-    units_seen = defaultdict(lambda: {"cells": 0, "beyond": 0, "worst": (0.0, None, None), "group": math.inf})
-    for (name, master, box), label in zip(placed_cells, labels):
-        cx = (box[0] + box[2]) / 2
-        cy = (box[1] + box[3]) / 2
-        unit = units_seen[label[0].replace("_lane", " lanes").replace("_", " ")]
-        unit["cells"] += 1
-        unit["group"] = min(unit["group"], min(abs(cx - px) + abs(cy - py) for px, py in points_at) / units)
-        farthest = (0.0, None)
-        for kind, where in by_kind.items():
-            distance = min(abs(cx - px) + abs(cy - py) for px, py in where) / units
-            farthest = max(farthest, (distance, kind))
-        unit["beyond"] += farthest[0] > REACH
-        if farthest[0] > unit["worst"][0]:
-            unit["worst"] = (farthest[0], farthest[1], name)
-    failed = []
-    for name, unit in sorted(units_seen.items()):
-        distance, kind, cell = unit["worst"]
-        print(f"spare: {name}: {unit['cells']} cells, nearest group {unit['group']:.1f} um; "
-              f"{unit['cells'] - unit['beyond']} have every kind of spare within {REACH} um, {unit['beyond']} do not; "
-              f"farthest {cell} is {distance:.1f} um from the nearest {kind}", flush=True)
-        if unit["group"] > REACH:
-            failed.append(name)
-    beyond = sum(unit["beyond"] for unit in units_seen.values())
-    print(f"spare: {beyond} of {len(placed_cells)} placed cells lie farther than {REACH} um from a spare of some kind",
-          flush=True)
-    if failed:
-        sys.exit(f"spare: FAIL {', '.join(failed)} have no group within the reach of {REACH} um")
+    # Reach of each unit's cells
+    report_reach(design, spares, layout, placed_cells)
 
     # List of the spares
     args.list.parent.mkdir(parents=True, exist_ok=True)

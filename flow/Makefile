@@ -45,7 +45,7 @@ $(STAMPS)/%.sha256: FORCE
 STAGE_INPUTS_synth := $(RTL_FILES) $(RTL_SOURCES) $(SYNTH_SCRIPT) $(FLOW_SDC)
 STAGE_SETTINGS_synth := LANES=$(LANES) SYNTH_EFFORT=$(SYNTH_EFFORT)
 STAGE_INPUTS_plan := flow/floorplan.py flow/pins.py flow/bumps.py
-STAGE_SETTINGS_plan := LANES=$(LANES) FROZEN_DIE=$(FROZEN_DIE)
+STAGE_SETTINGS_plan := LANES=$(LANES) FROZEN_DIE=$(FROZEN_DIE) PLAN_OPTIONS=$(PLAN_OPTIONS) BUMP_OPTIONS=$(BUMP_OPTIONS)
 $(foreach stage,2_floorplan:floorplan 3_pins:pins 4_taps:taps 5_grid:grid 6_scan:scan_swap \
 	7_global_place:global_place 8_stitch:scan_stitch 9_place:place 10_cts:cts 11_global_route:global_route \
 	12_route:route 13_final:final,\
@@ -64,13 +64,14 @@ $(FLOW_BUILD)/synth/ebe.v: $(STAMPS)/synth.sha256
 # Outline, macro plan, pins and bump map
 $(FLOW_BUILD)/plan.tcl: $(FLOW_BUILD)/synth/ebe.v $(STAMPS)/plan.sha256
 	$(PYTHON) flow/floorplan.py --netlist $< $(foreach lef,$(PLAN_LEFS),--lef $(lef)) \
-		--lanes $(LANES) $(if $(FROZEN_DIE),--frozen-die $(FROZEN_DIE)) --json $(FLOW_BUILD)/plan.json --tcl $@
+		--lanes $(LANES) $(if $(FROZEN_DIE),--frozen-die $(FROZEN_DIE)) $(PLAN_OPTIONS) --json $(FLOW_BUILD)/plan.json \
+		--tcl $@
 
 $(FLOW_BUILD)/pins.tcl: $(FLOW_BUILD)/plan.tcl
 	$(PYTHON) flow/pins.py --plan $(FLOW_BUILD)/plan.json --tcl $@
 
 $(FLOW_BUILD)/bumps.tcl: $(FLOW_BUILD)/plan.tcl
-	$(PYTHON) flow/bumps.py --plan $(FLOW_BUILD)/plan.json --tcl $@ --csv $(FLOW_BUILD)/bumps.csv
+	$(PYTHON) flow/bumps.py --plan $(FLOW_BUILD)/plan.json --tcl $@ --csv $(FLOW_BUILD)/bumps.csv $(BUMP_OPTIONS)
 
 # Layout stages, each from the database of the one before
 $(FLOW_BUILD)/2_floorplan.odb: $(STAMPS)/2_floorplan.sha256 $(FLOW_BUILD)/plan.tcl
@@ -80,9 +81,10 @@ PIN_PLACES := $(if $(PIN_REFERENCE_DEF),$(FLOW_BUILD)/pin_places.tcl)
 $(FLOW_BUILD)/3_pins.odb: $(STAMPS)/3_pins.sha256 $(FLOW_BUILD)/2_floorplan.odb $(FLOW_BUILD)/pins.tcl $(PIN_PLACES)
 	$(call pnr_run,flow/pins.tcl,$(FLOW_BUILD)/3_pins.log)
 
-# Pin places of a reference layout, which a speed grade takes over
-$(FLOW_BUILD)/pin_places.tcl: $(PIN_REFERENCE_DEF) flow/pin_places.py
-	$(PYTHON) flow/pin_places.py --def $(PIN_REFERENCE_DEF) --tcl $@
+# Pin places of a reference layout, which a speed grade takes over and a derivative moves onto its own outline
+$(FLOW_BUILD)/pin_places.tcl: $(PIN_REFERENCE_DEF) flow/pin_places.py $(if $(PIN_REFERENCE_PLAN),$(FLOW_BUILD)/plan.tcl)
+	$(PYTHON) flow/pin_places.py --def $(PIN_REFERENCE_DEF) --tcl $@ \
+		$(if $(PIN_REFERENCE_PLAN),--plan $(PIN_REFERENCE_PLAN) --onto $(FLOW_BUILD)/plan.json)
 
 $(FLOW_BUILD)/4_taps.odb: $(STAMPS)/4_taps.sha256 $(FLOW_BUILD)/3_pins.odb
 	$(call pnr_run,flow/taps.tcl,$(FLOW_BUILD)/4_taps.log)
@@ -90,7 +92,13 @@ $(FLOW_BUILD)/4_taps.odb: $(STAMPS)/4_taps.sha256 $(FLOW_BUILD)/3_pins.odb
 $(FLOW_BUILD)/5_grid.odb: $(STAMPS)/5_grid.sha256 $(FLOW_BUILD)/4_taps.odb $(FLOW_BUILD)/bumps.tcl
 	$(call pnr_run,flow/grid.tcl,$(FLOW_BUILD)/5_grid.log)
 
-$(FLOW_BUILD)/6_scan.odb: $(STAMPS)/6_scan.sha256 $(FLOW_BUILD)/5_grid.odb
+# Spare cells of a design whose flow places them, written from the floorplanned layout
+SPARE_PLACES := $(if $(FLOW_SPARES),$(FLOW_BUILD)/spares.tcl)
+$(FLOW_BUILD)/spares.tcl $(FLOW_BUILD)/spares.csv &: $(FLOW_BUILD)/5_grid.odb flow/spares.py eco/spare.py
+	$(PYTHON) flow/spares.py --def $(FLOW_BUILD)/5_grid.def $(addprefix --lef ,$(PLATFORM_LEF)/asap7_tech_1x_201209.lef \
+		$(PLAN_LEFS)) --blockages $(FLOW_BUILD)/plan.json --list $(FLOW_BUILD)/spares.csv --tcl $(FLOW_BUILD)/spares.tcl
+
+$(FLOW_BUILD)/6_scan.odb: $(STAMPS)/6_scan.sha256 $(FLOW_BUILD)/5_grid.odb $(SPARE_PLACES)
 	$(call pnr_run,flow/scan_swap.tcl,$(FLOW_BUILD)/6_scan.log)
 
 $(FLOW_BUILD)/7_global_place.odb: $(STAMPS)/7_global_place.sha256 $(FLOW_BUILD)/6_scan.odb
@@ -171,15 +179,16 @@ $(FLOW_BUILD)/src/design.json: $(GRADE_DESIGN) flow/grade_design.py $(GRADE_SETT
 	$(PYTHON) flow/grade_design.py --design $(GRADE_DESIGN) --clock clk --period-ns $(GRADE_PERIOD_NS) \
 		--sdc $(FLOW_SDC) --out $@
 
-# Floorplan targets on the placed layout
+# Floorplan targets on the placed layout, with the spares on their sites where the flow places them
+FLOW_CHECK_SPARE_OPTIONS = $(if $(FLOW_SPARES),--spares $(FLOW_BUILD)/spares.csv --spare-clocked)
 flow-check: $(FLOW_BUILD)/9_place.odb
 	$(PYTHON) scripts/check_floorplan.py --def $(FLOW_BUILD)/9_place.def --plan $(FLOW_BUILD)/plan.json \
-		$(if $(FROZEN_DIE),--frozen $(FROZEN_DIE))
+		$(if $(FROZEN_DIE),--frozen $(FROZEN_DIE)) $(FLOW_CHECK_SPARE_OPTIONS)
 
 # The floorplan check must fail on spoiled copies of the placed layout
 flow-check-test: $(FLOW_BUILD)/9_place.odb
 	$(PYTHON) scripts/test_check_floorplan.py --def $(FLOW_BUILD)/9_place.def --plan $(FLOW_BUILD)/plan.json \
-		$(if $(FROZEN_DIE),--frozen $(FROZEN_DIE))
+		$(if $(FROZEN_DIE),--frozen $(FROZEN_DIE)) $(FLOW_CHECK_SPARE_OPTIONS)
 
 # Router violations, wiring, supplies, placement and slack of the final stage against the open items
 flow-summary-check: $(FLOW_BUILD)/13_final.odb

@@ -18,10 +18,10 @@ STRAP_SPACING = 1.08
 STRAP_PITCH = 6.25
 
 
-def axis(low, high):
+def axis(low, high, overhang=0.0):
     """Bump centres along one side, centred on the outline"""
     length = high - low
-    count = int(math.floor((length - PAD) / BUMP_PITCH)) + 1
+    count = int(math.floor((length - PAD + 2 * overhang) / BUMP_PITCH + 1e-9)) + 1
     start = low + (length - (count - 1) * BUMP_PITCH) / 2
     return [round(start + step * BUMP_PITCH, 3) for step in range(count)]
 
@@ -38,13 +38,15 @@ def main():
     parser.add_argument("--plan", required=True)
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--csv", required=True)
+    parser.add_argument("--pad-overhang", type=float, default=0.0,
+                        help="how far in um a pad may reach past the outline, over the pin margin that holds no strap")
     args = parser.parse_args()
 
     plan = json.loads(Path(args.plan).read_text())
     x0, y0, x1, y1 = plan["die"]
     core = plan["core"]
-    columns = axis(x0, x1)
-    rows = axis(y0, y1)
+    columns = axis(x0, x1, args.pad_overhang)
+    rows = axis(y0, y1, args.pad_overhang)
 
     # Alternate VDD and VSS in a checkerboard
     bumps = []

@@ -15,6 +15,17 @@ LANES ?= 32
 FROZEN_DIE_32 := 184.032 115.020
 FROZEN_DIE ?= $(FROZEN_DIE_$(LANES))
 
+# Macro plan and bump map of a derivative on another outline, none for release 1.2
+PLAN_OPTIONS ?=
+BUMP_OPTIONS ?=
+
+# Reference layout whose pins a grade takes, and its plan where a derivative moves them onto its own outline
+PIN_REFERENCE_DEF ?=
+PIN_REFERENCE_PLAN ?=
+
+# Spare cells placed by the flow before global placement, none for release 1.2
+FLOW_SPARES ?=
+
 # Build folder and threads
 FLOW_BUILD ?= build/flow
 FLOW_THREADS ?= 8

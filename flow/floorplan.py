@@ -163,7 +163,7 @@ def grid_pitch(length):
     return round(round(length / step) * step, 3)
 
 
-def plan(netlist, lefs, lanes, frozen=None):
+def plan(netlist, lefs, lanes, frozen=None, front_strip=FRONT_STRIP, lane_gap=None, utilization=UTILIZATION):
     sizes = lef_sizes(lefs)
     counts = netlist_masters(netlist)
     logic, scan, macro_cells = cell_area(counts, sizes)
@@ -181,7 +181,7 @@ def plan(netlist, lefs, lanes, frozen=None):
         if abs(snap(width, SITE) - width) > 1e-6 or abs(snap(height, ROW) - height) > 1e-6:
             sys.exit(f"floorplan: frozen die {frozen[0]} x {frozen[1]} um is off the site and row grid")
     else:
-        core_area = (scan + MACRO_AREA) / UTILIZATION
+        core_area = (scan + MACRO_AREA) / utilization
         die_height = (margin * (ASPECT + 1) + math.sqrt((margin * (ASPECT + 1)) ** 2
                       - 4 * ASPECT * (margin ** 2 - core_area))) / (2 * ASPECT)
         height = snap(die_height - margin, ROW)
@@ -198,7 +198,7 @@ def plan(netlist, lefs, lanes, frozen=None):
     stack = per_column * line_height + (per_column - 1) * STACK_GAP
     stack_y = y0 + snap((height - stack) / 2, MACRO_GRID_Y)
     pitch = grid_pitch(line_width + CHANNEL)
-    first_x = on_pin_grid(x0 + FRONT_STRIP, line_width)
+    first_x = on_pin_grid(x0 + front_strip, line_width)
     macros = []
     for index in range(12):
         column = index // per_column
@@ -215,8 +215,13 @@ def plan(netlist, lefs, lanes, frozen=None):
     distance_width, distance_height = sizes[DISTANCE_MACRO]
     distance_pitch = grid_pitch(distance_width + CHANNEL)
     row_width = 4 * distance_pitch
-    split = spine_x + DISTANCE_SPLIT * (x0 + width - spine_x)
-    row_x = on_pin_grid(split - row_width / 2, distance_width)
+    # A derivative on a smaller outline gives the gap between the line macros and the distance macros instead
+    if lane_gap is None:
+        split = spine_x + DISTANCE_SPLIT * (x0 + width - spine_x)
+        row_x = on_pin_grid(split - row_width / 2, distance_width)
+    else:
+        line_right = max(macro["x"] + macro["width"] for macro in macros)
+        row_x = on_pin_grid(line_right + lane_gap, distance_width)
     top_y = y0 + snap(height - distance_height, MACRO_GRID_Y)
     for slot, index in enumerate((0, 1, 4, 5, 2, 3, 6, 7)):
         macros.append({"kind": "distance", "index": index, "master": DISTANCE_MACRO,
@@ -232,7 +237,7 @@ def plan(netlist, lefs, lanes, frozen=None):
         "cell_area_um2": round(logic, 1),
         "cell_area_scan_um2": round(scan, 1),
         "macro_area_um2": round(macro_cells, 1),
-        "utilization": UTILIZATION,
+        "utilization": utilization,
         "frozen": bool(frozen),
         "aspect": round((width + margin) / (height + margin), 3),
         "die": [round(v, 3) for v in die],
@@ -269,9 +274,16 @@ def main():
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--frozen-die", nargs=2, type=float, metavar=("WIDTH", "HEIGHT"),
                         help="die size in um fixed at RTL freeze, in place of the starting utilization")
+    parser.add_argument("--front-strip", type=float, default=FRONT_STRIP,
+                        help="width in um of the strip left of the line macros")
+    parser.add_argument("--lane-gap", type=float,
+                        help="gap in um from the line macros to the distance macros, in place of the split")
+    parser.add_argument("--utilization", type=float, default=UTILIZATION,
+                        help="starting utilization of the synthesized cells with scan flops and the macros")
     args = parser.parse_args()
 
-    result = plan(args.netlist, args.lef, args.lanes, args.frozen_die)
+    result = plan(args.netlist, args.lef, args.lanes, args.frozen_die, args.front_strip, args.lane_gap,
+                  args.utilization)
     Path(args.json).write_text(json.dumps(result, indent=2) + "\n")
     write_tcl(result, args.tcl)
     x0, y0, x1, y1 = result["core"]

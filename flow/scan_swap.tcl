@@ -86,5 +86,6 @@ foreach entry $kept {
 }
 close $report
 puts "scan: $swapped flops swapped, [llength $kept] kept off the chains (scan_swap.txt)"
+grade_step spares
 
 save_stage 6_scan

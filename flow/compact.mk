@@ -1,0 +1,70 @@
+# Compact derivative: the flow in build/compact with the settings of flow/grade_compact.mk
+
+COMPACT_MAKE = $(MAKE) GRADE=compact DESIGN=compact CHECK_BUILD=build/checks_compact \
+	CHECK_SPARE_OPTIONS_EXTRA=--spare-clocked
+COMPACT_START := eco2-src $(FLOW_BUILD)/3_pins.odb
+
+.PHONY: compact-place compact-route compact-layout compact-views compact-ci compact-checks compact-spare-reach
+
+# Placement, for trials of the outline, and the layout through the final stage
+compact-place: $(COMPACT_START)
+	$(COMPACT_MAKE) flow-place
+
+compact-route: $(COMPACT_START)
+	$(COMPACT_MAKE) flow-global-route
+
+compact-layout: $(COMPACT_START)
+	$(COMPACT_MAKE) flow-final
+
+# Synthesis to GDS and views
+compact-views: $(COMPACT_START)
+	$(COMPACT_MAKE) flow-views
+
+# The compact routed database, as its own make builds it
+ifeq ($(GRADE),)
+build/compact/13_final.odb: $(COMPACT_START) FORCE
+	$(COMPACT_MAKE) flow-final
+endif
+
+# Distance from every placed cell to the nearest spare of each kind, which fails on a unit without a group
+compact-spare-reach: build/compact/13_final.odb
+	$(PYTHON) flow/spares.py --reach --def build/compact/13_final.def \
+		$(addprefix --lef ,$(PLATFORM_LEF)/asap7_tech_1x_201209.lef $(PLAN_LEFS)) --list build/compact/spares.csv
+
+# Flow through the final stage with its summary check, the early sign-off run, the floorplan check and the reach
+compact-ci: $(COMPACT_START)
+	$(COMPACT_MAKE) flow-ci flow-early
+	$(MAKE) compact-spare-reach
+
+# The project's own checks on the compact layout against the RTL patched by ECO 1 and ECO 2, each with its bad
+# inputs, and the reach of the spares
+COMPACT_CHECK_LIST := check-reset check-reset-bad check-scan-spare check-scan-spare-bad check-latency \
+	check-latency-bad check-layout check-layout-bad check-equiv check-equiv-bad check-feeds check-feeds-bad \
+	check-floorplan-spare check-floorplan-spare-bad
+compact-checks: compact-views eco2-src
+	$(COMPACT_MAKE) CHECK_FROM=build/compact CHECK_RTL_FILES=$(ECO2_SRC)/rtl/files.f \
+		SIGNOFF_CONFIG=signoff/ebe_compact.toml $(COMPACT_CHECK_LIST)
+	$(MAKE) compact-spare-reach
+
+# Every released layout rebuilt bit for bit: the SHA-256 of each DEF against release 1.4's
+RELEASED_DEFS := \
+	flow:c36dc263c1813c791682533367ee909e0050d8162a87dcb635dd4569d2594684 \
+	eco1:c705e0411a7c4180fccdfc7c3c1f4300417ba35f1b16942f7296de5c83838c98 \
+	fast:9dd8eb26cf5bc1ca26c24745df87d07c3182dd568efdd4fa0207b48e3ffcaf13 \
+	spare:548c629940fe4d85b35838b4c2aec40f6863693bc0a00c33b497b4055d782a1f \
+	fast_spare:efdc5ff2ba82aee0316031fdaf6f494fc93d4ba528bc6d51678bbf8847261083 \
+	eco2:e983bef38d6b1c81235cda216c092918d49b96a7b94d8680812f733a2feabbdc \
+	fast_eco2:0d9d0ebe5d50a9636a2ff917b17ce2b5928905248898040a1ddce70b90757c59
+.PHONY: released-check
+released-check:
+	status=0; for entry in $(RELEASED_DEFS); do \
+		$(PYTHON) eco/check_base.py --def build/$${entry%%:*}/13_final.def --sha256 $${entry#*:} || status=1; \
+	done; exit $$status
+
+# Cells by unit on release 1.4's outline and on the compact one, at one scale, for the run record
+COMPACT_PICTURE_RUN ?= local
+.PHONY: compact-picture
+compact-picture: build/compact/13_final.odb build/eco2/13_final.odb
+	cd flow && $(PYTHON) compare_picture.py --def ../build/eco2/13_final.def \
+		--title "release 1.4 at 1.35 GHz, run release14" --def ../build/compact/13_final.def \
+		--title "compact, run $(COMPACT_PICTURE_RUN)" $(addprefix --lef ,$(PICTURE_LEFS)) --png ../runs/compact_units.png
