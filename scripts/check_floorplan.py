@@ -139,8 +139,10 @@ def check_outline(layout, plan, sizes, checks, frozen=None):
     core = plan["core"]
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     planned = (plan["cell_area_scan_um2"] + plan["macro_area_um2"]) / core_area
-    checks.expect(abs(planned - UTILIZATION) <= UTILIZATION_TOLERANCE, "utilization",
-                  f"{planned:.3f} of the core from the synthesized cells with scan flops and the macros")
+    wanted = plan.get("utilization", UTILIZATION)
+    checks.expect(abs(planned - wanted) <= UTILIZATION_TOLERANCE, "utilization",
+                  f"{planned:.3f} of the core from the synthesized cells with scan flops and the macros, "
+                  f"{wanted:.3f} planned")
 
     area = 0.0
     for master, status, *_ in layout.components.values():
@@ -284,6 +286,8 @@ def check_chains(layout, checks):
     chain_nets = set()
 
     # Next scan input or scan_out behind a net, through buffers, inverters and the test_mode gate
+    # Timing repair may drive a long chain net with one of the kit's clock inverters (CKINVDC), so those count
+    # as inverters too.
     def follow(net, chain):
         queue = [net]
         seen = set()
@@ -299,7 +303,7 @@ def check_chains(layout, checks):
                 if pin == "SI":
                     return inst
                 master = layout.components.get(inst, ("",))[0]
-                if pin == "A" and master.startswith(("BUF", "INV", "HB", "AND2")):
+                if pin == "A" and master.startswith(("BUF", "INV", "CKINV", "HB", "AND2")):
                     queue.append(pins_of.get((inst, "Y")))
         return None
 
@@ -322,7 +326,7 @@ def check_chains(layout, checks):
     return chain_flops, chain_nets
 
 
-def check_spare_flops(layout, chain_flops, chain_nets, pattern, reason, checks):
+def check_spare_flops(layout, chain_flops, chain_nets, pattern, reason, checks, clocked=False):
     scan_flops = {name for name, (master, *_) in layout.components.items() if fnmatch.fnmatchcase(master, SCAN_FLOP)}
     spares = {name for name in scan_flops if fnmatch.fnmatchcase(name, pattern)}
     chained = (set(chain_flops) & scan_flops) - spares
@@ -341,7 +345,10 @@ def check_spare_flops(layout, chain_flops, chain_nets, pattern, reason, checks):
         tie = TIE_NET.format(group=name.rsplit("_", 1)[0])
         faults = [f"on chain {chain_flops[name]}"] if name in chain_flops else []
         faults += [f"{pin} on {pins_of.get((name, pin)) or 'no net'}" for pin in SPARE_TIED_PINS
-                   if pins_of.get((name, pin)) != tie]
+                   if pins_of.get((name, pin)) != tie and not (clocked and pin == "CLK")]
+        # A spare flop on the clock tree has its clock pin on a clock net, not on the tie net
+        if clocked and pins_of.get((name, "CLK")) in (None, tie):
+            faults.append(f"CLK on {pins_of.get((name, 'CLK')) or 'no net'}, not a clock net")
         if pins_of.get((name, "QN")) in chain_nets:
             faults.append(f"QN on chain net {pins_of[(name, 'QN')]}")
         if faults:
@@ -349,7 +356,8 @@ def check_spare_flops(layout, chain_flops, chain_nets, pattern, reason, checks):
     if stitched:
         detail = f"{len(stitched)} spare flops stitched or not tied off, such as " + "; ".join(stitched[:SHOWN])
     elif spares:
-        detail = f"{len(spares)} spare flops with D, SI, SE and CLK on their group's tie net and QN on no chain"
+        detail = (f"{len(spares)} spare flops with D, SI, SE " + ("on their group's tie net, CLK on a clock net"
+                  if clocked else "and CLK on their group's tie net") + " and QN on no chain")
     else:
         detail = f"no cell matches {pattern}"
     checks.expect(not stitched, "spare flops off the chains", detail)
@@ -395,6 +403,7 @@ def main():
     parser.add_argument("--spare-pattern", default=SPARE_PATTERN,
                         help="instance names of the scan flops that no chain holds")
     parser.add_argument("--spare-reason", default=SPARE_REASON, help="why those flops are on no chain")
+    parser.add_argument("--spare-clocked", action="store_true", help="spare flops are on the clock tree")
     args = parser.parse_args()
 
     platform = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/lef"
@@ -411,7 +420,8 @@ def main():
     check_pins(layout, checks)
     check_layers(layout, args.flow, checks)
     chain_flops, chain_nets = check_chains(layout, checks)
-    check_spare_flops(layout, chain_flops, chain_nets, args.spare_pattern, args.spare_reason, checks)
+    check_spare_flops(layout, chain_flops, chain_nets, args.spare_pattern, args.spare_reason, checks,
+                      args.spare_clocked)
     if args.spares:
         check_spare_sites(layout, args.spares, args.spare_pattern, checks)
     else:

@@ -27,7 +27,8 @@ CHECK_LEFS := $(PLAN_LEFS)
 # Spare flops, which no chain holds, the one that the bad inputs stitch in, and the list of the spares' sites
 CHECK_SPARE_FLOPS ?= spare_*_flop*
 CHECK_SPARE_REASON ?= spare flops of the metal-only ECO groups, tied off and on no chain
-CHECK_SPARE_OPTIONS = --spare-pattern '$(CHECK_SPARE_FLOPS)' --spare-reason '$(CHECK_SPARE_REASON)'
+CHECK_SPARE_OPTIONS_EXTRA ?=
+CHECK_SPARE_OPTIONS = --spare-pattern '$(CHECK_SPARE_FLOPS)' --spare-reason '$(CHECK_SPARE_REASON)' $(CHECK_SPARE_OPTIONS_EXTRA)
 CHECK_SPARE_STITCHED ?= spare_g00_flop0
 CHECK_SPARES ?= $(CHECK_FROM)/spares.csv
 

@@ -123,6 +123,8 @@ def run(def_file, args):
     for option in ("spares", "spare_pattern", "spare_reason"):
         if getattr(args, option):
             command += ["--" + option.replace("_", "-"), getattr(args, option)]
+    if args.spare_clocked:
+        command += ["--spare-clocked"]
     result = subprocess.run(command, capture_output=True, text=True)
     return result.returncode, result.stdout
 
@@ -136,6 +138,7 @@ def main():
     parser.add_argument("--spares", help="list of the spare cells, for the spare cases")
     parser.add_argument("--spare-pattern")
     parser.add_argument("--spare-reason")
+    parser.add_argument("--spare-clocked", action="store_true")
     parser.add_argument("--work", help="folder for the spoiled copies, a temporary one if not given")
     args = parser.parse_args()
 

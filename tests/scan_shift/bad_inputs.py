@@ -28,6 +28,8 @@ def run(args, work, netlist, chains):
         command += ["--spare-pattern", args.spare_pattern]
     if args.spare_reason:
         command += ["--spare-reason", args.spare_reason]
+    if args.spare_clocked:
+        command += ["--spare-clocked"]
     result = subprocess.run(command, capture_output=True, text=True)
     return result.returncode, result.stdout
 
@@ -82,6 +84,7 @@ def main():
     parser.add_argument("--stitch-spare", help="spare flop to stitch into a chain, for the spare cases")
     parser.add_argument("--spare-pattern")
     parser.add_argument("--spare-reason")
+    parser.add_argument("--spare-clocked", action="store_true")
     args = parser.parse_args()
 
     work = Path(args.work)

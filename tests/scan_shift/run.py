@@ -69,7 +69,7 @@ def such_as(names):
     return shown + (" ..." if len(names) > SHOWN else "")
 
 
-def account(chains, cells, pattern, reason):
+def account(chains, cells, pattern, reason, clocked=False):
     """Every scan flop on a chain of the chain file, or a spare flop tied off and on no chain"""
     failures = []
     scan_flops = {name for name, (master, _) in cells.items() if fnmatch.fnmatchcase(master, SCAN_FLOP)}
@@ -106,7 +106,11 @@ def account(chains, cells, pattern, reason):
     for name in sorted(spares):
         pins = cells[name][1]
         tie = TIE_NET.format(group=name.rsplit("_", 1)[0])
-        faults = [f"{pin} on {pins.get(pin) or 'no net'}" for pin in SPARE_TIED_PINS if pins.get(pin) != tie]
+        faults = [f"{pin} on {pins.get(pin) or 'no net'}" for pin in SPARE_TIED_PINS
+                  if pins.get(pin) != tie and not (clocked and pin == "CLK")]
+        # A spare flop on the clock tree has its clock pin on a clock net, not on the tie net
+        if clocked and pins.get("CLK") in (None, tie):
+            faults.append(f"CLK on {pins.get('CLK') or 'no net'}, not a clock net")
         reached = scan_reach(pins.get("QN"), cells, loads, ports)
         if reached:
             faults.append(f"QN into {reached}")
@@ -157,6 +161,7 @@ def main():
     parser.add_argument("--spare-pattern", default=SPARE_PATTERN,
                         help="instance names of the scan flops that no chain holds")
     parser.add_argument("--spare-reason", default=SPARE_REASON, help="why those flops are on no chain")
+    parser.add_argument("--spare-clocked", action="store_true", help="spare flops are on the clock tree")
     args = parser.parse_args()
 
     try:
@@ -177,7 +182,7 @@ def main():
     except OSError as error:
         print(f"scan_shift: FAIL {error}")
         return 1
-    accounted = account(chains, cells, args.spare_pattern, args.spare_reason)
+    accounted = account(chains, cells, args.spare_pattern, args.spare_reason, args.spare_clocked)
 
     # Shift through every chain, whatever the count found
     sources = read_list(args.cells) + args.macro + [args.netlist, BENCH]
