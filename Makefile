@@ -4,12 +4,12 @@ LANES ?= 32
 PYTHON ?= python3
 SIGNOFF ?= signoff
 
-# Designs that ship in release 1.4: release 1.2 with spare cells and ECO 2 (eco2), and the 1.5 GHz grade with
-# spare cells and ECO 2 (fast_eco2). Their spared layouts (spare, fast_spare) are signed off too, since a chip
-# may take them before ECO 2. DESIGN selects one: base is release 1.1, eco1 release 1.2, fast the grade of
-# release 1.3. make signoff without DESIGN signs off the four layouts of release 1.4, one after the other.
-DESIGN ?= eco2
-SIGNOFF_DESIGNS := $(if $(filter command line environment,$(origin DESIGN)),$(DESIGN),spare fast_spare eco2 fast_eco2)
+# Design of release 1.5: the compact derivative of release 1.4's 1.35 GHz design (compact), on an outline 10%
+# smaller. DESIGN selects another: base is release 1.1, eco1 release 1.2, fast the grade of release 1.3, spare,
+# fast_spare, eco2 and fast_eco2 the layouts of release 1.4. make signoff without DESIGN rebuilds every released
+# layout, holds each to its released DEF, and signs off the compact design.
+DESIGN ?= compact
+SIGNOFF_DESIGNS := $(if $(filter command line environment,$(origin DESIGN)),$(DESIGN),compact)
 
 SIGNOFF_CONFIG_base := signoff/ebe.toml
 SIGNOFF_CONFIG_eco1 := signoff/ebe_eco1.toml
@@ -18,6 +18,7 @@ SIGNOFF_CONFIG_spare := signoff/ebe_spare.toml
 SIGNOFF_CONFIG_fast_spare := signoff/ebe_fast_spare.toml
 SIGNOFF_CONFIG_eco2 := signoff/ebe_eco2.toml
 SIGNOFF_CONFIG_fast_eco2 := signoff/ebe_fast_eco2.toml
+SIGNOFF_CONFIG_compact := signoff/ebe_compact.toml
 SIGNOFF_CONFIG := $(SIGNOFF_CONFIG_$(DESIGN))
 
 # Design descriptions that the configuration reads
@@ -27,6 +28,7 @@ DESIGN_SOURCES_spare := eco1-src
 DESIGN_SOURCES_fast_spare := eco1-src fast-src
 DESIGN_SOURCES_eco2 := eco1-src eco2-src
 DESIGN_SOURCES_fast_eco2 := eco1-src fast_eco2-src
+DESIGN_SOURCES_compact := eco1-src eco2-src
 DESIGN_SOURCES := $(DESIGN_SOURCES_$(DESIGN))
 
 # Layouts and views the design is signed off and handed off from; the grade's frozen table reads release 1.2's DEF
@@ -37,6 +39,8 @@ SIGNOFF_VIEWS_spare := flow-views eco1-views spare-views
 SIGNOFF_VIEWS_fast_spare := flow-views eco1-views fast-views fast_spare-views
 SIGNOFF_VIEWS_eco2 := flow-views eco1-views spare-views eco2-views build/eco2/synth/ebe.v
 SIGNOFF_VIEWS_fast_eco2 := flow-views eco1-views fast-views fast_spare-views fast_eco2-views build/eco2/synth/ebe.v
+SIGNOFF_VIEWS_compact := flow-views eco1-views fast-views spare-views fast_spare-views eco2-views fast_eco2-views \
+	compact-views
 SIGNOFF_VIEWS := $(SIGNOFF_VIEWS_$(DESIGN))
 
 include flow/Makefile
@@ -44,13 +48,14 @@ include eco/eco.mk
 include eco/spare.mk
 include eco/eco2.mk
 include flow/grade.mk
+include flow/compact.mk
 include flow/handoff.mk
 include flow/ir.mk
 -include scripts/checks.mk
 
-.PHONY: all ci ci-function ci-layout handoff-ci model cases bench function early signoff signoff-design clean
+.PHONY: all ci ci-function ci-layout ci-grade ci-spare handoff-ci model cases bench function early signoff signoff-design clean
 
-all: flow-views eco1-views fast-views spare-views fast_spare-views eco2-views fast_eco2-views
+all: flow-views eco1-views fast-views spare-views fast_spare-views eco2-views fast_eco2-views compact-views
 
 # Reference model and the cases it generates, and the patched model of the ECO
 model: $(DESIGN_SOURCES)
@@ -87,6 +92,7 @@ SIGNOFF_CHECKS_spare := eco1-base-check spare-checks
 SIGNOFF_CHECKS_fast_spare := eco1-base-check fast_spare-checks
 SIGNOFF_CHECKS_eco2 := eco1-base-check eco2-checks
 SIGNOFF_CHECKS_fast_eco2 := eco1-base-check fast_eco2-checks
+SIGNOFF_CHECKS_compact := released-check compact-checks
 SIGNOFF_CHECKS := $(SIGNOFF_CHECKS_$(DESIGN))
 signoff:
 	$(if $(and $(RELEASE),$(RECORD)),@echo "signoff: a release run compares its figures with the record: write the record in a run of its own (RECORD=1 alone)"; exit 1)
@@ -98,17 +104,30 @@ signoff-design: $(SIGNOFF_VIEWS) $(DESIGN_SOURCES)
 	status=$$?; \
 	$(MAKE) $(SIGNOFF_CHECKS) || status=1; exit $$status
 
-# Continuous integration: function checks beside the layout flow
+# Continuous integration: function checks beside three chains of layouts
+# The patched sources and release 1.1's pins, which the chains share, are made first, so that no two makes
+# build one folder at once. Then the function checks, release 1.1 with the layouts that start from it, and the
+# compact design run side by side; after ECO 1, the grade's chain runs beside the spared and ECO 2 layouts of
+# release 1.2. Every layout session keeps the flow's pinned thread count, so that CI rebuilds the released DEFs.
 ci:
-	$(MAKE) -j2 ci-function ci-layout
+	$(MAKE) eco1-src eco2-src $(FLOW_BUILD)/3_pins.odb
+	$(MAKE) -j3 ci-function ci-layout compact-ci
 
 ci-function: model function
 
-# The layouts that start from another are made after it, so that no two makes build one folder at once
 ci-layout:
 	$(MAKE) flow-ci early checks checks-bad eco1-ci
+	$(MAKE) -j2 ci-grade ci-spare
+
+ci-grade:
 	$(MAKE) fast-ci
-	$(MAKE) spare-ci fast_spare-ci eco2-ci fast_eco2-ci handoff-ci
+	$(MAKE) fast_spare-ci
+	$(MAKE) fast_eco2-ci
+
+ci-spare:
+	$(MAKE) spare-ci
+	$(MAKE) eco2-ci
+	$(MAKE) handoff-ci DESIGN=eco2
 
 # The ECO applied to the base layout that the flow just built, and proved against the patched RTL
 eco1-ci: flow-ci
@@ -118,4 +137,5 @@ handoff-ci: handoff
 	$(MAKE) handoff-check handoff-check-bad
 
 clean:
-	rm -rf build/flow build/flow16 build/eco1 build/fast build/signoff
+	rm -rf build/flow build/flow16 build/eco1 build/fast build/spare build/fast_spare build/eco2 build/fast_eco2 \
+		build/compact build/signoff
