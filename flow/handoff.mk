@@ -13,6 +13,7 @@ HANDOFF_BUILD_spare := build/spare
 HANDOFF_BUILD_fast_spare := build/fast_spare
 HANDOFF_BUILD_eco2 := build/eco2
 HANDOFF_BUILD_fast_eco2 := build/fast_eco2
+HANDOFF_BUILD_compact := build/compact
 HANDOFF_BUILD ?= $(HANDOFF_BUILD_$(DESIGN))
 
 # Title of the folder's README
@@ -23,10 +24,17 @@ HANDOFF_TITLE_spare := release 1.2 at 1.35 GHz with spare cells
 HANDOFF_TITLE_fast_spare := 1.5 GHz grade with spare cells
 HANDOFF_TITLE_eco2 := release 1.4 at 1.35 GHz: release 1.2 with spare cells and ECO 2
 HANDOFF_TITLE_fast_eco2 := release 1.4 at 1.5 GHz: the grade with spare cells and ECO 2
+HANDOFF_TITLE_compact := release 1.5 at 1.35 GHz: the compact derivative of release 1.4, with spare cells
 
 # Lists of the spares and of those that ECO 2 uses, among the views where the design has them
-HANDOFF_SPARES := $(if $(filter spare fast_spare eco2 fast_eco2,$(DESIGN)),spares.csv)
+HANDOFF_SPARES := $(if $(filter spare fast_spare eco2 fast_eco2 compact,$(DESIGN)),spares.csv)
 HANDOFF_USED := $(if $(filter eco2 fast_eco2,$(DESIGN)),spares_used.csv)
+
+# Static drop of each rail at the peak and at 1.25 times, from the design's sign-off run, where it has its own
+# bump map and grid
+HANDOFF_IR_DESIGNS := compact
+HANDOFF_IR_RUN ?= build/signoff/release_$(basename $(notdir $(SIGNOFF_CONFIG)))
+HANDOFF_IR := $(if $(filter $(HANDOFF_IR_DESIGNS),$(DESIGN)),ir_drop.csv)
 
 # Function constraints of the design's clock, handed off as ebe_func.sdc
 HANDOFF_FUNC_SDC := $(if $(filter fast fast_spare fast_eco2,$(DESIGN)),constraints/ebe_fast_func.sdc,constraints/ebe_func.sdc)
@@ -64,8 +72,10 @@ handoff: $(SIGNOFF_VIEWS) $(HANDOFF_BUILD)/scan_chains.txt $(HANDOFF_VIEWS)/ebe_
 	cp $(HANDOFF_VIEWS)/ebe_func_resolved.sdc $(HANDOFF_VIEWS)/ebe_shift_resolved.sdc $(HANDOFF_DIR)/
 	cp $(HANDOFF_BUILD)/scan_chains.txt $(HANDOFF_BUILD)/bumps.csv $(addprefix $(HANDOFF_BUILD)/,$(HANDOFF_SPARES) \
 		$(HANDOFF_USED)) $(HANDOFF_DIR)/
+	$(if $(HANDOFF_IR),$(PYTHON) scripts/handoff_ir.py --report $(HANDOFF_IR_RUN)/report.json --run '$(HANDOFF_RUN)' \
+		--csv $(HANDOFF_DIR)/ir_drop.csv)
 	$(PYTHON) scripts/handoff_manifest.py $(HANDOFF_DIR) --run '$(HANDOFF_RUN)' --design '$(HANDOFF_TITLE_$(DESIGN))' \
-		$(if $(HANDOFF_SPARES),--spares) $(if $(HANDOFF_USED),--used)
+		$(if $(HANDOFF_SPARES),--spares) $(if $(HANDOFF_USED),--used) $(if $(HANDOFF_IR),--ir)
 
 # Views against each other, the plan and the port budgets
 handoff-check:

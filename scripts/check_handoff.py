@@ -20,7 +20,10 @@ KINDS = ["layout", "netlist", "abstract", "pin_order", "liberty_ss", "liberty_tt
          "sdc_func", "sdc_func_scan_off", "sdc_shift", "sdc_func_resolved", "sdc_shift_resolved", "scan_chains",
          "bump_map", "readme"]
 # Views that only a layout with spare cells has, and only one whose change uses them
-OPTIONAL_KINDS = ["spare_cells", "spares_used"]
+OPTIONAL_KINDS = ["spare_cells", "spares_used", "ir_drop"]
+# Static drop limits of the specification: 3% per rail at 1.25 times the peak workload's power, 2.4% at the peak
+IR_LIMIT_SCALED_PCT = 3.0
+IR_LIMIT_PEAK_PCT = 2.4
 LIBERTY_KINDS = ["liberty_ss", "liberty_tt", "liberty_ff"]
 
 # Pin edges and layers
@@ -584,6 +587,28 @@ def check_spares(folder, manifest, checks):
                   else f"{len(wrong)} listed spares are not in the netlist as listed, such as {wrong[:1]}")
 
 
+def check_ir(folder, manifest, checks):
+    """Both rails' drop at the peak and at 1.25 times, under the specification's limits"""
+    if "ir_drop" not in manifest:
+        return
+    path = view(folder, manifest, "ir_drop")
+    rows = list(csv.DictReader(line for line in read_text(path).splitlines() if not line.startswith("#")))
+    nets = {row.get("net"): row for row in rows}
+    if set(nets) != {"VDD", "VSS"}:
+        raise Unreadable(f"{path}: rails {sorted(str(net) for net in nets)}, not VDD and VSS")
+    wrong = []
+    for net, row in sorted(nets.items()):
+        try:
+            peak, scaled = float(row["peak_pct"]), float(row["scaled_1p25_pct"])
+        except (KeyError, ValueError):
+            raise Unreadable(f"{path}: unreadable figures of {net}") from None
+        if abs(scaled - 1.25 * peak) > 0.002 or scaled > IR_LIMIT_SCALED_PCT or peak > IR_LIMIT_PEAK_PCT:
+            wrong.append(f"{net} {peak}% at the peak and {scaled}% at 1.25 times")
+    checks.expect(not wrong, "ir drop", "; ".join(f"{net} {row['peak_pct']}% at the peak, {row['scaled_1p25_pct']}% "
+                                                  "at 1.25 times" for net, row in sorted(nets.items()))
+                  if not wrong else f"{'; '.join(wrong)}, against {IR_LIMIT_PEAK_PCT}% and {IR_LIMIT_SCALED_PCT}%")
+
+
 def check_pin_sets(sets, checks):
     reference = set(sets["netlist"])
     every = set().union(*sets.values())
@@ -902,6 +927,7 @@ def main():
         check_pin_order(state["order"], state["size"], state["lef"], checks)
         run_section(checks, "corner order", lambda: check_corner_order(state["liberty"], state["netlist"], checks))
         run_section(checks, "spare cells", lambda: check_spares(folder, manifest, checks))
+        run_section(checks, "ir drop", lambda: check_ir(folder, manifest, checks))
 
         # Port budgets at SS
         def budgets():

@@ -34,6 +34,10 @@ SPARE_VIEWS = {
 USED_VIEWS = {
     "spares_used.csv": ("spares_used", "spare cells that ECO 2 uses, with their distance from the logic they join"),
 }
+# Static drop of a design with a bump map and grid of its own
+IR_VIEWS = {
+    "ir_drop.csv": ("ir_drop", "static drop of each rail at the peak workload and at 1.25 times, from sign-off"),
+}
 MANIFEST = "manifest.csv"
 
 
@@ -72,11 +76,14 @@ def main():
     parser.add_argument("--design", default="", help="which design and clock the views are of")
     parser.add_argument("--spares", action="store_true", help="the layout has spare cells, whose list is a view")
     parser.add_argument("--used", action="store_true", help="the layout uses spares, whose list is a view")
+    parser.add_argument("--ir", action="store_true", help="the folder holds the static drop of the design's grid")
     args = parser.parse_args()
     if args.spares:
         VIEWS.update(SPARE_VIEWS)
     if args.used:
         VIEWS.update(USED_VIEWS)
+    if args.ir:
+        VIEWS.update(IR_VIEWS)
 
     # Commit and state of the work tree
     commit = git("rev-parse", "HEAD").strip()

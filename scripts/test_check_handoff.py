@@ -151,6 +151,10 @@ def rename_spare(text):
     return re.sub(r"^spare_g00_tie,", "spare_g00_tie_moved,", text, count=1, flags=re.M)
 
 
+def drop_vss(text):
+    return re.sub(r"^VSS,.*\n", "", text, count=1, flags=re.M)
+
+
 def cases(folder):
     width = die_width(folder)
     edge_lef, edge_order = move_pin_edge(width)
@@ -170,7 +174,9 @@ def cases(folder):
         ("a view file missing", {}, ["ebe_shift.sdc"], [], "view files"),
         ("a view file changed after the manifest", {}, [], [("bumps.csv", edit_bumps)], "view files"),
     ] + ([("a spare of the list missing from the netlist", {"spares.csv": rename_spare}, [], [], "spare cells")]
-         if (folder / "spares.csv").is_file() else [])
+         if (folder / "spares.csv").is_file() else []) \
+        + ([("the VSS rail missing from the drop", {"ir_drop.csv": drop_vss}, [], [], "ir drop")]
+           if (folder / "ir_drop.csv").is_file() else [])
 
 
 def link_folder(source, target):
