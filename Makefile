@@ -92,7 +92,7 @@ SIGNOFF_CHECKS_spare := eco1-base-check spare-checks
 SIGNOFF_CHECKS_fast_spare := eco1-base-check fast_spare-checks
 SIGNOFF_CHECKS_eco2 := eco1-base-check eco2-checks
 SIGNOFF_CHECKS_fast_eco2 := eco1-base-check fast_eco2-checks
-SIGNOFF_CHECKS_compact := released-check compact-checks
+SIGNOFF_CHECKS_compact := released-check eco1-base-check-bad compact-checks
 SIGNOFF_CHECKS := $(SIGNOFF_CHECKS_$(DESIGN))
 signoff:
 	$(if $(and $(RELEASE),$(RECORD)),@echo "signoff: a release run compares its figures with the record: write the record in a run of its own (RECORD=1 alone)"; exit 1)

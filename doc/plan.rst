@@ -945,7 +945,8 @@ The macros stand as in release 1.2, pin edges facing east, and only the gaps bet
 columns of four (86.69 um) in the systolic row order: macro 0 at the top of the western column, down to macro 3,
 up the middle column from macro 4 and down the eastern one to macro 11. Each macro's word is written into the
 next one slot later, so neighbours in that order stand one above the other or side by side across a channel. The
-stack is centred on the core, with 9.0 um of rows above and below it (12.0 um before).
+stack stands on the macro grid near the core's middle, with 8.6 um of rows below it and 9.4 um above (12.0 um
+before).
 
 The channels between the line macro columns stay 4.016 um wide (a pitch of 20.736 um). Each channel carries 64
 systolic write bits and about 30 address, enable and BIST wires upward, about 100 wires against 111 M3, 83 M5 and
@@ -953,9 +954,9 @@ systolic write bits and about 30 address, enable and BIST wires upward, about 10
 rows). The crossing over the eastern column is unchanged, since the column is as tall as before: 664 wires over
 about 1,260 free M6 tracks (53%). The eight distance macros stand in two rows of four at the bottom and top edges
 of the core, with 4.17 um channels (a pitch of 12.528 um) as before. Their buses leave north and south on M5 and
-M7. The band between the two rows is the core's height less two macros, so the 5.9 um that the core loses in
-height come out of it: it shrinks from 43.5 to 37.6 um, and its free area from 1,930 to 1,660 um2 (13.6%).
-Release 1.2's cells there would stand at 67%, and the band's west mouth, where the distance lanes hand over to
+M7. The band between the two rows is the core's height less two macros and the rows above the top one (which
+stands on the 2.16 um macro grid), so the 5.9 um that the core loses in height come out of it: it shrinks from
+42.0 to 35.5 um, and its free area from 1,930 to 1,632 um2 (15.4%). Release 1.2's cells there would stand at 68%, and the band's west mouth, where the distance lanes hand over to
 the bias lanes, keeps 1,368 of its 1,585 M4 and M6 tracks. The bias lanes already spread east of the band into
 the framer strip (the middle 80% of their cells span x = 102 to 166 um), so band and framer strip together are
 their field: 4,896 um2 free at 47.7% in release 1.2, 3,974 um2 at 58.7% here. The bands above and below the line
@@ -963,7 +964,9 @@ macro stack shrink likewise, from 12.0 to 9.0 um. These are the places to judge 
 density and congestion map. The lever held in reserve is a wider distance macro pitch, which widens the band at
 the framer strip's cost.
 
-The width is cut where the layout has room. From the left:
+The width is cut where the layout has room. The settings ask for a front strip of 8.64 um and a gap of 35.34 um
+from the line macros to the distance macros, and each macro then moves east to the first place on the site grid
+that puts a track beside its pins. From the left:
 
 .. list-table::
    :header-rows: 1
@@ -974,15 +977,15 @@ The width is cut where the layout has room. From the left:
      - density of release 1.2's cells there
    * - front strip, to the first line macro
      - 15.34
-     - 8.64
-     - 15% then 29%
+     - 8.86
+     - 15% then 28%
    * - line macro field, three columns and two channels
      - 58.19
      - 58.19
      - 53% then 64%
    * - spine and distance lanes, to the first distance macro
      - 33.45
-     - 35.34
+     - 35.61
      - 61% then 61%
    * - distance macro rows and the band between them
      - 45.94
@@ -990,14 +993,14 @@ The width is cut where the layout has room. From the left:
      - 54% then 60%
    * - framer strip
      - 26.79
-     - 22.09
-     - 41% then 53%
+     - 21.61
+     - 41% then 54%
    * - core
      - 179.71
      - 170.21
      -
 
-The spine band gains 1.9 um so that it keeps the area of release 1.2's (3,702 um2), since its M3 is the fullest
+The spine band gains 2.2 um so that it keeps at least the area of release 1.2's (3,702 um2), since its M3 is the fullest
 layer of the layout. The densities of the right-hand column assume that each region keeps release 1.2's cells,
 which the placer need not do. The line macro field's 64% is an average over the channels, which hold the
 capture registers, and the bands above and below the stack, which would stand at about 84% with release 1.2's

@@ -160,6 +160,15 @@ def reach(args, library):
     rows = type("Rows", (), {"units": units, "row_height": row_height})()
     report_reach(design, spares, rows, placed_cells)
 
+    # Farthest placed cell from a spare of each kind
+    where = defaultdict(list)
+    for cell in spares:
+        where[cell["kind"]].append((cell["x"] + cell["width"] / 2, cell["y"] + row_height / 2))
+    for kind, _, _, _ in GROUP:
+        farthest = max((min(abs((box[0] + box[2]) / 2 - x) + abs((box[1] + box[3]) / 2 - y) for x, y in where[kind]),
+                        name) for name, _, box in placed_cells)
+        print(f"spares: farthest cell from its nearest {kind}: {farthest[1]} at {farthest[0] / units:.1f} um", flush=True)
+
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
