@@ -530,7 +530,7 @@ the rows say.
      - The plan states the band's loss and counts band and framer strip together as the bias lanes' field
        (58.7%). Both are judged on the first trial's density and congestion map, with a wider distance macro
        pitch as the lever held in reserve
-     - Density and congestion map of the compact trials at placement and global route (``runs/compact.rst``)
+     - Runs ``compact_p1`` and ``compact_g1``: the band at 58.9% with M3 at 0.43 mean and 0.87 at the 95th percentile, release 1.2's use there (``runs/compact.rst``)
    * - 2
      - Tiled at the signed-off bump phase, eight engines take the same chip area as before
      - high
@@ -548,7 +548,7 @@ the rows say.
        22.1 um from the nearest point
      - A point moves only to a side of the macro whose outside lies in the core. The spare report measures every
        cell's distance to each kind of spare after routing and fails on a unit without a group within the reach
-     - Spare report of the compact layout, which fails on a unit without a group within the reach
+     - Spare report of ``compact_s1``: every unit has a group within 0.6 um, 253 of 42,450 cells beyond 20.8 um (at most 23.0 um)
    * - 4
      - The scan stitcher would take the clocked spare flops into the chains, and their power was understated
      - medium
@@ -565,14 +565,14 @@ the rows say.
      - Only 22.6 um of an outer pad lies over strapped core, and four straps of one net span 20.67 um; the
        two nets' straps are 3 um apart, so both cannot fit. A net then has 60 feed points, not 64
      - The plan states 60 a net, and the record counts the grid stage's points by bump
-     - Feed points of the grid stage, counted by bump in ``runs/compact.rst``; sign-off ir
+     - Grid stage of ``compact_p1``: 60 points a net, 12 under ``bump_1_0`` and ``bump_1_3``; sign-off ir of ``compact_s1``
    * - 6
      - The drop estimate's upper end is not an upper bound
      - low
      - The 11% mesh factor was applied to the whole drop; the rest scales with local density, up 16% in the
        bias band, and the mesh is 11.6% smaller, not 10%. Worst node in the band: 1.64% VDD, 1.72% VSS
      - The estimate is 1.6 to 1.75%; sign-off's analysis gives the figure
-     - Sign-off ir of the compact layout
+     - Sign-off ir of ``compact_s1``: 1.69% on VDD, 1.48% on VSS
    * - 7
      - A larger drop takes part of the chip's share, and the plan did not say so
      - medium

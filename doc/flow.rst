@@ -448,6 +448,33 @@ routing; ``eco/eco2_query.tcl`` gives the arrival at SS of each candidate source
 saves the database without touching a cell. ``eco/compare_layers.py`` compares two GDS files layer by layer, as
 the masks see them.
 
+Compact derivative
+------------------
+
+Release 1.5's compact design is the flow of release 1.2 on a smaller outline, built from the RTL patched by ECO
+1 and ECO 2 with the settings of ``flow/grade_compact.mk`` and the steps of ``flow/grade_compact.tcl``
+(``flow/compact.mk``):
+
+.. code-block:: text
+
+    make compact-place                    # synthesis to placement in build/compact, for trials of the outline
+    make compact-views                    # through the final stage, GDS and views
+    make compact-checks                   # the project's checks, their bad inputs and the spares' reach
+    make handoff DESIGN=compact           # hand-off folder, with ir_drop.csv from the release run
+
+The settings give the frozen outline (174.528 x 109.080 um), the front strip and the gap from the line macros
+to the distance macros (``flow/floorplan.py --front-strip --lane-gap``), the starting utilization that the
+floorplan check holds, and a pad overhang of 2.16 um for the bump map (``flow/bumps.py --pad-overhang``), which
+lets four columns fall on the outline. ``flow/pin_places.py --plan --onto`` moves release 1.1's pins, which every
+later release keeps, onto the new outline in their order, along each edge piecewise between the corners and the
+ends of the distance macro rows, and fails on a pin that comes into a macro's shadow. After the grid stage,
+``flow/spares.py`` lays the 20 um grid of spare groups over the core (with ``eco/spare.py``'s grid and group
+rules, on free sites instead of fill) and writes ``spares.csv`` and the commands that the scan stage sources at
+its ``spares`` step: each spare fixed on its site, its inputs on the group's tie net, the flops' clock pins on
+the clock mux's output net, and every spare and tie net don't-touch. Stitching leaves out cells named
+``spare_*``, and the clock tree stage balances the spare flops with the other registers. ``flow/spares.py
+--reach`` measures every placed cell's distance to the nearest spare of each kind on the routed layout.
+
 Hand-off views
 --------------
 

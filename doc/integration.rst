@@ -6,7 +6,8 @@ for each exposure head. It takes the rasterizer's bitmap stream on its left edge
 stream on its right edge, all on one clock, ``clk``, at 740.7 ps, or at 666.6 ps in the 1.5 GHz grade, which
 goes into the same slot (see 1.5 GHz grade below). This page tells you how to place, feed, clock,
 reset and test it. The function and the ports are specified in ``doc/plan.rst`` and ``doc/interface.rst``.
-Release 1.4 ships both designs with spare cells and with ECO 2, a metal-only change that counts a frame whose
+Release 1.5 adds the compact design, release 1.4's 1.35 GHz design on a die 10% smaller, whose ports and pin
+order are the same (see Compact derivative below). Release 1.4 ships both designs with spare cells and with ECO 2, a metal-only change that counts a frame whose
 ``in_sof`` word was dropped as a marker error (see Spare cells and metal fixes, and ECO 2 for the firmware,
 below). Release 1.2 is the routed database of release 1.1 with one functional ECO, which adds the count of held
 output cycles to the status beats (bits ``[71:64]``, see ``doc/interface.rst``). The ports, pins, pin order,
@@ -526,6 +527,89 @@ only. Firmware that compared the marker count of two status beats to find an ``i
 counts such frames; nothing else at the ports, no register and no timing arc changes. The change costs no base
 layer: the masks from the front-end layers to M1, and V7, M8, V8 and M9, are those of the spared layout, and M2
 to M7 with the vias V1 to V6 change (``runs/eco2.rst``).
+
+Compact derivative
+------------------
+
+Release 1.5 is the compact design: release 1.4's 1.35 GHz design (release 1.2 with ECO 1 and ECO 2) on a die of
+174.528 x 109.080 um, 19,037.5 um2 against 21,167.4 um2. Its function, clock, latency, resets, test access port,
+scan ports and chains (16 chains of 433 and 434 flops), firmware view, constraints and port budgets are release
+1.4's, and so are its ports, pin edges, pin layers and the order of the pins along each edge. Its cells,
+placement, clock tree, routing, pin places, bump map and grid are its own. ``make handoff DESIGN=compact``
+collects its views into ``build/handoff_compact``, with the spare list and ``ir_drop.csv``, the static drop of
+each rail at the peak and at 1.25 times from its release run. The figures below come from run ``release15``
+(``runs/release.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - compact design
+     - release 1.4 at 1.35 GHz
+   * - die
+     - 174.528 x 109.080 um
+     - 184.032 x 115.020 um
+   * - pins
+     - the same edges, layers and order; each pin moved along its edge with the outline, packed pins kept at
+       0.096 um (``ebe_pins.csv``)
+     - 
+   * - ``clk`` and ``rst_n``
+     - top edge at x = 91.452 and 91.212 um, 4.2 um east of the centre
+     - x = 95.244 and 94.956 um, 3.2 um east of the centre
+   * - bumps
+     - four columns at x = 12.264 + 50 k um, two rows at y = 29.540 and 79.540 um; the outer pads reach 0.236 um
+       past the left and right edges, over the pin margin
+     - x = 17.016 + 50 k um, y = 32.510 and 82.510 um
+   * - feed points
+     - 60 a net (12 under ``bump_1_0`` and ``bump_1_3``, 16 under the others)
+     - 64 a net
+   * - power on the peak workload, leakage
+     - 66.35 mW, 0.73 mW
+     - 65.27 mW, 0.64 mW
+   * - current at the peak workload, and at 1.25 times
+     - 105.3 mA, 131.6 mA
+     - 103.6 mA, 129.5 mA
+   * - static drop at the peak, VDD and VSS
+     - 1.69% and 1.48%
+     - 1.45% and 1.52%
+   * - left of the 3% for the chip at 1.25 times, VDD and VSS
+     - 5.60 mV (0.89%) and 7.24 mV (1.15%)
+     - 7.46 mV (1.18%) and 6.93 mV (1.10%)
+   * - mean ``clk`` arrival at the port registers at SS
+     - 272.0 ps
+     - 278.0 ps
+   * - spare flops
+     - on the ``clk`` tree, ``D``, ``SI`` and ``SE`` tied low
+     - on the tie net, off the tree
+
+.. include:: integration_compact_tables.inc
+   :start-after: .. bump table
+   :end-before: .. grid table
+
+Place the compact block so that each of its eight bump sites lies under a chip bump of the same net: in R0 its
+origin lies 12.264 um left of and 29.540 um below a VDD bump of the chip. The parity rules of Bump grid and
+placement hold, since the outline again holds four columns and two rows. At this phase two compact blocks side
+by side stand 200 um apart with the same parity (25.472 um gap) or 250 um apart with the other, and one above
+the other 200 um apart with the same parity or 150 um apart with the other (40.920 um gap), the same pitches as
+release 1.4's. The chip saves area only where it uses the gaps. The grid takes a pad at any phase, since every
+25 um pad covers three or four straps of each net, so a block placed at another phase is fed, but that drop was
+not analysed: a phase with three bump columns over the die is estimated at about 1.93% on VDD, over the 1.92%
+share.
+
+The compact design's VDD drop is 0.24 points above release 1.4's, so size the chip's VDD path to the 5.60 mV
+(0.89%) that it leaves at 1.25 times the peak, not to release 1.4's 7.46 mV. The worst VDD node is a clock leaf
+buffer in the north-west corner, the farthest place from the VDD bumps; the worst VSS node is distance macro 0.
+
+.. include:: integration_compact_tables.inc
+   :start-after: .. ir table
+   :end-before: .. clock table
+
+The spares are the same 54 groups of 13 cells, placed by the flow before global placement at the points of a 20
+um grid over the compact core. Their flops are sinks of the ``clk`` tree, balanced with the other registers,
+with ``D``, ``SI`` and ``SE`` on the group's tie net. A fix that uses a spare flop therefore rewires ``D``, and
+``SE`` and ``SI`` where it joins a chain, and adds no sink to the tree. A register that a lane group's clock gate
+must stop is built from a spare flop and an enable from the spare gates. 253 of the 42,450 other placed cells
+lie farther than 20.8 um from a spare of some kind, at most 23.0 um.
 
 What was not run
 ----------------

@@ -1013,7 +1013,7 @@ Every pin keeps its edge, its layer and its order along the edge. Release 1.4's 
 no ECO moved a pin, and they are moved onto the new outline: a pin's place along its edge follows the edge's
 length piecewise, between the corners and, on the top and bottom edges, the ends of the distance macro rows,
 which touch those edges, so that a pin clear of the macros' shadow stays clear. Pins packed at the minimum pitch
-of 0.096 um stay packed. The pin script fails if a pin lands within a macro's shadow on its edge. The left edge keeps its 69 input and configuration pins
+of 0.096 um stay packed. The pin script fails if a pin that was clear of the macros' shadow lands in one. The left edge keeps its 69 input and configuration pins
 on M4 at 0.096 um, the right edge its 135 output pins on M4 at 0.096 um, the top edge ``clk`` and ``rst_n`` on M5
 about 3 um east of the centre, and the bottom edge the 39 scan and test pins on M5 in the chains' stretches. Each
 pin lands on a track of its layer.

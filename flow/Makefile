@@ -82,7 +82,11 @@ $(FLOW_BUILD)/3_pins.odb: $(STAMPS)/3_pins.sha256 $(FLOW_BUILD)/2_floorplan.odb 
 	$(call pnr_run,flow/pins.tcl,$(FLOW_BUILD)/3_pins.log)
 
 # Pin places of a reference layout, which a speed grade takes over and a derivative moves onto its own outline
-$(FLOW_BUILD)/pin_places.tcl: $(PIN_REFERENCE_DEF) flow/pin_places.py $(if $(PIN_REFERENCE_PLAN),$(FLOW_BUILD)/plan.tcl)
+# The script and the reference count by content, so that a new checkout or a rebuilt reference with the same
+# pins redoes nothing.
+STAGE_INPUTS_pin_places := flow/pin_places.py $(PIN_REFERENCE_DEF) $(PIN_REFERENCE_PLAN)
+$(FLOW_BUILD)/pin_places.tcl: $(STAMPS)/pin_places.sha256 $(if $(PIN_REFERENCE_PLAN),$(FLOW_BUILD)/plan.tcl) \
+		| $(PIN_REFERENCE_DEF)
 	$(PYTHON) flow/pin_places.py --def $(PIN_REFERENCE_DEF) --tcl $@ \
 		$(if $(PIN_REFERENCE_PLAN),--plan $(PIN_REFERENCE_PLAN) --onto $(FLOW_BUILD)/plan.json)
 
@@ -94,7 +98,8 @@ $(FLOW_BUILD)/5_grid.odb: $(STAMPS)/5_grid.sha256 $(FLOW_BUILD)/4_taps.odb $(FLO
 
 # Spare cells of a design whose flow places them, written from the floorplanned layout
 SPARE_PLACES := $(if $(FLOW_SPARES),$(FLOW_BUILD)/spares.tcl)
-$(FLOW_BUILD)/spares.tcl $(FLOW_BUILD)/spares.csv &: $(FLOW_BUILD)/5_grid.odb flow/spares.py eco/spare.py
+STAGE_INPUTS_spares := flow/spares.py eco/spare.py flow/unit_picture.py
+$(FLOW_BUILD)/spares.tcl $(FLOW_BUILD)/spares.csv &: $(STAMPS)/spares.sha256 $(FLOW_BUILD)/5_grid.odb
 	$(PYTHON) flow/spares.py --def $(FLOW_BUILD)/5_grid.def $(addprefix --lef ,$(PLATFORM_LEF)/asap7_tech_1x_201209.lef \
 		$(PLAN_LEFS)) --blockages $(FLOW_BUILD)/plan.json --list $(FLOW_BUILD)/spares.csv --tcl $(FLOW_BUILD)/spares.tcl
 

@@ -68,3 +68,13 @@ compact-picture: build/compact/13_final.odb build/eco2/13_final.odb
 	cd flow && $(PYTHON) compare_picture.py --def ../build/eco2/13_final.def \
 		--title "release 1.4 at 1.35 GHz, run release14" --def ../build/compact/13_final.def \
 		--title "compact, run $(COMPACT_PICTURE_RUN)" $(addprefix --lef ,$(PICTURE_LEFS)) --png ../runs/compact_units.png
+
+# Bump, grid, drop and clock tables of the integration notes, from a sign-off run of the compact design
+COMPACT_TABLES_RUN ?= build/signoff/release_ebe_compact
+COMPACT_TABLES_RUN_NAME ?= local
+.PHONY: compact-tables
+compact-tables: build/compact/13_final.odb
+	$(PYTHON) scripts/integration_tables.py --bumps build/compact/bumps.csv --bump-settings build/compact/bumps.tcl \
+		--def build/compact/13_final.def --config signoff/ebe_compact.toml --run $(COMPACT_TABLES_RUN) \
+		--run-name $(COMPACT_TABLES_RUN_NAME) --views build/compact/views --pad-overhang 2.16 \
+		--out doc/integration_compact_tables.inc

@@ -64,3 +64,8 @@ release14_spare,32,release sign-off of release 1.2 with spares in release 1.4 fr
 release14_fast_spare,32,release sign-off of the grade with spares in the same run,38003,42589,6360.7,179.712x110.700,0.659,20.1,0.0,8.2,,0,release.rst,27
 release14_eco2,32,release sign-off of release 1.2 with spares and ECO 2 in the same run,38104,43123,6341.4,179.712x110.700,0.658,22.5,0.0,8.6,,0,release.rst,28
 release14_fast_eco2,32,release sign-off of the grade with spares and ECO 2 in the same run,38104,42589,6360.7,179.712x110.700,0.659,20.1,0.0,7.6,,0,release.rst,29
+compact_p1,32,compact derivative: synthesis of the RTL with ECO 1 and ECO 2 and placement on 174.528 x 109.080 um,38104,,,170.208x104.760,,18.8,0.0,,,,compact.rst,
+compact_g1,32,compact derivative: clock tree and global route,38104,,,170.208x104.760,,8.8,,5.9,2,,compact.rst,
+compact_r1,32,compact derivative: detailed route; post-route ECO and final stage,38104,43152,6351.0,170.208x104.760,0.734,13.2,0.0,10.1,,0,compact.rst,
+compact_layout1,32,compact derivative: partial sign-off without bench coverage mutants gatesim drc lvs; goals failed only on the bench figures that the run did not measure,38104,43152,6351.0,170.208x104.760,0.734,21.1,0.0,7.2,,,compact.rst,
+compact_s1,32,compact derivative: whole sign-off writing its record (SIGNOFF PASS) and every own check,38104,43152,6351.0,170.208x104.760,0.734,21.1,0.0,7.2,2,0,compact.rst,30

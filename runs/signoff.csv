@@ -16,6 +16,23 @@ ebe,setup_slack_ns,0.022529
 ebe,synth_cells,38041
 ebe,timed_endpoints,31289
 ebe,wire_length_um,338940
+ebe_compact,bench_latency_cycles,12
+ebe_compact,bench_pixels_per_lane_cycle,1
+ebe_compact,bench_stream_end_ns,5743.86
+ebe_compact,bench_stream_start_ns,1191.9
+ebe_compact,cell_area_um2,6351.05
+ebe_compact,core_area_um2,17831
+ebe_compact,die_area_um2,19037.5
+ebe_compact,excepted_endpoints,186
+ebe_compact,exceptions,16
+ebe_compact,hold_slack_ns,0.007151
+ebe_compact,max_delays_ns,8.7407
+ebe_compact,period_ns,0.7407
+ebe_compact,power_mw,66.3479
+ebe_compact,setup_slack_ns,0.021145
+ebe_compact,synth_cells,38104
+ebe_compact,timed_endpoints,31321
+ebe_compact,wire_length_um,341249
 ebe_eco1,bench_latency_cycles,12
 ebe_eco1,bench_pixels_per_lane_cycle,1
 ebe_eco1,bench_stream_end_ns,5743.86

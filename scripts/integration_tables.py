@@ -347,7 +347,7 @@ def check_grid(grid, stripes, core_low):
                              f"the script gives {gap:.3f}")
 
 
-def check_bumps(bumps, die, pad):
+def check_bumps(bumps, die, pad, overhang=0.0):
     """Pitch, checkerboard and centring of the bump map"""
     columns = sorted({bump["x"] for bump in bumps})
     rows = sorted({bump["y"] for bump in bumps})
@@ -366,9 +366,10 @@ def check_bumps(bumps, die, pad):
         same = (bump["row"] + bump["column"]) % 2 == 0
         if (bump["net"] == first["net"]) != same:
             raise TableError(f"{bump['name']} breaks the checkerboard")
-        if bump["x"] - pad / 2 < die[0] or bump["x"] + pad / 2 > die[2] or \
-                bump["y"] - pad / 2 < die[1] or bump["y"] + pad / 2 > die[3]:
-            raise TableError(f"the pad of {bump['name']} leaves the die")
+        reach = pad / 2 - overhang - TOLERANCE_UM
+        if bump["x"] - reach < die[0] or bump["x"] + reach > die[2] or \
+                bump["y"] - reach < die[1] or bump["y"] + reach > die[3]:
+            raise TableError(f"the pad of {bump['name']} leaves the die by more than {overhang} um")
     return columns, rows, first
 
 
@@ -494,6 +495,8 @@ def main():
     parser.add_argument("--views", default="build/flow/views", help="folder of the block's Liberty views")
     parser.add_argument("--factor", type=float, default=1.25, help="power against the peak for the IR table")
     parser.add_argument("--out", default="doc/integration_tables.inc")
+    parser.add_argument("--pad-overhang", type=float, default=0.0,
+                        help="how far in um a pad may reach past the outline, over the pin margin")
     args = parser.parse_args()
 
     try:
@@ -516,7 +519,7 @@ def main():
         print(f"integration_tables: straps on {', '.join(STRAP_LAYERS)} agree with {args.grid}")
 
         # Bump map and feed points
-        columns, rows, first = check_bumps(bumps, die, pad)
+        columns, rows, first = check_bumps(bumps, die, pad, args.pad_overhang)
         counts, notes = check_sources(args.config, bumps, grid, pad)
         print(f"integration_tables: {len(bumps)} bumps, {len(columns)} x {len(rows)} at {BUMP_PITCH_UM} um, "
               f"feed points agree with {args.config}")
