@@ -7,12 +7,13 @@ from pathlib import Path
 
 import numpy as np
 
-from unit_picture import (BLACK, UNITS, Canvas, Design, Library, assign_units, cell_colour, draw_blocks,
-                          write_png)
+from unit_picture import (BLACK, LANE_SHADES, UNITS, Canvas, Design, Library, assign_units, cell_colour,
+                          draw_blocks, write_png)
 
 MARGIN = 10
 TITLE_ROWS = 22
 GAP = 24
+LEGEND_ROWS = 26
 
 
 def panel(design, labels, lanes, scale, title):
@@ -64,6 +65,19 @@ def main():
     for pixels in panels:
         image[height - pixels.shape[0]:, left:left + pixels.shape[1]] = pixels
         left += pixels.shape[1] + GAP
+
+    # Legend of the units in one row, the lanes shaded from lane 0 to the last
+    legend = Canvas([0, 0, width, 1], width, 0, LEGEND_ROWS)
+    x = MARGIN
+    for key, text, _ in UNITS[1:] + UNITS[:1]:
+        if key in LANE_SHADES:
+            for step in range(4):
+                legend.pixels[6:18, x + 3 * step:x + 3 * step + 3] = cell_colour((key, round(step * 31 / 3)), 32)
+        else:
+            legend.pixels[6:18, x:x + 12] = cell_colour((key, None), 32)
+        columns, _ = legend.text(text, x + 17, 6, 11)
+        x += 17 + columns + 18
+    image = np.vstack([image, legend.pixels])
     write_png(args.png, image, {"Software": "flow/compare_picture.py", "Source": " and ".join(args.defs)})
     print(f"compare_picture: wrote {args.png}, {args.scale} pixels a micron")
 
