@@ -115,8 +115,9 @@ ci:
 
 ci-function: model function
 
+# Release 1.1's own checks read its own configuration's feed points
 ci-layout:
-	$(MAKE) flow-ci early checks checks-bad eco1-ci
+	$(MAKE) flow-ci early checks checks-bad eco1-ci DESIGN=base
 	$(MAKE) -j2 ci-grade ci-spare
 
 ci-grade:
