@@ -191,7 +191,8 @@ Before and after
 ----------------
 
 Release 1.4's 1.35 GHz design (run ``release14``, release 1.2 with spares and ECO 2) against the compact design
-(run ``compact_s1``). Sign-off's figures unless a check is named.
+(run ``compact_s1``; the release run ``release15`` rebuilt the same DEF and matched every recorded figure).
+Sign-off's figures unless a check is named.
 
 .. list-table::
    :header-rows: 1

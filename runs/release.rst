@@ -1,3 +1,54 @@
+Release 1.5
+===========
+
+Release 1.5 ships the compact design, release 1.4's 1.35 GHz design on a die of 174.528 x 109.080 um (19,037.5
+um2, 89.9% of release 1.4's), with the same function, clock, ports, pin sides and pin order
+(``runs/compact.rst``). It was built from a fresh clone of commit ``08ca070``, where ``signoff lock`` finds the
+locked files, with an empty build folder, by ``make signoff RELEASE=1`` (run ``release15``):
+
+#. every released layout rebuilt from synthesis, and ``released-check`` found each DEF equal to release 1.4's:
+   release 1.1 (``c36dc263c181...``), ECO 1 (``c705e0411a7c...``), the grade (``9dd8eb26cf5b...``), both
+   spared layouts (``548c629940fe...``, ``efdc5ff2ba82...``) and both ECO 2 layouts (``e983bef38d6b...``,
+   ``0d9d0ebe5d50...``);
+#. the compact design from synthesis (DEF ``f61a09c356e7...``, as in ``compact_s1``) and the whole sign-off of
+   ``signoff/ebe_compact.toml`` with the release bars, compared with the record that ``compact_s1`` wrote;
+#. the project's checks on the compact layout, each with its bad inputs, and the spares' reach.
+
+It took 36 minutes 38 seconds on an otherwise idle machine, and the make exited 0. The sign-off compared its
+figures with the 17 rows of ``ebe_compact`` in ``runs/signoff.csv``, which ``compact_s1`` wrote from the same
+layout, and every one matched (19 items of the record check)::
+
+    PASS  frozen       2 of 2 items passed, 245 s
+    PASS  ir           2 of 2 items passed, 804 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS ebe_compact: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The project's checks that followed all passed: the seven released DEFs by ``released-check`` (and the base
+check's spoiled DEF caught), the four-state reset on the RTL and both netlists, scan shift through all 16 chains
+with the 108 spare flops off them, the floorplan check with every spare on its site and its eight spoiled copies
+caught, insertion delay (at most 314.4 ps) and its late macro clock caught, SLVT share (14.7%) and outline,
+equivalence of both netlists with the RTL and the spoiled netlist caught, the feed points (60 a net) and their
+five spoiled configurations, and the spares' reach (253 of 42,450 cells beyond 20.8 um).
+
+From the same clone, ``make handoff DESIGN=compact HANDOFF_RUN=release15`` wrote ``build/handoff_compact``
+(origin: commit ``08ca0701d1d1``, work tree clean) with ``spares.csv`` and ``ir_drop.csv`` (VDD 1.689% at the
+peak and 2.111% at 1.25 times, VSS 1.481% and 1.851%) among its 18 views. It passed ``make handoff-check`` (19
+checks, the new one the drop of both rails against the limits) and ``make handoff-check-bad`` (17 spoiled inputs
+caught, the new one the VSS rail taken out of the drop). The port margins on the SS view are 109.9 ps on the
+bitmap inputs (72.4 ps in release 1.4), 72.0 ps on ``out_ready`` (24.0 ps), and 200.3 ps on the gray outputs,
+from a mean clock arrival of 273.9 ps at the port registers on the flow's extraction.
+
+CI (``.ci/run`` from a fresh clone with an empty home folder) builds the compact layout through detailed routing
+with its early run, the floorplan check and the spares' reach, beside the present layouts in three chains, and
+passed at ``08ca070`` in 28 minutes 21 seconds on an otherwise idle machine (31 minutes 6 seconds at ``eda36bc``
+before the chains). The grade's chain is the critical path: release 1.1 and ECO 1 with their checks took 10
+minutes, and the grade, the spared grade and ECO 2 on it 18 minutes after that, while the compact chain ended
+after 8 minutes and the function checks after 4. CI stopped once before, at ``618ce6a``, when release 1.1's feed
+point check read the compact configuration, the new default design; release 1.1's checks now name their own.
+
+Whole sign-off runs for release 1.5: two, ``compact_s1`` and ``release15``, as planned; 31 since the first.
+
 Release 1.4
 ===========
 

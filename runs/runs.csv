@@ -69,3 +69,4 @@ compact_g1,32,compact derivative: clock tree and global route,38104,,,170.208x10
 compact_r1,32,compact derivative: detailed route; post-route ECO and final stage,38104,43152,6351.0,170.208x104.760,0.734,13.2,0.0,10.1,,0,compact.rst,
 compact_layout1,32,compact derivative: partial sign-off without bench coverage mutants gatesim drc lvs; goals failed only on the bench figures that the run did not measure,38104,43152,6351.0,170.208x104.760,0.734,21.1,0.0,7.2,,,compact.rst,
 compact_s1,32,compact derivative: whole sign-off writing its record (SIGNOFF PASS) and every own check,38104,43152,6351.0,170.208x104.760,0.734,21.1,0.0,7.2,2,0,compact.rst,30
+release15,32,release sign-off of the compact design in release 1.5 from a fresh clone of 08ca070 (make signoff RELEASE=1) with every released layout rebuilt,38104,43152,6351.0,170.208x104.760,0.734,21.1,0.0,7.2,2,0,release.rst,31
