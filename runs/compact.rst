@@ -70,8 +70,13 @@ Global placement ended at an overflow of 0.098 against its target density of 0.6
 ``compact_g1``
 (``make GRADE=compact flow-congestion-picture``, an estimate from the route guides) read M3 over its tracks in
 0.76% of the gcells (0.60% in release 1.1), M2 in 0.12% (0.11%), and no M4 to M7 gcell over its tracks, with
-the crowded gcells again in the lanes between x = 70 and 110 um. Timing was nearly met and nothing overflowed, so
-detailed routing started from it.
+the crowded gcells again in the lanes between x = 70 and 110 um. The worst paths were the classes
+that limit release 1.2 as well: at placement the window spine into the distance lanes' width registers
+(``u_window.slot_window[227]`` into ``g_group[0].g_lane[2].u_distance_lane.width[2]``, +18.8 ps), and at global
+route a bias lane's ``coverage_q`` into its ``gray`` register (+8.8 ps), then the active configuration into a bias
+lane (+12.3 ps) and the spine into the width registers again (+13.2 ps). These are classes that ``runs/fast_grade.rst``
+lists for release 1.2's layout too; the wire on them was not compared path by path. Timing was nearly met and
+nothing overflowed, so detailed routing started from it.
 
 Outline against what was placed
 -------------------------------
@@ -185,7 +190,10 @@ also failing on its bad inputs: release 1.1 to release 1.4's seven layouts rebui
 (``released-check``), the four-state reset on the RTL, the synthesized and the final netlist, scan shift through
 all 16 chains with the 108 spare flops off them, the floorplan check with every spare on its listed site, the
 insertion delay (registers 280.3 to 314.4 ps, macros 179.3 to 188.1 ps), the SLVT share and outline,
-equivalence of the synthesized and the final netlist with the RTL, the feed points, and the spares' reach.
+equivalence of the synthesized and the final netlist with the RTL, the feed points, and the spares' reach. The
+arrival at the port registers is held by the hand-off check, which found the resolved constraints' reference
+register at the mean arrival of 273.9 ps on the flow's extraction and caught both of its spoiled arrival files
+(``runs/release.rst``).
 
 Before and after
 ----------------
