@@ -148,6 +148,15 @@ with its M3 as used as release 1.2's (0.44 / 0.88 there). The spine and distance
 density and M3 use, as planned. The bands above and below the line macro stack hold BIST and window logic at the
 field's 56.7%.
 
+Spares
+------
+
+The spare stage (``flow/spares.py`` on the grid stage's DEF) moved 20 of the 54 grid points beside a macro, none
+out of the core, and fixed every spare within 0.93 um of its group's point, against the 6 um that the routed
+layouts of release 1.4 allowed (up to 5.4 and 5.9 um used there), since no cell stood in the rows yet. The 108 spare flops were
+on the register tree's root net when the tree was built, and the insertion check counts them among the 7,050
+register clock pins.
+
 Feed points
 -----------
 
