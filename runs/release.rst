@@ -42,7 +42,7 @@ from a mean clock arrival of 273.9 ps at the port registers on the flow's extrac
 CI (``.ci/run`` from a fresh clone with an empty home folder) builds the compact layout through detailed routing
 with its early run, the floorplan check and the spares' reach, beside the present layouts in three chains, and
 passed at ``08ca070`` in 28 minutes 21 seconds on an otherwise idle machine (31 minutes 6 seconds at ``eda36bc``
-before the chains). The grade's chain is the critical path: release 1.1 and ECO 1 with their checks took 10
+before the chains), and again at ``830e0cb`` (documents only since) in 25 minutes 50 seconds, idle too. The grade's chain is the critical path: release 1.1 and ECO 1 with their checks took 10
 minutes, and the grade, the spared grade and ECO 2 on it 18 minutes after that, while the compact chain ended
 after 8 minutes and the function checks after 4. CI stopped once before, at ``618ce6a``, when release 1.1's feed
 point check read the compact configuration, the new default design; release 1.1's checks now name their own.
