@@ -78,3 +78,24 @@ compact-tables: build/compact/13_final.odb
 		--def build/compact/13_final.def --config signoff/ebe_compact.toml --run $(COMPACT_TABLES_RUN) \
 		--run-name $(COMPACT_TABLES_RUN_NAME) --views build/compact/views --pad-overhang 2.16 \
 		--out doc/integration_compact_tables.inc
+
+# Static drop at another phase of the chip's bump grid, which the sign-off did not take: PHASE_FIRST is the
+# centre of a VDD bump in um from the die's origin, and every bump whose centre lies on the die feeds the grid
+PHASE_FIRST ?= 37.264 29.540
+PHASE_NAME ?= phase
+.PHONY: compact-phase-ir compact-phase-feeds-check
+compact-phase-ir: build/compact/13_final.odb
+	$(PYTHON) scripts/phase_feeds.py --def build/compact/13_final.def --first $(PHASE_FIRST) --pad-overhang 12.5 \
+		--config signoff/ebe_compact.toml --out build/compact/$(PHASE_NAME)/ebe_compact_$(PHASE_NAME).toml
+	$(SIGNOFF) run build/compact/$(PHASE_NAME)/ebe_compact_$(PHASE_NAME).toml --only power,ir \
+		--out build/signoff/compact_$(PHASE_NAME)
+
+# The phase script gives the grid stage's own points at the signed-off phase, and fails on them at another
+compact-phase-feeds-check: build/compact/13_final.odb
+	$(PYTHON) scripts/phase_feeds.py --def build/compact/13_final.def --first 12.264 29.540 --pad-overhang 12.5 \
+		--config signoff/ebe_compact.toml --out build/compact/phase_check/same.toml --expect build/compact/power_sources.toml
+	if $(PYTHON) scripts/phase_feeds.py --def build/compact/13_final.def --first 37.264 29.540 --pad-overhang 12.5 \
+		--config signoff/ebe_compact.toml --out build/compact/phase_check/other.toml \
+		--expect build/compact/power_sources.toml; \
+	then echo "phase_feeds_bad: FAIL the points of another phase passed"; exit 1; \
+	else echo "phase_feeds_bad: PASS the points of another phase were caught"; fi
