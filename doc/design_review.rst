@@ -539,7 +539,8 @@ the rows say.
      - The plan states the tiling: the straps take a pad at any phase, so stacked engines can stand about 110
        um apart (116 um before); side by side, a phase with three bump columns over the die is not signed off,
        and its estimated drop is over the goal. The integration notes give the phase and the pitch
-     - Integration notes, bump map of the hand-off
+     - Integration notes, bump map of the hand-off; partial runs ``compact_phase3a`` and ``compact_phase3b`` at
+       the phase with three columns: 2.22% and 2.13% on the worse rail
    * - 3
      - Four spare grid points would move outside the core, and the compact plan measured no reach
      - medium

@@ -592,9 +592,11 @@ placement hold, since the outline again holds four columns and two rows. At this
 by side stand 200 um apart with the same parity (25.472 um gap) or 250 um apart with the other, and one above
 the other 200 um apart with the same parity or 150 um apart with the other (40.920 um gap), the same pitches as
 release 1.4's. The chip saves area only where it uses the gaps. The grid takes a pad at any phase, since every
-25 um pad covers three or four straps of each net, so a block placed at another phase is fed, but that drop was
-not analysed: a phase with three bump columns over the die is estimated at about 1.93% on VDD, over the 1.92%
-share.
+25 um pad covers three or four straps of each net, so a block placed at another phase is fed. At the phase with
+three bump columns centred on the die, partial sign-off runs of the same layout read 2.22% on VDD and 1.81% on
+VSS at the peak, or 1.94% and 2.13% with the other parity (``runs/compact.rst``): under the 3% limit at 1.25
+times, but over the 1.92% share, leaving the chip 1.4 mV on the worse rail. Tile the blocks closer only if the
+chip's own drop allows that.
 
 The compact design's VDD drop is 0.24 points above release 1.4's, so size the chip's VDD path to the 5.60 mV
 (0.89%) that it leaves at 1.25 times the peak, not to release 1.4's 7.46 mV. The worst VDD node is a clock leaf

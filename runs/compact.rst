@@ -164,6 +164,43 @@ The grid stage wrote 60 feed points on each net, as the fault review found: 16 u
 under the VSS pad of the west column (``bump_1_0``) and the VDD pad of the east column (``bump_1_3``), each of
 which lies over only three straps of its net inside the core.
 
+Drop at another bump phase
+--------------------------
+
+The sign-off takes the chip's bumps at one phase, with four columns over the die. A chip that tiles the blocks
+closer than 200 um side by side puts three columns over some of them. ``make compact-phase-ir`` writes the feed
+points under the bumps of another phase (``scripts/phase_feeds.py``, with the grid stage's rule, every bump whose
+centre lies on the die) into a copy of the configuration and runs the sign-off's power and drop checks on the
+same layout. At the signed-off phase the script gives the grid stage's 120 points exactly, and it fails against
+them at another phase (``make compact-phase-feeds-check``). Two partial runs took the phase with three columns
+centred on the die (x = 37.264, 87.264 and 137.264 um, rows as signed off), 48 feed points a net, in both
+parities:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - bump at (37.264, 29.540) um
+     - VDD at the peak
+     - VSS at the peak
+   * - signed off (``compact_s1``), four columns
+     - 
+     - 1.69%
+     - 1.48%
+   * - ``compact_phase3a``
+     - VDD
+     - 2.22% (14.0 mV at a clock leaf buffer at (9.8, 93.7) um)
+     - 1.81%
+   * - ``compact_phase3b``
+     - VSS
+     - 1.94%
+     - 2.13% (13.4 mV at (9.8, 93.4) um)
+
+Both stay under the 2.4% limit at the peak (2.77% at 1.25 times at worst), but over the 1.92% goal, and they
+leave the chip 1.4 mV (0.23%) of the 3% at 1.25 times on the worse rail. The plan's estimate of about 1.93% and
+2.03% for three columns was low. The worst nodes are the corners farthest from the three columns, 27.5 um beyond
+the outer ones.
+
 What failed on the way
 ----------------------
 

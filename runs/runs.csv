@@ -70,3 +70,5 @@ compact_r1,32,compact derivative: detailed route; post-route ECO and final stage
 compact_layout1,32,compact derivative: partial sign-off without bench coverage mutants gatesim drc lvs; goals failed only on the bench figures that the run did not measure,38104,43152,6351.0,170.208x104.760,0.734,21.1,0.0,7.2,,,compact.rst,
 compact_s1,32,compact derivative: whole sign-off writing its record (SIGNOFF PASS) and every own check,38104,43152,6351.0,170.208x104.760,0.734,21.1,0.0,7.2,2,0,compact.rst,30
 release15,32,release sign-off of the compact design in release 1.5 from a fresh clone of 08ca070 (make signoff RELEASE=1) with every released layout rebuilt,38104,43152,6351.0,170.208x104.760,0.734,21.1,0.0,7.2,2,0,release.rst,31
+compact_phase3a,32,compact derivative: partial sign-off (power ir) with the bumps at the phase of three columns; VDD 2.22% VSS 1.81%,38104,43152,6351.0,170.208x104.760,0.734,,,,,,compact.rst,
+compact_phase3b,32,compact derivative: partial sign-off (power ir) at the same phase with the other parity; VDD 1.94% VSS 2.13%,38104,43152,6351.0,170.208x104.760,0.734,,,,,,compact.rst,
