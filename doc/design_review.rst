@@ -536,9 +536,9 @@ the rows say.
      - high
      - Two engines in one orientation must stand a multiple of 50 um apart with an even sum of steps, so side by
        side both dies need 200 um, and the smallest slot is 200 x 150 um for both
-     - The plan states the tiling: the straps take a pad at any phase, so stacked engines can stand about 110
-       um apart (116 um before); side by side, a phase with three bump columns over the die is not signed off,
-       and its estimated drop is over the goal. The integration notes give the phase and the pitch
+     - The plan states the tiling: the straps take a pad at any phase, so every phase feeds the block, but
+       only one is signed off; a phase with three bump columns over the die is estimated over the goal. The
+       integration notes give the phase and the pitch
      - Integration notes, bump map of the hand-off; partial runs ``compact_phase3a`` and ``compact_phase3b`` at
        the phase with three columns: 2.22% and 2.13% on the worse rail
    * - 3

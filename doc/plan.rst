@@ -1050,10 +1050,10 @@ figure, which the integration notes give.
 
 The saving that the chip sees depends on how it tiles the engines. At the signed-off phase, two engines in the
 same orientation stand 200 um apart side by side, as with release 1.2's die, because a bump column must again
-fall 12.264 um inside the edge. Stacked, any phase gives two or three rows over a 109.08 um die, so the engines
-can stand about 110 um apart where release 1.2 needs about 116. A chip that tiles the engines closer side by
-side puts three columns over some of them, at a drop that sign-off did not measure and that the estimate above
-puts over the goal. The M8 and M9
+fall 12.264 um inside the edge. Stacked, any phase gives two or three rows over a 109.08 um die, so engines about
+110 um apart (116 um with release 1.2's die) would each be fed, but at phases that sign-off does not take. A chip
+that tiles the engines closer side by side puts three columns over some of them, at a drop that the estimate
+above puts over the goal. The M8 and M9
 straps keep their width and pitch (1.92 um at 6.25 um a pair), and the channel-end M5 pairs of the grid stage are
 found by query as before.
 
