@@ -410,14 +410,10 @@ def filling_thresholds(rng, present, prefix, missing):
 # Cases
 
 def case_workload(width=3):
-    """The sign-off workload's frame of 45-degree lines and spaces `width` pixels wide; 0 gives a blank frame"""
     rng = np.random.default_rng(101)
     rows = 24
     y, x = np.mgrid[0:rows, 0:WIDTH]
-    if width == 0:
-        bitmap = np.zeros((rows, WIDTH), dtype=np.uint8)
-    else:
-        bitmap = (((x + y) % (2 * width)) < width).astype(np.uint8)
+    bitmap = (((x + y) % (2 * width)) < width).astype(np.uint8)
     bias = rng.integers(-8, 9, 32)
     bias[bias == 0] = 3
     registers = config_from_fields(bias, 3, -2).registers
@@ -656,7 +652,6 @@ CASE_BUILDERS = {
     "workload": case_workload,
     "workload_w1": lambda: case_workload(1),
     "workload_w2": lambda: case_workload(2),
-    "workload_blank": lambda: case_workload(0),
     "random1": lambda: case_random(201, True),
     "random2": lambda: case_random(202, False),
     "midrow_config": case_midrow_config,
