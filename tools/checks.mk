@@ -3,6 +3,9 @@
 CHECK_THREADS ?= 4
 EQUIV_BUDGET_S ?= 3600
 
+# Clock gates in the netlist as cells, or as the enables of the RTL where synthesis made them
+EQUIV_CLOCK_GATES ?= as_cells
+
 # Simulator command of the benches in tests/
 # The runners fill in {top} and {files}. The kit's cell models run without their timing checks and delays.
 CHECK_SIMULATE = $(SIM) sim -nospecify --seed 1 --threads $(CHECK_THREADS) --top {top} -f {files}
@@ -35,7 +38,7 @@ define equiv_run
 		|| { tail -20 $(2)/ref.log; echo "equiv: FAIL no reference of the RTL"; exit 1; }
 	$(PYTHON) scripts/drop_ports.py $(1) --top ebe --port scan_out -o $(2)/in/net.v
 	sed -e "s|@TOP@|ebe|" -e "s|@LIBERTY@|$(EQUIV_LIBERTY_LIST)|" -e "s|@THREADS@|$(CHECK_THREADS)|" \
-		-e "s|@BUDGET@|$(EQUIV_BUDGET_S)|" tools/equiv.yaml.in > $(2)/job.yaml
+		-e "s|@BUDGET@|$(EQUIV_BUDGET_S)|" -e "s|@CLOCK_GATES@|$(EQUIV_CLOCK_GATES)|" tools/equiv.yaml.in > $(2)/job.yaml
 	@echo "equiv: proving $(1) against the RTL, scan_en held low"
 	@cd "$$(realpath $(2))" && start=$$(date +%s) && \
 	{ $(EQUIV) --config job.yaml > run.log 2>&1; code=$$?; } ; \

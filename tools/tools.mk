@@ -5,6 +5,11 @@ SYNTH ?= gatesyn
 SYNTH_SCRIPT := tools/synth.tcl
 SYNTH_EFFORT ?= medium
 
+# Script of the layout flow's synthesis, and the files that it sources
+# The low-power design's script turns register enables into clock gates and then runs the common one.
+FLOW_SYNTH_SCRIPT ?= $(SYNTH_SCRIPT)
+FLOW_SYNTH_SOURCES ?=
+
 # Place and route, OpenROAD's Tcl
 PNR ?= laypnr
 PNR_RUN = $(PNR) -exit -no_splash -threads $(FLOW_THREADS)
@@ -19,7 +24,7 @@ EQUIV ?= eqcheck
 define synth_run
 	SYNTH_TOP=ebe SYNTH_FILES=$(RTL_FILES) SYNTH_LANES=$(LANES) SYNTH_SDC=$(firstword $(FLOW_SDC)) \
 	SYNTH_OUT=$(1) SYNTH_THREADS=$(FLOW_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
-	$(SYNTH) $(SYNTH_SCRIPT) > $(1)/synth.log 2>&1 || (tail -20 $(1)/synth.log; exit 1)
+	$(SYNTH) $(FLOW_SYNTH_SCRIPT) > $(1)/synth.log 2>&1 || (tail -20 $(1)/synth.log; exit 1)
 endef
 
 # Run the synthesis script on another file list: $(1) is the output folder, $(2) the file list
