@@ -596,3 +596,97 @@ the rows say.
        um2, not 91.3 (and release 1.4's spare table said 91 um2)
      - Figures corrected, release 1.4's table too
      - None needed
+
+Review of the low-power derivative
+----------------------------------
+
+Before any script of the low-power design was written, its plan (``doc/plan.rst``, Low-power derivative) and the
+specification were reviewed against the RTL, the flow's tree stage and release 1.5's sign-off runs
+(``release15``, ``r15_w1``, ``r15_w2``, ``r15_blank``). The plan was then fixed as the rows say.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 22 8 26 22 18
+
+   * - #
+     - finding
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - 1
+     - The first estimates do not reach 63.0 mW, and two of their parts do not exist
+     - high
+     - Measures 1 and 2 gave 2.8 to 3.2 mW against 3.35 mW. The distance row loads every register on
+       ``advance``, which stays high on the workload, and the framer writes skid entry 0 on every beat. The
+       tree share counted the root, trunk and macro branch, which no gate stops. About 1,030 gated bits load
+       every cycle, so their gates only cost power
+     - Sets that load every cycle keep their multiplexers; the estimates count only the leaf level; the plan
+       adds LVT leaf buffers and power recovery as measures 3 and 4
+     - Trial synthesis (1,920 bits in 64 gates); partial power runs of each trial layout (``runs/lowpower.rst``)
+   * - 2
+     - The spare flops' gate is shut by constants on both enables, so no tool is shown to build or time its
+       branch
+     - high
+     - With enable and test enable tied low the branch has no clock in any mode, and its insertion, skew and
+       slew would first be read at the later fix
+     - The gate's test enable is ``scan_en``, so the branch is built and timed in scan shift
+     - Trial ``lp_t2``: the tree builder built and balanced the branch, and the measure was then dropped
+       for its cost (row 10)
+   * - 3
+     - Most port registers would be gated, and the chip balances its tree to their mean clock arrival
+     - high
+     - The front end's skid buffer and the framer's output register are about 256 of the 307 port
+       registers. The plan quoted 30 ps for the port skew bar, where the clocks check allows 37.0 ps (5% of
+       740.7 ps)
+     - Port registers keep their multiplexers; the run record compares the mean arrival at the port
+       registers with release 1.5's at every corner
+     - Insertion and arrival check on the low-power layout; table of ``runs/lowpower.rst``
+   * - 4
+     - Gated registers that drive the macros can make the tree stage's lead loop delay the whole register
+       tree, and the insertion headroom is 55 ps, not 65 ps
+     - high
+     - The take stage, the word index and the distance row's writes drive macro data and addresses; one more
+       delay buffer puts about 33 ps on every register at SS. Release 1.5's latest register is 324.7 ps at
+       sign-off
+     - Those registers keep their multiplexers; the lead loop's buffer count is read on every trial
+     - Tree stage logs: two delay buffers in every trial with SLVT trunk, as in release 1.5; three with an
+       all-LVT tree (row 11)
+   * - 5
+     - The drop does not fall in proportion, and one goal for both rails lets VSS rise
+     - medium
+     - The macros' 36.8 mW stays; the VDD worst node is at a clock buffer, the VSS worst node at a distance
+       macro. A goal of 1.69% on either rail lets VSS rise from 1.48%
+     - The hand-off check holds each rail to release 1.5's figure (VDD 1.69%, VSS 1.48%)
+     - Hand-off check of the drop per rail, seen failing on a raised VSS row
+   * - 6
+     - Equivalence of a gated netlist and the new gates' scan connection are not covered
+     - medium
+     - A gated netlist needs the checker's clock gates read as enables. With ``scan_en`` held low, a gate
+       whose test enable was left tied low still passes equivalence, and stops the shift clock
+     - The equivalence job reads the gates as enables (the key that synthesis's hints name); the flow connects
+       every synthesis gate's test enable to ``scan_en`` by query and prints the count; the scan shift
+       simulation runs through every chain
+     - Equivalence check and scan shift check on the low-power layout
+   * - 7
+     - Measures 3 and 4 have costs on hold, setup and the views
+     - medium
+     - Larger or slower clock leaves add skew against 7.2 to 9.4 ps of hold at FF; recovery to the flow's
+       slack can take the sign-off's 21 ps
+     - LVT only on the leaves, all alike; recovery with a 25 ps setup margin and port buffers and hold cells
+       kept
+     - Sign-off hold at FF in both modes; trials ``lp_t3`` and ``lp_t4``
+   * - 8
+     - The leakage bar and the patterns judge the saving on one pattern
+     - medium
+     - Release 1.5 itself draws 0.786, 0.736 and 0.892 mW of leakage on the one-pixel, two-pixel and blank
+       patterns, and no pattern has backpressure
+     - Power and leakage are compared pattern by pattern, with the bench's random traffic (``random1``) as a
+       fifth pattern
+     - ``make power-patterns`` before and after
+   * - 9
+     - Inference could gate the test clock's registers, where it saves nothing
+     - low
+     - The test access port's 32-bit data register qualifies, and ``tck`` stands still on the workload
+     - The test access port, the BIST and the synchronizers keep their multiplexers
+     - Trial synthesis: all 64 gates take the core clock's net

@@ -1101,3 +1101,257 @@ run on the compact layout as on the others: scan shift through every chain, the 
 check (outline, keep-outs, pin sides, macro orientation, chains, routing layers and the spares on their sites),
 insertion and the arrival at the port registers, the SLVT share and equivalence of the final netlist with the
 RTL.
+
+Low-power derivative
+--------------------
+
+The low-power design (``lowpower``) is a derivative of release 1.5's compact design that a chip can put in place
+of it with no change of its own: the same outline, pin shapes, pin order, bump map and feed points, the same
+function and clock, and at least a twentieth less power on the sign-off workload, at most 63.0 mW against
+release 1.5's 66.35 mW (run ``release15``). The static drop may be at most 1.69% on either rail at the peak,
+release 1.5's worse rail, with release 1.5's feed points. Every other target is release 1.5's: the locked limits
+in both modes at every corner at 740.7 ps, insertion at most 380 ps, SLVT at most 32%, leakage no higher than
+0.73 mW, the bench's throughput and latency, and spares of the same groups and share within the reach of a
+metal-only fix. It is built by the same flow from the same RTL (release 1.2's with ECO 1 and ECO 2) with settings
+of its own (``flow/grade_lowpower.mk``), in ``build/lowpower``.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+The sign-off's power check on release 1.5's layout (run ``release15``, SS corner, the workload of 45-degree
+lines and spaces three pixels wide) gives 66.35 mW: the twenty macros' specified 36.80 mW, 0.63 mW on the nets
+that they drive, and 28.92 mW in the standard cells. ``scripts/power_split.tcl`` loads what that check read (the
+final database, the SS parasitics, the port loads and the workload's activity), computes each instance's power
+as the check does, and computes the registers once more with every pin but the clock pin quiet, which gives the
+registers' clock-pin share. ``scripts/power_breakdown.py`` labels each cell by unit as the unit pictures do and
+sums by kind, unit and net class (``make power-breakdown``, on a run's folder). Its totals equal the check's.
+
+.. list-table:: By kind, release 1.5 on the workload
+   :header-rows: 1
+
+   * - kind
+     - mW
+     - share of the block
+   * - clock tree cells, internal
+     - 3.98
+     - 6.0%
+   * - clock nets, switching (wires and clock pins)
+     - 2.84
+     - 4.3%
+   * - register clock pins, internal
+     - 5.44
+     - 8.2%
+   * - register internal power beside the clock
+     - 3.09
+     - 4.7%
+   * - register output nets
+     - 1.15
+     - 1.7%
+   * - combinational cells
+     - 8.37
+     - 12.6%
+   * - timing and slew repair buffers
+     - 3.15
+     - 4.7%
+   * - hold cells
+     - 0.03
+     - 0.0%
+   * - spare cells (their flops' clock pins)
+     - 0.14
+     - 0.2%
+   * - nets that the macros drive
+     - 0.63
+     - 0.9%
+   * - leakage
+     - 0.73
+     - 1.1%
+   * - macros at their specified figures
+     - 36.80
+     - 55.5%
+
+The clock is the largest part that the logic can change: tree cells, clock nets and the registers' clock pins
+draw 12.3 mW, 42% of the standard cells' power, whether or not a register takes a new value.
+
+.. list-table:: By unit, release 1.5 on the workload (mW)
+   :header-rows: 1
+
+   * - unit
+     - total
+     - register clock pins
+     - registers beside the clock
+     - combinational
+     - repair and hold
+   * - window and spine
+     - 7.21
+     - 2.07
+     - 1.68
+     - 1.48
+     - 1.33
+   * - clock tree and gates
+     - 7.01
+     - (6.83 tree)
+     -
+     -
+     -
+   * - bias lanes
+     - 5.59
+     - 1.05
+     - 0.94
+     - 3.13
+     - 0.25
+   * - distance lanes
+     - 5.07
+     - 0.64
+     - 0.60
+     - 2.88
+     - 0.80
+   * - framer
+     - 1.60
+     - 0.66
+     - 0.41
+     - 0.23
+     - 0.28
+   * - front end
+     - 1.27
+     - 0.38
+     - 0.23
+     - 0.25
+     - 0.37
+   * - distance row
+     - 1.07
+     - 0.31
+     - 0.16
+     - 0.39
+     - 0.14
+   * - BIST and TAP
+     - 0.60
+     - 0.32
+     - 0.22
+     - 0.00
+     - 0.01
+
+Switching power by the net's driver: clock 2.84 mW, window bus (the spine registers and the buffers between
+them and the lanes) 1.29 mW, lanes 3.56 mW, hold cells 0.01 mW, macro outputs 0.63 mW, all other nets 3.32 mW.
+
+The registers and their loads on the workload, from the same run's activity: of 7,134 registers (and clock
+gates), 5,233 see every clock edge, the 13 gates and 108 spare flops among them. 2,947 of those are registers with an enable, built as a flip-flop with a
+multiplexer that feeds its output back: the window's capture and previous rows (1,296 bits, loaded once a word,
+every second cycle at 32 lanes), its spine register (512 bits, loaded whenever the pipeline advances, which on
+the workload is every cycle), the framer's skid buffer (256) and status queue (192), which the workload never
+loads since ``out_ready`` stays high and one status packet comes at the end, the distance row's previous-row
+register (256), the front end's skid buffer (128) and input word (64), and smaller sets. The lanes' 1,600
+registers load every cycle behind their four group gates. 268 BIST registers are clocked every cycle with an
+unchanged value, and the 108 spare flops see every edge.
+
+.. list-table:: Patterns, release 1.5 (sign-off power check only, on the same layout)
+   :header-rows: 1
+
+   * - pattern
+     - run
+     - power (mW)
+     - clock (mW)
+     - combinational (mW)
+   * - workload, three pixels, ``(x + y) mod 6 < 3``
+     - ``release15``
+     - 66.35
+     - 7.00
+     - 12.04
+   * - one pixel, ``(x + y) mod 2 < 1``
+     - ``r15_w1``
+     - 52.81
+     - 7.00
+     - 2.20
+   * - two pixels, ``(x + y) mod 4 < 2``
+     - ``r15_w2``
+     - 52.67
+     - 7.00
+     - 2.14
+   * - blank frame (case ``workload_blank``, new)
+     - ``r15_blank``
+     - 53.09
+     - 7.00
+     - 2.23
+
+On the one- and two-pixel patterns and on a blank frame the lanes' data hardly moves, so 13 to 14 mW less
+is drawn, nearly all of it combinational and register data power. The clock's 7.00 mW and the registers' clock
+pins are the same on every pattern, which is why the measures below aim at them and why they should lower all
+four figures alike.
+
+Measures
+~~~~~~~~
+
+Each measure is chosen by a measured share. The expected savings count, for the cycles in which a register is
+shut, its clock-pin power and its share of the leaf level of the tree (the 487 leaf buffers and their nets,
+5.13 mW over about 6,950 sinks, 0.74 uW a sink); the root, trunk and macro branch run on. The review below
+corrected the first estimates, which counted the whole tree and sets that load every cycle.
+
+1. **Clock gates on register enables, inferred by synthesis.** Synthesis turns each enable shared by at least
+   32 register bits into the library's ``ICGx1`` clock gate, the cell that already gates the lane groups, in
+   place of the feedback multiplexers (``tools/synth_gating.tcl``, only for this design). Sets that load every
+   cycle on the workload keep their multiplexers (the spine register and the distance row load whenever the
+   pipeline advances), and so do the port registers (the front end's skid buffer, the framer's output
+   register), the registers that drive the macros (the take stage, the word index, the distance row's writes)
+   and the test logic, where a gate saves nothing and moves the chip's clock reference or the macros' lead. Of
+   the rest, a trial synthesis gated 1,920 bits with 64 gates and kept no multiplexer: the window's capture and
+   previous rows (1,296 bits, shut every second cycle, 1.16 mW), the framer's skid buffer and status queue (448
+   bits, of which the status queue and the second skid entry are never loaded on the workload, 0.59 mW), the
+   front end's input word (64 bits, 0.06 mW) and smaller sets. Synthesis ties each new gate's test enable low;
+   the flow connects it to ``scan_en`` at the scan stage, as the group gates have it, so that scan shift clocks
+   every register. Expected: about 1.8 mW with the multiplexers' share (at most 0.48 mW over all enables), less
+   about 0.1 mW for the gates' own clock pins. Area falls by about 200 um2 in synthesis. Cost: each gate is a
+   sink of the upper tree with a small tree below it, so an enable path ends at a gate that the tree clocks
+   earlier than its registers.
+2. **The spare flops on a clock gate of their own.** The 108 spare flops move from the root net to the output of
+   one more ``ICGx1`` (``clock_gate_spares``) whose enable is tied low by a tie cell and whose test enable is
+   ``scan_en``. In function the branch is shut; in scan shift it runs, so the tree builder builds it and every
+   timing check times it like the other gated branches. A later metal-only fix that needs a spare flop moves
+   the enable to a logic 1 (a spare inverter on a group's tie net) and uses the flop with no new clock sink, no
+   change to the tree and no timing exception. Kept free-running, the flops cost their clock pins (0.14 mW) and
+   their leaf share all the time; taken off the tree, a fix would need a new sink. Expected about 0.22 mW.
+3. **Tree buffers on LVT.** The tree's cells draw 3.98 mW inside themselves, 3.62 mW of it in 487 SLVT
+   ``BUFx12f`` leaf buffers. At 20 ps of input slew and 23 fF the SS library gives a ``BUFx12f`` 3.13 fJ a cycle
+   on SLVT, 2.32 fJ on LVT and 2.13 fJ on RVT, and the same ratio holds for the other sizes. An LVT tree is
+   expected to save about 1.0 mW (26% of the tree's internal power). Cost: every stage is slower, which adds
+   insertion delay (release 1.5's registers reach 280.3 to 324.7 ps against the 380 ps limit) and may move the
+   macros' lead. RVT would save a little more for a further 10 to 15 ps a stage, which the limit does not leave.
+4. **Power recovery on cells with slack**, only if 1 to 3 fall short. Combinational and repair cells draw
+   11.5 mW. The timing repair's power recovery downsizes cells on paths with slack, here after global-route
+   repair with a setup margin of 25 ps, since the flow's slack tracks the sign-off's only to about that.
+   Expected 0.2 to 0.5 mW.
+
+With 1 to 3 the expected saving is about 2.9 mW against the 3.35 mW needed, so measure 4 is planned as the
+fourth step, and larger leaf clusters (fewer leaf buffers, at a cost in skew and hold) as a fifth if needed.
+
+Not taken, with the reason: an RTL change for the 268 BIST registers that load an unchanged value (about
+0.5 mW with their leaf share), since gating them needs an enable that the RTL does not have and a proof over
+sequences rather than an equivalence of enables; the lanes' registers, which load new values every cycle on
+the workload; the window bus's capacitance (1.29 mW, set by the distance from the spine to the lanes that the
+outline fixes); SLVT cells off the tree (all leakage is 0.73 mW); hold cells (0.03 mW). No RTL change is
+planned, so the released designs' RTL and patches stay as they are, and the low-power design is proved equal to
+the RTL by the project's equivalence check with clock gates read as enables.
+
+Timing, drop and budgets
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+No port register is gated, so the mean clock arrival at the port registers (272.0 ps at SS in release 1.5), which
+the chip balances its tree to, moves only with the tree's cells; the run record compares it at every corner.
+The macros' lead loop is read on the tree stage's log: a delay buffer more than release 1.5's would move every
+register. The insertion limit leaves 55 ps over release 1.5's latest register at sign-off (324.7 ps). The
+macros' 36.8 mW does not change, so the drop falls by less than the total: release 1.5's VDD worst node sits at
+a clock tree buffer, whose current falls with measures 2 and 3, and the VSS worst node at a distance macro. Each
+rail is held to release 1.5's figure (VDD 1.69%, VSS 1.48%) by the hand-off check on the drop per rail, since the
+chip sized its share per rail. The spares keep release 1.5's grid, groups and places (the outline and macros are
+the same), so their reach stays as measured there.
+
+Sign-off of the low-power design
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff/ebe_lowpower.toml`` takes the locked limits and adds goals of ``power_mw`` at most 63.0 and
+``ir_drop_pct`` at most 1.69, with release 1.5's feed points. Its frozen table starts from release 1.5's compact
+DEF and keeps ``ports``, ``pins``, ``pin_order`` and ``outline``, so that any move of a pin or of the die fails.
+The project's own checks run on the new layout: scan shift through every chain, the four-state reset, the
+floorplan check, insertion and the arrival at the port registers, the SLVT share, the spares' reach, the feed
+points against release 1.5's and equivalence of the final netlist with the RTL. Power and leakage are given
+before and after on the workload, the one- and two-pixel patterns, a blank frame and the bench's random traffic
+of case ``random1`` (backpressure and configuration packets inside frames), each pattern against release 1.5's
+figure on the same pattern, and any that rises is stated (``make power-patterns``).
