@@ -19,6 +19,7 @@ SIGNOFF_CONFIG_fast_spare := signoff/ebe_fast_spare.toml
 SIGNOFF_CONFIG_eco2 := signoff/ebe_eco2.toml
 SIGNOFF_CONFIG_fast_eco2 := signoff/ebe_fast_eco2.toml
 SIGNOFF_CONFIG_compact := signoff/ebe_compact.toml
+SIGNOFF_CONFIG_lowpower := signoff/ebe_lowpower.toml
 SIGNOFF_CONFIG := $(SIGNOFF_CONFIG_$(DESIGN))
 
 # Design descriptions that the configuration reads
@@ -29,6 +30,7 @@ DESIGN_SOURCES_fast_spare := eco1-src fast-src
 DESIGN_SOURCES_eco2 := eco1-src eco2-src
 DESIGN_SOURCES_fast_eco2 := eco1-src fast_eco2-src
 DESIGN_SOURCES_compact := eco1-src eco2-src
+DESIGN_SOURCES_lowpower := eco1-src eco2-src
 DESIGN_SOURCES := $(DESIGN_SOURCES_$(DESIGN))
 
 # Layouts and views the design is signed off and handed off from; the grade's frozen table reads release 1.2's DEF
@@ -41,6 +43,8 @@ SIGNOFF_VIEWS_eco2 := flow-views eco1-views spare-views eco2-views build/eco2/sy
 SIGNOFF_VIEWS_fast_eco2 := flow-views eco1-views fast-views fast_spare-views fast_eco2-views build/eco2/synth/ebe.v
 SIGNOFF_VIEWS_compact := flow-views eco1-views fast-views spare-views fast_spare-views eco2-views fast_eco2-views \
 	compact-views
+SIGNOFF_VIEWS_lowpower := flow-views eco1-views fast-views spare-views fast_spare-views eco2-views fast_eco2-views \
+	compact-views lowpower-views
 SIGNOFF_VIEWS := $(SIGNOFF_VIEWS_$(DESIGN))
 
 include flow/Makefile
@@ -49,6 +53,7 @@ include eco/spare.mk
 include eco/eco2.mk
 include flow/grade.mk
 include flow/compact.mk
+include flow/lowpower.mk
 include flow/handoff.mk
 include flow/ir.mk
 -include scripts/checks.mk

@@ -42,7 +42,7 @@ flow-views: flow-gds flow-abstract flow-liberty flow-macro-views
 $(STAMPS)/%.sha256: FORCE
 	@$(PYTHON) flow/stamp.py $@ $(STAGE_INPUTS_$*) --setting '$(STAGE_SETTINGS_$*)'
 
-STAGE_INPUTS_synth := $(RTL_FILES) $(RTL_SOURCES) $(SYNTH_SCRIPT) $(FLOW_SDC)
+STAGE_INPUTS_synth := $(RTL_FILES) $(RTL_SOURCES) $(FLOW_SYNTH_SCRIPT) $(FLOW_SYNTH_SOURCES) $(FLOW_SDC)
 STAGE_SETTINGS_synth := LANES=$(LANES) SYNTH_EFFORT=$(SYNTH_EFFORT)
 STAGE_INPUTS_plan := flow/floorplan.py flow/pins.py flow/bumps.py
 STAGE_SETTINGS_plan := LANES=$(LANES) FROZEN_DIE=$(FROZEN_DIE) PLAN_OPTIONS=$(PLAN_OPTIONS) BUMP_OPTIONS=$(BUMP_OPTIONS)

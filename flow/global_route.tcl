@@ -23,6 +23,7 @@ global_route -congestion_report_file $reports/congestion.rpt
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup -setup_margin 0
+grade_step global_route
 repair_timing -hold -hold_margin 5 -hold_missed_only
 detailed_placement
 global_route -end_incremental
