@@ -14,6 +14,7 @@ HANDOFF_BUILD_fast_spare := build/fast_spare
 HANDOFF_BUILD_eco2 := build/eco2
 HANDOFF_BUILD_fast_eco2 := build/fast_eco2
 HANDOFF_BUILD_compact := build/compact
+HANDOFF_BUILD_lowpower := build/lowpower
 HANDOFF_BUILD ?= $(HANDOFF_BUILD_$(DESIGN))
 
 # Title of the folder's README
@@ -25,16 +26,21 @@ HANDOFF_TITLE_fast_spare := 1.5 GHz grade with spare cells
 HANDOFF_TITLE_eco2 := release 1.4 at 1.35 GHz: release 1.2 with spare cells and ECO 2
 HANDOFF_TITLE_fast_eco2 := release 1.4 at 1.5 GHz: the grade with spare cells and ECO 2
 HANDOFF_TITLE_compact := release 1.5 at 1.35 GHz: the compact derivative of release 1.4, with spare cells
+HANDOFF_TITLE_lowpower := release 1.6 at 1.35 GHz: the low-power derivative of release 1.5, a drop-in for the compact design
 
 # Lists of the spares and of those that ECO 2 uses, among the views where the design has them
-HANDOFF_SPARES := $(if $(filter spare fast_spare eco2 fast_eco2 compact,$(DESIGN)),spares.csv)
+HANDOFF_SPARES := $(if $(filter spare fast_spare eco2 fast_eco2 compact lowpower,$(DESIGN)),spares.csv)
 HANDOFF_USED := $(if $(filter eco2 fast_eco2,$(DESIGN)),spares_used.csv)
 
 # Static drop of each rail at the peak and at 1.25 times, from the design's sign-off run, where it has its own
 # bump map and grid
-HANDOFF_IR_DESIGNS := compact
+HANDOFF_IR_DESIGNS := compact lowpower
 HANDOFF_IR_RUN ?= build/signoff/release_$(basename $(notdir $(SIGNOFF_CONFIG)))
 HANDOFF_IR := $(if $(filter $(HANDOFF_IR_DESIGNS),$(DESIGN)),ir_drop.csv)
+
+# A drop-in design keeps each rail within its predecessor's drop, since the chip sized its share per rail
+HANDOFF_IR_CAPS_lowpower := VDD=1.69 VSS=1.48
+HANDOFF_IR_CAPS := $(addprefix --ir-rail-max=,$(HANDOFF_IR_CAPS_$(DESIGN)))
 
 # Function constraints of the design's clock, handed off as ebe_func.sdc
 HANDOFF_FUNC_SDC := $(if $(filter fast fast_spare fast_eco2,$(DESIGN)),constraints/ebe_fast_func.sdc,constraints/ebe_func.sdc)
@@ -79,9 +85,9 @@ handoff: $(SIGNOFF_VIEWS) $(HANDOFF_BUILD)/scan_chains.txt $(HANDOFF_VIEWS)/ebe_
 
 # Views against each other, the plan and the port budgets
 handoff-check:
-	$(PYTHON) scripts/check_handoff.py $(HANDOFF_DIR) --clock-arrival $(HANDOFF_ARRIVAL)
+	$(PYTHON) scripts/check_handoff.py $(HANDOFF_DIR) --clock-arrival $(HANDOFF_ARRIVAL) $(HANDOFF_IR_CAPS)
 
 # The check must fail on spoiled copies of the folder
 handoff-check-bad:
 	$(PYTHON) scripts/test_check_handoff.py $(HANDOFF_DIR) --scratch $(HANDOFF_SCRATCH)/bad \
-		--clock-arrival $(HANDOFF_ARRIVAL)
+		--clock-arrival $(HANDOFF_ARRIVAL) $(HANDOFF_IR_CAPS)

@@ -587,8 +587,8 @@ def check_spares(folder, manifest, checks):
                   else f"{len(wrong)} listed spares are not in the netlist as listed, such as {wrong[:1]}")
 
 
-def check_ir(folder, manifest, checks):
-    """Both rails' drop at the peak and at 1.25 times, under the specification's limits"""
+def check_ir(folder, manifest, checks, rail_caps=None):
+    """Both rails' drop at the peak and at 1.25 times, under the specification's limits and any cap per rail"""
     if "ir_drop" not in manifest:
         return
     path = view(folder, manifest, "ir_drop")
@@ -604,9 +604,12 @@ def check_ir(folder, manifest, checks):
             raise Unreadable(f"{path}: unreadable figures of {net}") from None
         if abs(scaled - 1.25 * peak) > 0.002 or scaled > IR_LIMIT_SCALED_PCT or peak > IR_LIMIT_PEAK_PCT:
             wrong.append(f"{net} {peak}% at the peak and {scaled}% at 1.25 times")
+        elif rail_caps and net in rail_caps and peak > rail_caps[net]:
+            wrong.append(f"{net} {peak}% at the peak, over its cap of {rail_caps[net]}%")
     checks.expect(not wrong, "ir drop", "; ".join(f"{net} {row['peak_pct']}% at the peak, {row['scaled_1p25_pct']}% "
                                                   "at 1.25 times" for net, row in sorted(nets.items()))
-                  if not wrong else f"{'; '.join(wrong)}, against {IR_LIMIT_PEAK_PCT}% and {IR_LIMIT_SCALED_PCT}%")
+                  if not wrong else f"{'; '.join(wrong)}, against {IR_LIMIT_PEAK_PCT}% and {IR_LIMIT_SCALED_PCT}%"
+                  + (f" and the caps {rail_caps}" if rail_caps else ""))
 
 
 def check_pin_sets(sets, checks):
@@ -879,7 +882,16 @@ def main():
     parser.add_argument("--clock-arrival", type=Path, required=True,
                         help="clk arrivals at SS written with the resolved constraints: the mean at the port "
                              "registers and the reference register's")
+    parser.add_argument("--ir-rail-max", action="append", default=[], metavar="NET=PCT",
+                        help="cap on one rail's drop at the peak, where a drop-in design keeps its predecessor's")
     args = parser.parse_args()
+    rail_caps = {}
+    for entry in args.ir_rail_max:
+        net, _, value = entry.partition("=")
+        try:
+            rail_caps[net] = float(value)
+        except ValueError:
+            parser.error(f"--ir-rail-max {entry}: not NET=PCT")
     checks = Checks()
     folder = args.folder
 
@@ -927,7 +939,7 @@ def main():
         check_pin_order(state["order"], state["size"], state["lef"], checks)
         run_section(checks, "corner order", lambda: check_corner_order(state["liberty"], state["netlist"], checks))
         run_section(checks, "spare cells", lambda: check_spares(folder, manifest, checks))
-        run_section(checks, "ir drop", lambda: check_ir(folder, manifest, checks))
+        run_section(checks, "ir drop", lambda: check_ir(folder, manifest, checks, rail_caps))
 
         # Port budgets at SS
         def budgets():

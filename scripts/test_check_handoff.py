@@ -155,7 +155,24 @@ def drop_vss(text):
     return re.sub(r"^VSS,.*\n", "", text, count=1, flags=re.M)
 
 
-def cases(folder):
+def raise_rail(net, cap):
+    """The rail's drop set just over its cap, with its figure at 1.25 times to match"""
+    def spoil(text):
+        lines = text.splitlines(keepends=True)
+        header = next(number for number, line in enumerate(lines) if not line.startswith("#"))
+        fields = lines[header].strip().split(",")
+        for number in range(header + 1, len(lines)):
+            values = lines[number].rstrip("\n").split(",")
+            if values[0] == net:
+                peak = cap + 0.05
+                values[fields.index("peak_pct")] = f"{peak:.3f}"
+                values[fields.index("scaled_1p25_pct")] = f"{1.25 * peak:.3f}"
+                lines[number] = ",".join(values) + "\n"
+        return "".join(lines)
+    return spoil
+
+
+def cases(folder, rail_caps=None):
     width = die_width(folder)
     edge_lef, edge_order = move_pin_edge(width)
     # name, {file: spoil}, files to delete, files changed behind the manifest, expected failing check
@@ -176,7 +193,9 @@ def cases(folder):
     ] + ([("a spare of the list missing from the netlist", {"spares.csv": rename_spare}, [], [], "spare cells")]
          if (folder / "spares.csv").is_file() else []) \
         + ([("the VSS rail missing from the drop", {"ir_drop.csv": drop_vss}, [], [], "ir drop")]
-           if (folder / "ir_drop.csv").is_file() else [])
+           if (folder / "ir_drop.csv").is_file() else []) \
+        + [(f"the {net} drop over its cap", {"ir_drop.csv": raise_rail(net, cap)}, [], [], "ir drop")
+           for net, cap in sorted((rail_caps or {}).items()) if (folder / "ir_drop.csv").is_file()]
 
 
 def link_folder(source, target):
@@ -212,9 +231,9 @@ def update_manifest(folder, names):
         writer.writerows(rows)
 
 
-def run(folder, arrival):
-    result = subprocess.run([sys.executable, str(CHECK), str(folder), "--clock-arrival", str(arrival)],
-                            capture_output=True, text=True)
+def run(folder, arrival, caps=()):
+    result = subprocess.run([sys.executable, str(CHECK), str(folder), "--clock-arrival", str(arrival)]
+                            + [f"--ir-rail-max={cap}" for cap in caps], capture_output=True, text=True)
     return result.returncode, result.stdout + result.stderr
 
 
@@ -223,14 +242,16 @@ def main():
     parser.add_argument("folder", type=Path)
     parser.add_argument("--scratch", type=Path, required=True)
     parser.add_argument("--clock-arrival", type=Path, required=True)
+    parser.add_argument("--ir-rail-max", action="append", default=[], metavar="NET=PCT")
     args = parser.parse_args()
+    rail_caps = {net: float(value) for net, _, value in (entry.partition("=") for entry in args.ir_rail_max)}
 
     passed = 0
     failed = 0
 
     # The good folder must pass
     print(f"test_check_handoff: checking {args.folder}")
-    code, output = run(args.folder, args.clock_arrival)
+    code, output = run(args.folder, args.clock_arrival, args.ir_rail_max)
     if code == 0:
         passed += 1
         print("test_check_handoff: pass: the folder passes")
@@ -241,7 +262,7 @@ def main():
         sys.exit(1)
 
     # Each spoiled copy must fail on its own check
-    for number, (name, spoils, deleted, behind, expected) in enumerate(cases(args.folder), 1):
+    for number, (name, spoils, deleted, behind, expected) in enumerate(cases(args.folder, rail_caps), 1):
         folder = args.scratch / f"case{number}"
         link_folder(args.folder, folder)
         changed = []
@@ -262,7 +283,7 @@ def main():
             failed += 1
             print(f"test_check_handoff: FAIL: {name} could not be made")
             continue
-        code, output = run(folder, args.clock_arrival)
+        code, output = run(folder, args.clock_arrival, args.ir_rail_max)
         lines = [line for line in output.splitlines() if f"FAIL {expected}:" in line]
         if code != 0 and lines:
             passed += 1
