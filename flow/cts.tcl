@@ -27,13 +27,9 @@ foreach inst [$block getInsts] {
 puts "cts: [llength $macro_clocks] macro clock pins held off the tree"
 
 # Build the trees of clk behind the clock mux and of tck
-# The trees are SLVT, which leaves room under the 380 ps insertion limit for the macros' lead (see below). A
-# grade may set other tree cells and leaf clusters.
+# The trees are SLVT, which leaves room under the 380 ps insertion limit for the macros' lead (see below).
 set tree_cells {-buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} -root_buf BUFx16f_ASAP7_75t_SL}
-set leaf_clusters {-sink_clustering_size 20 -sink_clustering_max_diameter 40}
-if {[info exists ::grade_tree_cells]} { set tree_cells $::grade_tree_cells }
-if {[info exists ::grade_leaf_clusters]} { set leaf_clusters $::grade_leaf_clusters }
-clock_tree_synthesis {*}$tree_cells {*}$leaf_clusters
+clock_tree_synthesis {*}$tree_cells -sink_clustering_size 20 -sink_clustering_max_diameter 40
 
 # Build the tck tree again for the test access port alone
 # The tree builder balances tck's own flops against the whole clk tree behind the clock mux, which only scan
