@@ -4,12 +4,12 @@ LANES ?= 32
 PYTHON ?= python3
 SIGNOFF ?= signoff
 
-# Design of release 1.5: the compact derivative of release 1.4's 1.35 GHz design (compact), on an outline 10%
-# smaller. DESIGN selects another: base is release 1.1, eco1 release 1.2, fast the grade of release 1.3, spare,
-# fast_spare, eco2 and fast_eco2 the layouts of release 1.4. make signoff without DESIGN rebuilds every released
-# layout, holds each to its released DEF, and signs off the compact design.
-DESIGN ?= compact
-SIGNOFF_DESIGNS := $(if $(filter command line environment,$(origin DESIGN)),$(DESIGN),compact)
+# Design of release 1.6: the low-power derivative of release 1.5's compact design (lowpower), a drop-in for it.
+# DESIGN selects another: compact is release 1.5, base release 1.1, eco1 release 1.2, fast the grade of release
+# 1.3, spare, fast_spare, eco2 and fast_eco2 the layouts of release 1.4. make signoff without DESIGN rebuilds
+# every released layout, holds each to its released DEF, and signs off the low-power design.
+DESIGN ?= lowpower
+SIGNOFF_DESIGNS := $(if $(filter command line environment,$(origin DESIGN)),$(DESIGN),lowpower)
 
 SIGNOFF_CONFIG_base := signoff/ebe.toml
 SIGNOFF_CONFIG_eco1 := signoff/ebe_eco1.toml
@@ -60,7 +60,8 @@ include flow/ir.mk
 
 .PHONY: all ci ci-function ci-layout ci-grade ci-spare handoff-ci model cases bench function early signoff signoff-design clean
 
-all: flow-views eco1-views fast-views spare-views fast_spare-views eco2-views fast_eco2-views compact-views
+all: flow-views eco1-views fast-views spare-views fast_spare-views eco2-views fast_eco2-views compact-views \
+	lowpower-views
 
 # Reference model and the cases it generates, and the patched model of the ECO
 model: $(DESIGN_SOURCES)
@@ -98,6 +99,7 @@ SIGNOFF_CHECKS_fast_spare := eco1-base-check fast_spare-checks
 SIGNOFF_CHECKS_eco2 := eco1-base-check eco2-checks
 SIGNOFF_CHECKS_fast_eco2 := eco1-base-check fast_eco2-checks
 SIGNOFF_CHECKS_compact := released-check eco1-base-check-bad compact-checks
+SIGNOFF_CHECKS_lowpower := released-check eco1-base-check-bad lowpower-checks
 SIGNOFF_CHECKS := $(SIGNOFF_CHECKS_$(DESIGN))
 signoff:
 	$(if $(and $(RELEASE),$(RECORD)),@echo "signoff: a release run compares its figures with the record: write the record in a run of its own (RECORD=1 alone)"; exit 1)
@@ -109,14 +111,14 @@ signoff-design: $(SIGNOFF_VIEWS) $(DESIGN_SOURCES)
 	status=$$?; \
 	$(MAKE) $(SIGNOFF_CHECKS) || status=1; exit $$status
 
-# Continuous integration: function checks beside three chains of layouts
-# The patched sources and release 1.1's pins, which the chains share, are made first, so that no two makes
-# build one folder at once. Then the function checks, release 1.1 with the layouts that start from it, and the
-# compact design run side by side; after ECO 1, the grade's chain runs beside the spared and ECO 2 layouts of
-# release 1.2. Every layout session keeps the flow's pinned thread count, so that CI rebuilds the released DEFs.
+# Continuous integration: function checks beside the layouts of releases 1.5 and 1.6
+# The patched sources and release 1.1's pins, which both layouts take their pin places from, are made first, so
+# that no two makes build one folder at once. Then the function checks, the compact design and the low-power
+# design run side by side. The layouts of releases before 1.5 (ci-layout) are left to make signoff, which
+# rebuilds them and holds each to its released DEF. Every layout session keeps the flow's pinned thread count.
 ci:
 	$(MAKE) eco1-src eco2-src $(FLOW_BUILD)/3_pins.odb
-	$(MAKE) -j3 ci-function ci-layout compact-ci
+	$(MAKE) -j3 ci-function compact-ci lowpower-ci
 
 ci-function: model function
 
@@ -144,4 +146,4 @@ handoff-ci: handoff
 
 clean:
 	rm -rf build/flow build/flow16 build/eco1 build/fast build/spare build/fast_spare build/eco2 build/fast_eco2 \
-		build/compact build/signoff
+		build/compact build/lowpower build/signoff

@@ -46,7 +46,7 @@ compact-checks: compact-views eco2-src
 		SIGNOFF_CONFIG=signoff/ebe_compact.toml $(COMPACT_CHECK_LIST)
 	$(MAKE) compact-spare-reach
 
-# Every released layout rebuilt bit for bit: the SHA-256 of each DEF against release 1.4's
+# Every released layout rebuilt bit for bit: the SHA-256 of each DEF against its release's
 RELEASED_DEFS := \
 	flow:c36dc263c1813c791682533367ee909e0050d8162a87dcb635dd4569d2594684 \
 	eco1:c705e0411a7c4180fccdfc7c3c1f4300417ba35f1b16942f7296de5c83838c98 \
@@ -54,7 +54,8 @@ RELEASED_DEFS := \
 	spare:548c629940fe4d85b35838b4c2aec40f6863693bc0a00c33b497b4055d782a1f \
 	fast_spare:efdc5ff2ba82aee0316031fdaf6f494fc93d4ba528bc6d51678bbf8847261083 \
 	eco2:e983bef38d6b1c81235cda216c092918d49b96a7b94d8680812f733a2feabbdc \
-	fast_eco2:0d9d0ebe5d50a9636a2ff917b17ce2b5928905248898040a1ddce70b90757c59
+	fast_eco2:0d9d0ebe5d50a9636a2ff917b17ce2b5928905248898040a1ddce70b90757c59 \
+	compact:f61a09c356e7a8110bd95b9a296244a1b7939de0f898148fbea3a36f9efc69e4
 .PHONY: released-check
 released-check:
 	status=0; for entry in $(RELEASED_DEFS); do \
