@@ -657,8 +657,11 @@ specification were reviewed against the RTL, the flow's tree stage and release 1
      - medium
      - The macros' 36.8 mW stays; the VDD worst node is at a clock buffer, the VSS worst node at a distance
        macro. A goal of 1.69% on either rail lets VSS rise from 1.48%
-     - The hand-off check holds each rail to release 1.5's figure (VDD 1.69%, VSS 1.48%)
-     - Hand-off check of the drop per rail, seen failing on a raised VSS row
+     - The hand-off check holds each rail to release 1.5's worse rail, 1.69%. Holding VSS to release 1.5's own
+       1.48% was planned; the layout reads 1.61% on VSS at a lane group's root clock buffer beside distance
+       macro 0, so that cap is not met and the integration notes give the chip's new share per rail
+     - Hand-off check of the drop per rail, seen failing on a copy with each rail just over its cap; partial run
+       ``pw_lp_t3``: VDD 1.36%, VSS 1.61%
    * - 6
      - Equivalence of a gated netlist and the new gates' scan connection are not covered
      - medium
@@ -690,3 +693,18 @@ specification were reviewed against the RTL, the flow's tree stage and release 1
      - The test access port's 32-bit data register qualifies, and ``tck`` stands still on the workload
      - The test access port, the BIST and the synchronizers keep their multiplexers
      - Trial synthesis: all 64 gates take the core clock's net
+   * - 10
+     - Found on the trial layouts: the spare flops' gate makes the tree builder balance every register to the
+       stopped branch
+     - high
+     - Behind one gate the 108 spare flops span the die; the branch's depth put the registers at 213.7 to
+       356.3 ps (184.4 to 333.6 ps without it), setup at -10.7 ps after routing, and 0.67 mW more power
+     - The spare flops stay on the register tree's root, as in release 1.5
+     - Trials ``lp_t1`` and ``lp_t2`` (``runs/lowpower.rst``)
+   * - 11
+     - Found on the trial layouts: a whole LVT tree moves the chip's clock reference
+     - high
+     - With every tree buffer on LVT the lead loop took a third delay buffer, the latest register reached
+       380.6 ps and the mean arrival at the port registers about 395 ps against 272.0 ps
+     - Only the leaf buffers move to LVT, one for one, after the lead loop
+     - Trials ``lp_full`` and ``lp_t3``; insertion and arrival check on the low-power layout

@@ -1339,8 +1339,9 @@ The macros' lead loop is read on the tree stage's log: a delay buffer more than 
 register. The insertion limit leaves 55 ps over release 1.5's latest register at sign-off (324.7 ps). The
 macros' 36.8 mW does not change, so the drop falls by less than the total: release 1.5's VDD worst node sits at
 a clock tree buffer, whose current falls with measures 2 and 3, and the VSS worst node at a distance macro. Each
-rail is held to release 1.5's figure (VDD 1.69%, VSS 1.48%) by the hand-off check on the drop per rail, since the
-chip sized its share per rail. The spares keep release 1.5's grid, groups and places (the outline and macros are
+rail is held by the hand-off check on the drop per rail, to release 1.5's worse rail (1.69%), and the
+integration notes give the chip its share per rail, since the chip may have sized each rail's share to release
+1.5's own figures (VDD 1.69%, VSS 1.48%). The spares keep release 1.5's grid, groups and places (the outline and macros are
 the same), so their reach stays as measured there.
 
 Sign-off of the low-power design

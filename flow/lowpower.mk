@@ -83,3 +83,11 @@ power-patterns:
 		tail -n 1 build/signoff/$(PATTERN_PREFIX)_$${entry%%:*}.log; \
 		grep -q '^SIGNOFF PARTIAL' build/signoff/$(PATTERN_PREFIX)_$${entry%%:*}.log || status=1; \
 	done; exit $$status
+
+# Cells by unit of the compact and low-power layouts, at one scale, for the run record
+LOWPOWER_PICTURE_RUN ?= local
+.PHONY: lowpower-picture
+lowpower-picture: build/lowpower/13_final.odb build/compact/13_final.odb
+	cd flow && $(PYTHON) compare_picture.py --def ../build/compact/13_final.def \
+		--title "compact, run release15" --def ../build/lowpower/13_final.def \
+		--title "low-power, run $(LOWPOWER_PICTURE_RUN)" $(addprefix --lef ,$(PICTURE_LEFS)) --png ../runs/lowpower_units.png
