@@ -9,8 +9,10 @@ FLOW_SYNTH_SCRIPT := tools/synth_gating.tcl
 FLOW_SYNTH_SOURCES := tools/synth.tcl
 
 # The compact outline, macro field, bump map and pins, from the same plan options and references
+# The starting utilization is that of this design's synthesized cells with scan flops and the macros on the
+# outline, which the gates make smaller than the compact design's 0.695.
 FROZEN_DIE := 174.528 109.080
-PLAN_OPTIONS := --front-strip 8.64 --lane-gap 35.34 --utilization 0.695
+PLAN_OPTIONS := --front-strip 8.64 --lane-gap 35.34 --utilization 0.683
 BUMP_OPTIONS := --pad-overhang 2.16
 PIN_REFERENCE_DEF := build/flow/3_pins.def
 PIN_REFERENCE_PLAN := build/flow/plan.json
