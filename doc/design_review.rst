@@ -670,7 +670,9 @@ specification were reviewed against the RTL, the flow's tree stage and release 1
      - The equivalence job reads the gates as enables (the key that synthesis's hints name); the flow connects
        every synthesis gate's test enable to ``scan_en`` by query and prints the count; the scan shift
        simulation runs through every chain
-     - Equivalence check and scan shift check on the low-power layout
+     - Equivalence check (both netlists, gates as enables) and scan shift through all 16 chains on the
+       low-power layout; the four-state reset check ran as before, with idle inputs, and its variant with words
+       sent after the reset was not run
    * - 7
      - Measures 3 and 4 have costs on hold, setup and the views
      - medium

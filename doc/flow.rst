@@ -475,6 +475,31 @@ the clock mux's output net, and every spare and tie net don't-touch. Stitching l
 ``spare_*``, and the clock tree stage balances the spare flops with the other registers. ``flow/spares.py
 --reach`` measures every placed cell's distance to the nearest spare of each kind on the routed layout.
 
+Low-power derivative
+--------------------
+
+Release 1.6's low-power design is the compact design's flow with clock gates and LVT clock leaves, built with the
+settings of ``flow/grade_lowpower.mk`` and the steps of ``flow/grade_lowpower.tcl`` (``flow/lowpower.mk``):
+
+.. code-block:: text
+
+    make lowpower-place                   # synthesis to placement in build/lowpower
+    make lowpower-views                   # through the final stage, GDS and views
+    make lowpower-checks                  # the project's checks, their bad inputs and the spares' reach
+    make handoff                          # hand-off folder, with ir_drop.csv from the release run
+    make power-breakdown POWER_RUN=build/signoff/RUN   # power by kind, unit and net class of a sign-off run
+    make power-patterns                   # power on the other patterns, one partial sign-off run each
+
+Synthesis runs the script that turns register enables into ``ICGx1`` clock gates (``FLOW_SYNTH_SCRIPT``), which
+ties each new gate's test enable low. The scan stage's ``spares`` step first connects the test enable of every
+gate named ``clockgate$_*`` to ``scan_en`` and prints their count, and then places the spares as for the compact
+design. The plan options, bump options, pin references and spare grid are the compact design's, so the outline,
+macro field, pins, bump map, feed points and spare places come out the same, and the frozen check holds the
+first three to release 1.5's DEF. At the tree stage's ``cts`` step, after the macros' lead is set, every
+``clkbuf_leaf_*`` buffer moves from its SLVT master to the LVT master of the same size, and the parasitics are
+estimated again before the timing repair. ``LOWPOWER_MEASURES`` names the measures for a trial (``gates``,
+``tree``, and the two that were measured and not taken, ``spares`` and ``recover``; ``runs/lowpower.rst``).
+
 Hand-off views
 --------------
 

@@ -72,3 +72,17 @@ compact_s1,32,compact derivative: whole sign-off writing its record (SIGNOFF PAS
 release15,32,release sign-off of the compact design in release 1.5 from a fresh clone of 08ca070 (make signoff RELEASE=1) with every released layout rebuilt,38104,43152,6351.0,170.208x104.760,0.734,21.1,0.0,7.2,2,0,release.rst,31
 compact_phase3a,32,compact derivative: partial sign-off (power ir) with the bumps at the phase of three columns; VDD 2.22% VSS 1.81%,38104,43152,6351.0,170.208x104.760,0.734,,,,,,compact.rst,
 compact_phase3b,32,compact derivative: partial sign-off (power ir) at the same phase with the other parity; VDD 1.94% VSS 2.13%,38104,43152,6351.0,170.208x104.760,0.734,,,,,,compact.rst,
+r15_w1,32,release 1.5's compact layout: partial sign-off (power) on the one-pixel pattern; 52.81 mW,38104,43152,6351.0,170.208x104.760,0.734,,,,,,lowpower.rst,
+r15_w2,32,release 1.5's compact layout: partial sign-off (power) on the two-pixel pattern; 52.67 mW,38104,43152,6351.0,170.208x104.760,0.734,,,,,,lowpower.rst,
+r15_blank,32,release 1.5's compact layout: partial sign-off (power) on a blank frame; 53.09 mW,38104,43152,6351.0,170.208x104.760,0.734,,,,,,lowpower.rst,
+r15_random,32,release 1.5's compact layout: partial sign-off (power) on the bench's random traffic (random1); 54.63 mW,38104,43152,6351.0,170.208x104.760,0.734,,,,,,lowpower.rst,
+lp_full,32,low-power trial: clock gates and spare gate and an all-LVT tree; partial sign-off (power ir) pw_lowpower 64.26 mW; latest register 380.6 ps,36189,,,170.208x104.760,,-39.6,,10.2,,,lowpower.rst,
+lp_t1,32,low-power trial: clock gates; partial sign-off (power ir) pw_lp_t1 63.74 mW,36189,,,170.208x104.760,,16.9,,10.1,,,lowpower.rst,
+lp_t2,32,low-power trial: clock gates and the spare flops' gate; partial sign-off (power ir) pw_lp_t2 64.41 mW,36189,,,170.208x104.760,,-10.7,,10.2,,,lowpower.rst,
+lp_t3,32,low-power trial: clock gates and LVT clock leaves; partial sign-off (power ir) pw_lp_t3 62.30 mW; DEF as lowpower_s1,36189,42723,6265.3,170.208x104.760,,13.7,,10.1,,,lowpower.rst,
+lp_t4,32,low-power trial: as lp_t3 with power recovery at a 25 ps margin; pw_lp_t4 62.30 mW; nothing resized,36189,,,170.208x104.760,,13.7,,10.1,,,lowpower.rst,
+lowpower_s1,32,low-power derivative: whole sign-off writing its record (SIGNOFF PASS) and every own check,36189,42723,6265.3,170.208x104.760,0.730,19.1,0.0,9.3,,0,lowpower.rst,32
+lowpower_w1,32,low-power layout: partial sign-off (power) on the one-pixel pattern; 49.33 mW,36189,42723,6265.3,170.208x104.760,0.730,,,,,,lowpower.rst,
+lowpower_w2,32,low-power layout: partial sign-off (power) on the two-pixel pattern; 49.20 mW,36189,42723,6265.3,170.208x104.760,0.730,,,,,,lowpower.rst,
+lowpower_blank,32,low-power layout: partial sign-off (power) on a blank frame; 49.53 mW,36189,42723,6265.3,170.208x104.760,0.730,,,,,,lowpower.rst,
+lowpower_random,32,low-power layout: partial sign-off (power) on the bench's random traffic (random1); 50.33 mW,36189,42723,6265.3,170.208x104.760,0.730,,,,,,lowpower.rst,
