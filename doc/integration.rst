@@ -613,6 +613,63 @@ with ``D``, ``SI`` and ``SE`` on the group's tie net. A fix that uses a spare fl
 must stop is built from a spare flop and an enable from the spare gates. 253 of the 42,450 other placed cells
 lie farther than 20.8 um from a spare of some kind, at most 23.0 um.
 
+Low-power derivative
+--------------------
+
+Release 1.6 is the low-power design, a drop-in for release 1.5's compact design. It has the same outline, pin
+shapes, pin layers and pin order, bump map and feed points (60 a net), the same function, clock, latency, resets,
+test access port, scan ports and chains (16 chains of 433 and 434 flops), firmware view, constraints and port
+budgets. Put it where the compact block stands with no change to the chip's floorplan, bumps or routes. Inside,
+64 clock gates made by synthesis stop 1,920 registers on the cycles in which they keep their value, and the
+clock trees' leaf buffers are LVT. ``make handoff DESIGN=lowpower`` collects its views into
+``build/handoff_lowpower``, with the spare list and ``ir_drop.csv``. The figures below come from run
+``release16`` (``runs/release.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - low-power design
+     - compact design (release 1.5)
+   * - power on the peak workload, leakage
+     - 62.30 mW, 0.67 mW
+     - 66.35 mW, 0.73 mW
+   * - clock power
+     - 5.62 mW
+     - 7.00 mW
+   * - current at the peak workload, and at 1.25 times
+     - 98.9 mA, 123.6 mA
+     - 105.3 mA, 131.6 mA
+   * - static drop at the peak, VDD and VSS
+     - 1.36% and 1.61%
+     - 1.69% and 1.48%
+   * - left of the 3% for the chip at 1.25 times, VDD and VSS
+     - 8.16 mV (1.30%) and 6.23 mV (0.99%)
+     - 5.60 mV (0.89%) and 7.24 mV (1.15%)
+   * - mean ``clk`` arrival at the port registers at SS, TT and FF
+     - 288.1, 213.2 and 172.9 ps
+     - 272.0, 202.8 and 166.0 ps
+   * - spare flops
+     - on the ``clk`` tree's root, as in the compact design
+     - on the ``clk`` tree's root
+
+The block draws 4.05 mW less on the sign-off workload and 3.5 to 4.3 mW less on the one- and two-pixel patterns,
+a blank frame and the bench's random traffic (``runs/lowpower.rst``), so the chip's supply current falls by
+6.4 mA an engine at the peak. The VDD drop falls, but the VSS drop rises by 0.13 points: its worst node is the
+root buffer of the first lane group's clock tree, beside distance macro 0, where the compact design's worst VSS
+node was the macro itself. If the chip sized its VSS path to the compact design's 7.24 mV, check it against the
+6.23 mV left now; both rails stay within the compact design's worse rail (1.69%).
+
+The port registers are clocked 16.1 ps later at SS than the compact design's, since the LVT leaves are slower:
+an input gains 16.1 ps of setup and loses as much of hold, and an output leaves 16.1 ps later. This release's
+timing views carry the change, so time the chip with them and not with the compact design's, or move the
+block's clock branch 16 ps earlier to keep the compact design's reference. The port margins on the SS view
+are 94.7 ps on the bitmap inputs (109.9 ps on the compact design), 19.4 ps on ``out_ready`` (72.0 ps), 226.4 ps
+on ``in_ready`` and 182.4 ps on the gray outputs (200.3 ps), from a mean clock arrival of 288.2 ps at the port
+registers on the flow's extraction. ``out_ready`` still reaches only the framer's registers, none of them gated;
+why its margin fell was not traced. Keep its chip path within the 333 ps budget, which the block now meets with
+19.4 ps to spare.
+
 What was not run
 ----------------
 

@@ -1,3 +1,50 @@
+Release 1.6
+===========
+
+Release 1.6 ships the low-power design, a drop-in for release 1.5's compact design with 62.30 mW on the sign-off
+workload, 6.1% less (``runs/lowpower.rst``). It was built from a fresh clone of commit ``f220459``, where
+``signoff lock`` finds the locked files, with an empty build folder, by ``make signoff RELEASE=1`` (run
+``release16``):
+
+#. every released layout rebuilt from synthesis, and ``released-check`` found each DEF equal to its release's:
+   release 1.1 (``c36dc263c181...``), ECO 1 (``c705e0411a7c...``), the grade (``9dd8eb26cf5b...``), both spared
+   layouts (``548c629940fe...``, ``efdc5ff2ba82...``), both ECO 2 layouts (``e983bef38d6b...``,
+   ``0d9d0ebe5d50...``) and the compact design (``f61a09c356e7...``);
+#. the low-power design from synthesis (DEF ``a11855818a06...``, as in ``lowpower_s1``) and the whole sign-off of
+   ``signoff/ebe_lowpower.toml`` with the release bars, compared with the record that ``lowpower_s1`` wrote;
+#. the project's checks on the low-power layout, each with its bad inputs, and the spares' reach.
+
+It took 38 minutes 18 seconds on an otherwise idle machine, and the make exited 0. The sign-off compared its
+figures with the 17 rows of ``ebe_lowpower`` in ``runs/signoff.csv`` and every one matched::
+
+    PASS  frozen       4 of 4 items passed, 225 s
+    PASS  ir           2 of 2 items passed, 762 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS ebe_lowpower: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The project's checks that followed all passed: the eight released DEFs (and the base check's spoiled DEF
+caught), the four-state reset on the RTL and both netlists, scan shift through all 16 chains with the 108 spare
+flops off them, the floorplan check with every spare on its site and its spoiled copies caught, insertion delay
+(at most 336.9 ps) and its late macro clock caught, SLVT share (13.6%) and outline, equivalence of both netlists
+with the RTL (clock gates read as enables) and the spoiled netlist caught, the feed points (release 1.5's 60 a
+net) and their five spoiled configurations, and the spares' reach (263 of 42,021 cells beyond 20.8 um).
+
+From the same clone, ``make handoff HANDOFF_RUN=release16`` wrote ``build/handoff_lowpower`` (origin: commit
+``f2204591c7cc``, work tree clean) with ``spares.csv`` and ``ir_drop.csv`` (VDD 1.364% at the peak and 1.705% at
+1.25 times, VSS 1.609% and 2.011%) among its 18 views. It passed ``make handoff-check`` (19 checks, each rail's
+drop under 1.69%) and ``make handoff-check-bad`` (19 spoiled inputs caught, the new ones each rail just over its
+cap). The port margins on the SS view are 94.7 ps on the bitmap inputs, 19.4 ps on ``out_ready`` (72.0 ps in
+release 1.5), and 182.4 ps on the gray outputs, from a mean clock arrival of 288.2 ps at the port registers.
+
+CI (``.ci/run`` from a fresh clone with an empty home folder) now runs the function checks beside the compact and
+low-power layouts, each through detailed routing with its early run, the floorplan check and the spares' reach,
+and leaves the layouts of earlier releases to ``make signoff``. It passed at ``9c7b506`` (documents only after
+``f220459``) in 7 minutes 6 seconds on an otherwise idle machine, against 25 to 28 minutes for release 1.5's
+three chains.
+
+Whole sign-off runs for release 1.6: two, ``lowpower_s1`` and ``release16``; 33 since the first.
+
 Release 1.5
 ===========
 
@@ -48,6 +95,111 @@ after 8 minutes and the function checks after 4. CI stopped once before, at ``61
 point check read the compact configuration, the new default design; release 1.1's checks now name their own.
 
 Whole sign-off runs for release 1.5: two, ``compact_s1`` and ``release15``, as planned; 31 since the first.
+
+Figures of the designs of releases 1.4 and 1.5
+----------------------------------------------
+
+These designs still ship and rebuild bit for bit in every later release. The first two columns come from
+release 1.4's release run ``release14``, the third from release 1.5's, ``release15``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - release 1.2 with ECO 2 at 1.35 GHz
+     - 1.5 GHz grade with ECO 2
+     - compact design at 1.35 GHz
+   * - ``clk`` period
+     - 740.7 ps at most; the grade's goal 666.6 ps
+     - 740.7 ps
+     - 666.6 ps
+     - 740.7 ps
+   * - throughput and latency (bench ``workload``)
+     - at least 1.0 pixel per lane per cycle; at most 20 cycles
+     - 1.0; 12 cycles (8.9 ns)
+     - 1.0; 12 cycles (8.0 ns)
+     - 1.0; 12 cycles (8.9 ns)
+   * - setup slack in function at SS, TT, FF
+     - not negative
+     - +22.5, +134.4, +191.8 ps
+     - +20.1, +128.4, +168.7 ps
+     - +21.1, +147.4, +197.7 ps
+   * - hold slack in function at SS, TT, FF
+     - not negative
+     - +25.5, +15.3, +8.6 ps
+     - +24.9, +15.1, +9.0 ps
+     - +28.3, +17.8, +9.4 ps
+   * - scan shift: setup at SS; hold at SS, TT, FF
+     - not negative
+     - +1,206 ps; +25.5, +15.3, +8.6 ps
+     - +1,289 ps; +24.9, +14.7, +7.6 ps
+     - +1,321 ps; +28.3, +14.8, +7.2 ps
+   * - clock insertion delay at SS
+     - at most 380 ps
+     - registers 276.7 to 315.7 ps, macros 184.7 to 192.7 ps; mean arrival at the port registers 278.0 ps
+     - registers 280.8 to 321.5 ps, macros 186.9 to 195.1 ps; mean arrival at the port registers 276.1 ps
+     - registers 280.3 to 314.4 ps, macros 179.3 to 188.1 ps; mean arrival at the port registers 272.0 ps
+   * - static IR drop on the peak workload
+     - at most 2.4% (3% at 1.25 times); goal 1.92%
+     - VDD 1.45% (9.15 mV), VSS 1.52% (9.58 mV)
+     - VDD 1.48% (9.34 mV), VSS 1.64% (10.32 mV)
+     - VDD 1.69% (10.64 mV), VSS 1.48% (9.33 mV)
+   * - SLVT share
+     - at most 32%
+     - 12.6% of 43,123 cells
+     - 12.6% of 42,589 cells
+     - 14.7% of 43,152 cells
+   * - die area
+     - at most 21,168 um2 (outline frozen at RTL freeze); the compact design's goal 19,050 um2
+     - 21,167 um2, 184.032 x 115.020 um, 1.600 : 1
+     - the same
+     - 19,037.5 um2, 174.528 x 109.080 um, 1.600 : 1; 73.4% of the core taken after routing
+   * - ports, pin sides and pin order
+     - release 1.4's (the compact design's frozen check against release 1.4's ECO 2 layout)
+     - release 1.1's
+     - the same
+     - the same edges and order, pins moved along each edge
+   * - routing and DRC
+     - M1 to M7 for signals, M8 and M9 for power
+     - 0 router and 0 DRC violations
+     - 0 router and 0 DRC violations
+     - 0 router and 0 DRC violations
+   * - power on the peak workload (estimate, macros at their specified 36.8 mW)
+     -
+     - 65.27 mW, leakage 0.64 mW
+     - 68.58 mW, leakage 0.63 mW
+     - 66.35 mW, leakage 0.73 mW
+   * - spare cells
+     - about 1.5% of placed cells, groups within the reach of a metal-only fix at 666.6 ps
+     - 702 in 54 groups (1.65%), 6 used by ECO 2; every unit has groups within 20.8 um
+     - 702 in 54 groups (1.68%), 7 used by ECO 2; the same
+     - 702 in 54 groups (1.63%), placed by the flow, flops on the clock tree; the same
+   * - ECO 2 (sign-off's frozen check against the spared layout)
+     - no cell added, removed, resized or moved; base layers kept
+     - 0, 0, 0, 0; base layers, V7 to M9 unchanged; 17 nets rerouted
+     - 0, 0, 0, 0; the same; 15 nets rerouted
+     - in the RTL
+   * - cells
+     - about 80,000 (estimate)
+     - 38,104 synthesized from the RTL with both ECOs, 43,123 placed
+     - 38,003 synthesized at 666.6 ps (before ECO 2), 42,589 placed
+     - 38,104 synthesized, 43,152 placed
+   * - wire length
+     -
+     - 341.1 mm
+     - 329.5 mm
+     - 341.2 mm
+   * - whole sign-off runs
+     - about a dozen
+     - 29 up to release 1.4; 9 for it (``spare_s1``, ``fast_spare_e1`` and ``fast_spare_s1``, ``eco2_s1``,
+       ``fast_eco2_s1``, and the four layouts in ``release14``)
+     -
+     - 31 in all; 2 for release 1.5 (``compact_s1`` and ``release15``)
+
+Figures of the macros rest on their typical-only views and specified power, so the power, the drop and the macro
+timing are estimates. The grade's macro power at 1.5 GHz and the supply shares that each design leaves the chip
+are in ``doc/integration.rst``.
 
 Release 1.4
 ===========

@@ -86,3 +86,4 @@ lowpower_w1,32,low-power layout: partial sign-off (power) on the one-pixel patte
 lowpower_w2,32,low-power layout: partial sign-off (power) on the two-pixel pattern; 49.20 mW,36189,42723,6265.3,170.208x104.760,0.730,,,,,,lowpower.rst,
 lowpower_blank,32,low-power layout: partial sign-off (power) on a blank frame; 49.53 mW,36189,42723,6265.3,170.208x104.760,0.730,,,,,,lowpower.rst,
 lowpower_random,32,low-power layout: partial sign-off (power) on the bench's random traffic (random1); 50.33 mW,36189,42723,6265.3,170.208x104.760,0.730,,,,,,lowpower.rst,
+release16,32,release sign-off of the low-power design in release 1.6 from a fresh clone of f220459 (make signoff RELEASE=1) with every released layout rebuilt,36189,42723,6265.3,170.208x104.760,0.730,19.1,0.0,9.3,,0,release.rst,33
