@@ -1322,6 +1322,10 @@ corrected the first estimates, which counted the whole tree and sets that load e
 With 1 to 3 the expected saving is about 2.9 mW against the 3.35 mW needed, so measure 4 is planned as the
 fourth step, and larger leaf clusters (fewer leaf buffers, at a cost in skew and hold) as a fifth if needed.
 
+The trials (``runs/lowpower.rst``) took measure 1 (2.61 mW) and measure 3 on the leaf buffers alone (1.44 mW),
+since a whole LVT tree put the latest register over 380 ps. Measure 2 cost more than it saved, measure 4 saved
+nothing, and the fifth was not needed.
+
 Not taken, with the reason: an RTL change for the 268 BIST registers that load an unchanged value (about
 0.5 mW with their leaf share), since gating them needs an enable that the RTL does not have and a proof over
 sequences rather than an equivalence of enables; the lanes' registers, which load new values every cycle on
