@@ -22,7 +22,7 @@ Trials
 
 Each measure was laid out through the final stage from the stage that it changes, and judged by the sign-off's
 power check on its routed layout, since the flow has no power estimate of its own. The trials ran side by side
-at 3 to 8 threads, so their layouts differ a little from the final one at the pinned 8.
+at 3 to 8 threads; lp_t3's layout at 6 threads came out equal to the final one at the pinned 8.
 
 .. list-table::
    :header-rows: 1
