@@ -666,9 +666,10 @@ timing views carry the change, so time the chip with them and not with the compa
 block's clock branch 16 ps earlier to keep the compact design's reference. The port margins on the SS view
 are 94.7 ps on the bitmap inputs (109.9 ps on the compact design), 19.4 ps on ``out_ready`` (72.0 ps), 226.4 ps
 on ``in_ready`` and 182.4 ps on the gray outputs (200.3 ps), from a mean clock arrival of 288.2 ps at the port
-registers on the flow's extraction. ``out_ready`` still reaches only the framer's registers, none of them gated;
-why its margin fell was not traced. Keep its chip path within the 333 ps budget, which the block now meets with
-19.4 ps to spare.
+registers on the flow's extraction. ``out_ready`` still reaches only the framer's registers, none of them gated.
+Its worst path now ends at the framer's stall register, which the tree clocks 62 ps before the mean, through two
+hold buffers in series where the compact design has one, since some of its loads are clocked after the mean.
+Keep its chip path within the 333 ps budget, which the block meets with 19.4 ps to spare.
 
 What was not run
 ----------------
