@@ -250,6 +250,21 @@ expected in the repair buffers that the multiplexers' fan-out had needed (0.70 m
 0.20 mW of leakage beside 1.02 mW inside the tree's cells. The cost is 16 ps more insertion at the port registers and 2 ps of setup
 at SS, and the VSS drop's worst node, which moved to the first lane group's root clock buffer.
 
+The hand-off check's SS view gives ``out_ready`` 19.4 ps of setup margin, against 72.0 ps on the compact design.
+A timing session on the sign-off's own SS inputs of each release (``report_checks -from out_ready``) shows why.
+On the compact design the worst path ends at the framer's ``held_count[6]``, 55 ps before the mean arrival, with
+one hold buffer; on the low-power design at its ``stall`` register, 62 ps before the mean, through two::
+
+    0.3330  0.6463 v input external delay
+    0.0291  0.6783 v hold7778/Y (BUFx2_ASAP7_75t_R)
+    0.0291  0.7073 v hold8074/Y (BUFx2_ASAP7_75t_R)
+    ...
+    0.0132  0.9175 ^ u_framer.stall$_SDFF_PP0_/D (SDFHx1_ASAP7_75t_SL)
+            0.0229   slack (MET)
+
+The hold buffers serve the input's loads that are clocked after the mean. The margin is positive and the block
+meets its budget; it is listed as open.
+
 What failed on the way
 ----------------------
 
