@@ -45,7 +45,7 @@ lowpower-ci: $(LOWPOWER_START)
 
 # The project's own checks on the low-power layout against the RTL patched by ECO 1 and ECO 2, each with its
 # bad inputs, and the reach of the spares
-LOWPOWER_CHECK_LIST := check-reset check-reset-bad check-scan-spare check-scan-spare-bad check-latency \
+LOWPOWER_CHECK_LIST := check-reset check-reset-bad check-reset-traffic check-reset-traffic-bad check-scan-spare check-scan-spare-bad check-latency \
 	check-latency-bad check-layout check-layout-bad check-equiv check-equiv-bad check-feeds check-feeds-bad \
 	check-floorplan-spare check-floorplan-spare-bad
 lowpower-checks: lowpower-views eco2-src

@@ -69,6 +69,29 @@ check-reset-bad: $(CHECK_CELLS) $(CHECK_FROM)/synth/ebe.v
 	$(PYTHON) tests/reset_x/bad_inputs.py --simulate '$(CHECK_SIMULATE)' --rtl $(CHECK_RTL_FILES) \
 		--netlist $(CHECK_FROM)/synth/ebe.v $(CHECK_MODELS) --work $(CHECK_BUILD)/reset_x/bad
 
+# Control outputs after reset while a frame of the workload and status requests pass, so the clock gates open
+.PHONY: check-reset-traffic check-reset-traffic-rtl check-reset-traffic-synth check-reset-traffic-stage \
+	check-reset-traffic-bad
+
+check-reset-traffic: check-reset-traffic-rtl check-reset-traffic-synth check-reset-traffic-stage
+
+check-reset-traffic-rtl: $(CHECK_CELLS)
+	$(PYTHON) tests/reset_x/run.py --bench traffic --simulate '$(CHECK_SIMULATE)' --rtl $(CHECK_RTL_FILES) \
+		$(CHECK_MODELS) --work $(CHECK_BUILD)/reset_x_traffic/rtl
+
+check-reset-traffic-synth: $(CHECK_CELLS) $(CHECK_FROM)/synth/ebe.v
+	$(PYTHON) tests/reset_x/run.py --bench traffic --simulate '$(CHECK_SIMULATE)' --netlist $(CHECK_FROM)/synth/ebe.v \
+		$(CHECK_MODELS) --work $(CHECK_BUILD)/reset_x_traffic/synth
+
+check-reset-traffic-stage: $(CHECK_CELLS) $(CHECK_NETLIST)
+	$(PYTHON) tests/reset_x/run.py --bench traffic --simulate '$(CHECK_SIMULATE)' --netlist $(CHECK_NETLIST) \
+		$(CHECK_MODELS) --work $(CHECK_BUILD)/reset_x_traffic/$(CHECK_STAGE)
+
+# The spoiled clock gate is taken from the stage's netlist, so the search runs through the clock tree
+check-reset-traffic-bad: $(CHECK_CELLS) $(CHECK_NETLIST)
+	$(PYTHON) tests/reset_x/bad_inputs.py --bench traffic --simulate '$(CHECK_SIMULATE)' --rtl $(CHECK_RTL_FILES) \
+		--netlist $(CHECK_NETLIST) $(CHECK_MODELS) --work $(CHECK_BUILD)/reset_x_traffic/bad
+
 # Scan shift through every chain of the stitched netlist
 check-scan: $(CHECK_CELLS) $(CHECK_NETLIST) $(CHECK_FROM)/scan_chains.txt
 	$(PYTHON) tests/scan_shift/run.py --simulate '$(CHECK_SIMULATE)' --netlist $(CHECK_NETLIST) \
