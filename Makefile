@@ -57,6 +57,8 @@ include flow/lowpower.mk
 include flow/handoff.mk
 include flow/ir.mk
 -include scripts/checks.mk
+-include scripts/mutants.mk
+-include tools/toggles.mk
 
 .PHONY: all ci ci-function ci-layout ci-grade ci-spare handoff-ci model cases bench function early signoff signoff-design clean
 
