@@ -30,7 +30,7 @@ DESIGN_SOURCES_fast_spare := eco1-src fast-src
 DESIGN_SOURCES_eco2 := eco1-src eco2-src
 DESIGN_SOURCES_fast_eco2 := eco1-src fast_eco2-src
 DESIGN_SOURCES_compact := eco1-src eco2-src
-DESIGN_SOURCES_lowpower := eco1-src eco2-src
+DESIGN_SOURCES_lowpower := eco1-src eco2-src verify-src
 DESIGN_SOURCES := $(DESIGN_SOURCES_$(DESIGN))
 
 # Layouts and views the design is signed off and handed off from; the grade's frozen table reads release 1.2's DEF
@@ -51,6 +51,7 @@ include flow/Makefile
 include eco/eco.mk
 include eco/spare.mk
 include eco/eco2.mk
+include eco/verify.mk
 include flow/grade.mk
 include flow/compact.mk
 include flow/lowpower.mk
@@ -119,7 +120,7 @@ signoff-design: $(SIGNOFF_VIEWS) $(DESIGN_SOURCES)
 # design run side by side. The layouts of releases before 1.5 (ci-layout) are left to make signoff, which
 # rebuilds them and holds each to its released DEF. Every layout session keeps the flow's pinned thread count.
 ci:
-	$(MAKE) eco1-src eco2-src $(FLOW_BUILD)/3_pins.odb
+	$(MAKE) eco1-src eco2-src verify-src $(FLOW_BUILD)/3_pins.odb
 	$(MAKE) -j3 ci-function compact-ci lowpower-ci
 
 ci-function: model function

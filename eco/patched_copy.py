@@ -8,6 +8,7 @@ import sys
 from pathlib import Path
 
 FOLDERS = ("rtl", "model", "tb")
+BENCH_FOLDERS = ("tb/", "tests/cases/README.rst")
 
 
 def main():
@@ -15,6 +16,8 @@ def main():
     parser.add_argument("--patch", action="append", required=True,
                         help="unified diff of rtl/, model/ and tb/, applied in the order given")
     parser.add_argument("--design", default="design.json", help="design description of the frozen design")
+    parser.add_argument("--bench-patch", action="append", default=[],
+                        help="unified diff of the testbench and the cases' README alone, applied after the others")
     parser.add_argument("--runs", action="append", default=[],
                         help="bench runs of the patched testbench to add, one set of plusargs a line")
     parser.add_argument("--out", required=True, help="folder of the copy, emptied first")
@@ -32,8 +35,17 @@ def main():
     # Generated cases, which the model's tests compare with and the patch leaves as they are
     shutil.copytree("tests/cases", out / "tests" / "cases")
 
+    # Refuse a bench patch that reaches the RTL or the model, so that the copy keeps the function of the others
+    for name in args.bench_patch:
+        touched = [line.split()[1].split("/", 1)[1] for line in Path(name).read_text().splitlines()
+                   if line.startswith("+++ ")]
+        outside = [path for path in touched if not path.startswith(BENCH_FOLDERS)]
+        if not touched or outside:
+            sys.exit(f"patched_copy: FAIL {name} must change only {', '.join(BENCH_FOLDERS)}, "
+                     f"it changes {', '.join(outside) or 'nothing'}")
+
     # Apply each patch, which must fit exactly
-    for name in args.patch:
+    for name in args.patch + args.bench_patch:
         patch = Path(name).resolve()
         result = subprocess.run(["patch", "-p1", "--forward", "--no-backup-if-mismatch", "-F0", "-d", str(out),
                                  "-i", str(patch)], capture_output=True, text=True)
@@ -67,7 +79,8 @@ def main():
                 design["bench"]["plusargs"].append(line)
                 print(f"patched_copy: bench run {line}")
     (out / "design.json").write_text(json.dumps(design, indent=2) + "\n")
-    print(f"patched_copy: {out} holds {', '.join(FOLDERS)} with {', '.join(args.patch)} applied, tests/cases and design.json")
+    print(f"patched_copy: {out} holds {', '.join(FOLDERS)} with {', '.join(args.patch + args.bench_patch)} applied, "
+          "tests/cases and design.json")
 
 
 if __name__ == "__main__":

@@ -2,7 +2,7 @@
 
 LOWPOWER_MAKE = $(MAKE) GRADE=lowpower DESIGN=lowpower CHECK_BUILD=build/checks_lowpower \
 	CHECK_SPARE_OPTIONS_EXTRA=--spare-clocked
-LOWPOWER_START := eco2-src $(FLOW_BUILD)/3_pins.odb
+LOWPOWER_START := eco2-src verify-src $(FLOW_BUILD)/3_pins.odb
 
 .PHONY: lowpower-synth lowpower-place lowpower-cts lowpower-route lowpower-layout lowpower-views lowpower-ci \
 	lowpower-checks lowpower-spare-reach

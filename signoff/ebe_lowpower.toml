@@ -1,7 +1,9 @@
 # Edge-shift bias engine sign-off, low-power derivative of release 1.5 at 1.35 GHz
 
 include = "signoff/ebe.limits.toml"
-design = "build/eco2/src/design.json"
+
+# Function of ECO 1 and ECO 2, with the bench of release 1.7
+design = "build/verify/src/design.json"
 
 # Bench run whose activity gives the power
 [vars]
