@@ -671,8 +671,8 @@ specification were reviewed against the RTL, the flow's tree stage and release 1
        every synthesis gate's test enable to ``scan_en`` by query and prints the count; the scan shift
        simulation runs through every chain
      - Equivalence check (both netlists, gates as enables) and scan shift through all 16 chains on the
-       low-power layout; the four-state reset check ran as before, with idle inputs, and its variant with words
-       sent after the reset was not run
+       low-power layout; the four-state reset check ran as before, with idle inputs, and from release 1.7 also
+       with the workload's frame and status requests after the reset (``check-reset-traffic``)
    * - 7
      - Measures 3 and 4 have costs on hold, setup and the views
      - medium
@@ -710,3 +710,118 @@ specification were reviewed against the RTL, the flow's tree stage and release 1
        380.6 ps and the mean arrival at the port registers about 395 ps against 272.0 ps
      - Only the leaf buffers move to LVT, one for one, after the lead loop
      - Trials ``lp_full`` and ``lp_t3``; insertion and arrival check on the low-power layout
+
+Review of the bench against the interface
+-----------------------------------------
+
+Before the tests of release 1.7 were written, the interface (``doc/interface.rst``), the specification and the
+list of bench runs were read without the bench, and every stated outcome was listed with the run that should
+show it (148 outcomes, 24 findings on the text). The bench was then read against each row: 115 outcomes were
+checked, 17 were reached but not checked and 16 were not reached. The rows below are the outcomes that no run
+checked and the findings that changed a document or a test. Every test named here runs inside the twelve runs
+and passes on the released RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 22 8 26 22 18
+
+   * - #
+     - finding
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - 1
+     - No core reset met an open packet, waiting status beats or a held output
+     - high
+     - The reset runs reset after word 40 of row 8, when no packet is open and every status beat has left, so
+       a front end that kept the packet state or the status queue across a reset passed
+     - A loaded phase in the reset runs: a write cut after one data word, four status beats waiting, a beat held
+       at the port and beats in the pipeline when ``rst_n`` falls
+     - ``reset`` (seeds 1 to 3)
+   * - 2
+     - The configuration's reset values were never seen after a core reset
+     - medium
+     - Frame B of the reset case rewrites all seven registers, and no other frame follows a reset
+     - After the loaded reset a background frame must give gray 0 although every threshold was 0 before; a
+       row after an out-of-range write must give the default gray values
+     - ``reset``, ``tap_fault``
+   * - 3
+     - Held cycles during a BIST run contradicted "a BIST run leaves the count unchanged"
+     - medium
+     - A beat held at the port while a run is pending or running adds held cycles under the port rule, and no
+       run held ``out_ready`` low across a run
+     - The interface says that a held beat counts as usual during a run; ``out_ready`` held low across a whole
+       run with a status beat waiting, and toggled every cycle across another
+     - ``tap_bist``, ``tap_fault``
+   * - 4
+     - Requests that meet a run were not tested: a second request during a run, ``trst_n`` during a run, a
+       request during a core reset or pending at one
+     - medium
+     - A design that dropped the second request, copied a result after ``trst_n`` or kept a pending request
+       across a reset passed every run
+     - The interface names a pending request among those that a core reset loses. A third request is swept
+       across the start of a queued run, since a rise in the start cycle itself must give one more run
+     - ``tap_bist``: two runs back to back, one run with status and request 0, no run after the reset, and
+       the sweep of 5 cycles
+   * - 5
+     - An ``in_sof`` word inside a frame was never shown to leave the shadow alone
+     - medium
+     - No write came between a frame's start and an ``in_sof`` word inside it
+     - A write of the thresholds in the tall stripe, then ``in_sof`` on a later row; the stripe must not change
+     - ``tap_fault``
+   * - 6
+     - Outputs other than ``in_ready`` and ``out_valid`` were not watched between beats
+     - medium
+     - ``scan_out`` was never read, ``out_data``, ``out_status`` and the markers were not held to the clock edge,
+       and ``out_status`` reset to 1 survived a mutant draw
+     - The interface states ``scan_out`` low while ``test_mode`` is low, and ``out_status`` and the markers low
+       from a core reset until the first beat; monitors in every run
+     - every run
+   * - 7
+     - An ``out_valid`` that follows ``out_ready`` in the same cycle could pass the edge check
+     - low
+     - ``out_ready`` changed only at the falling edge, which the check counts as an edge
+     - ``out_ready`` moves a quarter period after the falling edge under random backpressure
+     - ``random1``, ``random2``, ``malformed``, ``reset`` seed 2, ``tap_fault``
+   * - 8
+     - A word inside a frame with both markers, and a write out of range that writes nothing, were not reached
+     - low
+     - No case has either; ``0x020A`` of the malformed case rewrites every register before its frame
+     - A frame whose second word carries both markers; a write to address 5 with ``N = 3``
+     - ``tap_fault``
+   * - 9
+     - The held count in the first cycle after a core reset cannot be seen at the ports
+     - low
+     - No beat can be loaded in that cycle
+     - The interface states what the ports show: the first beat after a reset carries 0, and when the first
+       request is taken
+     - ``reset``, ``tap_fault``
+   * - 10
+     - A core reset during a run was said to show as a failure
+     - low
+     - After a reset during a run done stays low and BIST_STATUS reads 0
+     - The specification says that the result never shows as a pass
+     - ``tap_bist``
+   * - 11
+     - The copy of done is lost when ``tck`` stops across the start of a run
+     - medium
+     - Found while writing the tests: done stays high between runs, so a ``tck`` that stops within about two
+       cycles of the request and stays stopped until the run ends never sees done rise
+     - The interface asks for ``tck`` to run while a run starts. No RTL change in this release
+     - none; the bench keeps ``tck`` running
+   * - 12
+     - Statements that no port sequence within the bench's budget can show
+     - low
+     - The frame count's wrap needs 65,536 frames (about 10^8 cycles); the 16-lane latency needs a parameter
+       override, which the bench may not make
+     - None
+     - none
+   * - 13
+     - Statements left open by the text
+     - low
+     - Whether a packet taken in the two edges before a core reset clears ``in_ready`` gives a status beat, which
+       run's result BIST_STATUS shows after a rerun, the width of ``address + N``, the address field of a status
+       request, the depth of the input skid buffer, and the minimum ``trst_n`` pulse
+     - None in this release; each stays as an open point
+     - none

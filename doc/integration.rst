@@ -358,6 +358,9 @@ Memory BIST runs March C- over all twenty macros in parallel at ``clk`` and take
 1. Write 1 into BIST_CTRL while it holds 0. If it holds 1 from an earlier run, write 0 first.
 2. The core starts the run only when it is idle between frames. ``in_ready`` goes low when the current
    frame's ``in_eof`` word is taken, or at once between frames, and stays low until the run ends.
+   Keep ``tck`` running during the run, for example by polling BIST_STATUS. The result is copied on a rise
+   of done as ``tck`` sees it, so with ``tck`` stopped from shortly after the request to the end of the run it
+   is never copied.
 3. Read BIST_STATUS. Done is 1 when the run has ended, and a 1 in the map marks a failed or unfinished macro
    (macros 0 to 11 are the line macros, 12 to 19 the distance macros).
 4. The next bitmap word after the run must carry ``in_sof``.

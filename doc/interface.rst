@@ -121,7 +121,7 @@ Ports
      - in, out
      - 16 each
      - bottom
-     - scan chain ends; ``scan_out`` is low until the chains are stitched
+     - scan chain ends; ``scan_out`` is low while ``test_mode`` is low
 
 Every output comes straight from a register, except ``in_ready`` and ``out_valid`` which are registers too but
 are cleared by the synchronized reset (see Resets). ``out_ready`` drives the output register's hold select and
@@ -133,7 +133,8 @@ Handshake
 A word or beat transfers at a rising edge of ``clk`` at which both valid and ready are high. ``in_valid`` may be
 raised whatever ``in_ready`` is, and the rasterizer keeps the word and its flags stable until it transfers.
 ``out_valid`` never depends on ``out_ready`` in the same cycle. Once raised, ``out_valid`` stays high and the beat
-stays stable until it transfers.
+stays stable until it transfers. A core reset is the one exception: it clears ``out_valid`` and drops the beat
+(see Resets).
 
 Bitmap words
 ------------
@@ -281,7 +282,7 @@ Status beats
    * - ``[31:24]``
      - result, as above
    * - ``[47:32]``
-     - frames completed since reset (``in_eof`` words accepted), modulo 65,536
+     - frames completed since reset (accepted ``in_eof`` words that end a frame), modulo 65,536
    * - ``[55:48]``
      - malformed packets since reset, saturating at 255
    * - ``[63:56]``
@@ -301,9 +302,12 @@ are taken later than the other counts, when the beat is loaded into the output r
 held cycle before the first cycle in which the beat is offered on ``out_data``. The cycles in which the beat
 itself waits count toward later beats. A beat is loaded only in a cycle in which ``out_valid`` is low or
 ``out_ready`` is high, so the loading cycle is never a held cycle, and the field never includes the cycle in which
-its beat is loaded. The count stops at 255 and does not wrap. A core reset clears it: the count is 0 in the first
-cycle after the core reset ends, and a beat loaded in that cycle carries 0. A BIST run and a test access port
-reset leave it unchanged. Pixel beats are not affected.
+its beat is loaded. The count stops at 255 and does not wrap. A core reset clears it, and ``out_valid`` stays low from the reset
+until the first beat, so the first beat after a core reset carries 0. No beat can be loaded in the first cycle
+after the reset ends: a status request offered during the reset is taken at the fifth rising edge after
+``rst_n`` rises, the first with ``in_ready`` high, and its beat is offered four edges later. A BIST run and a
+test access port reset leave the count unchanged, and a beat held at the port during a BIST run counts its
+held cycles as usual. Pixel beats are not affected.
 
 Marker errors
 ~~~~~~~~~~~~~
@@ -373,7 +377,7 @@ Where requests meet
      - the run waits until the engine is idle between frames with the pipeline drained. While it is pending,
        ``in_ready`` is low from the acceptance of the ``in_eof`` word; during the run it stays low; afterwards
        the next bitmap word must carry ``in_sof``
-   * - a BIST request during a core reset
+   * - a BIST request during a core reset, or one still pending when the reset comes
      - lost; write the request bit to 0 and then 1 again
    * - a core reset and the test access port
      - the test access port keeps running and keeps its copy of done and the fail map. A run in progress is
@@ -383,8 +387,9 @@ Where requests meet
      - the core keeps running, including a BIST run already taken; its result is not copied, because the
        request was cleared
    * - status beats and pixel beats
-     - a status beat leaves only in a cycle in which no pixel beat is ready, so pixel beats are never delayed by
-       status beats. Status beats keep the order of their packets. Their order against pixel beats is
+     - a status beat leaves only in a cycle in which no pixel beat is ready, so with ``out_ready`` high pixel
+       beats are never delayed by status beats. Under backpressure a status beat that is already offered must
+       transfer first. Status beats keep the order of their packets. Their order against pixel beats is
        otherwise free. Four status beats can wait. When they do, the words of the next configuration packet
        are taken up to the word that ends it (a status request's header, a write's last data word, or the
        bitmap word that cuts a packet short), which waits until a beat leaves, and ``in_ready`` falls once the
@@ -403,7 +408,8 @@ Resets
    * - ``rst_n`` falls
      - two or three ``clk`` edges later ``in_ready`` and ``out_valid`` fall at an edge; the core resets from the
        next edge. A transfer at the last edge with ready or valid high completes normally and belongs to the
-       dropped frame
+       dropped frame. ``out_status`` and the four markers are cleared and stay low until the first beat is
+       offered
    * - ``rst_n`` rises
      - the core leaves reset after the synchronizer; ``in_ready`` rises at the earliest one cycle later, and the
        first word must carry ``in_sof`` (configuration words are taken at once)
@@ -415,7 +421,8 @@ Resets
 Test access port
 ----------------
 
-The test access port follows IEEE 1149.1 with a 4-bit instruction register. Capture-IR loads ``0001``.
+The test access port follows the state machine and instruction register of IEEE 1149.1, with a 4-bit
+instruction register and no boundary-scan register, so EXTEST, SAMPLE and PRELOAD are not implemented. Capture-IR loads ``0001``.
 Test-Logic-Reset selects IDCODE. ``tdo`` gives the least significant bit of the selected register in Shift-IR and
 Shift-DR and is low otherwise.
 
@@ -447,3 +454,8 @@ synchronized copy. When the run ends, done rises in the core, crosses to ``tck``
 copy loads the fail map and done and is disarmed. A 1 in the map is a failed or unfinished macro. A request taken
 while a run is in progress runs again after it. Reaching Test-Logic-Reset through ``tms`` does not clear the
 request, the armed copy or its contents; only ``trst_n`` does.
+
+Keep ``tck`` running while a run starts, so that the test access port sees done fall. Done stays high from the
+end of one run to the start of the next, so if ``tck`` stops within about two of its cycles after the Update-DR
+that requests a run and stays stopped until the run ends, done never rises as ``tck`` sees it, the copy is not
+loaded and BIST_STATUS keeps reading 0.

@@ -379,8 +379,82 @@ the next bitmap word must carry ``in_sof``.
 The core's fail map has one bit for each macro and resets to all ones. Each run starts at all ones, and a bit is
 cleared only when its macro finishes the whole march without a mismatch. Done rises at the end of the run. It
 crosses to ``tck`` through a synchronizer, and on its rising edge the fail map is loaded into a ``tck`` register,
-which is the only copy that the test access port reads. A core reset at any time therefore shows as a failure,
-never as a pass.
+which is the only copy that the test access port reads. A core reset during a run therefore never shows as a
+pass: the copy keeps done low, or, if done was crossing when the reset came, loads the all-ones map.
+
+Verification
+------------
+
+The self-checking testbench drives both streams and the test access port and checks every pixel beat against
+the reference model's cases, every status beat field by field (the held cycles and marker errors against its
+own monitors of the ports), the latency bound, and the handshake and reset rules of ``doc/interface.rst`` at
+every clock edge. The sign-off allows twelve runs, and all twelve are taken, so each later check runs inside
+one of them. Since release 1.7 the testbench of the released function is ECO 2's with a bench patch
+(``eco/verify.patch``), and the low-power design is signed off with it.
+
+Resets and mode changes
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each reset and the BIST run are applied alone, in mid-traffic, and with an access at each port in the first
+cycle after they end. Edge ``n`` counts the rising ``clk`` edges after ``rst_n`` rises.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 15 18 15 14 14 14
+
+   * - event
+     - alone
+     - in mid-traffic
+     - bitmap input, first cycle
+     - gray output, first cycle
+     - status echo, first cycle
+     - test access port, first cycle
+   * - ``rst_n``
+     - ``tap_fault``: idle engine while the port reads BIST_STATUS, which keeps the copied fail map; the first
+       status beat after it carries 0 for every count but its own marker error, with ``out_ready`` low across
+       the release
+     - ``reset``: after word 40 of row 8, the output before it a prefix of the frame's. Loaded phase of
+       ``reset``: beats in the pipeline, a write cut after one data word, four status beats waiting and a beat
+       held at the port; nothing from before comes out, the next configuration word is a header, the
+       thresholds are back at their defaults and the counts start from 0. ``tap_bist``: during a BIST run
+     - ``reset`` and ``tap_fault``: a discarded ``in_eof`` word offered during the reset is taken at edge 5,
+       the first with ``in_ready`` high; an ``in_sof`` word (loaded phase, seed 1), a status request (seed 2)
+       and a write header (seed 3) are taken there too
+     - not reachable: a pixel beat needs the six rows below its own, so the first one leaves 1,553 cycles
+       after ``rst_n`` rises; ``out_valid`` is checked low at edges 1 and 2
+     - not reachable: a request offered during the reset is taken at edge 5 and its beat is offered at edge 9
+       with 0 held cycles, also with ``out_ready`` low across the release
+     - ``tap_fault``: BIST_STATUS captured at the first ``tck`` edge after ``rst_n`` rises
+   * - ``trst_n``
+     - ``tap_bist``: pulsed with ``tck`` stopped on an idle engine; IDCODE is selected, BIST_STATUS and the
+       request read 0, the held count is kept
+     - ``tap_bist``: pulsed in Shift-DR while frame B is taken, and twice more while a pixel beat and a status
+       beat are held at the port
+     - ``tap_bist``: an ``in_sof`` word offered as ``trst_n`` rises is taken at the next ``clk`` edge
+     - ``tap_bist``: a pixel beat held across the pulse is taken at the next ``clk`` edge
+     - ``tap_bist``: a status beat held across the pulse is taken at the next ``clk`` edge, with the held count
+       from before the pulse
+     - ``tap_bist``: the first ``tck`` edge after ``trst_n`` rises leaves Test-Logic-Reset, and IDCODE is read
+   * - BIST run
+     - ``tap_bist`` and ``tap_fault``: idle engine, done and the fail map, ``in_ready`` low for 1,280 to 1,312
+       cycles; a second request during a run gives a second run, and a third one rising in the cycle in which
+       the second starts gives a third; a request during a core reset or pending at one is lost; ``trst_n``
+       during a run leaves the run and clears the result
+     - ``tap_bist``: requested during frame A, it waits for the frame and its background rows; ``out_ready`` low
+       from before the request until after the run, and a status beat waiting when the run would start.
+       ``tap_fault``: ``out_ready`` toggling every cycle across the run. The held count and the configuration
+       pass through unchanged
+     - ``tap_bist``: an ``in_sof`` word offered during the run is taken at the edge where ``in_ready`` rises;
+       ``tap_fault``: a discarded ``in_eof`` word and a status request are taken there
+     - not reachable: a run starts only with the pipeline drained, so no pixel beat waits across it
+     - ``tap_bist``: the status beat that waited through the run is taken at the edge where ``in_ready`` rises
+     - ``tap_bist``: BIST_STATUS captured at the first ``tck`` edge after ``in_ready`` rises reads 0 or the
+       result, never a pass before done
+
+No beat can be loaded in the first cycle after a core reset ends, so the rule that such a beat carries 0 held
+cycles is checked on the first beat that the ports can reach. The project's own short checks add a four-state
+simulation of the low-power netlists, idle and with the workload's frame and status requests after the reset,
+and a scan shift through every chain.
 
 Floorplan
 ---------
