@@ -91,3 +91,4 @@ verify_function,32,release 1.7 bench: partial sign-off (lock design bench covera
 verify_gatesim,32,release 1.7 bench: partial sign-off (gatesim) on the low-power synthesized and final netlists; 24 of 24,36189,42723,6265.3,170.208x104.760,0.730,,,,,,verification.rst,
 mutb_default to mutb_21,32,ECO 2's bench: partial sign-off (mutants) with the default draw and seeds 2 3 4 21; 29 28 29 29 25 of 30 (seed 21 fails the bar),36189,42723,6265.3,170.208x104.760,0.730,,,,,,verification.rst,
 muta_2 to muta_21 and verify_function,32,release 1.7 bench: partial sign-off (mutants) with the default draw and seeds 2 3 4 21; 29 28 29 29 26 of 30,36189,42723,6265.3,170.208x104.760,0.730,,,,,,verification.rst,
+release17,32,release sign-off of the low-power design in release 1.7 (extended bench) from a fresh clone of 4d67c41 (make signoff RELEASE=1) with every released layout rebuilt,36189,42723,6265.3,170.208x104.760,0.730,19.1,0.0,9.3,,0,release.rst,34
