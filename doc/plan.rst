@@ -1434,3 +1434,174 @@ points against release 1.5's and equivalence of the final netlist with the RTL. 
 before and after on the workload, the one- and two-pixel patterns, a blank frame and the bench's random traffic
 of case ``random1`` (backpressure and configuration packets inside frames), each pattern against release 1.5's
 figure on the same pattern, and any that rises is stated (``make power-patterns``).
+
+Single-port derivative
+----------------------
+
+The single-port design (``singleport``) is a derivative of release 1.6's low-power design in which the eight
+distance macros are the kit's single-port 128x64 macro (``fakeram7_128x64``), the line macros' master, in place
+of the two-port register file, so that all twenty macros are one master. At the specification's figures the
+macros then draw 20 x 1.6 = 32.0 mW instead of 36.8 mW, and their area grows from 6,581 to 7,223 um2. The
+function, ports, pin order on each edge, clocks, modes, scan, the test access port and its BIST fail map (macro
+``k`` = 12 to 19 are ``u_dist0`` to ``u_dist7``) stay as released. The RTL is release 1.2's with ECO 1 and ECO 2
+and a patch of its own (``eco/singleport.patch``), which changes only the distance row, the wrapper that it
+uses, the BIST's list of macros and their wiring in ``ebe``. It is built in ``build/singleport`` by the
+low-power design's flow (clock gates made by synthesis, LVT clock leaves, spares at about 1.5% of the placed
+cells, scan chains, tree and grid methods) on an outline and macro field of its own
+(``flow/grade_singleport.mk``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - figure
+   * - locked limits
+     - as for every design: 1.35 GHz with 22 and 8 ps of uncertainty, both modes, SS and FF, 5% OCV, the port
+       budgets, insertion at most 380 ps, SLVT at most 32%, signals on M1 to M7
+   * - power on the sign-off workload
+     - at most 58.0 mW (``power_mw``), release 1.6's 62.30 mW less the macros' 4.8 mW, of which at most 0.5 mW
+       may go to the write scheduling and the longer macro buses; every other pattern below release 1.6's
+   * - static drop on each rail at the peak
+     - at most 1.61% (``ir_drop_pct``), release 1.6's worse rail
+   * - die area
+     - its own outline, 20,283 um2 at most (``die_area_um2``)
+   * - setup and hold
+     - not negative in function and scan shift at SS and FF, stated against release 1.6's +19.1 ps setup at SS
+       and +9.3 ps hold at FF
+   * - function
+     - the released bench, unchanged, on the RTL, synthesized and final netlists; throughput 1.0 pixel per
+       lane per cycle and latency within 20 cycles
+
+Distance row in single-port macros
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mapping of pixels to macros is the released one: pixel ``x`` sits in macro ``(x / 8) mod 8``, word
+``x / 64``. The macros of bank ``b`` (macros ``b GROUPS`` to ``b GROUPS + GROUPS - 1``, with ``GROUPS =
+LANES / 8``) hold the pixels of slot ``s = b + 1 mod SLOTS`` of every word, so at 32 lanes slot 0 reads bank 1
+and slot 1 reads bank 0. Every macro sits behind ``ebe_sram_sp``, the line macros' wrapper, whose multiplexers
+select the BIST side.
+
+A macro has one port, so in a cycle it is either read or written. A slot reads its bank ahead of the lanes and
+its new ``R`` falls due for write-back three advancing cycles later, when it leaves the distance lanes. The
+slots of one word run in consecutive advancing cycles and the window takes a word at most every ``SLOTS``
+cycles, so a bank is read at most once in any ``SLOTS`` consecutive advancing cycles. A write-back can
+therefore meet a read of its own bank only where ``SLOTS`` is at most 3, at 32 lanes. There it does whenever
+the input leaves an odd gap between two words: the write-back of a slot read at cycle ``t`` falls due at
+``t + 3``, when the slot of the next word that reads the same bank may also stand.
+
+.. list-table:: 32 lanes, a gap of one cycle before word 1
+   :header-rows: 1
+
+   * - advancing cycle
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+   * - read
+     - word 0 slot 0, bank 1
+     - word 0 slot 1, bank 0
+     - none
+     - word 1 slot 0, bank 1
+     - word 1 slot 1, bank 0
+     - next word or none
+     -
+   * - write-back due
+     -
+     -
+     -
+     - bank 1, meets the read
+     - bank 0, meets the read
+     -
+     - bank 1 of cycle 3
+   * - macro ports
+     - read bank 1
+     - read bank 0
+     - idle
+     - read bank 1, write held
+     - read bank 0, held write to bank 1, write held
+     - held write to bank 0
+     - write bank 1
+
+The read keeps its cycle and a write-back that meets it is held for one advancing cycle in a hold register of
+``8 LANES`` data bits, the word address and one flag a bank. In the next advancing cycle its bank is free: it
+was read in the cycle before, so it is not read again for another ``SLOTS - 1`` cycles, and no other
+write-back of it falls due, since that would need a read of the same bank in the cycle after the first. One
+slot falls due in a cycle, so one register is enough, and in a cycle in which a held write leaves while the
+next one is held the register is read and loaded at once. The port of each bank takes, in order, the read, the
+held write and the due write-back.
+
+* Every write-back goes to the bank and address that its slot read, with the data that the lanes computed for
+  that slot (the held data is the lanes' output in the cycle that the write fell due). The next read of the
+  same column comes one row later, at least 256 advancing cycles on, long after the held write has landed.
+* The capture stage takes a macro's read data in the advancing cycle after the read, in which the bank may take
+  a held or due write. The macro's read data changes only on a read (``macros/fakeram7_128x64.v``), so the
+  capture is not disturbed.
+* No read waits and no stage stalls, so throughput stays 1.0 pixel per lane per cycle and the latency stays
+  12 cycles plus the slot spread, at most 14 cycles from the word that completes a pixel's window at 32 lanes
+  and 16 at 16 lanes. The hold register is off the output path.
+* The macro ports, the hold register and the write-back pipeline advance on the stages' common enable, so
+  ``out_ready`` backpressure and the registered stall freeze a held write with everything else, and the
+  argument holds in advancing cycles. Gaps of any length and phase, and configuration packets between bitmap
+  words, only change which words stand in consecutive cycles.
+* Row 0 of a frame reads nothing, so a write-back there never waits. The six background rows after ``in_eof``
+  and the flush word run at the full rate, like a row without gaps.
+* A held write lands in the next advancing cycle in every case, so a frame that starts while a write is held
+  finds it written long before the new frame's row 0 writes the same column again.
+* A core reset clears the hold flags and drops the frame in flight. The next frame starts at row 0, which
+  writes every column before row 1 reads it, so a write-back lost with the dropped frame is never read.
+* A BIST run takes the macros through the wrappers' multiplexers once the engine is drained, and the next frame
+  again starts at row 0, so nothing that the function side wrote before the run is read after it.
+* At 16 lanes ``SLOTS`` is 4, so a write-back never meets a read and the hold register never loads.
+
+Two assertions in the distance row hold the argument in simulation: a held write never meets a read or another
+write-back of its bank, and at most one bank is held at a time.
+
+Memory BIST of twenty single-port macros
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``ebe_mbist`` drives the distance macros as it drives the line macros, with a chip enable, a write enable, one
+address and the write word, from registers of their own. The march issues one operation a cycle to every macro
+in the released order, so March C- (10 operations at each of 128 addresses, 1,280 in all) runs over the twenty
+macros in parallel in the released run length, with ``in_ready`` low for 1,280 to 1,312 cycles as the bench
+checks. The fail map is the released one: bit ``k`` is line macro ``k`` for ``k`` up to 11 and ``u_dist(k -
+12)`` for 12 to 19.
+
+Outline and macro field
+~~~~~~~~~~~~~~~~~~~~~~~
+
+At RTL freeze synthesis gives 37,121 cells with 5,270 um2 of cell area, 5,798 um2 with every flop at the size of
+its scan twin, 198 um2 more than the low-power design, mostly the hold register. At the low-power design's
+planned utilization of 0.683 the core needs ``(5,798 + 7,223) / 0.683 = 19,065 um2``, which on the row and
+site grid at 1.6 to 1 is a core of 175.824 x 108.270 um and, with the 2.16 um pin margin, a die of 180.144 x
+112.590 um (20,282.4 um2). This is the frozen outline and its configuration's ``die_area_um2`` goal (20,283 um2
+at most), under the locked 21,168 um2.
+
+The distance macros keep the released arrangement, two rows of four along the bottom and top edges of the
+lane field, since their buses run into the lane groups and the bias lanes fill the band between the rows. A
+lane group ``g`` reads and writes macros ``g`` and ``g + 4`` (one in each bank) over one 64-bit read bus,
+merged in the capture stage, and one 64-bit write bus, so the two macros of a group stand side by side in the
+order 0, 4, 1, 5 along the bottom row and 2, 6, 3, 7 along the top row, with the groups of the lower lanes at
+the bottom as before. The new master is 16.72 x 21.6 um with its pins on one 21.6 um edge, so a row of four at the line macros' pitch
+of 20.736 um is 78.9 um long instead of 46.0 um, and 12 um lower. The pins face east as before, into a 4.0 um
+channel at each macro, and each macro carries 64 read bits, 64 write bits, 7 address bits and 2 enables, 137
+wires against the register file's 155. The die is 5.6 um wider than the low-power design's, which is not enough
+for the rows' extra 32.9 um, so the rows end at the core's east edge and start 29.9 um east of the line macros
+(35.3 um in the low-power design). The band between the rows is 65 um tall instead of 35.5 um, so the distance
+lanes, the bias lanes and the framer have 5,100 um2 there against the low-power design's 3,900 um2 in its band
+and framer strip, and the framer moves from its strip into the east end of the band, beside the output pins,
+which stand between the rows. The line macro field, the spine's strip and the front strip are the low-power
+design's. The floorplan is judged at placement and global route on the congestion map, the layout picture and
+the worst paths at SS.
+
+Power
+~~~~~
+
+The macros' 32.0 mW is 4.8 mW below the register files' 36.8 mW. On the sign-off workload (the full input
+rate without gaps) no write-back waits, so the hold register, behind a clock gate on its load enable, only
+adds clock-gate leakage and the multiplexers at each macro's address and write data. The write buses are 64
+bits to each of eight macros at 20.7 um pitch rather than 12.5 um, which adds some wire. Both together must
+stay under the 0.5 mW that the target leaves, and the drop falls with the macros' current, since release 1.6's
+worse node (VSS, 1.61%) sits at a distance macro.
