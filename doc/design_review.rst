@@ -825,3 +825,94 @@ and passes on the released RTL.
        request, the depth of the input skid buffer, and the minimum ``trst_n`` pulse
      - None in this release; each stays as an open point
      - none
+
+Review of the single-port distance row
+--------------------------------------
+
+The plan of the single-port design (``doc/plan.rst``, Single-port derivative) was reviewed before its RTL was
+written, from the requirements, the interface and the changed plan alone, by working the cases through it:
+input gaps of 1 to 4 cycles at each slot phase, a configuration word between the words of a row, ``out_ready``
+backpressure and the registered stall against a held write, row 0, the background rows and the flush word, a
+frame start while a write is held, a core reset mid-row, BIST entry and exit and 16 lanes, then the outline,
+the macro field, the macros' power and drop, and the macro paths at SS and FF from the macro's Liberty. Every
+hazard case held once the rule was stated exactly. The rows below are the faults that the review could show,
+and the plan section now carries each fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 22 8 26 22 18
+
+   * - #
+     - finding
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - 1
+     - The east macro of each distance row had no pin channel
+     - high
+     - A row of four at 20.736 um pitch is 78.93 um and, with pins facing east, ends on the core's east edge at
+       177.984 um, so ``u_dist5`` and ``u_dist7`` would face the 2.16 um pin margin (about 80 vertical tracks on
+       M5 and M7 for about 148 wires, no sites for the capture registers). An east channel costs 4 um, and a
+       wider die at 1.6 to 1 is 21,197 um2, over the locked 21,168 um2
+     - The distance macros face west (``R0``), each into a channel of its own, the westmost into the strip
+       beside the line macros where the distance lanes stand
+     - Floorplan check, congestion map and pin access of the first placement and routing
+   * - 2
+     - The drop argument named the wrong worst node, and the bump map was not stated
+     - medium
+     - Release 1.6's worst VSS node is the first lane group's root clock buffer, whose current does not fall
+       with the macros'
+     - The plan states the bump rule and that the 1.61% goal rests on the routed layout's sign-off run
+     - Feed-point check and the sign-off run's drop on each rail
+   * - 3
+     - The strip beside the line macros was said to be unchanged
+     - medium
+     - It narrows from 35.61 um (3,730 um2) to 29.85 um (3,232 um2), and the band comparison counted the distance
+       lanes on one side only
+     - The plan gives the strip, the band and the density of the regions together (about 55% against 60%)
+     - Density by region and the congestion map at placement
+   * - 4
+     - The conflict rule said an odd gap
+     - medium
+     - Slot 0 of the next word reads bank 1 at ``t + 2 + g``, the write-back falls due at ``t + 3``, so only a
+       gap of exactly one cycle meets a read; a gap of 3 never does
+     - The exact rule is stated
+     - Gap cases of 1 to 4 cycles at each slot phase in the single-port bench patch
+   * - 5
+     - Nothing showed that the released bench ever loads the hold register
+     - medium
+     - A configuration word costs two cycles at the window, so a word between every pair of bitmap words makes
+       even gaps only, and the distance row's assertions could pass without a held write
+     - Directed cases with one-cycle gaps, under backpressure and at a row's first word
+     - Single-port bench patch, the count of held writes in each run, the mutants on the changed files
+   * - 6
+     - The interface promised a write three cycles after its read
+     - medium
+     - In the single-port design a held write lands four advancing cycles after its read
+     - A row for the single-port design in the interface (Where requests meet)
+     - Assertions of the distance row and the count of held writes
+   * - 7
+     - Two writes of one lane group in one cycle
+     - medium
+     - The flush word has slot 0 alone; after a gap of one cycle its read holds the write-back of bank 1, and in
+       the next cycle that held write and the due write-back of bank 0 both go, which one write bus a group
+       could not carry
+     - Each macro has its own write word, and the plan states the case
+     - Single-port bench patch (a gap before the flush word) and the mutants of the write data selection
+   * - 8
+     - The core was smaller than the derived area
+     - medium
+     - 175.824 x 108.270 um is 19,036.5 um2 against the derived 19,065 um2, a starting utilization of 0.684
+     - The plan states 19,036.5 um2 and 0.684, and why the next grid step is not taken
+     - Floorplan check of the frozen outline
+   * - 9
+     - Figures and statements of the text
+     - low
+     - The wire count left out the BIST's (about 148, not 137), the rows' extra length is 33.0 um and the
+       released strip 35.61 um, the row order 0, 4, 1, 5 is new, the gap table's last column holds only at full
+       rate after the gap, row 0's last write-back can wait at the boundary with row 1, the fail map's bit index
+       was ambiguous, the hold register was said to be clock-gated though the distance row's registers keep their
+       multiplexers, and five bottom-edge scan pins fell under the new row
+     - Each corrected in the plan; the scan pins keep their order and move west of the row
+     - Frozen pin-order check of the sign-off run

@@ -373,6 +373,10 @@ Where requests meet
      - written to the shadow at once, active from the next frame
    * - a distance read and a write-back
      - never on one address in one cycle: a column is read once a row and written three cycles after its read
+   * - a distance read and a write-back on one single-port macro (single-port design)
+     - the read takes the macro and the write-back waits one advancing cycle in the hold register, so the column
+       is written four advancing cycles after its read, never at the address being read; a stall freezes the held
+       write with the pipeline
    * - a BIST request and traffic
      - the run waits until the engine is idle between frames with the pipeline drained. While it is pending,
        ``in_ready`` is low from the acceptance of the ``in_eof`` word; during the run it stays low; afterwards

@@ -1485,9 +1485,10 @@ A macro has one port, so in a cycle it is either read or written. A slot reads i
 its new ``R`` falls due for write-back three advancing cycles later, when it leaves the distance lanes. The
 slots of one word run in consecutive advancing cycles and the window takes a word at most every ``SLOTS``
 cycles, so a bank is read at most once in any ``SLOTS`` consecutive advancing cycles. A write-back can
-therefore meet a read of its own bank only where ``SLOTS`` is at most 3, at 32 lanes. There it does whenever
-the input leaves an odd gap between two words: the write-back of a slot read at cycle ``t`` falls due at
-``t + 3``, when the slot of the next word that reads the same bank may also stand.
+therefore meet a read of its own bank only where ``SLOTS`` is at most 3, at 32 lanes. There the slot 0 of the
+next word reads bank 1 at ``t + 2 + g`` after a gap of ``g`` advancing cycles, while the write-back of the slot
+read at ``t`` falls due at ``t + 3``, so the two meet exactly when one advancing cycle separates the words (``g =
+1``). Gaps of 2 cycles or more never meet a read.
 
 .. list-table:: 32 lanes, a gap of one cycle before word 1
    :header-rows: 1
@@ -1523,7 +1524,7 @@ the input leaves an odd gap between two words: the write-back of a slot read at 
      - read bank 1, write held
      - read bank 0, held write to bank 1, write held
      - held write to bank 0
-     - write bank 1
+     - write bank 1 if word 2 starts at cycle 5, else held again
 
 The read keeps its cycle and a write-back that meets it is held for one advancing cycle in a hold register of
 ``8 LANES`` data bits, the word address and one flag a bank. In the next advancing cycle its bank is free: it
@@ -1531,7 +1532,10 @@ was read in the cycle before, so it is not read again for another ``SLOTS - 1`` 
 write-back of it falls due, since that would need a read of the same bank in the cycle after the first. One
 slot falls due in a cycle, so one register is enough, and in a cycle in which a held write leaves while the
 next one is held the register is read and loaded at once. The port of each bank takes, in order, the read, the
-held write and the due write-back.
+held write and the due write-back. Every macro has its own write data, so a held write to one bank and a due
+write-back to the other can go in the same cycle. This happens where the flush word, which has slot 0 alone,
+follows the last background word after a gap of one cycle: its read holds the write-back of bank 1, and in the
+next cycle that held write and the due write-back of bank 0 both go.
 
 * Every write-back goes to the bank and address that its slot read, with the data that the lanes computed for
   that slot (the held data is the lanes' output in the cycle that the write fell due). The next read of the
@@ -1546,8 +1550,9 @@ held write and the due write-back.
   ``out_ready`` backpressure and the registered stall freeze a held write with everything else, and the
   argument holds in advancing cycles. Gaps of any length and phase, and configuration packets between bitmap
   words, only change which words stand in consecutive cycles.
-* Row 0 of a frame reads nothing, so a write-back there never waits. The six background rows after ``in_eof``
-  and the flush word run at the full rate, like a row without gaps.
+* Row 0 of a frame reads nothing, so a write-back of row 0 waits only where row 1's first word follows row 0's
+  last after a gap of one cycle, and it then lands in the next advancing cycle like any other. The six
+  background rows after ``in_eof`` are handled like any row, and the flush word as shown above.
 * A held write lands in the next advancing cycle in every case, so a frame that starts while a write is held
   finds it written long before the new frame's row 0 writes the same column again.
 * A core reset clears the hold flags and drops the frame in flight. The next frame starts at row 0, which
@@ -1566,42 +1571,62 @@ Memory BIST of twenty single-port macros
 address and the write word, from registers of their own. The march issues one operation a cycle to every macro
 in the released order, so March C- (10 operations at each of 128 addresses, 1,280 in all) runs over the twenty
 macros in parallel in the released run length, with ``in_ready`` low for 1,280 to 1,312 cycles as the bench
-checks. The fail map is the released one: bit ``k`` is line macro ``k`` for ``k`` up to 11 and ``u_dist(k -
-12)`` for 12 to 19.
+checks. The fail map is the released one: bit ``k`` of ``u_mbist.fail_map`` (bit ``1 + k`` of ``BIST_STATUS``)
+is line macro ``k`` for ``k`` up to 11 and ``u_dist(k - 12)`` for 12 to 19.
 
 Outline and macro field
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 At RTL freeze synthesis gives 37,121 cells with 5,270 um2 of cell area, 5,798 um2 with every flop at the size of
 its scan twin, 198 um2 more than the low-power design, mostly the hold register. At the low-power design's
-planned utilization of 0.683 the core needs ``(5,798 + 7,223) / 0.683 = 19,065 um2``, which on the row and
-site grid at 1.6 to 1 is a core of 175.824 x 108.270 um and, with the 2.16 um pin margin, a die of 180.144 x
-112.590 um (20,282.4 um2). This is the frozen outline and its configuration's ``die_area_um2`` goal (20,283 um2
-at most), under the locked 21,168 um2.
+planned utilization of 0.683 the core needs ``(5,798 + 7,223) / 0.683 = 19,065 um2``. On the row and site grid
+at 1.6 to 1 the nearest core is 175.824 x 108.270 um (19,036.5 um2, a starting utilization of 0.684) and, with
+the 2.16 um pin margin, the die is 180.144 x 112.590 um (20,282.4 um2). The next grid step (180.576 x 112.860 um)
+would add 97 um2 of die for 0.001 of utilization, so the smaller one is frozen. It is its configuration's
+``die_area_um2`` goal (20,283 um2 at most), under the locked 21,168 um2.
 
-The distance macros keep the released arrangement, two rows of four along the bottom and top edges of the
-lane field, since their buses run into the lane groups and the bias lanes fill the band between the rows. A
-lane group ``g`` reads and writes macros ``g`` and ``g + 4`` (one in each bank) over one 64-bit read bus,
-merged in the capture stage, and one 64-bit write bus, so the two macros of a group stand side by side in the
-order 0, 4, 1, 5 along the bottom row and 2, 6, 3, 7 along the top row, with the groups of the lower lanes at
-the bottom as before. The new master is 16.72 x 21.6 um with its pins on one 21.6 um edge, so a row of four at the line macros' pitch
-of 20.736 um is 78.9 um long instead of 46.0 um, and 12 um lower. The pins face east as before, into a 4.0 um
-channel at each macro, and each macro carries 64 read bits, 64 write bits, 7 address bits and 2 enables, 137
-wires against the register file's 155. The die is 5.6 um wider than the low-power design's, which is not enough
-for the rows' extra 32.9 um, so the rows end at the core's east edge and start 29.9 um east of the line macros
-(35.3 um in the low-power design). The band between the rows is 65 um tall instead of 35.5 um, so the distance
-lanes, the bias lanes and the framer have 5,100 um2 there against the low-power design's 3,900 um2 in its band
-and framer strip, and the framer moves from its strip into the east end of the band, beside the output pins,
-which stand between the rows. The line macro field, the spine's strip and the front strip are the low-power
-design's. The floorplan is judged at placement and global route on the congestion map, the layout picture and
-the worst paths at SS.
+The distance macros stay in two rows of four along the bottom and top edges of the lane field, since their
+buses run into the lane groups and the bias lanes fill the band between the rows. A lane group ``g`` reads
+macros ``g`` and ``g + 4`` (one in each bank) and merges the two read words in the capture stage, and each
+macro has its own write word, so the two macros of a group stand side by side. The order changes from the
+released 0, 1, 4, 5 to 0, 4, 1, 5 along the bottom row and 2, 6, 3, 7 along the top row, with the groups of the
+lower lanes at the bottom as before. The new master is 16.72 x 21.6 um with its pins on one 21.6 um edge, so a
+row of four at the line macros' pitch of 20.736 um is 78.93 um long instead of 45.94 um, and 12 um lower. Each
+macro carries 64 read bits, 64 write bits, 7 address bits and 2 enables, and the BIST's compare makes about 11
+more, about 148 wires against the register file's 155.
+
+The die is 5.6 um wider than the low-power design's, which is not enough for the rows' extra 33.0 um, so the
+rows end at the core's east edge. There the pins cannot face east as in the released designs, because the east
+macro of each row would face the 2.16 um pin margin, which has no rows for the capture registers and about 80
+vertical tracks on M5 and M7 for about 148 wires. The macros therefore face west (``R0``), each into a channel of
+its own between it and its western neighbour, and the westmost macro of each row into the strip beside the line
+macros, where the distance lanes stand. The strip narrows from 35.61 um (3,730 um2) to 29.85 um (3,232 um2),
+and the band between the rows is 64.8 um tall instead of 35.5 um. The distance lanes, the bias lanes and the
+framer, which the low-power design spreads over the strip, the band and the framer's strip (7,630 um2 of core
+around 60% full), have 8,350 um2 here, about 55% full on the low-power design's cells. The framer moves from its
+strip into the east end of the band, beside the output pins, which stand between the rows (at 74.8 to 88.1 um,
+0.46 um below the top row). The five scan pins that the low-power design has east of its bottom row (``scan_in``
+and ``scan_out`` 14 and 15, ``scan_out[13]``) would fall under the new row, so the bottom edge's pins keep their
+order and move west of the row. The line macro field and the front strip are the low-power design's. The
+floorplan is judged at placement and global route on the congestion map, the layout picture, the density of
+each region and the worst paths at SS.
+
+The macro paths keep their released budgets. The single-port macro's Liberty gives the register file's
+clock-to-output (218 ps) and setup and hold (50 ps), so the read capture keeps about 480 ps at SS, and the
+address, enable and write paths, which gain the bank priority and one multiplexer, use about 250 ps of about
+540 ps. At FF the added multiplexers only add to the hold margin.
 
 Power
 ~~~~~
 
 The macros' 32.0 mW is 4.8 mW below the register files' 36.8 mW. On the sign-off workload (the full input
-rate without gaps) no write-back waits, so the hold register, behind a clock gate on its load enable, only
-adds clock-gate leakage and the multiplexers at each macro's address and write data. The write buses are 64
-bits to each of eight macros at 20.7 um pitch rather than 12.5 um, which adds some wire. Both together must
-stay under the 0.5 mW that the target leaves, and the drop falls with the macros' current, since release 1.6's
-worse node (VSS, 1.61%) sits at a distance macro.
+rate without gaps) no write-back waits. The hold register keeps its feedback multiplexers, as every register of
+the distance row does, because it drives the macros, so it adds its 265 flops' clock and leakage and the
+multiplexers at each macro's address and write data. The write words run to each of eight macros at 20.7 um
+pitch rather than 12.5 um, which adds some wire. Both together must stay under the 0.5 mW that the target leaves
+(about 0.2 to 0.4 mW is expected).
+
+The bumps stay on the 50 um grid with VDD and VSS alternating, centred on the new die by the low-power design's
+rule, and the grid and its straps are the low-power design's on the new outline. Release 1.6's worse node (VSS,
+1.61%) is the first lane group's root clock buffer, whose current does not fall with the macros', so the 1.61%
+goal rests on the sign-off run of the routed layout and not on the macros' saving.
