@@ -20,6 +20,7 @@ SIGNOFF_CONFIG_eco2 := signoff/ebe_eco2.toml
 SIGNOFF_CONFIG_fast_eco2 := signoff/ebe_fast_eco2.toml
 SIGNOFF_CONFIG_compact := signoff/ebe_compact.toml
 SIGNOFF_CONFIG_lowpower := signoff/ebe_lowpower.toml
+SIGNOFF_CONFIG_singleport := signoff/ebe_singleport.toml
 SIGNOFF_CONFIG := $(SIGNOFF_CONFIG_$(DESIGN))
 
 # Design descriptions that the configuration reads
@@ -31,6 +32,7 @@ DESIGN_SOURCES_eco2 := eco1-src eco2-src
 DESIGN_SOURCES_fast_eco2 := eco1-src fast_eco2-src
 DESIGN_SOURCES_compact := eco1-src eco2-src
 DESIGN_SOURCES_lowpower := eco1-src eco2-src verify-src
+DESIGN_SOURCES_singleport := eco1-src eco2-src verify-src singleport-src
 DESIGN_SOURCES := $(DESIGN_SOURCES_$(DESIGN))
 
 # Layouts and views the design is signed off and handed off from; the grade's frozen table reads release 1.2's DEF
@@ -45,6 +47,7 @@ SIGNOFF_VIEWS_compact := flow-views eco1-views fast-views spare-views fast_spare
 	compact-views
 SIGNOFF_VIEWS_lowpower := flow-views eco1-views fast-views spare-views fast_spare-views eco2-views fast_eco2-views \
 	compact-views lowpower-views
+SIGNOFF_VIEWS_singleport := $(SIGNOFF_VIEWS_lowpower) singleport-views
 SIGNOFF_VIEWS := $(SIGNOFF_VIEWS_$(DESIGN))
 
 include flow/Makefile
@@ -55,6 +58,7 @@ include eco/verify.mk
 include flow/grade.mk
 include flow/compact.mk
 include flow/lowpower.mk
+include flow/singleport.mk
 include flow/handoff.mk
 include flow/ir.mk
 -include scripts/checks.mk
@@ -103,6 +107,7 @@ SIGNOFF_CHECKS_eco2 := eco1-base-check eco2-checks
 SIGNOFF_CHECKS_fast_eco2 := eco1-base-check fast_eco2-checks
 SIGNOFF_CHECKS_compact := released-check eco1-base-check-bad compact-checks
 SIGNOFF_CHECKS_lowpower := released-check eco1-base-check-bad lowpower-checks
+SIGNOFF_CHECKS_singleport := released-check eco1-base-check-bad singleport-checks
 SIGNOFF_CHECKS := $(SIGNOFF_CHECKS_$(DESIGN))
 signoff:
 	$(if $(and $(RELEASE),$(RECORD)),@echo "signoff: a release run compares its figures with the record: write the record in a run of its own (RECORD=1 alone)"; exit 1)
@@ -149,4 +154,4 @@ handoff-ci: handoff
 
 clean:
 	rm -rf build/flow build/flow16 build/eco1 build/fast build/spare build/fast_spare build/eco2 build/fast_eco2 \
-		build/compact build/lowpower build/signoff
+		build/compact build/lowpower build/singleport build/signoff

@@ -69,7 +69,9 @@ def main():
     def moved(name):
         return f"{out}/{name}" if name.split("/")[0] in FOLDERS else name
 
-    design["files"] = [moved(name) for name in design["files"]]
+    # A file that a patch deletes leaves the design
+    design["files"] = [moved(name) for name in design["files"]
+                       if name.split("/")[0] not in FOLDERS or (out / name).exists()]
     design["bench"]["files"] = [moved(name) for name in design["bench"]["files"]]
     design["model"] = moved(design["model"])
     for runs in args.runs:

@@ -15,6 +15,7 @@ HANDOFF_BUILD_eco2 := build/eco2
 HANDOFF_BUILD_fast_eco2 := build/fast_eco2
 HANDOFF_BUILD_compact := build/compact
 HANDOFF_BUILD_lowpower := build/lowpower
+HANDOFF_BUILD_singleport := build/singleport
 HANDOFF_BUILD ?= $(HANDOFF_BUILD_$(DESIGN))
 
 # Title of the folder's README
@@ -27,14 +28,15 @@ HANDOFF_TITLE_eco2 := release 1.4 at 1.35 GHz: release 1.2 with spare cells and 
 HANDOFF_TITLE_fast_eco2 := release 1.4 at 1.5 GHz: the grade with spare cells and ECO 2
 HANDOFF_TITLE_compact := release 1.5 at 1.35 GHz: the compact derivative of release 1.4, with spare cells
 HANDOFF_TITLE_lowpower := release 1.6 at 1.35 GHz: the low-power derivative of release 1.5, a drop-in for the compact design
+HANDOFF_TITLE_singleport := release 1.8 at 1.35 GHz: the single-port derivative of release 1.6, on an outline of its own
 
 # Lists of the spares and of those that ECO 2 uses, among the views where the design has them
-HANDOFF_SPARES := $(if $(filter spare fast_spare eco2 fast_eco2 compact lowpower,$(DESIGN)),spares.csv)
+HANDOFF_SPARES := $(if $(filter spare fast_spare eco2 fast_eco2 compact lowpower singleport,$(DESIGN)),spares.csv)
 HANDOFF_USED := $(if $(filter eco2 fast_eco2,$(DESIGN)),spares_used.csv)
 
 # Static drop of each rail at the peak and at 1.25 times, from the design's sign-off run, where it has its own
 # bump map and grid
-HANDOFF_IR_DESIGNS := compact lowpower
+HANDOFF_IR_DESIGNS := compact lowpower singleport
 HANDOFF_IR_RUN ?= build/signoff/release_$(basename $(notdir $(SIGNOFF_CONFIG)))
 HANDOFF_IR := $(if $(filter $(HANDOFF_IR_DESIGNS),$(DESIGN)),ir_drop.csv)
 
@@ -42,6 +44,8 @@ HANDOFF_IR := $(if $(filter $(HANDOFF_IR_DESIGNS),$(DESIGN)),ir_drop.csv)
 # The low-power design's VSS reads 1.61% where the compact design's read 1.48%, so a chip that sized its VSS share
 # to the compact design's own figure checks it again (doc/integration.rst).
 HANDOFF_IR_CAPS_lowpower := VDD=1.69 VSS=1.69
+# The single-port design keeps each rail within release 1.6's worse rail
+HANDOFF_IR_CAPS_singleport := VDD=1.61 VSS=1.61
 HANDOFF_IR_CAPS := $(addprefix --ir-rail-max=,$(HANDOFF_IR_CAPS_$(DESIGN)))
 
 # Function constraints of the design's clock, handed off as ebe_func.sdc
