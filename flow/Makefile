@@ -4,7 +4,7 @@ include flow/config.mk
 include tools/tools.mk
 include flow/pictures.mk
 
-export FLOW_BUILD FLOW_THREADS FLOW_SDC FLOW_HOME LANES FLOW_GRADE_TCL
+export FLOW_BUILD FLOW_THREADS FLOW_SDC FLOW_HOME LANES FLOW_GRADE_TCL FLOW_DISTANCE_MASTER
 
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 PLATFORM_LEF := $(PLATFORM)/lef
@@ -85,10 +85,11 @@ $(FLOW_BUILD)/3_pins.odb: $(STAMPS)/3_pins.sha256 $(FLOW_BUILD)/2_floorplan.odb 
 # The script and the reference count by content, so that a new checkout or a rebuilt reference with the same
 # pins redoes nothing.
 STAGE_INPUTS_pin_places := flow/pin_places.py $(PIN_REFERENCE_DEF) $(PIN_REFERENCE_PLAN)
+STAGE_SETTINGS_pin_places := PIN_OPTIONS=$(PIN_OPTIONS)
 $(FLOW_BUILD)/pin_places.tcl: $(STAMPS)/pin_places.sha256 $(if $(PIN_REFERENCE_PLAN),$(FLOW_BUILD)/plan.tcl) \
 		| $(PIN_REFERENCE_DEF)
 	$(PYTHON) flow/pin_places.py --def $(PIN_REFERENCE_DEF) --tcl $@ \
-		$(if $(PIN_REFERENCE_PLAN),--plan $(PIN_REFERENCE_PLAN) --onto $(FLOW_BUILD)/plan.json)
+		$(if $(PIN_REFERENCE_PLAN),--plan $(PIN_REFERENCE_PLAN) --onto $(FLOW_BUILD)/plan.json) $(PIN_OPTIONS)
 
 $(FLOW_BUILD)/4_taps.odb: $(STAMPS)/4_taps.sha256 $(FLOW_BUILD)/3_pins.odb
 	$(call pnr_run,flow/taps.tcl,$(FLOW_BUILD)/4_taps.log)
@@ -208,7 +209,7 @@ flow-ci: flow-final flow-summary-check flow-summary-check-test flow-check flow-c
 
 # Run-time macro views without power, for the sign-off's power analysis
 $(VIEWS)/macros.stamp: flow/macro_views.py
-	$(PYTHON) flow/macro_views.py --lib-dir $(PLATFORM)/lib/NLDM --out $(VIEWS) fakeram7_128x64 fakeregfile_128x64
+	$(PYTHON) flow/macro_views.py --lib-dir $(PLATFORM)/lib/NLDM --out $(VIEWS) $(sort fakeram7_128x64 $(FLOW_DISTANCE_MASTER))
 	touch $@
 
 # Abstract and pin order of the block

@@ -5,7 +5,10 @@ set build $::env(FLOW_BUILD)
 set top ebe
 set line_master fakeram7_128x64
 set distance_master fakeregfile_128x64
-set macro_masters [list $line_master $distance_master]
+if {[info exists ::env(FLOW_DISTANCE_MASTER)] && $::env(FLOW_DISTANCE_MASTER) ne ""} {
+    set distance_master $::env(FLOW_DISTANCE_MASTER)
+}
+set macro_masters [lsort -unique [list $line_master $distance_master]]
 
 # Read technology, cells and macros
 proc read_lefs {} {
@@ -87,13 +90,23 @@ proc save_stage {name} {
 }
 
 # Find the macros of one master, ordered by their index in the instance name
-proc macros_of {master} {
+# Where the line and distance macros share a master, the kind (line or dist) picks them by name, and line is
+# taken when none is given.
+proc macros_of {master {kind ""}} {
+    global line_master distance_master
+    if {$kind eq "distance"} {
+        set kind dist
+    }
+    if {$kind eq "" && $line_master eq $distance_master} {
+        set kind line
+    }
     set found {}
     foreach inst [[ord::get_db_block] getInsts] {
         if {[[$inst getMaster] getName] ne $master} continue
-        if {![regexp {(?:line|dist)(?:\\?\[)?(\d+)} [$inst getName] -> index]} {
+        if {![regexp {(line|dist)(?:\\?\[)?(\d+)} [$inst getName] -> name_kind index]} {
             error "macro [$inst getName] has no index in its name"
         }
+        if {$kind ne "" && $name_kind ne $kind} continue
         lappend found [list $index $inst]
     }
     return [lsort -integer -index 0 $found]

@@ -23,6 +23,9 @@ BUMP_OPTIONS ?=
 PIN_REFERENCE_DEF ?=
 PIN_REFERENCE_PLAN ?=
 
+# Master of the distance macros, the register file except where the single-port macro serves every row
+FLOW_DISTANCE_MASTER ?= fakeregfile_128x64
+
 # Spare cells placed by the flow before global placement, none for release 1.2
 FLOW_SPARES ?=
 

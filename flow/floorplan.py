@@ -28,6 +28,8 @@ PIN_TRACK_GAP = (16, 22)
 ROW_PIECE_MIN = 2.0
 TWO_COLUMN_HEIGHT = 131.0
 DISTANCE_SPLIT = 0.53
+# Bottom row first, each from west to east
+DISTANCE_ORDER = (0, 1, 4, 5, 2, 3, 6, 7)
 LINE_MACRO = "fakeram7_128x64"
 DISTANCE_MACRO = "fakeregfile_128x64"
 
@@ -54,12 +56,30 @@ def lef_sizes(paths):
 
 def netlist_masters(path):
     counts = {}
+    macros = []
     pattern = re.compile(r"^\s*([A-Za-z_][\w]*)\s+(\\\S+|[A-Za-z_][\w$\[\].]*)\s*\(\s*$")
     for line in Path(path).read_text().splitlines():
         found = pattern.match(line)
         if found and found.group(1) not in ("module", "input", "output", "wire", "inout"):
             counts[found.group(1)] = counts.get(found.group(1), 0) + 1
-    return counts
+            if found.group(1) in (LINE_MACRO, DISTANCE_MACRO):
+                macros.append((found.group(1), found.group(2).lstrip("\\")))
+    return counts, macros
+
+
+def macro_kinds(macros, by_name):
+    """Line and distance macros as (master, index), by master or, where one master serves both, by name"""
+    kinds = {"line": [], "distance": []}
+    for master, name in macros:
+        found = re.search(r"(line|dist)(?:\\?\[)?(\d+)", name)
+        if by_name:
+            if not found:
+                sys.exit(f"floorplan: macro {name} has no line or distance index in its name")
+            kind = "line" if found.group(1) == "line" else "distance"
+        else:
+            kind = "line" if master == LINE_MACRO else "distance"
+        kinds[kind].append((master, int(found.group(2)) if found else None))
+    return kinds
 
 
 def scan_master(master):
@@ -140,20 +160,23 @@ def join_blockages(blockages):
     return joined
 
 
-def on_pin_grid(x, width):
-    """First place from x on, on the site grid, whose east pin edge lies 16 to 22 nm inside an M5 track
+def on_pin_grid(x, width, west=False):
+    """First place from x on (or back from x, going west), on the site grid, whose east pin edge lies 16 to 22 nm inside an M5 track
 
     The kit's abstracts end their M4 supply rails 0.048 um inside the pin edge. With a track 4 to 8 nm inside
     the pins, the router lands a via on each pin whose M4 enclosure breaks spacing to the rail ends. With the
     nearest track 16 to 22 nm outside the edge, every pin is left by a short M4 wire or a via that clears them.
     """
     site = round(SITE * 1000)
-    position = math.ceil(round(x * 1000) / site) * site
+    if west:
+        position = math.floor(round(x * 1000) / site) * site
+    else:
+        position = math.ceil(round(x * 1000) / site) * site
     for _ in range(M5_PITCH):
         gap = (M5_OFFSET - position - round(width * 1000)) % M5_PITCH
         if PIN_TRACK_GAP[0] <= gap <= PIN_TRACK_GAP[1]:
             return position / 1000
-        position += site
+        position += -site if west else site
     sys.exit(f"floorplan: no place on the site grid puts a track beside the pins of a macro {width} um wide")
 
 
@@ -163,14 +186,20 @@ def grid_pitch(length):
     return round(round(length / step) * step, 3)
 
 
-def plan(netlist, lefs, lanes, frozen=None, front_strip=FRONT_STRIP, lane_gap=None, utilization=UTILIZATION):
+def plan(netlist, lefs, lanes, frozen=None, front_strip=FRONT_STRIP, lane_gap=None, utilization=UTILIZATION,
+         by_name=False, distance_order=DISTANCE_ORDER, row_east=False, netlist_macro_area=False):
     sizes = lef_sizes(lefs)
-    counts = netlist_masters(netlist)
+    counts, macro_list = netlist_masters(netlist)
     logic, scan, macro_cells = cell_area(counts, sizes)
-    line_count = counts.get(LINE_MACRO, 0)
-    distance_count = counts.get(DISTANCE_MACRO, 0)
+    # One master for all twenty macros leaves only the instance names to tell the kinds apart
+    by_name = by_name or (counts.get(LINE_MACRO, 0) == 20 and not counts.get(DISTANCE_MACRO))
+    kinds = macro_kinds(macro_list, by_name)
+    line_count = len(kinds["line"])
+    distance_count = len(kinds["distance"])
     if (line_count, distance_count) != (12, 8):
         sys.exit(f"floorplan: expected 12 line and 8 distance macros, found {line_count} and {distance_count}")
+    line_master = kinds["line"][0][0]
+    distance_master = kinds["distance"][0][0]
 
     # Size the core from the cells with scan flops and the macros, and give the die the aspect
     # Once the outline is frozen, the die is given and the utilization follows from it.
@@ -181,7 +210,7 @@ def plan(netlist, lefs, lanes, frozen=None, front_strip=FRONT_STRIP, lane_gap=No
         if abs(snap(width, SITE) - width) > 1e-6 or abs(snap(height, ROW) - height) > 1e-6:
             sys.exit(f"floorplan: frozen die {frozen[0]} x {frozen[1]} um is off the site and row grid")
     else:
-        core_area = (scan + MACRO_AREA) / utilization
+        core_area = (scan + (macro_cells if netlist_macro_area else MACRO_AREA)) / utilization
         die_height = (margin * (ASPECT + 1) + math.sqrt((margin * (ASPECT + 1)) ** 2
                       - 4 * ASPECT * (margin ** 2 - core_area))) / (2 * ASPECT)
         height = snap(die_height - margin, ROW)
@@ -192,7 +221,7 @@ def plan(netlist, lefs, lanes, frozen=None, front_strip=FRONT_STRIP, lane_gap=No
     die = [0.0, 0.0, width + 2 * DIE_MARGIN, height + 2 * DIE_MARGIN]
 
     # Stack the line macros beside the window spine
-    line_width, line_height = sizes[LINE_MACRO]
+    line_width, line_height = sizes[line_master]
     columns = 2 if height >= TWO_COLUMN_HEIGHT else 3
     per_column = 12 // columns
     stack = per_column * line_height + (per_column - 1) * STACK_GAP
@@ -205,33 +234,36 @@ def plan(netlist, lefs, lanes, frozen=None, front_strip=FRONT_STRIP, lane_gap=No
         place = index % per_column
         if column % 2 == 0:
             place = per_column - 1 - place
-        macros.append({"kind": "line", "index": index, "master": LINE_MACRO,
+        macros.append({"kind": "line", "index": index, "master": line_master,
                        "x": round(first_x + column * pitch, 3),
                        "y": round(stack_y + place * (line_height + STACK_GAP), 3),
                        "width": line_width, "height": line_height, "orient": "MY"})
     spine_x = first_x + columns * pitch
 
     # Distance macros in rows at the bottom and top of the lane field
-    distance_width, distance_height = sizes[DISTANCE_MACRO]
+    distance_width, distance_height = sizes[distance_master]
     distance_pitch = grid_pitch(distance_width + CHANNEL)
     row_width = 4 * distance_pitch
     # A derivative on a smaller outline gives the gap between the line macros and the distance macros instead
-    if lane_gap is None:
+    if row_east:
+        row_x = on_pin_grid(x0 + width - 3 * distance_pitch - distance_width, distance_width, west=True)
+    elif lane_gap is None:
         split = spine_x + DISTANCE_SPLIT * (x0 + width - spine_x)
         row_x = on_pin_grid(split - row_width / 2, distance_width)
     else:
         line_right = max(macro["x"] + macro["width"] for macro in macros)
         row_x = on_pin_grid(line_right + lane_gap, distance_width)
     top_y = y0 + snap(height - distance_height, MACRO_GRID_Y)
-    for slot, index in enumerate((0, 1, 4, 5, 2, 3, 6, 7)):
-        macros.append({"kind": "distance", "index": index, "master": DISTANCE_MACRO,
+    for slot, index in enumerate(distance_order):
+        macros.append({"kind": "distance", "index": index, "master": distance_master,
                        "x": round(row_x + (slot % 4) * distance_pitch, 3),
                        "y": round(y0 if slot < 4 else top_y, 3),
                        "width": distance_width, "height": distance_height, "orient": "MY"})
+    tagged = line_master == distance_master
 
     blockages = short_row_blockages(core, macros, 0.0)
 
-    return {
+    result = {
         "lanes": lanes,
         "cells": sum(count for master, count in counts.items() if master not in (LINE_MACRO, DISTANCE_MACRO)),
         "cell_area_um2": round(logic, 1),
@@ -247,6 +279,9 @@ def plan(netlist, lefs, lanes, frozen=None, front_strip=FRONT_STRIP, lane_gap=No
         "macros": macros,
         "blockages": blockages,
     }
+    if tagged:
+        result["macros_by_name"] = True
+    return result
 
 
 def write_tcl(result, path):
@@ -256,7 +291,8 @@ def write_tcl(result, path):
         "set macro_plan {",
     ]
     for macro in result["macros"]:
-        lines.append(f"  {{{macro['master']} {macro['index']} {macro['x']} {macro['y']} {macro['orient']}}}")
+        kind = f" {macro['kind']}" if result.get("macros_by_name") else ""
+        lines.append(f"  {{{macro['master']} {macro['index']} {macro['x']} {macro['y']} {macro['orient']}{kind}}}")
     lines.append("}")
     lines.append("set row_blockages {")
     for box in result["blockages"]:
@@ -280,10 +316,21 @@ def main():
                         help="gap in um from the line macros to the distance macros, in place of the split")
     parser.add_argument("--utilization", type=float, default=UTILIZATION,
                         help="starting utilization of the synthesized cells with scan flops and the macros")
+    parser.add_argument("--macros-by-name", action="store_true",
+                        help="tell line and distance macros apart by instance name (u_line, u_dist), not by master")
+    parser.add_argument("--distance-order", default=",".join(str(i) for i in DISTANCE_ORDER),
+                        help="distance macros along the bottom row and then the top row, west to east")
+    parser.add_argument("--distance-east", action="store_true",
+                        help="end both distance rows at the core's east edge")
+    parser.add_argument("--netlist-macro-area", action="store_true",
+                        help="size an unfrozen core with the netlist's macro area, not the plan's 6,580 um2")
     args = parser.parse_args()
 
+    order = tuple(int(v) for v in args.distance_order.split(","))
+    if sorted(order) != list(range(8)):
+        sys.exit(f"floorplan: distance order {args.distance_order} is not the eight macros once each")
     result = plan(args.netlist, args.lef, args.lanes, args.frozen_die, args.front_strip, args.lane_gap,
-                  args.utilization)
+                  args.utilization, args.macros_by_name, order, args.distance_east, args.netlist_macro_area)
     Path(args.json).write_text(json.dumps(result, indent=2) + "\n")
     write_tcl(result, args.tcl)
     x0, y0, x1, y1 = result["core"]

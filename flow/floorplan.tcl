@@ -18,8 +18,8 @@ source $platform/openRoad/make_tracks.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 foreach entry $macro_plan {
-    lassign $entry master index x y orient
-    set inst [lindex [lsearch -index 0 -inline -integer [macros_of $master] $index] 1]
+    lassign $entry master index x y orient kind
+    set inst [lindex [lsearch -index 0 -inline -integer [macros_of $master $kind] $index] 1]
     if {$inst eq ""} {
         error "no $master with index $index"
     }

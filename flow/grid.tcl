@@ -124,7 +124,7 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Join the macros' M4 supply pins to the M5 straps that cross them
-define_pdn_grid -name macros -macro -cells [list $line_master $distance_master] -voltage_domains CORE
+define_pdn_grid -name macros -macro -cells $macro_masters -voltage_domains CORE
 add_pdn_connect -grid macros -layers {M4 M5}
 
 pdngen

@@ -4,6 +4,7 @@
 import argparse
 import bisect
 import json
+import math
 import re
 from pathlib import Path
 
@@ -53,7 +54,7 @@ def shadows(plan, edge):
     return spans
 
 
-def move_pins(pins, old, new, tracks):
+def move_pins(pins, old, new, tracks, clear=False):
     """Each pin onto the new outline, along its own edge, in its order, on a track of its layer"""
     maps = edge_maps(old, new)
     width, height = old["die"][2] - old["die"][0], old["die"][3] - old["die"][1]
@@ -72,6 +73,11 @@ def move_pins(pins, old, new, tracks):
                 position = start + round((position - start) / step) * step
                 if placed and position <= placed[-1][1]:
                     position = placed[-1][1] + step
+            # Move a pin that a macro would newly cover to the first track past that macro's east end
+            before = [span for span in shadows(old, edge) if span[0] - 0.5 <= pin["along"] <= span[1] + 0.5]
+            covered = [span for span in shadows(new, edge) if span[0] - 0.5 <= position <= span[1] + 0.5]
+            if clear and covered and not before:
+                position = start + math.ceil((covered[0][1] + 0.5 - start) / step + 1e-9) * step
             placed.append((pin, round(position, 4)))
         for pin, position in placed:
             if edge == "left":
@@ -98,6 +104,8 @@ def main():
     parser.add_argument("--tcl", required=True, help="commands to write")
     parser.add_argument("--plan", help="plan of the reference layout, with --onto")
     parser.add_argument("--onto", help="plan of a new outline, onto which the pins move in their order")
+    parser.add_argument("--clear-shadows", action="store_true",
+                        help="move a pin that a macro of the new plan covers past that macro, keeping the order")
     args = parser.parse_args()
     if bool(args.plan) != bool(args.onto):
         raise SystemExit("pin_places: FAIL --plan and --onto go together")
@@ -138,7 +146,7 @@ def main():
     # Move the pins onto the new outline
     if args.onto:
         moved = move_pins(pins, json.loads(Path(args.plan).read_text()), json.loads(Path(args.onto).read_text()),
-                          tracks)
+                          tracks, args.clear_shadows)
         for pin in pins:
             pin["x"], pin["y"] = moved[pin["name"]]
     for pin in pins:

@@ -24,3 +24,66 @@ singleport-src: $(SINGLEPORT_SRC)/design.json
 singleport-synth: singleport-src
 	$(SINGLEPORT_MAKE) flow-synth
 
+SINGLEPORT_START := singleport-src verify-src $(FLOW_BUILD)/3_pins.odb
+
+.PHONY: singleport-place singleport-cts singleport-route singleport-layout singleport-views singleport-ci \
+	singleport-checks singleport-spare-reach singleport-picture singleport-power-breakdown
+
+# Placement, the tree and global routes for judging the floorplan, and the layout through the final stage
+singleport-place: $(SINGLEPORT_START)
+	$(SINGLEPORT_MAKE) flow-place
+
+singleport-cts: $(SINGLEPORT_START)
+	$(SINGLEPORT_MAKE) flow-cts
+
+singleport-route: $(SINGLEPORT_START)
+	$(SINGLEPORT_MAKE) flow-global-route
+
+singleport-layout: $(SINGLEPORT_START)
+	$(SINGLEPORT_MAKE) flow-final
+
+# Synthesis to GDS and views
+singleport-views: $(SINGLEPORT_START)
+	$(SINGLEPORT_MAKE) flow-views
+
+# The single-port routed database, as its own make builds it
+ifeq ($(GRADE),)
+build/singleport/13_final.odb: $(SINGLEPORT_START) FORCE
+	$(SINGLEPORT_MAKE) flow-final
+endif
+
+# Distance from every placed cell to the nearest spare of each kind
+singleport-spare-reach: build/singleport/13_final.odb
+	$(PYTHON) flow/spares.py --reach --def build/singleport/13_final.def \
+		$(addprefix --lef ,$(PLATFORM_LEF)/asap7_tech_1x_201209.lef $(PLAN_LEFS)) --list build/singleport/spares.csv
+
+# Flow through the final stage with its summary check, the early sign-off run, the floorplan check and the reach
+singleport-ci: $(SINGLEPORT_START)
+	$(SINGLEPORT_MAKE) flow-ci flow-early
+	$(MAKE) singleport-spare-reach
+
+# The project's own checks on the single-port layout against its patched RTL, each with its bad inputs
+singleport-checks: singleport-views singleport-src
+	$(SINGLEPORT_MAKE) CHECK_FROM=build/singleport CHECK_RTL_FILES=$(SINGLEPORT_SRC)/rtl/files.f \
+		SIGNOFF_CONFIG=signoff/ebe_singleport.toml $(LOWPOWER_CHECK_LIST)
+	$(MAKE) singleport-spare-reach
+
+# Power of a sign-off run of the single-port design by kind, unit and net class, with twenty macros at 1.6 mW
+SINGLEPORT_POWER_RUN ?= build/signoff/release_ebe_singleport
+singleport-power-breakdown:
+	POWER_RUN=$(SINGLEPORT_POWER_RUN) POWER_OUT=$(SINGLEPORT_POWER_RUN)/power_split.tsv \
+		openroad -exit -no_splash -threads 1 scripts/power_split.tcl > $(SINGLEPORT_POWER_RUN)/power_split.log 2>&1 \
+		|| { tail -5 $(SINGLEPORT_POWER_RUN)/power_split.log; exit 1; }
+	grep '^power_split:' $(SINGLEPORT_POWER_RUN)/power_split.log
+	$(PYTHON) scripts/power_breakdown.py $(SINGLEPORT_POWER_RUN)/power_split.tsv \
+		--def $(SINGLEPORT_POWER_RUN)/layout/final.def \
+		$(addprefix --lef ,$(PLATFORM_LEF)/asap7_tech_1x_201209.lef $(PLAN_LEFS)) --macro-mw 32.0 \
+		--json $(SINGLEPORT_POWER_RUN)/power_breakdown.json | tee $(SINGLEPORT_POWER_RUN)/power_breakdown.txt
+
+# Cells by unit of the low-power and single-port layouts, at one scale, for the run record
+SINGLEPORT_PICTURE_RUN ?= local
+singleport-picture: build/lowpower/13_final.odb build/singleport/13_final.odb
+	cd flow && $(PYTHON) compare_picture.py --def ../build/lowpower/13_final.def \
+		--title "low-power, run lowpower_s1" --def ../build/singleport/13_final.def \
+		--title "single-port, run $(SINGLEPORT_PICTURE_RUN)" $(addprefix --lef ,$(PICTURE_LEFS)) \
+		--png ../runs/singleport_units.png

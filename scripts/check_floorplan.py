@@ -156,26 +156,28 @@ def check_outline(layout, plan, sizes, checks, frozen=None):
 def check_macros(layout, plan, sizes, checks):
     core = plan["core"]
     height = core[3] - core[1]
-    found = {LINE_MACRO: {}, DISTANCE_MACRO: {}}
+    # Tell the kinds apart by instance name, since the single-port design uses one master for both
+    found = {"line": {}, "distance": {}}
     for name, (master, status, x, y, orient) in layout.components.items():
-        if master in found:
-            found[master][macro_index(name)] = (name, status, x, y, orient)
-    checks.expect(sorted(found[LINE_MACRO]) == list(range(12)) and sorted(found[DISTANCE_MACRO]) == list(range(8)),
-                  "macro count", f"{len(found[LINE_MACRO])} line and {len(found[DISTANCE_MACRO])} distance macros")
+        if master in (LINE_MACRO, DISTANCE_MACRO):
+            kind = "distance" if re.search(r"u_dist\d", name) else "line"
+            found[kind][macro_index(name)] = (name, status, x, y, orient)
+    checks.expect(sorted(found["line"]) == list(range(12)) and sorted(found["distance"]) == list(range(8)),
+                  "macro count", f"{len(found['line'])} line and {len(found['distance'])} distance macros")
 
     wrong = [entry[0] for group in found.values() for entry in group.values()
              if entry[4] not in EAST_FACING or entry[1] not in ("FIXED", "FIRM")]
     checks.expect(not wrong, "macro orientation", "pins face east and places are fixed" if not wrong
                   else f"{len(wrong)} macros not fixed facing east, such as {wrong[0]}")
 
-    columns = sorted({round(entry[2], 3) for entry in found[LINE_MACRO].values()})
+    columns = sorted({round(entry[2], 3) for entry in found["line"].values()})
     expected = 2 if height >= 131.0 else 3
     checks.expect(len(columns) == expected, "line macro columns",
                   f"{len(columns)} columns for a core {height:.1f} um tall, {expected} expected")
 
     middle = (core[1] + core[3]) / 2
-    bottom = sorted(index for index, entry in found[DISTANCE_MACRO].items() if entry[3] < middle)
-    top = sorted(index for index, entry in found[DISTANCE_MACRO].items() if entry[3] >= middle)
+    bottom = sorted(index for index, entry in found["distance"].items() if entry[3] < middle)
+    top = sorted(index for index, entry in found["distance"].items() if entry[3] >= middle)
     checks.expect(bottom == [0, 1, 4, 5] and top == [2, 3, 6, 7], "distance macro rows",
                   f"bottom {bottom}, top {top}")
 
@@ -187,7 +189,7 @@ def check_macros(layout, plan, sizes, checks):
             boxes.append((x, y, x + width, y + tall))
     inside = []
     for name, (master, status, x, y, orient) in layout.components.items():
-        if master in found or x is None or master not in sizes:
+        if master in (LINE_MACRO, DISTANCE_MACRO) or x is None or master not in sizes:
             continue
         width, tall = sizes[master]
         for box in boxes:

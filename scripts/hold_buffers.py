@@ -121,7 +121,7 @@ class Regions:
             if master in sizes:
                 width, height = sizes[master]
                 box = (x / units, y / units, x / units + width, y / units + height)
-                (line if master == MACRO_MASTERS[0] else distance).append(box)
+                (distance if re.search(r"u_dist\d", name) else line).append(box)
         if len(line) != 12 or len(distance) != 8:
             fail(f"expected 12 line and 8 distance macros, found {len(line)} and {len(distance)}")
         self.line_west = min(box[0] for box in line)
