@@ -64,6 +64,7 @@ include flow/ir.mk
 -include scripts/checks.mk
 -include scripts/mutants.mk
 -include tools/toggles.mk
+include tests/singleport.mk
 
 .PHONY: all ci ci-function ci-layout ci-grade ci-spare handoff-ci model cases bench function early signoff signoff-design clean
 

@@ -1,0 +1,26 @@
+# Own checks of the single-port design
+
+SINGLEPORT_DESIGN ?= build/singleport/src/design.json
+SINGLEPORT_CELLS := build/held_writes/cells/cells.f
+SINGLEPORT_MODELS = --cells $(SINGLEPORT_CELLS) $(addprefix --macro ,macros/fakeram7_128x64.v macros/fakeregfile_128x64.v)
+
+# Runs that must load the hold register, and extra options such as --replace for a bad input
+HELD_WRITES_LOADS ?= test=random1,seed=11 test=random2,seed=12
+HELD_WRITES_OPTIONS ?=
+LANES16_OPTIONS ?=
+
+.PHONY: singleport-held-writes singleport-lanes16
+
+$(SINGLEPORT_CELLS): scripts/cell_models.py
+	$(PYTHON) scripts/cell_models.py --platform $(FLOW_HOME)/platforms/asap7 --out $(@D)
+
+# Count the held writes in every bench run
+singleport-held-writes: $(SINGLEPORT_CELLS)
+	$(PYTHON) tests/held_writes/run.py --simulate '$(CHECK_SIMULATE)' --design $(SINGLEPORT_DESIGN) \
+		$(SINGLEPORT_MODELS) $(addprefix --require-loads ,$(HELD_WRITES_LOADS)) $(HELD_WRITES_OPTIONS) \
+		--work build/held_writes
+
+# Run the function cases at 16 lanes against the model
+singleport-lanes16: $(SINGLEPORT_CELLS)
+	$(PYTHON) tests/lanes16/run.py --simulate '$(CHECK_SIMULATE)' --design $(SINGLEPORT_DESIGN) \
+		$(SINGLEPORT_MODELS) $(LANES16_OPTIONS) --work build/lanes16
