@@ -122,12 +122,12 @@ signoff-design: $(SIGNOFF_VIEWS) $(DESIGN_SOURCES)
 
 # Continuous integration: function checks beside the layouts of releases 1.5 and 1.6
 # The patched sources and release 1.1's pins, which both layouts take their pin places from, are made first, so
-# that no two makes build one folder at once. Then the function checks, the compact design and the low-power
-# design run side by side. The layouts of releases before 1.5 (ci-layout) are left to make signoff, which
+# that no two makes build one folder at once. Then the function checks, the compact, low-power and single-port
+# designs run side by side. The layouts of releases before 1.5 (ci-layout) are left to make signoff, which
 # rebuilds them and holds each to its released DEF. Every layout session keeps the flow's pinned thread count.
 ci:
-	$(MAKE) eco1-src eco2-src verify-src $(FLOW_BUILD)/3_pins.odb
-	$(MAKE) -j3 ci-function compact-ci lowpower-ci
+	$(MAKE) eco1-src eco2-src verify-src singleport-src $(FLOW_BUILD)/3_pins.odb
+	$(MAKE) -j4 ci-function compact-ci lowpower-ci singleport-ci
 
 ci-function: model function
 
