@@ -160,7 +160,7 @@ def join_blockages(blockages):
     return joined
 
 
-def on_pin_grid(x, width, west=False):
+def on_pin_grid(x, width, west=False, pins_west=False):
     """First place from x on (or back from x, going west), on the site grid, whose east pin edge lies 16 to 22 nm inside an M5 track
 
     The kit's abstracts end their M4 supply rails 0.048 um inside the pin edge. With a track 4 to 8 nm inside
@@ -173,7 +173,10 @@ def on_pin_grid(x, width, west=False):
     else:
         position = math.ceil(round(x * 1000) / site) * site
     for _ in range(M5_PITCH):
-        gap = (M5_OFFSET - position - round(width * 1000)) % M5_PITCH
+        if pins_west:
+            gap = (position - M5_OFFSET) % M5_PITCH
+        else:
+            gap = (M5_OFFSET - position - round(width * 1000)) % M5_PITCH
         if PIN_TRACK_GAP[0] <= gap <= PIN_TRACK_GAP[1]:
             return position / 1000
         position += -site if west else site
@@ -187,7 +190,8 @@ def grid_pitch(length):
 
 
 def plan(netlist, lefs, lanes, frozen=None, front_strip=FRONT_STRIP, lane_gap=None, utilization=UTILIZATION,
-         by_name=False, distance_order=DISTANCE_ORDER, row_east=False, netlist_macro_area=False):
+         by_name=False, distance_order=DISTANCE_ORDER, row_east=False, netlist_macro_area=False,
+         distance_pins_west=False):
     sizes = lef_sizes(lefs)
     counts, macro_list = netlist_masters(netlist)
     logic, scan, macro_cells = cell_area(counts, sizes)
@@ -246,7 +250,8 @@ def plan(netlist, lefs, lanes, frozen=None, front_strip=FRONT_STRIP, lane_gap=No
     row_width = 4 * distance_pitch
     # A derivative on a smaller outline gives the gap between the line macros and the distance macros instead
     if row_east:
-        row_x = on_pin_grid(x0 + width - 3 * distance_pitch - distance_width, distance_width, west=True)
+        row_x = on_pin_grid(x0 + width - 3 * distance_pitch - distance_width, distance_width, west=True,
+                            pins_west=distance_pins_west)
     elif lane_gap is None:
         split = spine_x + DISTANCE_SPLIT * (x0 + width - spine_x)
         row_x = on_pin_grid(split - row_width / 2, distance_width)
@@ -258,7 +263,8 @@ def plan(netlist, lefs, lanes, frozen=None, front_strip=FRONT_STRIP, lane_gap=No
         macros.append({"kind": "distance", "index": index, "master": distance_master,
                        "x": round(row_x + (slot % 4) * distance_pitch, 3),
                        "y": round(y0 if slot < 4 else top_y, 3),
-                       "width": distance_width, "height": distance_height, "orient": "MY"})
+                       "width": distance_width, "height": distance_height,
+                       "orient": "R0" if distance_pins_west else "MY"})
     tagged = line_master == distance_master
 
     blockages = short_row_blockages(core, macros, 0.0)
@@ -322,6 +328,8 @@ def main():
                         help="distance macros along the bottom row and then the top row, west to east")
     parser.add_argument("--distance-east", action="store_true",
                         help="end both distance rows at the core's east edge")
+    parser.add_argument("--distance-pins-west", action="store_true",
+                        help="turn the distance macros so that their pins face west (R0)")
     parser.add_argument("--netlist-macro-area", action="store_true",
                         help="size an unfrozen core with the netlist's macro area, not the plan's 6,580 um2")
     args = parser.parse_args()
@@ -330,7 +338,8 @@ def main():
     if sorted(order) != list(range(8)):
         sys.exit(f"floorplan: distance order {args.distance_order} is not the eight macros once each")
     result = plan(args.netlist, args.lef, args.lanes, args.frozen_die, args.front_strip, args.lane_gap,
-                  args.utilization, args.macros_by_name, order, args.distance_east, args.netlist_macro_area)
+                  args.utilization, args.macros_by_name, order, args.distance_east, args.netlist_macro_area,
+                  args.distance_pins_west)
     Path(args.json).write_text(json.dumps(result, indent=2) + "\n")
     write_tcl(result, args.tcl)
     x0, y0, x1, y1 = result["core"]

@@ -88,3 +88,9 @@ singleport-picture: build/lowpower/13_final.odb build/singleport/13_final.odb
 		--title "low-power, run lowpower_s1" --def ../build/singleport/13_final.def \
 		--title "single-port, run $(SINGLEPORT_PICTURE_RUN)" $(addprefix --lef ,$(PICTURE_LEFS)) \
 		--png ../runs/singleport_units.png
+
+# Ports and pin order on each edge against the low-power layout, in place of the sign-off's frozen check, which
+# stops on the low-power DEF's register files
+.PHONY: singleport-pin-order
+singleport-pin-order:
+	$(PYTHON) scripts/pin_order.py --reference build/lowpower/13_final.def --def build/singleport/13_final.def

@@ -24,6 +24,7 @@ CHAINS = 16
 LINE_MACRO = "fakeram7_128x64"
 DISTANCE_MACRO = "fakeregfile_128x64"
 EAST_FACING = {"FN", "S"}
+WEST_FACING = {"N", "FS"}
 SCAN_FLOP = "SDF*"
 SPARE_PATTERN = "spare_*_flop*"
 SPARE_REASON = "spare flops of the metal-only ECO groups, tied off and on no chain"
@@ -165,10 +166,14 @@ def check_macros(layout, plan, sizes, checks):
     checks.expect(sorted(found["line"]) == list(range(12)) and sorted(found["distance"]) == list(range(8)),
                   "macro count", f"{len(found['line'])} line and {len(found['distance'])} distance macros")
 
-    wrong = [entry[0] for group in found.values() for entry in group.values()
-             if entry[4] not in EAST_FACING or entry[1] not in ("FIXED", "FIRM")]
-    checks.expect(not wrong, "macro orientation", "pins face east and places are fixed" if not wrong
-                  else f"{len(wrong)} macros not fixed facing east, such as {wrong[0]}")
+    # Macros face east unless the plan turns the distance macros to face west (R0)
+    west = any(macro["kind"] == "distance" and macro["orient"] == "R0" for macro in plan["macros"])
+    facing = {"line": EAST_FACING, "distance": WEST_FACING if west else EAST_FACING}
+    wrong = [entry[0] for kind, group in found.items() for entry in group.values()
+             if entry[4] not in facing[kind] or entry[1] not in ("FIXED", "FIRM")]
+    sides = "line macros' pins face east, distance macros' west" if west else "pins face east"
+    checks.expect(not wrong, "macro orientation", f"{sides} and places are fixed" if not wrong
+                  else f"{len(wrong)} macros not fixed facing as planned, such as {wrong[0]}")
 
     columns = sorted({round(entry[2], 3) for entry in found["line"].values()})
     expected = 2 if height >= 131.0 else 3
