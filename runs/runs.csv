@@ -92,3 +92,15 @@ verify_gatesim,32,release 1.7 bench: partial sign-off (gatesim) on the low-power
 mutb_default to mutb_21,32,ECO 2's bench: partial sign-off (mutants) with the default draw and seeds 2 3 4 21; 29 28 29 29 25 of 30 (seed 21 fails the bar),36189,42723,6265.3,170.208x104.760,0.730,,,,,,verification.rst,
 muta_2 to muta_21 and verify_function,32,release 1.7 bench: partial sign-off (mutants) with the default draw and seeds 2 3 4 21; 29 28 29 29 26 of 30,36189,42723,6265.3,170.208x104.760,0.730,,,,,,verification.rst,
 release17,32,release sign-off of the low-power design in release 1.7 (extended bench) from a fresh clone of 4d67c41 (make signoff RELEASE=1) with every released layout rebuilt,36189,42723,6265.3,170.208x104.760,0.730,19.1,0.0,9.3,,0,release.rst,34
+sp_p1,32,single-port derivative: placement on 180.144 x 112.590 um with the distance rows at the core's east edge,37121,,,175.824x108.270,0.684,15.7,0.0,,,,singleport.rst,
+sp_g1,32,single-port derivative: clock tree and global route,37121,,,175.824x108.270,,9.6,,5.3,1,,singleport.rst,
+sp_r1,32,single-port derivative: detailed route; post-route ECO and final stage (flow's figures),37121,42683,6385.3,175.824x108.270,0.722,11.9,0.0,10.2,,0,singleport.rst,
+early_singleport,32,single-port derivative: early sign-off on the placed DEF (SIGNOFF PARTIAL; 5 passed),37121,,,175.824x108.270,0.684,,,,,,singleport.rst,
+sp_power1,32,single-port derivative: partial sign-off (power ir) on sp_r1; could not run (locked power.macro_mw names fakeregfile_128x64),37121,42683,6385.3,175.824x108.270,0.722,,,,,,singleport.rst,
+sp_function,32,single-port derivative: partial sign-off (lock design bench coverage mutants) on the released bench; 100% lines and branches; 29 of 30 and 20 of 20 mutants,37121,,,,,,,,,,singleport.rst,
+sp_r0g,32,single-port derivative trial: distance macros facing west (R0) through global route; not taken,37121,,,175.824x108.270,0.684,8.8,,5.4,2,,singleport.rst,
+sp_layout1,32,single-port derivative: partial sign-off of every layout check on sp_r1; frozen power ir stop on the register file (pending),37121,42683,6385.3,175.824x108.270,0.722,17.4,0.0,4.2,,0,singleport.rst,
+sp_bench_base,32,single-port derivative: sign-off bench without the single-port bench patch; 12 of 12 runs pass,37121,,,,,,,,,,singleport.rst,
+sp_bench_patched,32,single-port derivative: sign-off bench with the single-port bench patch; 12 of 12 pass; three wrong copies each fail 5 of 12,37121,,,,,,,,,,singleport.rst,
+sp_mutants1,32,single-port derivative: 30 mutants of the single-port patch on the sign-off bench (before its bench patch); 26 killed,37121,,,,,,,,,,singleport.rst,
+ci18,32,CI from a fresh clone of ab0eedc with the single-port layout beside the compact and low-power ones; passed in 10 min 17 s,,,,,,,,,,,,

@@ -1,0 +1,209 @@
+Single-port derivative
+======================
+
+The single-port design is release 1.6's low-power design with the eight distance macros ``u_dist0`` to
+``u_dist7`` in the kit's single-port ``fakeram7_128x64``, the line macros' master, so that the netlist holds 20
+``fakeram7_128x64`` and no register file (``doc/plan.rst``, Single-port derivative). It is laid out by the shared
+flow with the low-power levers (``flow/grade_lowpower.tcl``) and the settings of ``flow/grade_singleport.mk``,
+in ``build/singleport``, on the frozen die of 180.144 x 112.590 um (20,282.4 um2). Runs are those of
+``runs/runs.csv``.
+
+.. image:: singleport_units.png
+   :width: 760
+
+The picture (``make singleport-picture SINGLEPORT_PICTURE_RUN=sp_r1``, drawn by ``flow/compare_picture.py`` at
+4 pixels a micron) shows the routed cells by unit of the low-power design (run ``lowpower_s1``) and of the
+single-port design (run ``sp_r1``). The framer has left its strip at the east edge for the east end of the band
+between the distance rows, beside the output pins, and the bias lanes fill the taller band.
+
+Floorplan
+---------
+
+The front strip (8.64 um) and the three columns of four line macros are the low-power design's. The distance
+macros stand in two rows of four, west to east ``u_dist0``, ``u_dist4``, ``u_dist1``, ``u_dist5`` at the bottom
+and ``u_dist2``, ``u_dist6``, ``u_dist3``, ``u_dist7`` at the top, at the line macros' pitch of 20.736 um, pins
+facing east (``MY``). The rows end 0.344 um short of the core's east edge, the nearest place at which every pin
+lies beside an M5 track, and the sliver is blocked. They start 29.5 um east of the line macros. Because one
+master now serves both kinds, the flow tells the macros apart by instance name (``u_line``, ``u_dist``).
+
+The pins are release 1.1's, moved onto the outline in their order on each edge, as for the low-power design.
+Five bottom pins that lay between two register files of release 1.1 would land under a single-port macro, which
+is twice as wide. The pin script moves each of them east to the first track past that macro, which keeps the
+order (``--clear-shadows``). The four bottom pins east of release 1.1's rows (``scan_out[14]`` to
+``scan_in[15]``) stand in the 2.16 um pin margin east of the bottom row.
+
+Placement and global route
+--------------------------
+
+``sp_p1`` placed the design at 71.0% of the core with the flow's worst setup slack at SS of +15.7 ps and no
+negative slack. The floorplan check passed its 20 items (utilization 0.684 against 0.684 planned, the rows of
+distance macros, pin sides, 16 chains of 450 and 451 flops, 702 spares on their sites).
+
+``sp_g1`` built the tree with two delay buffers ahead of the register tree. The macros lead the registers that
+drive them by 51.7 ps at FF and 111.6 ps at SS, and the registers' insertion at SS is 200.0 to 350.5 ps. At
+global route the flow read setup +9.6 ps and hold +5.3 ps. The router reported a single gcell edge one track
+over its adjusted capacity, with free tracks left::
+
+    [INFO GRT-9010] 1 gcell edges exceed the adjusted capacity by 1 tracks; all have free tracks.
+      (  49.3,    9.4) um  router 10/16 after reserve;  estimate M2 0.33, M4 0.50, M6 0.44
+
+.. image:: singleport_congestion.png
+   :width: 760
+
+The congestion map (run ``sp_g1``, ``make GRADE=singleport flow-congestion-picture``, an estimate from the route
+guides) is hottest along the window spine east of the line macros and in the distance lanes, as in the low-power
+design. The distance rows and their channels stay below 0.7 of their tracks. The worst path at SS runs inside one
+bias lane (``g_group[2].g_lane[5].u_bias_lane.shift_x_q[0]`` to ``coverage_q[5]``), through logic alone, so it is
+not caused by the floorplan. No change of the floorplan was needed, and detailed routing followed.
+
+Detailed route and final
+------------------------
+
+``sp_r1`` routed with no router violation. The post-route ECO added one hold cell in scan shift (hold at FF from
+-1.7 to +4.0 ps) and 14 more in the FF pass (to +10.2 ps), and changed nothing in function::
+
+    final: slow corner, worst setup 11.9 ps, worst hold 24.8 ps
+    final: fast corner, worst setup 172.6 ps, worst hold 10.2 ps
+    final: total negative slack 0.0 ps setup, 0.0 ps hold
+    final: 0 router violations, 0 wiring faults, 0 unrouted nets, 0 floating supply pins, placement legal
+
+.. list-table:: Release 1.6's low-power design against the single-port design (sign-off figures)
+   :header-rows: 1
+
+   * - figure
+     - ``release16`` / ``release17``
+     - ``sp_layout1`` on the layout of ``sp_r1``
+   * - die
+     - 174.528 x 109.080 um (19,037.5 um2)
+     - 180.144 x 112.590 um (20,282.4 um2), the goal of 20,283 um2 met
+   * - synthesized and placed cells
+     - 36,189 and 42,723
+     - 37,121 and 42,683
+   * - setup at SS in function
+     - +19.1 ps
+     - +17.4 ps (1.7 ps less)
+   * - hold at FF in function and in scan shift
+     - +9.3 and +9.3 ps
+     - +9.1 and +4.2 ps (0.2 and 5.1 ps less)
+   * - clock arrival at SS (latest register, in scan shift)
+     - 336.9 ps
+     - 371.1 ps, under the 380 ps limit
+   * - power on the workload, static drop on the worse rail
+     - 62.30 mW, 1.61%
+     - not measured (the sign-off check stops, see below)
+   * - router and DRC violations, wire
+     - 0 and 0, 326.9 mm
+     - 0 and 0, 338.8 mm
+
+Facing west: trial ``sp_r0g``
+-----------------------------
+
+The plan's review found that the east macro of each row faces the 2.16 um pin margin with no channel
+(``doc/design_review.rst``, Review of the single-port distance row, row 1), and proposed turning the distance
+macros to face west. ``sp_r1`` had already routed with the pins facing east, with no router violation and with
+the distance rows below 0.7 of their tracks on the congestion map. The trial ``sp_r0g`` (``--distance-pins-west``
+in ``build/singleport_r0``, the same netlist and pins) placed the macros facing west and ran to global route::
+
+    sp_r1   global_route: worst setup 9.6 ps, hold 5.3 ps   1 gcell edge over its adjusted capacity by 1 track
+    sp_r0g  global_route: worst setup 8.8 ps, hold 5.4 ps   2 gcell edges over by 2 tracks; all have free tracks
+
+Facing west gained nothing that global route shows, so the layout keeps the pins facing east, and the sign-off's
+DRC and LVS of ``sp_r1`` (both passed) answer the review's concern for this layout.
+
+Sign-off runs
+-------------
+
+The early run on the placed DEF (``early_singleport``) passed every check that it makes. The partial run
+``sp_layout1`` took every check of the routed layout except the function checks (run separately as
+``sp_function``) and ``rebuilt``::
+
+    PASS  slack        42 of 42 items passed, 305 s
+    PASS  corners      11 of 11 items passed, 309 s
+    PASS  lvs          7 of 7 items passed, 400 s
+    PASS  routing      6 of 6 items passed, 524 s
+    PASS  drc          3 of 3 items passed, 703 s
+    PASS  clocks       13 of 13 items passed, 733 s
+    ERROR frozen       0 of 1 items passed, 220 s
+    ERROR power        0 of 1 items passed, 744 s
+    ERROR ir           0 of 1 items passed, 744 s
+    ERROR goals        2 of 6 items passed, 0 s
+
+Every other check there passed (placement, grid, size, macros, structure, crossings, equivalence of the final
+netlist with the single-port RTL, parasitics, electrical, exceptions, constrained, sdc, rtl). Three checks stop
+on the register file that the single-port design no longer has, and stand in ``signoff/pending`` with reasons
+that start with ``tool:``:
+
+* The locked limits give each macro master its specified power, and the power check asks for every master
+  named there in the layout::
+
+      error run: power.macro_mw: fakeregfile_128x64 must be a macro of the layout, with a power above zero
+
+  A configuration can tighten the locked limits but not drop an entry, so the power and the drop, and with them
+  the goals of 58.0 mW and 1.61%, are not measured. No own estimate stands in for them.
+* The frozen check reads the low-power DEF with only this configuration's macro views and stops on its
+  register files before it compares the ports. ``make singleport-pin-order`` (``scripts/pin_order.py``) stands in:
+  every edge carries the low-power design's ports in the same order (69 left, 135 right, 39 bottom, 2 top), and
+  it failed on a copy with two output pins swapped.
+
+``sp_function`` ran the released function's bench (with release 1.7's bench patch, before this design's own)
+with coverage and mutants: 12 runs passed, 100% of lines and branches, 29 of 30 mutants and 20 of 20 in control
+logic caught, throughput 1.0 and latency 12 cycles.
+
+Function of the single-port design
+----------------------------------
+
+The bench patch of this design (``eco/singleport_bench.patch``, no added runs) replays cases after the released
+part of five runs with new timing, and checks every beat at the ports. With it the sign-off bench passed all
+twelve runs (``sp_bench_patched``), and without it as well (``sp_bench_base``). Three wrong copies of the
+distance row, with its assertions removed, each failed five of the twelve runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - test
+     - run
+     - wrong copies that fail it (dropped held write, wrong half, never held)
+   * - ``midrow_config`` replayed with one lost cycle after every word and ``out_ready`` low at random
+     - ``midrow_config``
+     - all three: ``pixel beat 516 ... first wrong pixel x = 131 expected 1 got 6``
+   * - a core reset in row 10 while writes are held, then the case replayed whole
+     - ``reset`` seeds 1 and 3
+     - all three: ``pre-reset pixel beat 516``
+   * - a status request between every two bitmap words (3,068 requests)
+     - ``random2``
+     - all three: beat 519 (dropped, never held), beat 520 (wrong half)
+   * - gaps of 0 to 4 lost cycles after each lead gap of 0 to 4, one lost cycle before every ``in_eof`` word
+     - ``random1``
+     - not seen alone: the released part of the run already fails on each copy and stops at 20 errors
+
+The count of held writes (``make singleport-held-writes``, a monitor bound into the distance row, outside the
+sign-off bench) gives, with the bench patch: ``random1`` 340 loads and 340 lands (35 stalled cycles with a write
+held), ``random2`` 1,359, ``midrow_config`` 992 (65 stalled), ``reset`` seeds 1, 2 and 3 2,094, 2 and 2,137
+(one held write dropped by each reset, which the plan allows), and none in ``workload``, ``malformed``, ``edges``
+and ``tap_bist``. The two ``tap_fault`` runs stop in this count's simulator at the front end's skid assertion
+after a core reset, on the released RTL of release 1.7 as well, while the sign-off bench passes them, so the
+target fails as it stands and the two runs are not counted. The count failed as it should on a copy whose hold
+never loads.
+
+``make singleport-lanes16`` ran the ten runs that use the function cases at 16 lanes against the model's cases
+generated at 16 lanes, and all passed. It failed on a copy that addresses each macro with the other bank's
+address and on an expected file with one bit flipped.
+
+``make singleport-mutants`` drew 30 mutants over the lines of the single-port patch (seed 1438,
+``tests/mutants/singleport.txt``) and ran each on the sign-off bench with the assertions stripped, before the
+bench patch existed: 26 were killed and 4 survived. ``distance_row_72_operator`` (reads in gaps and row 0) and
+``distance_row_125_operator`` (macro enables during stalls) add macro operations that no output uses, and
+``mbist_195_stuck`` and ``mbist_196_stuck`` change the BIST's macro enables only while the BIST does not select
+the macros. These four are argued by reading only; no proof was run, and the draw was not run again with the
+bench patch.
+
+What was not run
+----------------
+
+* The power and the drop, so the targets of 58.0 mW and 1.61% on each rail and the other patterns are open.
+* A frame start while a write is held was not reached at 32 lanes: the six background rows and the flush word
+  separate frames, and the lost cycle before each ``in_eof`` word is the nearest test. A copy whose core reset
+  keeps the hold flags was not run; it is expected to be invisible at the ports.
+* The project's own checks on the layout (``make singleport-checks``: four-state reset idle and with traffic,
+  scan shift through every chain, the floorplan with the spares, insertion, SLVT) and the hand-off views with
+  their check, the whole sign-off, the release run, and the mutant draw with the bench patch.
