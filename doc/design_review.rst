@@ -855,9 +855,10 @@ and the plan section now carries each fix.
        177.984 um, so ``u_dist5`` and ``u_dist7`` would face the 2.16 um pin margin (about 80 vertical tracks on
        M5 and M7 for about 148 wires, no sites for the capture registers). An east channel costs 4 um, and a
        wider die at 1.6 to 1 is 21,197 um2, over the locked 21,168 um2
-     - The distance macros face west (``R0``), each into a channel of its own, the westmost into the strip
-       beside the line macros where the distance lanes stand
-     - Floorplan check, congestion map and pin access of the first placement and routing
+     - Turning the distance macros to face west (``R0``) was laid out beside the east-facing field and gained
+       nothing at global route; the east-facing layout routed with no violation and passed DRC and LVS, so it is
+       kept and the plan states both
+     - Runs ``sp_g1``, ``sp_r0g``, ``sp_r1`` and the sign-off run ``sp_layout1``
    * - 2
      - The drop argument named the wrong worst node, and the bump map was not stated
      - medium

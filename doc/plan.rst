@@ -1596,11 +1596,13 @@ macro carries 64 read bits, 64 write bits, 7 address bits and 2 enables, and the
 more, about 148 wires against the register file's 155.
 
 The die is 5.6 um wider than the low-power design's, which is not enough for the rows' extra 33.0 um, so the
-rows end at the core's east edge. There the pins cannot face east as in the released designs, because the east
-macro of each row would face the 2.16 um pin margin, which has no rows for the capture registers and about 80
-vertical tracks on M5 and M7 for about 148 wires. The macros therefore face west (``R0``), each into a channel of
-its own between it and its western neighbour, and the westmost macro of each row into the strip beside the line
-macros, where the distance lanes stand. The strip narrows from 35.61 um (3,730 um2) to 29.85 um (3,232 um2),
+rows end at the core's east edge (0.344 um short of it, where every pin lies beside an M5 track). With the pins
+facing east as in the released designs, the east macro of each row faces the 2.16 um pin margin, which has no
+rows for the capture registers and about 80 vertical tracks on M5 and M7 for about 148 wires. Turning the
+macros to face west (``R0``), each into a channel between it and its western neighbour, avoids that. Both were
+laid out to global route (``runs/singleport.rst``): facing east gave +9.6 ps of setup with one gcell edge one
+track over its adjusted capacity, facing west +8.8 ps with two edges two tracks over, and facing east then routed
+with no violation and passed the sign-off's DRC and LVS, so the macros face east (``MY``). The strip narrows from 35.61 um (3,730 um2) to 29.85 um (3,232 um2),
 and the band between the rows is 64.8 um tall instead of 35.5 um. The distance lanes, the bias lanes and the
 framer, which the low-power design spreads over the strip, the band and the framer's strip (7,630 um2 of core
 around 60% full), have 8,350 um2 here, about 55% full on the low-power design's cells. The framer moves from its
