@@ -37,7 +37,10 @@ HANDOFF_USED := $(if $(filter eco2 fast_eco2,$(DESIGN)),spares_used.csv)
 # Static drop of each rail at the peak and at 1.25 times, from the design's sign-off run, where it has its own
 # bump map and grid
 HANDOFF_IR_DESIGNS := compact lowpower singleport
-HANDOFF_IR_RUN ?= build/signoff/release_$(basename $(notdir $(SIGNOFF_CONFIG)))
+# The single-port design's drop comes from its measurement run (make singleport-measure), since the sign-off's
+# power check stops on the locked register-file figure
+HANDOFF_IR_RUN_singleport := build/signoff/singleport_measure
+HANDOFF_IR_RUN ?= $(or $(HANDOFF_IR_RUN_$(DESIGN)),build/signoff/release_$(basename $(notdir $(SIGNOFF_CONFIG))))
 HANDOFF_IR := $(if $(filter $(HANDOFF_IR_DESIGNS),$(DESIGN)),ir_drop.csv)
 
 # A drop-in design keeps each rail within its predecessor's worse rail

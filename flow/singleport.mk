@@ -94,3 +94,29 @@ singleport-picture: build/lowpower/13_final.odb build/singleport/13_final.odb
 .PHONY: singleport-pin-order
 singleport-pin-order:
 	$(PYTHON) scripts/pin_order.py --reference build/lowpower/13_final.def --def build/singleport/13_final.def
+
+# Power and drop measured by the sign-off's own power and drop checks on a measurement configuration: the
+# single-port configuration with the locked limits merged in, less the register file's macro power, which the
+# power check refuses for a layout that places none. The figures stand in for the pending power and drop rows;
+# the run signs nothing off.
+SINGLEPORT_MEASURE_OUT ?= build/signoff/singleport_measure
+.PHONY: singleport-measure
+build/singleport/measure.toml: signoff/ebe_singleport.toml signoff/ebe.limits.toml scripts/measure_config.py
+	$(PYTHON) scripts/measure_config.py signoff/ebe_singleport.toml --drop-macro-mw fakeregfile_128x64 \
+		--name ebe_singleport_measure -o $@
+singleport-measure: build/singleport/measure.toml
+	$(SIGNOFF) run build/singleport/measure.toml --only power,ir --out $(SINGLEPORT_MEASURE_OUT) \
+		> $(SINGLEPORT_MEASURE_OUT).log 2>&1; tail -n 12 $(SINGLEPORT_MEASURE_OUT).log
+	grep -q '^SIGNOFF PARTIAL' $(SINGLEPORT_MEASURE_OUT).log
+	$(PYTHON) scripts/measure_goals.py $(SINGLEPORT_MEASURE_OUT)/report.json signoff/ebe_singleport.toml \
+		--figure power_mw --figure ir_drop_pct
+
+# The comparison seen failing: the run's report with the power raised 1 mW and the drop left out
+.PHONY: singleport-measure-bad
+singleport-measure-bad:
+	$(PYTHON) -c "import json, sys; r = json.load(open(sys.argv[1])); f = r['figures']; \
+		f['power_mw'] += 1.0; f.pop('ir_drop_pct'); json.dump(r, open(sys.argv[2], 'w'))" \
+		$(SINGLEPORT_MEASURE_OUT)/report.json $(SINGLEPORT_MEASURE_OUT)/bad_report.json
+	! $(PYTHON) scripts/measure_goals.py $(SINGLEPORT_MEASURE_OUT)/bad_report.json signoff/ebe_singleport.toml \
+		--figure power_mw --figure ir_drop_pct
+	@echo "singleport-measure-bad: PASS the comparison fails on the raised power and the missing drop"

@@ -32,6 +32,12 @@ name = "fakeram7_128x64"
 model = ["macros/fakeram7_128x64.v"]
 lib = { slow = "build/singleport/views/fakeram7_128x64.lib", typical = "build/singleport/views/fakeram7_128x64.lib", fast = "build/singleport/views/fakeram7_128x64.lib" }
 
+# The low-power design's register file, named only so that the frozen check can read release 1.6's DEF, the start
+# that [frozen] names; the single-port layout places none, and the macros check says so
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.v"]
+
 # Scan chains are stitched after placement
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
