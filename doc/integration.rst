@@ -674,6 +674,76 @@ Its worst path now ends at the framer's stall register, which the tree clocks 62
 hold buffers in series where the compact design has one, since some of its loads are clocked after the mean.
 Keep its chip path within the 333 ps budget, which the block meets with 19.4 ps to spare.
 
+Single-port derivative
+---------------------
+
+The single-port design is a derivative of release 1.6's low-power design in which the eight distance macros are
+``fakeram7_128x64``, the line macros' master, in place of the two-port register file, so that all twenty macros
+are one master. Function, ports, pin order on each edge, pin layers, clocks, modes, resets, latency (12 cycles
+after the word that completes a window), the test access port, the BIST fail map (macro ``k`` = 12 to 19 are
+``u_dist0`` to ``u_dist7``), the scan ports, the firmware view and the constraints stay as released. It is not
+a drop-in: it has an outline of its own, so the pins and the bump sites move. ``make singleport-measure`` and
+then ``make handoff DESIGN=singleport`` collect its views into ``build/handoff_singleport``, with the spare list
+and ``ir_drop.csv``. It is not signed off (see below), and release 1.6's views stay the ones to build with.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - single-port design
+     - low-power design (release 1.6)
+   * - outline
+     - 180.144 x 112.590 um (20,282.4 um2)
+     - 174.528 x 109.080 um (19,037.5 um2)
+   * - macro masters
+     - 20 x ``fakeram7_128x64`` (16.72 x 21.6 um)
+     - 12 x ``fakeram7_128x64``, 8 x ``fakeregfile_128x64``
+   * - power on the peak workload, leakage, clock
+     - 57.81 mW, 0.63 mW, 5.41 mW (estimate, see below)
+     - 62.30 mW, 0.67 mW, 5.62 mW
+   * - current at the peak workload, and at 1.25 times
+     - 91.8 mA, 114.7 mA
+     - 98.9 mA, 123.6 mA
+   * - static drop at the peak, VDD and VSS
+     - 1.39% and 1.53%
+     - 1.36% and 1.61%
+   * - left of the 3% for the chip at 1.25 times, VDD and VSS
+     - 7.97 mV (1.27%) and 6.89 mV (1.09%)
+     - 8.16 mV (1.30%) and 6.23 mV (0.99%)
+   * - mean ``clk`` arrival at the port registers at SS, TT and FF
+     - 304.7, 223.1 and 179.0 ps
+     - 288.1, 213.2 and 172.9 ps
+   * - setup at SS, hold at FF in function and scan shift
+     - +17.4 ps; +9.1 and +4.2 ps
+     - +19.1 ps; +9.3 and +9.3 ps
+   * - bumps and feed points
+     - eight sites, 64 points on VDD and 60 on VSS
+     - eight sites, 60 points a net
+
+The power and drop come from ``make singleport-measure`` (run ``sp_measure1``): the sign-off's own power and drop
+checks on a configuration that repeats the design's, less the locked macro power of the register file, which the
+power check refuses for a layout that places none (``signoff/pending``). They rest on the macros' specified
+1.6 mW each and their typical-only views, so they are estimates. The block draws 4.49 mW less than release 1.6
+on the sign-off workload and 3.9 to 4.7 mW less on the one- and two-pixel patterns, a blank frame and the
+bench's random traffic (``runs/singleport.rst``), so the chip's supply current falls by 7.1 mA an engine at the
+peak. VSS keeps the worse drop, now 0.08 points lower, and VDD rises by 0.03 points; both stay within release
+1.6's worse rail (1.61%). A chip path sized to release 1.6's shares (8.16 mV on VDD) has 0.19 mV less room on
+VDD and 0.66 mV more on VSS: check the VDD path against the 7.97 mV left.
+
+The bump sites sit at (15.072, 31.295) um from the outline's lower left corner for the VDD bump ``bump_0_0``,
+and every 50 um from it in four columns and two rows (``bumps.csv``). In R0 the block's origin lies 15.072 um
+left of and 31.295 um below a VDD bump of the chip. The parity rules of `Bump grid and placement`_ hold as they
+stand, with the new origin. Side by side, the outlines are 200 um apart (19.856 um gap) with the same parity or
+250 um apart with the other; one above the other, 200 um (87.410 um gap) or 150 um (37.410 um gap).
+
+Pins keep their edges, layers and order, each moved with the shorter edges; ``ebe_pins.csv`` gives their places.
+The port registers are clocked 16.6 ps later at SS than release 1.6's (6 to 10 ps later at TT and FF): an input
+gains as much setup and loses as much hold, and an output leaves that much later. Time the chip with this
+design's views. The port margins on the SS view are 87.2 ps on the bitmap inputs (release 1.6: 94.7 ps), 76.5 ps
+on ``out_ready`` (19.4 ps), 189.3 ps on ``in_ready`` (226.4 ps) and 230.3 ps on the gray outputs (182.4 ps), from
+``make handoff-check DESIGN=singleport`` with a mean arrival of 303.4 ps on the flow's extraction. The timing
+figures come from the whole sign-off run ``sp_signoff1``; the mean arrivals at TT and FF are its clocks check's.
+
 What was not run
 ----------------
 

@@ -40,6 +40,8 @@ HANDOFF_IR_DESIGNS := compact lowpower singleport
 # The single-port design's drop comes from its measurement run (make singleport-measure), since the sign-off's
 # power check stops on the locked register-file figure
 HANDOFF_IR_RUN_singleport := build/signoff/singleport_measure
+HANDOFF_IR_NAME_singleport = $(HANDOFF_IR_RUN_NAME)
+HANDOFF_IR_RUN_NAME ?= local
 HANDOFF_IR_RUN ?= $(or $(HANDOFF_IR_RUN_$(DESIGN)),build/signoff/release_$(basename $(notdir $(SIGNOFF_CONFIG))))
 HANDOFF_IR := $(if $(filter $(HANDOFF_IR_DESIGNS),$(DESIGN)),ir_drop.csv)
 
@@ -87,7 +89,8 @@ handoff: $(SIGNOFF_VIEWS) $(HANDOFF_BUILD)/scan_chains.txt $(HANDOFF_VIEWS)/ebe_
 	cp $(HANDOFF_VIEWS)/ebe_func_resolved.sdc $(HANDOFF_VIEWS)/ebe_shift_resolved.sdc $(HANDOFF_DIR)/
 	cp $(HANDOFF_BUILD)/scan_chains.txt $(HANDOFF_BUILD)/bumps.csv $(addprefix $(HANDOFF_BUILD)/,$(HANDOFF_SPARES) \
 		$(HANDOFF_USED)) $(HANDOFF_DIR)/
-	$(if $(HANDOFF_IR),$(PYTHON) scripts/handoff_ir.py --report $(HANDOFF_IR_RUN)/report.json --run '$(HANDOFF_RUN)' \
+	$(if $(HANDOFF_IR),$(PYTHON) scripts/handoff_ir.py --report $(HANDOFF_IR_RUN)/report.json \
+		--run '$(or $(HANDOFF_IR_NAME_$(DESIGN)),$(HANDOFF_RUN))' $(if $(HANDOFF_IR_NAME_$(DESIGN)),--measurement) \
 		--csv $(HANDOFF_DIR)/ir_drop.csv)
 	$(PYTHON) scripts/handoff_manifest.py $(HANDOFF_DIR) --run '$(HANDOFF_RUN)' --design '$(HANDOFF_TITLE_$(DESIGN))' \
 		$(if $(HANDOFF_SPARES),--spares) $(if $(HANDOFF_USED),--used) $(if $(HANDOFF_IR),--ir)

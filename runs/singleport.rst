@@ -129,25 +129,70 @@ The early run on the placed DEF (``early_singleport``) passed every check that i
     ERROR goals        2 of 6 items passed, 0 s
 
 Every other check there passed (placement, grid, size, macros, structure, crossings, equivalence of the final
-netlist with the single-port RTL, parasitics, electrical, exceptions, constrained, sdc, rtl). Three checks stop
-on the register file that the single-port design no longer has, and stand in ``signoff/pending`` with reasons
-that start with ``tool:``:
+netlist with the single-port RTL, parasitics, electrical, exceptions, constrained, sdc, rtl). Three checks
+stopped on the register file that the single-port design no longer has:
 
+* The frozen check reads release 1.6's DEF, its start, with the configuration's macro views only, and stopped on
+  the register files there. That was the configuration's fault, not the command's: once the configuration
+  names ``fakeregfile_128x64`` with its model, the frozen check passes (ports and pin order, run ``sp_retry1``),
+  and the macros check notes that the layout places none. Its pending row was removed.
+  ``make singleport-pin-order`` stays as a second check of the pins.
 * The locked limits give each macro master its specified power, and the power check asks for every master
-  named there in the layout::
+  named there in the layout. ``sp_retry1`` ran it again on signoff 1.6d with the same result::
 
       error run: power.macro_mw: fakeregfile_128x64 must be a macro of the layout, with a power above zero
 
-  A configuration can tighten the locked limits but not drop an entry, so the power and the drop, and with them
-  the goals of 58.0 mW and 1.61%, are not measured. No own estimate stands in for them.
-* The frozen check reads the low-power DEF with only this configuration's macro views and stops on its
-  register files before it compares the ports. ``make singleport-pin-order`` (``scripts/pin_order.py``) stands in:
-  every edge carries the low-power design's ports in the same order (69 left, 135 right, 39 bottom, 2 top), and
-  it failed on a copy with two output pins swapped.
+  A configuration can tighten the locked limits but not drop an entry, so the power and drop checks, and the
+  goals of 58.0 mW and 1.61%, stay in ``signoff/pending`` with reasons that start with ``tool:``.
 
 ``sp_function`` ran the released function's bench (with release 1.7's bench patch, before this design's own)
 with coverage and mutants: 12 runs passed, 100% of lines and branches, 29 of 30 mutants and 20 of 20 in control
 logic caught, throughput 1.0 and latency 12 cycles.
+
+Power and drop by measurement
+-----------------------------
+
+``make singleport-measure`` stands in for the two pending checks. ``scripts/measure_config.py`` writes a
+measurement configuration (``build/singleport/measure.toml``, not committed): the single-port configuration with
+the locked limits merged in, less ``power.macro_mw`` of the register file, so that every macro counts at its
+specified 1.6 mW. The sign-off command's own power and drop checks then run on it with ``--only power,ir``, and
+``scripts/measure_goals.py`` holds the figures to the configuration's goals (it failed on a copy of the report
+with the power raised by 1 mW and the drop left out, ``make singleport-measure-bad``). The run signs nothing off.
+Run ``sp_measure1``::
+
+    PASS  power        3 of 3 items passed, 258 s
+    PASS  ir           2 of 2 items passed, 333 s
+        total        57.81 mW on the run test=workload, mode func, corner SS
+        drop/VDD     1.3871 % (at most 2.4), 8.74 mV at clkbuf_3_1__f__08559_ (9.774, 81.81)
+        drop/VSS     1.526 % (at most 2.4), 9.61 mV at output4189 (177.741, 81.54)
+
+``make power-patterns PATTERN_CONFIG=build/singleport/measure.toml PATTERN_PREFIX=singleport`` (run
+``sp_patterns1``) ran the power check on the other patterns. Against release 1.6 (``runs/lowpower.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``lowpower_s1`` (release 1.6)
+     - ``sp_measure1``, ``sp_patterns1``
+   * - power on the workload; leakage; clock; macros
+     - 62.30; 0.67; 5.62; 36.8 mW
+     - 57.81; 0.63; 5.41; 32.62 mW
+   * - power on one-pixel, two-pixel, blank, random traffic
+     - 49.33, 49.20, 49.53, 50.33 mW
+     - 44.66, 44.54, 44.88, 46.40 mW
+   * - leakage on the same four patterns
+     - 0.710, 0.671, 0.796, 0.719 mW
+     - 0.680, 0.639, 0.777, 0.696 mW
+   * - static drop at the peak, VDD and VSS
+     - 1.36%, 1.61%
+     - 1.39%, 1.53%
+
+The workload draws 4.49 mW less, within 0.19 mW of the 58.0 mW goal: the macros save 4.18 mW as the power check
+counts them (32.62 mW, Liberty's pin power on top of the specified 32.0 mW), and the logic, clock and leakage
+save 0.31 mW more. Every other pattern falls by 3.9 to 4.7 mW, and leakage falls on each. The VDD drop rises by
+0.03 points, the VSS drop falls by 0.08. The macros' power is their specified figure and their views are
+typical only, so these figures are estimates.
 
 Function of the single-port design
 ----------------------------------
