@@ -108,7 +108,8 @@ SIGNOFF_CHECKS_eco2 := eco1-base-check eco2-checks
 SIGNOFF_CHECKS_fast_eco2 := eco1-base-check fast_eco2-checks
 SIGNOFF_CHECKS_compact := released-check eco1-base-check-bad compact-checks
 SIGNOFF_CHECKS_lowpower := released-check eco1-base-check-bad lowpower-checks
-SIGNOFF_CHECKS_singleport := released-check eco1-base-check-bad singleport-checks
+SIGNOFF_CHECKS_singleport := released-check eco1-base-check-bad singleport-checks singleport-pin-order \
+	singleport-lanes16 singleport-measure singleport-measure-bad singleport-mutants singleport-held-writes
 SIGNOFF_CHECKS := $(SIGNOFF_CHECKS_$(DESIGN))
 signoff:
 	$(if $(and $(RELEASE),$(RECORD)),@echo "signoff: a release run compares its figures with the record: write the record in a run of its own (RECORD=1 alone)"; exit 1)
@@ -118,7 +119,7 @@ signoff:
 signoff-design: $(SIGNOFF_VIEWS) $(DESIGN_SOURCES)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(if $(RELEASE),--release) $(if $(RECORD),--record); \
 	status=$$?; \
-	$(MAKE) $(SIGNOFF_CHECKS) || status=1; exit $$status
+	$(MAKE) -k $(SIGNOFF_CHECKS) || status=1; exit $$status
 
 # Continuous integration: function checks beside the layouts of releases 1.5 and 1.6
 # The patched sources and release 1.1's pins, which both layouts take their pin places from, are made first, so

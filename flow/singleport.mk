@@ -105,6 +105,7 @@ build/singleport/measure.toml: signoff/ebe_singleport.toml signoff/ebe.limits.to
 	$(PYTHON) scripts/measure_config.py signoff/ebe_singleport.toml --drop-macro-mw fakeregfile_128x64 \
 		--name ebe_singleport_measure -o $@
 singleport-measure: build/singleport/measure.toml
+	mkdir -p $(dir $(SINGLEPORT_MEASURE_OUT))
 	$(SIGNOFF) run build/singleport/measure.toml --only power,ir --out $(SINGLEPORT_MEASURE_OUT) \
 		> $(SINGLEPORT_MEASURE_OUT).log 2>&1; tail -n 12 $(SINGLEPORT_MEASURE_OUT).log
 	grep -q '^SIGNOFF PARTIAL' $(SINGLEPORT_MEASURE_OUT).log
@@ -116,7 +117,7 @@ singleport-measure: build/singleport/measure.toml
 singleport-measure-bad:
 	$(PYTHON) -c "import json, sys; r = json.load(open(sys.argv[1])); f = r['figures']; \
 		f['power_mw'] += 1.0; f.pop('ir_drop_pct'); json.dump(r, open(sys.argv[2], 'w'))" \
-		$(SINGLEPORT_MEASURE_OUT)/report.json $(SINGLEPORT_MEASURE_OUT)/bad_report.json
-	! $(PYTHON) scripts/measure_goals.py $(SINGLEPORT_MEASURE_OUT)/bad_report.json signoff/ebe_singleport.toml \
+		$(SINGLEPORT_MEASURE_OUT)/report.json $(SINGLEPORT_MEASURE_OUT)_bad.json
+	! $(PYTHON) scripts/measure_goals.py $(SINGLEPORT_MEASURE_OUT)_bad.json signoff/ebe_singleport.toml \
 		--figure power_mw --figure ir_drop_pct
 	@echo "singleport-measure-bad: PASS the comparison fails on the raised power and the missing drop"
