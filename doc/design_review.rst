@@ -865,7 +865,8 @@ and the plan section now carries each fix.
      - Release 1.6's worst VSS node is the first lane group's root clock buffer, whose current does not fall
        with the macros'
      - The plan states the bump rule and that the 1.61% goal rests on the routed layout's sign-off run
-     - Feed-point check and the sign-off run's drop on each rail
+     - Feed-point check, and the drop of each rail in the measurement run ``sp_measure1`` (1.39% and 1.53%),
+       since the sign-off's drop check is pending
    * - 3
      - The strip beside the line macros was said to be unchanged
      - medium

@@ -104,3 +104,14 @@ sp_bench_base,32,single-port derivative: sign-off bench without the single-port 
 sp_bench_patched,32,single-port derivative: sign-off bench with the single-port bench patch; 12 of 12 pass; three wrong copies each fail 5 of 12,37121,,,,,,,,,,singleport.rst,
 sp_mutants1,32,single-port derivative: 30 mutants of the single-port patch on the sign-off bench (before its bench patch); 26 killed,37121,,,,,,,,,,singleport.rst,
 ci18,32,CI from a fresh clone of ab0eedc with the single-port layout beside the compact and low-power ones; passed in 10 min 17 s,,,,,,,,,,,,
+sp_layout2,32,single-port derivative: layout rebuilt from the committed files on a new machine; the same figures as sp_r1,37121,42683,6385.3,175.824x108.270,0.722,,,,,0,singleport.rst,
+sp_retry1,32,single-port derivative: partial sign-off (power frozen) on signoff 1.6d; power stops on the locked macro_mw again; frozen passes once the configuration names the register file,37121,42683,6385.3,175.824x108.270,0.722,,,,,,singleport.rst,
+sp_measure1,32,single-port derivative: the sign-off's power and drop checks on the measurement configuration; 57.81 mW; drop VDD 1.387% VSS 1.526% (estimates),37121,42683,6385.3,175.824x108.270,0.722,,,,,,singleport.rst,
+sp_patterns1,32,single-port derivative: power on w1 w2 blank random1 on the measurement configuration; 44.66 44.54 44.88 46.40 mW,37121,42683,6385.3,175.824x108.270,0.722,,,,,,singleport.rst,
+sp_mutants2,32,single-port derivative: 30 mutants of the single-port patch on the sign-off bench with its bench patch; 26 killed and 4 survived as listed,37121,,,,,,,,,,singleport.rst,
+sp_checks1,32,single-port derivative: make singleport-checks; every own check passed and caught its bad inputs; no cell beyond 20.8 um of a spare,37121,42683,6385.3,175.824x108.270,0.722,,,,,,singleport.rst,
+sp_held2,32,single-port derivative: held-write count; 10 runs counted; the two tap_fault runs fail in the count's simulator (out_valid unknown after a core reset),37121,,,,,,,,,,singleport.rst,
+sp_handoff1,32,single-port derivative: hand-off views of sp_layout2 with the drop of sp_measure1; 19 checks passed and 19 bad copies caught,37121,42683,6385.3,175.824x108.270,0.722,,,,,,singleport.rst,
+sp_signoff1,32,single-port derivative: whole sign-off; 26 passed; failed only the record; power ir goals open (pending),37121,42683,6385.3,175.824x108.270,0.722,17.4,0.0,4.2,,0,singleport.rst,35
+sp_signoff2,32,single-port derivative: whole sign-off writing its record; SIGNOFF OPEN with power ir goals open (pending),37121,42683,6385.3,175.824x108.270,0.722,17.4,0.0,4.2,,0,singleport.rst,36
+sp_measure2,32,single-port derivative: make singleport-measure at commit 91da515; the same figures as sp_measure1; its comparison passed and failed on its bad input,37121,42683,6385.3,175.824x108.270,0.722,,,,,,singleport.rst,

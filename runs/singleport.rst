@@ -194,6 +194,52 @@ save 0.31 mW more. Every other pattern falls by 3.9 to 4.7 mW, and leakage falls
 0.03 points, the VSS drop falls by 0.08. The macros' power is their specified figure and their views are
 typical only, so these figures are estimates.
 
+Own checks, hand-off and whole sign-off
+---------------------------------------
+
+The layout was built again from the committed files on a new machine (``sp_layout2``: the same figures as
+``sp_r1``, 42,683 placed cells and 338.8 mm of wire; release 1.6's DEF rebuilt with its released hash).
+
+``make singleport-checks`` (run ``sp_checks1``, 2 min 19 s) passed every check, and each caught its bad inputs:
+
+* four-state reset, idle and with traffic (6,144 pixel and 3 status beats), on the RTL, the synthesized and the
+  final netlist: 24 control bits known in every cycle after reset;
+* scan shift through all 16 chains of 450 and 451 flops (7,207 flops, 108 spare flops on none);
+* insertion of ``clk`` at SS: 7,335 sinks, macros included, worst 347.9 ps (limit 380 ps);
+* SLVT share 14.3% of 42,683 cells, the frozen outline and its 1.6 : 1 aspect;
+* equivalence of the synthesized (8 s) and final (18 s) netlists with the single-port RTL;
+* the feed points of the configuration against the grid stage (64 and 60), and the floorplan with every spare
+  on its listed site and off the chains;
+* the spares' reach: 0 of 41,981 placed cells lie farther than 20.8 um from a spare of some kind (the farthest,
+  in the bias lanes, 20.6 um).
+
+``make handoff DESIGN=singleport`` and ``make handoff-check`` passed 19 checks on 18 views (run ``sp_handoff1``,
+views of ``sp_layout2``, drop of ``sp_measure1``), and ``make handoff-check-bad`` caught 19 spoiled copies. The
+port margins at SS are 87.2 ps on the bitmap inputs, 76.5 ps on ``out_ready``, 189.3 ps on ``in_ready`` and
+230.3 ps on the gray outputs, from a mean arrival of 303.4 ps on the flow's extraction.
+
+Two whole sign-off runs of ``signoff/ebe_singleport.toml`` were made. ``sp_signoff1`` (8 min 38 s) passed 26
+checks and failed only the record, which had no row for the design; ``sp_signoff2`` wrote the record::
+
+    PASS  slack        42 of 42 items passed
+    PASS  frozen       2 of 2 items passed
+    PASS  bench        16 of 16 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    OPEN  power        0 of 1 items passed
+    OPEN  ir           0 of 1 items passed
+    OPEN  goals        4 of 6 items passed
+    SIGNOFF OPEN ebe_singleport (not signed off): 26 passed; open: power, ir, goals; not applicable: antenna,
+    rebuilt, levels, faults, record
+
+Setup at SS is +17.4 ps in function (release 1.6: +19.1 ps), at TT +127.7 ps and at FF +184.3 ps; hold at FF is
++9.1 ps in function and +4.2 ps in scan shift (release 1.6: +9.3 ps in both), the latter from ``scan_in[13]`` into
+the distance row's hold register. The mean arrival of ``clk`` at the port registers is 304.7, 223.1 and 179.0 ps
+at SS, TT and FF (release 1.6: 288.1, 213.2, 172.9 ps). The bench's mutants: 30 of 30 caught and 20 of 20 in
+control logic; lines and branches 100% (806 and 393); the goals of throughput, latency (12 cycles) and die area
+passed, and ``power_mw`` and ``ir_drop_pct`` had no figure.
+
 Function of the single-port design
 ----------------------------------
 
@@ -225,9 +271,10 @@ The count of held writes (``make singleport-held-writes``, a monitor bound into 
 sign-off bench) gives, with the bench patch: ``random1`` 340 loads and 340 lands (35 stalled cycles with a write
 held), ``random2`` 1,359, ``midrow_config`` 992 (65 stalled), ``reset`` seeds 1, 2 and 3 2,094, 2 and 2,137
 (one held write dropped by each reset, which the plan allows), and none in ``workload``, ``malformed``, ``edges``
-and ``tap_bist``. The two ``tap_fault`` runs stop in this count's simulator at the front end's skid assertion
-after a core reset, on the released RTL of release 1.7 as well, while the sign-off bench passes them, so the
-target fails as it stands and the two runs are not counted. The count failed as it should on a copy whose hold
+and ``tap_bist`` (the same counts again in ``sp_held2``). The two ``tap_fault`` runs stop in this count's
+simulator after a core reset, where assertions of the window, the distance row and the framer fail and
+``out_valid`` reads unknown, on the released RTL of release 1.7 as well, while the sign-off bench passes them,
+so the target fails as it stands and the two runs are not counted. The count failed as it should on a copy whose hold
 never loads.
 
 ``make singleport-lanes16`` ran the ten runs that use the function cases at 16 lanes against the model's cases
@@ -235,20 +282,24 @@ generated at 16 lanes, and all passed. It failed on a copy that addresses each m
 address and on an expected file with one bit flipped.
 
 ``make singleport-mutants`` drew 30 mutants over the lines of the single-port patch (seed 1438,
-``tests/mutants/singleport.txt``) and ran each on the sign-off bench with the assertions stripped, before the
-bench patch existed: 26 were killed and 4 survived. ``distance_row_72_operator`` (reads in gaps and row 0) and
-``distance_row_125_operator`` (macro enables during stalls) add macro operations that no output uses, and
-``mbist_195_stuck`` and ``mbist_196_stuck`` change the BIST's macro enables only while the BIST does not select
-the macros. These four are argued by reading only; no proof was run, and the draw was not run again with the
-bench patch.
+``tests/mutants/singleport.txt``) and ran each on the sign-off bench with the assertions stripped. Before the
+bench patch existed (``sp_mutants1``) 26 were killed and 4 survived; with it (``sp_mutants2``, 986 s, four at a
+time) the same 26 were killed and the same 4 survived. ``distance_row_72_operator`` (reads in gaps and row 0)
+and ``distance_row_125_operator`` (macro enables during stalls) add macro operations that no output uses, and
+``mbist_195_stuck`` and ``mbist_196_stuck`` change the reset value of the BIST's distance-macro enables, which the
+wrapper (``ebe_sram_sp``) uses only while the BIST selects the macros, and the select is reset in the same
+cycles. These four are argued by reading only; no proof was run.
 
 What was not run
 ----------------
 
-* The power and the drop, so the targets of 58.0 mW and 1.61% on each rail and the other patterns are open.
+* The sign-off's power and drop checks on ``signoff/ebe_singleport.toml``: they stop on the locked register-file
+  power (``signoff/pending``). The figures above are the same checks' on the measurement configuration, which
+  signs nothing off; they rest on the macros' specified power and typical-only views, so they are estimates.
 * A frame start while a write is held was not reached at 32 lanes: the six background rows and the flush word
   separate frames, and the lost cycle before each ``in_eof`` word is the nearest test. A copy whose core reset
   keeps the hold flags was not run; it is expected to be invisible at the ports.
-* The project's own checks on the layout (``make singleport-checks``: four-state reset idle and with traffic,
-  scan shift through every chain, the floorplan with the spares, insertion, SLVT) and the hand-off views with
-  their check, the whole sign-off, the release run, and the mutant draw with the bench patch.
+* The held-write count of the two ``tap_fault`` runs: in the count's simulator ``out_valid`` is unknown after the
+  core reset of those runs, on release 1.7's RTL as well, and the cause was not found. The sign-off bench and
+  its gate-level runs pass them.
+* No proof for the four mutant survivors.
