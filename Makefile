@@ -109,7 +109,8 @@ SIGNOFF_CHECKS_fast_eco2 := eco1-base-check fast_eco2-checks
 SIGNOFF_CHECKS_compact := released-check eco1-base-check-bad compact-checks
 SIGNOFF_CHECKS_lowpower := released-check eco1-base-check-bad lowpower-checks
 SIGNOFF_CHECKS_singleport := released-check eco1-base-check-bad singleport-checks singleport-pin-order \
-	singleport-lanes16 singleport-measure singleport-measure-bad singleport-mutants singleport-held-writes
+	singleport-lanes16 singleport-measure singleport-measure-bad singleport-mutants singleport-mutant-stress \
+	singleport-held-writes
 SIGNOFF_CHECKS := $(SIGNOFF_CHECKS_$(DESIGN))
 signoff:
 	$(if $(and $(RELEASE),$(RECORD)),@echo "signoff: a release run compares its figures with the record: write the record in a run of its own (RECORD=1 alone)"; exit 1)

@@ -284,11 +284,31 @@ address and on an expected file with one bit flipped.
 ``make singleport-mutants`` drew 30 mutants over the lines of the single-port patch (seed 1438,
 ``tests/mutants/singleport.txt``) and ran each on the sign-off bench with the assertions stripped. Before the
 bench patch existed (``sp_mutants1``) 26 were killed and 4 survived; with it (``sp_mutants2``, 986 s, four at a
-time) the same 26 were killed and the same 4 survived. ``distance_row_72_operator`` (reads in gaps and row 0)
-and ``distance_row_125_operator`` (macro enables during stalls) add macro operations that no output uses, and
-``mbist_195_stuck`` and ``mbist_196_stuck`` change the reset value of the BIST's distance-macro enables, which the
-wrapper (``ebe_sram_sp``) uses only while the BIST selects the macros, and the select is reset in the same
-cycles. These four are argued by reading only; no proof was run.
+time) the same 26 were killed and the same 4 survived. Each survivor was then worked through the RTL and run
+on many more seeds in the project's simulator (run ``sp_stress1``, assertions stripped, four at a time): on each
+of ``distance_row_72_operator`` and ``distance_row_125_operator``, ``random1``, ``random2`` and ``malformed`` with
+seeds 1 to 400 (1,200 passed), ``midrow_config`` and ``reset`` with seeds 1 to 120 (240 passed), ``workload``,
+the blank frame, ``edges`` and ``tap_bist`` (4 passed), the ten runs at 16 lanes (passed) and twelve seeded runs
+on the sign-off bench (passed). The two ``tap_fault`` runs fail there on the unmutated copy too.
+
+* ``distance_row_125_operator`` enables every macro in every advancing cycle and repeats a bank's operation in a
+  stall. A stall repeats the write-back into the bank whose read the pending capture takes (723,582 stall
+  cycles counted by a probe), and the capture is undisturbed only because the macro model leaves its read data
+  alone on a write; the unmutated design never relies on that, since its writes land at the edge of the
+  capture. ``make singleport-mutant-stress`` (``tests/mutant_stress/run.py``) kills it: with two variants of the
+  macro model that show the old or the new word on a write, the unmutated copy passes ``random1`` and
+  ``random2`` and the mutant fails both on each variant. The check failed as it should when the unmutated copy
+  was given as the mutant.
+* ``distance_row_72_operator`` reads in gaps and in row 0. The read data never reaches the lanes, since the
+  capture follows ``read_valid``, and a read that meets a due write-back holds it one advancing cycle with the
+  same data and address. The held write could be lost only if its bank were read again in the next cycle, which
+  needs a word taken at ``t`` with slot 0 while a valid slot 0 at ``t - 3`` left a write-back due; the front
+  end's spacing of words (``wait_count``) makes the two contradict. The probe counted 191,454 added holds and no
+  held write that met its bank again. Equivalent at the ports by this reasoning and the runs; no proof was run.
+* ``mbist_195_stuck`` and ``mbist_196_stuck`` change the reset value of the BIST's distance-macro enables, which
+  the wrapper (``ebe_sram_sp``) uses only while the BIST selects the macros; the select is reset in the same
+  branch and all three load from the plan registers at the first edge out of reset. Equivalent by reasoning
+  only; no proof was run.
 
 What was not run
 ----------------
@@ -302,4 +322,4 @@ What was not run
 * The held-write count of the two ``tap_fault`` runs: in the count's simulator ``out_valid`` is unknown after the
   core reset of those runs, on release 1.7's RTL as well, and the cause was not found. The sign-off bench and
   its gate-level runs pass them.
-* No proof for the four mutant survivors.
+* No proof for the three mutant survivors that stand equivalent by reasoning.

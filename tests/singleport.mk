@@ -9,7 +9,13 @@ HELD_WRITES_LOADS ?= test=random1,seed=11 test=random2,seed=12
 HELD_WRITES_OPTIONS ?=
 LANES16_OPTIONS ?=
 
-.PHONY: singleport-held-writes singleport-lanes16
+# Mutants that only the macro variants kill, their runs, and extra options such as --unchanged for a bad input
+MUTANT_STRESS_LIST ?= tests/mutants/singleport.txt
+MUTANT_STRESS_IDS ?= distance_row_125_operator
+MUTANT_STRESS_RUNS ?= test=random1,seed=11 test=random2,seed=12
+MUTANT_STRESS_OPTIONS ?=
+
+.PHONY: singleport-held-writes singleport-lanes16 singleport-mutant-stress
 
 $(SINGLEPORT_CELLS): scripts/cell_models.py
 	$(PYTHON) scripts/cell_models.py --platform $(FLOW_HOME)/platforms/asap7 --out $(@D)
@@ -24,3 +30,10 @@ singleport-held-writes: $(SINGLEPORT_CELLS)
 singleport-lanes16: $(SINGLEPORT_CELLS)
 	$(PYTHON) tests/lanes16/run.py --simulate '$(CHECK_SIMULATE)' --design $(SINGLEPORT_DESIGN) \
 		$(SINGLEPORT_MODELS) $(LANES16_OPTIONS) --work build/lanes16
+
+# Run the unmutated copy and the listed mutants on macros that move their read data on a write
+singleport-mutant-stress: $(SINGLEPORT_CELLS)
+	$(PYTHON) tests/mutant_stress/run.py --simulate '$(CHECK_SIMULATE)' --design $(SINGLEPORT_DESIGN) \
+		--cells $(SINGLEPORT_CELLS) --sram macros/fakeram7_128x64.v --macro macros/fakeregfile_128x64.v \
+		--list $(MUTANT_STRESS_LIST) $(addprefix --mutant ,$(MUTANT_STRESS_IDS)) \
+		$(addprefix --run ,$(MUTANT_STRESS_RUNS)) $(MUTANT_STRESS_OPTIONS) --work build/mutant_stress/check
