@@ -675,7 +675,7 @@ hold buffers in series where the compact design has one, since some of its loads
 Keep its chip path within the 333 ps budget, which the block meets with 19.4 ps to spare.
 
 Single-port derivative
----------------------
+----------------------
 
 The single-port design is a derivative of release 1.6's low-power design in which the eight distance macros are
 ``fakeram7_128x64``, the line macros' master, in place of the two-port register file, so that all twenty macros

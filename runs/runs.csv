@@ -116,3 +116,5 @@ sp_signoff1,32,single-port derivative: whole sign-off; 26 passed; failed only th
 sp_signoff2,32,single-port derivative: whole sign-off writing its record; SIGNOFF OPEN with power ir goals open (pending),37121,42683,6385.3,175.824x108.270,0.722,17.4,0.0,4.2,,0,singleport.rst,36
 sp_measure2,32,single-port derivative: make singleport-measure at commit 91da515; the same figures as sp_measure1; its comparison passed and failed on its bad input,37121,42683,6385.3,175.824x108.270,0.722,,,,,,singleport.rst,
 sp_stress1,32,single-port derivative: the four mutant survivors on 1446 seeded runs each and at 16 lanes; distance_row_125_operator killed on macro variants (make singleport-mutant-stress); three equivalent by reasoning,37121,,,,,,,,,,singleport.rst,
+release18,32,release run of the single-port design from a fresh clone of 91da515 (make signoff RELEASE=1 DESIGN=singleport); every released DEF rebuilt; SIGNOFF FAIL on power ir goals (pending rows not allowed at release); held-write count fails; no release 1.8,37121,42683,6385.3,175.824x108.270,0.722,17.4,0.0,4.2,,0,release.rst,37
+release18_handoff,32,hand-off views of release18 from its clone; 19 checks passed and 19 bad copies caught,37121,42683,6385.3,175.824x108.270,0.722,,,,,,release.rst,
