@@ -118,3 +118,4 @@ sp_measure2,32,single-port derivative: make singleport-measure at commit 91da515
 sp_stress1,32,single-port derivative: the four mutant survivors on 1446 seeded runs each and at 16 lanes; distance_row_125_operator killed on macro variants (make singleport-mutant-stress); three equivalent by reasoning,37121,,,,,,,,,,singleport.rst,
 release18,32,release run of the single-port design from a fresh clone of 91da515 (make signoff RELEASE=1 DESIGN=singleport); every released DEF rebuilt; SIGNOFF FAIL on power ir goals (pending rows not allowed at release); held-write count fails; no release 1.8,37121,42683,6385.3,175.824x108.270,0.722,17.4,0.0,4.2,,0,release.rst,37
 release18_handoff,32,hand-off views of release18 from its clone; 19 checks passed and 19 bad copies caught,37121,42683,6385.3,175.824x108.270,0.722,,,,,,release.rst,
+ci19,32,CI from a fresh clone of 37fc1e6 with an empty home folder; function checks and the compact low-power and single-port layouts with their early runs; passed in 5 min 7 s,,,,,,,,,,,,
