@@ -1,16 +1,32 @@
 diff -ruN a/tb/ebe_tb.sv b/tb/ebe_tb.sv
 --- a/tb/ebe_tb.sv
 +++ b/tb/ebe_tb.sv
-@@ -13,7 +13,7 @@
+@@ -11,9 +11,9 @@
+   localparam int ROW_BEATS = 256;
+   localparam int LATENCY_LIMIT = 20;
  
-   localparam int MAX_WORDS = 16384;
-   localparam int MAX_BEATS = 32768;
+-  localparam int MAX_WORDS = 16384;
+-  localparam int MAX_BEATS = 32768;
 -  localparam int MAX_STATUS = 1024;
++  localparam int MAX_WORDS = 32768;
++  localparam int MAX_BEATS = 65536;
 +  localparam int MAX_STATUS = 4096;
    localparam int MAX_ERRORS = 20;
    localparam int STALL_LIMIT = 6000;
    localparam int QUIET_CYCLES = 300;
-@@ -909,6 +909,10 @@
+@@ -258,6 +258,11 @@
+ 
+   task automatic finish_run();
+     errors += tap.errors;
++    if (pixel_total > MAX_BEATS) begin
++      $display("ERROR cycle %0d: testbench fault: %0d pixel beats planned, %0d fit, so the rest went unchecked", cycle,
++               pixel_total, MAX_BEATS);
++      errors++;
++    end
+     $display("held field: %0d status beats checked, %0d nonzero, %0d at %0d, %0d held while offered; %0d held cycles since the last core reset",
+              held_checked, held_nonzero, held_saturated, HELD_LIMIT, held_waited, held_total);
+     $display("marker field: %0d status beats checked, %0d above the release 1.2 count, %0d at %0d, %0d against planned values; %0d discarded in_eof words",
+@@ -909,6 +914,10 @@
      int unsigned draw;
      if (gap_mode == 0)
        return 0;
@@ -21,7 +37,7 @@ diff -ruN a/tb/ebe_tb.sv b/tb/ebe_tb.sv
      draw = next_random() % 100;
      if (draw < 55)
        return 0;
-@@ -919,6 +923,17 @@
+@@ -919,6 +928,17 @@
      return 17 + next_random() % 64;
    endfunction
  
@@ -39,7 +55,32 @@ diff -ruN a/tb/ebe_tb.sv b/tb/ebe_tb.sv
    // Backpressure in segments: ready, random, or held low; or low in a set share of cycles
    function automatic logic next_ready();
      if (ready_mode == 0)
-@@ -2656,6 +2671,164 @@
+@@ -1916,7 +1936,13 @@
+   endtask
+ 
+   // Words and beats of frames made by the testbench, added to the stream
++  // A word or status beat past the end of its array would be lost, and read back as unknown or 0, so the stream
++  // would no longer be the one that the run plans.
+   task automatic add_word(logic cfg, logic sof, logic eof, logic [63:0] data);
++    if (word_total >= MAX_WORDS) begin
++      fail($sformatf("testbench fault: word %0d does not fit in %0d words", word_total, MAX_WORDS));
++      finish_run();
++    end
+     input_words[word_total] = {1'b0, cfg, sof, eof, data};
+     word_total++;
+   endtask
+@@ -1924,6 +1950,10 @@
+   // Expected status beat, with the marker errors under the rule of release 1.2 and as planned under ECO 2
+   task automatic add_status(logic [15:0] tag, logic [3:0] opcode, logic [3:0] count, logic [7:0] result,
+                             logic [15:0] frames, logic [7:0] malformed, logic [7:0] markers, int planned);
++    if (status_total >= MAX_STATUS) begin
++      fail($sformatf("testbench fault: status beat %0d does not fit in %0d", status_total, MAX_STATUS));
++      finish_run();
++    end
+     status_expect[status_total] = {8'h10, 56'd0, 8'd0, markers, malformed, frames, result, count, opcode, tag};
+     status_planned[status_total] = planned;
+     status_total++;
+@@ -2656,6 +2686,164 @@
      $display("frame checks: %0d pixel beats and %0d status beats in all at cycle %0d", pixel_seen, status_seen, cycle);
    endtask
  
@@ -204,7 +245,7 @@ diff -ruN a/tb/ebe_tb.sv b/tb/ebe_tb.sv
    // Port timing
    realtime      last_rise_time;
    realtime      last_tck_fall;
-@@ -2834,12 +3007,25 @@
+@@ -2834,12 +3022,25 @@
  
      case (test_name)
        "workload":      run_workload();
