@@ -119,3 +119,6 @@ sp_stress1,32,single-port derivative: the four mutant survivors on 1446 seeded r
 release18,32,release run of the single-port design from a fresh clone of 91da515 (make signoff RELEASE=1 DESIGN=singleport); every released DEF rebuilt; SIGNOFF FAIL on power ir goals (pending rows not allowed at release); held-write count fails; no release 1.8,37121,42683,6385.3,175.824x108.270,0.722,17.4,0.0,4.2,,0,release.rst,37
 release18_handoff,32,hand-off views of release18 from its clone; 19 checks passed and 19 bad copies caught,37121,42683,6385.3,175.824x108.270,0.722,,,,,,release.rst,
 ci19,32,CI from a fresh clone of 37fc1e6 with an empty home folder; function checks and the compact low-power and single-port layouts with their early runs; passed in 5 min 7 s,,,,,,,,,,,,
+sp_bench_fix,32,single-port derivative: sign-off bench with the bench patch's larger arrays and fit guards; 12 of 12 runs pass,37121,,,,,,,,,,singleport.rst,
+sp_held3,32,single-port derivative: held-write count with the larger arrays; all 12 runs pass (tap_fault 62722 and 62705 cycles); the guard fails on the old sizes,37121,,,,,,,,,,singleport.rst,
+sp_function2,32,single-port derivative: partial sign-off (lock design function) with the larger arrays; 100% lines and branches; 30 of 30 and 20 of 20 mutants; gate simulation 24 of 24,37121,,,,,,,,,,singleport.rst,

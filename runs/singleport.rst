@@ -271,10 +271,10 @@ The count of held writes (``make singleport-held-writes``, a monitor bound into 
 sign-off bench) gives, with the bench patch: ``random1`` 340 loads and 340 lands (35 stalled cycles with a write
 held), ``random2`` 1,359, ``midrow_config`` 992 (65 stalled), ``reset`` seeds 1, 2 and 3 2,094, 2 and 2,137
 (one held write dropped by each reset, which the plan allows), and none in ``workload``, ``malformed``, ``edges``
-and ``tap_bist`` (the same counts again in ``sp_held2``). The two ``tap_fault`` runs stop in this count's
-simulator after a core reset, where assertions of the window, the distance row and the framer fail and
-``out_valid`` reads unknown, on the released RTL of release 1.7 as well, while the sign-off bench passes them,
-so the target fails as it stands and the two runs are not counted. The count failed as it should on a copy whose hold
+and ``tap_bist`` (the same counts again in ``sp_held2``). The two ``tap_fault`` runs first stopped in this
+count's simulator (``sp_held2``), on release 1.7's RTL as well, while the sign-off bench passed them; see
+`The tap_fault runs overran the bench's arrays`_. With the bench patch's larger arrays both pass and load no
+held write, and the count passes on all twelve runs (``sp_held3``). The count failed as it should on a copy whose hold
 never loads.
 
 ``make singleport-lanes16`` ran the ten runs that use the function cases at 16 lanes against the model's cases
@@ -310,6 +310,37 @@ on the sign-off bench (passed). The two ``tap_fault`` runs fail there on the unm
   branch and all three load from the plan registers at the first edge out of reset. Equivalent by reasoning
   only; no proof was run.
 
+The tap_fault runs overran the bench's arrays
+---------------------------------------------
+
+A probe bound into the front end (a scratch monitor, not committed) found that in the ``tap_fault`` runs the
+bench offered words whose ``in_cfg``, ``in_sof`` and ``in_eof`` read unknown, from cycle 56,065, where the
+front end's skid assertion then failed. Those runs plan 17,333 input words and 36,352 pixel beats, and the
+bench's arrays hold 16,384 words and 32,768 beats (``MAX_WORDS``, ``MAX_BEATS``). A word or beat past the end is
+dropped when written and reads back unknown in the project's four-state simulator and as 0 in the sign-off's
+two-state one. So in the sign-off bench the last 949 words of the frame checks (the end of the stripe, the frame
+that ends with both markers, its background row, two configuration packets, a status request and the random
+row) were sent as empty bitmap words, and 3,584 planned pixel beats had no stored expectation. The sign-off bench
+still passed both runs, and how it compared the beats past its array was not traced. This holds for release
+1.7's bench, whose two ``tap_fault`` runs are the same.
+
+The single-port bench patch now gives the bench 32,768 words and 65,536 beats, and a testbench fault wherever a
+word, a status beat or the pixel beats do not fit. With it:
+
+* the sign-off bench passed its twelve runs on the single-port RTL (``sp_bench_fix``), and the function checks
+  with coverage, mutants and the netlists' gate simulation ran again (``sp_function2``: bench 16 of 16 items,
+  lines 806 of 806 and branches 393 of 393, mutants 30 of 30 and 20 of 20, gate simulation of both netlists 24
+  of 24);
+* the two ``tap_fault`` runs pass in the project's simulator, 62,722 and 62,705 cycles where they stopped at
+  55,655 (``sp_held3``), as do the 16-lane runs and the macro-variant mutant check;
+* the guard failed as it should on a copy with the old sizes: ``testbench fault: word 16384 does not fit in
+  16384 words`` at cycle 40,771;
+* release 1.7's RTL (``build/verify/src``) with a copy of its bench given the same sizes and guards passed both
+  ``tap_fault`` runs in the project's simulator (63,161 and 63,144 cycles), so the words that its sign-off bench
+  did not send would not have failed the released design. That copy is a probe and is not committed.
+
+The three wrong copies of the distance row were not run again with the larger arrays.
+
 What was not run
 ----------------
 
@@ -319,7 +350,7 @@ What was not run
 * A frame start while a write is held was not reached at 32 lanes: the six background rows and the flush word
   separate frames, and the lost cycle before each ``in_eof`` word is the nearest test. A copy whose core reset
   keeps the hold flags was not run; it is expected to be invisible at the ports.
-* The held-write count of the two ``tap_fault`` runs: in the count's simulator ``out_valid`` is unknown after the
-  core reset of those runs, on release 1.7's RTL as well, and the cause was not found. The sign-off bench and
-  its gate-level runs pass them.
+* Release 1.7's bench keeps its 16,384-word and 32,768-beat arrays, since a released bench is not changed; its
+  two ``tap_fault`` runs send the last 949 words of their frame checks as empty words and store no expectation
+  for 3,584 of their beats.
 * No proof for the three mutant survivors that stand equivalent by reasoning.
