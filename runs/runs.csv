@@ -122,3 +122,5 @@ ci19,32,CI from a fresh clone of 37fc1e6 with an empty home folder; function che
 sp_bench_fix,32,single-port derivative: sign-off bench with the bench patch's larger arrays and fit guards; 12 of 12 runs pass,37121,,,,,,,,,,singleport.rst,
 sp_held3,32,single-port derivative: held-write count with the larger arrays; all 12 runs pass (tap_fault 62722 and 62705 cycles); the guard fails on the old sizes,37121,,,,,,,,,,singleport.rst,
 sp_function2,32,single-port derivative: partial sign-off (lock design function) with the larger arrays; 100% lines and branches; 30 of 30 and 20 of 20 mutants; gate simulation 24 of 24,37121,,,,,,,,,,singleport.rst,
+ci20,32,CI from a fresh clone of 65f8228 (the bench patch with larger arrays) with an empty home folder; passed in 4 min 35 s,,,,,,,,,,,,
+sp_mutants3,32,single-port derivative: the 30 mutants again with the larger bench arrays; 26 killed and 4 survived as listed,37121,,,,,,,,,,singleport.rst,
