@@ -274,8 +274,8 @@ held), ``random2`` 1,359, ``midrow_config`` 992 (65 stalled), ``reset`` seeds 1,
 and ``tap_bist`` (the same counts again in ``sp_held2``). The two ``tap_fault`` runs first stopped in this
 count's simulator (``sp_held2``), on release 1.7's RTL as well, while the sign-off bench passed them; see
 `The tap_fault runs overran the bench's arrays`_. With the bench patch's larger arrays both pass and load no
-held write, and the count passes on all twelve runs (``sp_held3``). The count failed as it should on a copy whose hold
-never loads.
+held write, and the count passes on all twelve runs (``sp_held3``). The count failed as it should on a copy
+whose hold never loads.
 
 ``make singleport-lanes16`` ran the ten runs that use the function cases at 16 lanes against the model's cases
 generated at 16 lanes, and all passed. It failed on a copy that addresses each macro with the other bank's
@@ -284,8 +284,8 @@ address and on an expected file with one bit flipped.
 ``make singleport-mutants`` drew 30 mutants over the lines of the single-port patch (seed 1438,
 ``tests/mutants/singleport.txt``) and ran each on the sign-off bench with the assertions stripped. Before the
 bench patch existed (``sp_mutants1``) 26 were killed and 4 survived; with it (``sp_mutants2``, 986 s, four at a
-time) the same 26 were killed and the same 4 survived, and again with the larger bench arrays (``sp_mutants3``). Each survivor was then worked through the RTL and run
-on many more seeds in the project's simulator (run ``sp_stress1``, assertions stripped, four at a time): on each
+time) the same 26 were killed and the same 4 survived, and so again with the larger bench arrays
+(``sp_mutants3``). Each survivor was then worked through the RTL and run on many more seeds in the project's simulator (run ``sp_stress1``, assertions stripped, four at a time): on each
 of ``distance_row_72_operator`` and ``distance_row_125_operator``, ``random1``, ``random2`` and ``malformed`` with
 seeds 1 to 400 (1,200 passed), ``midrow_config`` and ``reset`` with seeds 1 to 120 (240 passed), ``workload``,
 the blank frame, ``edges`` and ``tap_bist`` (4 passed), the ten runs at 16 lanes (passed) and twelve seeded runs
