@@ -282,14 +282,15 @@ generated at 16 lanes, and all passed. It failed on a copy that addresses each m
 address and on an expected file with one bit flipped.
 
 ``make singleport-mutants`` drew 30 mutants over the lines of the single-port patch (seed 1438,
-``tests/mutants/singleport.txt``) and ran each on the sign-off bench with the assertions stripped. Before the
-bench patch existed (``sp_mutants1``) 26 were killed and 4 survived; with it (``sp_mutants2``, 986 s, four at a
-time) the same 26 were killed and the same 4 survived, and so again with the larger bench arrays
-(``sp_mutants3``). Each survivor was then worked through the RTL and run on many more seeds in the project's
-simulator (run ``sp_stress1``, assertions stripped, four at a time): on each of ``distance_row_72_operator`` and ``distance_row_125_operator``, ``random1``, ``random2`` and ``malformed`` with
-seeds 1 to 400 (1,200 passed), ``midrow_config`` and ``reset`` with seeds 1 to 120 (240 passed), ``workload``,
-the blank frame, ``edges`` and ``tap_bist`` (4 passed), the ten runs at 16 lanes (passed) and twelve seeded runs
-on the sign-off bench (passed). The two ``tap_fault`` runs fail there on the unmutated copy too.
+``tests/mutants/singleport.txt``) and ran each on the sign-off bench with the assertions stripped. Before the bench
+patch existed (``sp_mutants1``) 26 were killed and 4 survived; with it (``sp_mutants2``, 986 s, four at a time) the
+same 26 were killed and the same 4 survived, and so again with the larger bench arrays (``sp_mutants3``). Each
+survivor was then worked through the RTL and run on many more seeds in the project's simulator (run ``sp_stress1``,
+assertions stripped, four at a time): on each of ``distance_row_72_operator`` and ``distance_row_125_operator``,
+``random1``, ``random2`` and ``malformed`` with seeds 1 to 400 (1,200 passed), ``midrow_config`` and ``reset`` with
+seeds 1 to 120 (240 passed), ``workload``, the blank frame, ``edges`` and ``tap_bist`` (4 passed), the ten runs at
+16 lanes (passed) and twelve seeded runs on the sign-off bench (passed). The two ``tap_fault`` runs fail there on
+the unmutated copy too.
 
 * ``distance_row_125_operator`` enables every macro in every advancing cycle and repeats a bank's operation in a
   stall. A stall repeats the write-back into the bank whose read the pending capture takes (723,582 stall
