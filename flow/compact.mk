@@ -31,10 +31,12 @@ compact-spare-reach: build/compact/13_final.odb
 	$(PYTHON) flow/spares.py --reach --def build/compact/13_final.def \
 		$(addprefix --lef ,$(PLATFORM_LEF)/asap7_tech_1x_201209.lef $(PLAN_LEFS)) --list build/compact/spares.csv
 
-# Flow through the final stage with its summary check, the early sign-off run, the floorplan check and the reach
+# Flow through the final stage with its summary check, the early sign-off run, the floorplan check, the reach and
+# the final netlist's equivalence with the RTL
 compact-ci: $(COMPACT_START)
 	$(COMPACT_MAKE) flow-ci flow-early
 	$(MAKE) compact-spare-reach
+	$(COMPACT_MAKE) CHECK_FROM=build/compact CHECK_RTL_FILES=$(ECO2_SRC)/rtl/files.f check-equiv-stage
 
 # The project's own checks on the compact layout against the RTL patched by ECO 1 and ECO 2, each with its bad
 # inputs, and the reach of the spares

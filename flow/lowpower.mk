@@ -38,10 +38,13 @@ lowpower-spare-reach: build/lowpower/13_final.odb
 	$(PYTHON) flow/spares.py --reach --def build/lowpower/13_final.def \
 		$(addprefix --lef ,$(PLATFORM_LEF)/asap7_tech_1x_201209.lef $(PLAN_LEFS)) --list build/lowpower/spares.csv
 
-# Flow through the final stage with its summary check, the early sign-off run, the floorplan check and the reach
+# Flow through the final stage with its summary check, the early sign-off run, the floorplan check, the reach and
+# the final netlist's equivalence with the RTL, which must find the difference in a spoiled netlist
 lowpower-ci: $(LOWPOWER_START)
 	$(LOWPOWER_MAKE) flow-ci flow-early
 	$(MAKE) lowpower-spare-reach
+	$(LOWPOWER_MAKE) CHECK_FROM=build/lowpower CHECK_RTL_FILES=$(ECO2_SRC)/rtl/files.f \
+		check-equiv-stage check-equiv-bad
 
 # The project's own checks on the low-power layout against the RTL patched by ECO 1 and ECO 2, each with its
 # bad inputs, and the reach of the spares

@@ -58,10 +58,12 @@ singleport-spare-reach: build/singleport/13_final.odb
 	$(PYTHON) flow/spares.py --reach --def build/singleport/13_final.def \
 		$(addprefix --lef ,$(PLATFORM_LEF)/asap7_tech_1x_201209.lef $(PLAN_LEFS)) --list build/singleport/spares.csv
 
-# Flow through the final stage with its summary check, the early sign-off run, the floorplan check and the reach
+# Flow through the final stage with its summary check, the early sign-off run, the floorplan check, the reach and
+# the final netlist's equivalence with the RTL
 singleport-ci: $(SINGLEPORT_START)
 	$(SINGLEPORT_MAKE) flow-ci flow-early
 	$(MAKE) singleport-spare-reach
+	$(SINGLEPORT_MAKE) CHECK_FROM=build/singleport CHECK_RTL_FILES=$(SINGLEPORT_SRC)/rtl/files.f check-equiv-stage
 
 # The project's own checks on the single-port layout against its patched RTL, each with its bad inputs
 singleport-checks: singleport-views singleport-src
