@@ -124,3 +124,4 @@ sp_held3,32,single-port derivative: held-write count with the larger arrays; all
 sp_function2,32,single-port derivative: partial sign-off (lock design function) with the larger arrays; 100% lines and branches; 30 of 30 and 20 of 20 mutants; gate simulation 24 of 24,37121,,,,,,,,,,singleport.rst,
 ci20,32,CI from a fresh clone of 65f8228 (the bench patch with larger arrays) with an empty home folder; passed in 4 min 35 s,,,,,,,,,,,,
 sp_mutants3,32,single-port derivative: the 30 mutants again with the larger bench arrays; 26 killed and 4 survived as listed,37121,,,,,,,,,,singleport.rst,
+ci21,32,CI from a fresh clone of da9abde with an empty home folder; the final netlists of the compact low-power and single-port layouts proved equal to their RTL (16 to 17 s each) and a spoiled low-power netlist found different (5 s); passed in 5 min 35 s,,,,,,,,,,,,
