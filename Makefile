@@ -4,10 +4,11 @@ LANES ?= 32
 PYTHON ?= python3
 SIGNOFF ?= signoff
 
-# Design of release 1.6: the low-power derivative of release 1.5's compact design (lowpower), a drop-in for it.
-# DESIGN selects another: compact is release 1.5, base release 1.1, eco1 release 1.2, fast the grade of release
-# 1.3, spare, fast_spare, eco2 and fast_eco2 the layouts of release 1.4. make signoff without DESIGN rebuilds
-# every released layout, holds each to its released DEF, and signs off the low-power design.
+# The low-power derivative of release 1.5's compact design (lowpower), a drop-in for it, with the BIST result
+# patch. DESIGN selects another: compact is release 1.5, base release 1.1, eco1 release 1.2, fast the grade of
+# release 1.3, spare, fast_spare, eco2 and fast_eco2 the layouts of release 1.4, singleport the single-port
+# derivative. make signoff without DESIGN rebuilds every released layout, release 1.6's low-power layout among
+# them, holds each to its released DEF, and signs off the low-power design.
 DESIGN ?= lowpower
 SIGNOFF_DESIGNS := $(if $(filter command line environment,$(origin DESIGN)),$(DESIGN),lowpower)
 
@@ -31,8 +32,8 @@ DESIGN_SOURCES_fast_spare := eco1-src fast-src
 DESIGN_SOURCES_eco2 := eco1-src eco2-src
 DESIGN_SOURCES_fast_eco2 := eco1-src fast_eco2-src
 DESIGN_SOURCES_compact := eco1-src eco2-src
-DESIGN_SOURCES_lowpower := eco1-src eco2-src verify-src
-DESIGN_SOURCES_singleport := eco1-src eco2-src verify-src singleport-src
+DESIGN_SOURCES_lowpower := eco1-src eco2-src bist-result-src
+DESIGN_SOURCES_singleport := eco1-src eco2-src bist-result-src singleport-src
 DESIGN_SOURCES := $(DESIGN_SOURCES_$(DESIGN))
 
 # Layouts and views the design is signed off and handed off from; the grade's frozen table reads release 1.2's DEF
@@ -46,7 +47,7 @@ SIGNOFF_VIEWS_fast_eco2 := flow-views eco1-views fast-views fast_spare-views fas
 SIGNOFF_VIEWS_compact := flow-views eco1-views fast-views spare-views fast_spare-views eco2-views fast_eco2-views \
 	compact-views
 SIGNOFF_VIEWS_lowpower := flow-views eco1-views fast-views spare-views fast_spare-views eco2-views fast_eco2-views \
-	compact-views lowpower-views
+	compact-views lowpower-views bist-eco-views
 SIGNOFF_VIEWS_singleport := $(SIGNOFF_VIEWS_lowpower) singleport-views
 SIGNOFF_VIEWS := $(SIGNOFF_VIEWS_$(DESIGN))
 
@@ -55,6 +56,8 @@ include eco/eco.mk
 include eco/spare.mk
 include eco/eco2.mk
 include eco/verify.mk
+include eco/bist_result.mk
+include eco/bist_eco.mk
 include flow/grade.mk
 include flow/compact.mk
 include flow/lowpower.mk
@@ -64,12 +67,13 @@ include flow/ir.mk
 -include scripts/checks.mk
 -include scripts/mutants.mk
 -include tools/toggles.mk
+include tests/bist_result.mk
 include tests/singleport.mk
 
 .PHONY: all ci ci-function ci-layout ci-grade ci-spare handoff-ci model cases bench function early signoff signoff-design clean
 
 all: flow-views eco1-views fast-views spare-views fast_spare-views eco2-views fast_eco2-views compact-views \
-	lowpower-views
+	lowpower-views bist-eco-views
 
 # Reference model and the cases it generates, and the patched model of the ECO
 model: $(DESIGN_SOURCES)
@@ -107,10 +111,10 @@ SIGNOFF_CHECKS_fast_spare := eco1-base-check fast_spare-checks
 SIGNOFF_CHECKS_eco2 := eco1-base-check eco2-checks
 SIGNOFF_CHECKS_fast_eco2 := eco1-base-check fast_eco2-checks
 SIGNOFF_CHECKS_compact := released-check eco1-base-check-bad compact-checks
-SIGNOFF_CHECKS_lowpower := released-check eco1-base-check-bad lowpower-checks
+SIGNOFF_CHECKS_lowpower := released-check eco1-base-check-bad lowpower-checks bist-result-test bist-result-test-bad
 SIGNOFF_CHECKS_singleport := released-check eco1-base-check-bad singleport-checks singleport-pin-order \
 	singleport-lanes16 singleport-measure singleport-measure-bad singleport-mutants singleport-mutant-stress \
-	singleport-held-writes
+	singleport-held-writes singleport-bist-result
 SIGNOFF_CHECKS := $(SIGNOFF_CHECKS_$(DESIGN))
 signoff:
 	$(if $(and $(RELEASE),$(RECORD)),@echo "signoff: a release run compares its figures with the record: write the record in a run of its own (RECORD=1 alone)"; exit 1)
@@ -128,7 +132,7 @@ signoff-design: $(SIGNOFF_VIEWS) $(DESIGN_SOURCES)
 # designs run side by side. The layouts of releases before 1.5 (ci-layout) are left to make signoff, which
 # rebuilds them and holds each to its released DEF. Every layout session keeps the flow's pinned thread count.
 ci:
-	$(MAKE) eco1-src eco2-src verify-src singleport-src $(FLOW_BUILD)/3_pins.odb
+	$(MAKE) eco1-src eco2-src verify-src bist-result-src singleport-src $(FLOW_BUILD)/3_pins.odb
 	$(MAKE) -j4 ci-function compact-ci lowpower-ci singleport-ci
 
 ci-function: model function

@@ -62,6 +62,36 @@ proc eco_connect {inst_name pin net_name} {
     dict set eco_touched $net_name $net
 }
 
+# Remove a cell, and a net that it leaves without pins
+proc eco_remove {inst_name} {
+    global block eco_touched
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+        error "eco: no cell $inst_name"
+    }
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        lappend nets $net
+    }
+    odb::dbInst_destroy $inst
+    foreach net $nets {
+        if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+            dict unset eco_touched [$net getName]
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+            puts "eco: net [$net getName] of removed cell $inst_name left without pins, removed"
+            odb::dbNet_destroy $net
+        } else {
+            dict set eco_touched [$net getName] $net
+        }
+    }
+    puts "eco: removed $inst_name"
+}
+
 source $::env(ECO_EDIT)
 global_connect
 

@@ -281,7 +281,7 @@ index 9a9fc27..f32e6da 100644
  
  endmodule
 diff --git a/rtl/ebe_mbist.sv b/rtl/ebe_mbist.sv
-index 1195634..1f439ee 100644
+index 8197592..30c4cbc 100644
 --- a/rtl/ebe_mbist.sv
 +++ b/rtl/ebe_mbist.sv
 @@ -15,13 +15,12 @@ module ebe_mbist (
@@ -350,7 +350,7 @@ index 1195634..1f439ee 100644
    end
  
    // Compare words
-@@ -323,12 +321,12 @@ module ebe_mbist (
+@@ -328,12 +326,12 @@ module ebe_mbist (
  
    // Copies equal to the operation at the macros
    assert property (@(posedge clk) disable iff (rst !== 1'b0 || $sampled(rst) !== 1'b0)

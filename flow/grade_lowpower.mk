@@ -25,7 +25,7 @@ FLOW_GRADE_TCL := flow/grade_lowpower.tcl
 
 # Early sign-off run of the low-power placed layout
 EARLY_CONFIG := signoff/ebe_lowpower.toml
-EARLY_INPUTS := build/verify/src/design.json
+EARLY_INPUTS := build/bist_result/src/design.json
 
 # Picture of the low-power design's cells by unit, for its run record
 UNIT_PICTURE_PNG := runs/lowpower_units.png

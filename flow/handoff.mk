@@ -14,7 +14,7 @@ HANDOFF_BUILD_fast_spare := build/fast_spare
 HANDOFF_BUILD_eco2 := build/eco2
 HANDOFF_BUILD_fast_eco2 := build/fast_eco2
 HANDOFF_BUILD_compact := build/compact
-HANDOFF_BUILD_lowpower := build/lowpower
+HANDOFF_BUILD_lowpower := $(BIST_ECO_BUILD)
 HANDOFF_BUILD_singleport := build/singleport
 HANDOFF_BUILD ?= $(HANDOFF_BUILD_$(DESIGN))
 
@@ -27,8 +27,8 @@ HANDOFF_TITLE_fast_spare := 1.5 GHz grade with spare cells
 HANDOFF_TITLE_eco2 := release 1.4 at 1.35 GHz: release 1.2 with spare cells and ECO 2
 HANDOFF_TITLE_fast_eco2 := release 1.4 at 1.5 GHz: the grade with spare cells and ECO 2
 HANDOFF_TITLE_compact := release 1.5 at 1.35 GHz: the compact derivative of release 1.4, with spare cells
-HANDOFF_TITLE_lowpower := release 1.6 at 1.35 GHz: the low-power derivative of release 1.5, a drop-in for the compact design
-HANDOFF_TITLE_singleport := release 1.8 at 1.35 GHz: the single-port derivative of release 1.6, on an outline of its own
+HANDOFF_TITLE_lowpower := release 1.8 at 1.35 GHz: release 1.6's low-power design with the BIST result ECO, a drop-in for the compact design
+HANDOFF_TITLE_singleport := the single-port derivative of the low-power design at 1.35 GHz, on an outline of its own, not released
 
 # Lists of the spares and of those that ECO 2 uses, among the views where the design has them
 HANDOFF_SPARES := $(if $(filter spare fast_spare eco2 fast_eco2 compact lowpower singleport,$(DESIGN)),spares.csv)

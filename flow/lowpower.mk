@@ -2,7 +2,7 @@
 
 LOWPOWER_MAKE = $(MAKE) GRADE=lowpower DESIGN=lowpower CHECK_BUILD=build/checks_lowpower \
 	CHECK_SPARE_OPTIONS_EXTRA=--spare-clocked
-LOWPOWER_START := eco2-src verify-src $(FLOW_BUILD)/3_pins.odb
+LOWPOWER_START := eco2-src bist-result-src $(FLOW_BUILD)/3_pins.odb
 
 .PHONY: lowpower-synth lowpower-place lowpower-cts lowpower-route lowpower-layout lowpower-views lowpower-ci \
 	lowpower-checks lowpower-spare-reach
@@ -33,26 +33,29 @@ build/lowpower/13_final.odb: $(LOWPOWER_START) FORCE
 	$(LOWPOWER_MAKE) flow-final
 endif
 
-# Distance from every placed cell to the nearest spare of each kind, which fails on a unit without a group
-lowpower-spare-reach: build/lowpower/13_final.odb
-	$(PYTHON) flow/spares.py --reach --def build/lowpower/13_final.def \
-		$(addprefix --lef ,$(PLATFORM_LEF)/asap7_tech_1x_201209.lef $(PLAN_LEFS)) --list build/lowpower/spares.csv
+# Distance from every placed cell of the layout with the BIST result ECO to the nearest spare of each kind, which
+# fails on a unit without a group
+lowpower-spare-reach: $(BIST_ECO_BUILD)/13_final.odb
+	$(PYTHON) flow/spares.py --reach --def $(BIST_ECO_BUILD)/13_final.def \
+		$(addprefix --lef ,$(PLATFORM_LEF)/asap7_tech_1x_201209.lef $(PLAN_LEFS)) --list $(BIST_ECO_BUILD)/spares.csv
 
-# Flow through the final stage with its summary check, the early sign-off run, the floorplan check, the reach and
-# the final netlist's equivalence with the RTL, which must find the difference in a spoiled netlist
+# Flow through the final stage with its summary check, the early sign-off run and the floorplan check, then the
+# BIST result ECO through its final stage with the summary check, the spares' reach, and the ECO's final netlist
+# proved equal to the patched RTL, where a spoiled netlist must differ
 lowpower-ci: $(LOWPOWER_START)
 	$(LOWPOWER_MAKE) flow-ci flow-early
-	$(MAKE) lowpower-spare-reach
-	$(LOWPOWER_MAKE) CHECK_FROM=build/lowpower CHECK_RTL_FILES=$(ECO2_SRC)/rtl/files.f \
+	$(MAKE) bist-eco lowpower-spare-reach
+	$(PYTHON) scripts/check_flow.py --summary $(BIST_ECO_BUILD)/reports/route_summary.json --pending signoff/pending
+	$(LOWPOWER_MAKE) CHECK_FROM=$(BIST_ECO_BUILD) CHECK_RTL_FILES=$(BIST_RESULT_SRC)/rtl/files.f \
 		check-equiv-stage check-equiv-bad
 
-# The project's own checks on the low-power layout against the RTL patched by ECO 1 and ECO 2, each with its
-# bad inputs, and the reach of the spares
+# The project's own checks on the low-power layout with the BIST result ECO against the RTL patched by ECO 1, ECO 2
+# and the BIST result patch, each with its bad inputs, and the reach of the spares
 LOWPOWER_CHECK_LIST := check-reset check-reset-bad check-reset-traffic check-reset-traffic-bad check-scan-spare check-scan-spare-bad check-latency \
 	check-latency-bad check-layout check-layout-bad check-equiv check-equiv-bad check-feeds check-feeds-bad \
 	check-floorplan-spare check-floorplan-spare-bad
-lowpower-checks: lowpower-views eco2-src
-	$(LOWPOWER_MAKE) CHECK_FROM=build/lowpower CHECK_RTL_FILES=$(ECO2_SRC)/rtl/files.f \
+lowpower-checks: lowpower-views bist-eco-views bist-result-src
+	$(LOWPOWER_MAKE) CHECK_FROM=$(BIST_ECO_BUILD) CHECK_RTL_FILES=$(BIST_RESULT_SRC)/rtl/files.f \
 		SIGNOFF_CONFIG=signoff/ebe_lowpower.toml $(LOWPOWER_CHECK_LIST)
 	$(MAKE) lowpower-spare-reach
 

@@ -7,16 +7,19 @@ SINGLEPORT_MAKE = $(MAKE) GRADE=singleport DESIGN=singleport CHECK_BUILD=build/c
 
 .PHONY: singleport-src singleport-synth
 
-# Patched copy: ECO 1's patch, ECO 2's and the single-port patch, then the bench patches of release 1.7 and of
-# this design, which may change only the testbench and the cases' README
+# Patched copy: ECO 1's patch, ECO 2's, the BIST result patch and the single-port patch, then the bench patches of
+# release 1.7, of this design and of the BIST result test, which may change only the testbench and the cases' README
 STAGE_INPUTS_singleport_src := eco/eco1.patch eco/eco1_bench.txt eco/eco2.patch eco/eco2_bench.txt \
-	eco/singleport.patch eco/verify.patch eco/verify_bench.txt eco/singleport_bench.patch eco/singleport_bench.txt \
+	eco/bist_result.patch eco/singleport.patch eco/verify.patch eco/verify_bench.txt eco/singleport_bench.patch \
+	eco/singleport_bench.txt eco/bist_result_bench.patch \
 	eco/patched_copy.py design.json \
 	$(sort $(wildcard rtl/* model/*.py tb/* tests/cases/*/*))
 ifeq ($(GRADE),)
 $(SINGLEPORT_SRC)/design.json: $(STAMPS)/singleport_src.sha256
-	$(PYTHON) eco/patched_copy.py --patch eco/eco1.patch --patch eco/eco2.patch --patch eco/singleport.patch \
-		--bench-patch eco/verify.patch --bench-patch eco/singleport_bench.patch --runs eco/eco1_bench.txt \
+	$(PYTHON) eco/patched_copy.py --patch eco/eco1.patch --patch eco/eco2.patch --patch eco/bist_result.patch \
+		--patch eco/singleport.patch \
+		--bench-patch eco/verify.patch --bench-patch eco/singleport_bench.patch \
+		--bench-patch eco/bist_result_bench.patch --runs eco/eco1_bench.txt \
 		--runs eco/eco2_bench.txt --runs eco/verify_bench.txt --runs eco/singleport_bench.txt --out $(SINGLEPORT_SRC)
 endif
 singleport-src: $(SINGLEPORT_SRC)/design.json

@@ -122,19 +122,19 @@ ebe_lowpower,bench_latency_cycles,12
 ebe_lowpower,bench_pixels_per_lane_cycle,1
 ebe_lowpower,bench_stream_end_ns,5743.86
 ebe_lowpower,bench_stream_start_ns,1191.9
-ebe_lowpower,cell_area_um2,6265.26
+ebe_lowpower,cell_area_um2,6265.97
 ebe_lowpower,core_area_um2,17831
 ebe_lowpower,die_area_um2,19037.5
 ebe_lowpower,excepted_endpoints,186
 ebe_lowpower,exceptions,16
-ebe_lowpower,hold_slack_ns,0.009337
+ebe_lowpower,hold_slack_ns,0.009336
 ebe_lowpower,max_delays_ns,8.7407
 ebe_lowpower,period_ns,0.7407
-ebe_lowpower,power_mw,62.2966
-ebe_lowpower,setup_slack_ns,0.019105
-ebe_lowpower,synth_cells,36189
-ebe_lowpower,timed_endpoints,31413
-ebe_lowpower,wire_length_um,326914
+ebe_lowpower,power_mw,62.2975
+ebe_lowpower,setup_slack_ns,0.019103
+ebe_lowpower,synth_cells,36469
+ebe_lowpower,timed_endpoints,31415
+ebe_lowpower,wire_length_um,327094
 ebe_singleport,bench_latency_cycles,12
 ebe_singleport,bench_pixels_per_lane_cycle,1
 ebe_singleport,bench_stream_end_ns,5743.86

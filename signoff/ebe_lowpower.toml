@@ -2,18 +2,18 @@
 
 include = "signoff/ebe.limits.toml"
 
-# Function of ECO 1 and ECO 2, with the bench of release 1.7
-design = "build/verify/src/design.json"
+# Function of ECO 1, ECO 2 and the BIST result patch, with the bench of release 1.7
+design = "build/bist_result/src/design.json"
 
 # Bench run whose activity gives the power
 [vars]
 workload = "test=workload"
 
-# Synthesis of the RTL patched by ECO 1 and ECO 2 with clock gates, and the low-power layout
+# Synthesis of the patched RTL with clock gates, and release 1.6's low-power layout with the BIST result ECO
 [files]
-synth = "build/lowpower/synth/ebe.v"
-def = "build/lowpower/13_final.def"
-gds = "build/lowpower/final/ebe.gds"
+synth = "build/bist_eco/synth/ebe.v"
+def = "build/bist_eco/13_final.def"
+gds = "build/bist_eco/final/ebe.gds"
 
 # Function: test_mode and scan_en low
 [[mode]]
@@ -66,13 +66,13 @@ reason = "a level held for many clk cycles, synchronized by u_mbist.u_request_sy
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_mbist.done"]
-reason = "a level held until the next run, synchronized by u_tap.u_done_sync"
+reason = "falls when the core takes a request and rises at the end of a run with no request queued, then stays high until the next request; synchronized by u_tap.u_done_sync, whose samples the copy reads only from the third tck edge after the request"
 
 # Fail map from clk to tck
 [[crossing]]
 scheme = "qualified"
 from = ["u_mbist.fail_map"]
-reason = "held stable while done is high; loaded into u_tap.fail_copy only on the rising edge of the synchronized done"
+reason = "held from the cycle before done rises until a later request starts a run; loaded into u_tap.fail_copy only on a high synchronized done, at least two tck cycles after done rose, and a new request re-arms the copy before its run can start"
 
 # Feed points where each M9 strap under a bump's 25 um pad crosses an M8 strap of its net, as the grid stage
 # writes them (flow/grid.tcl); scripts/feed_points.py (make check-feeds) fails where the two differ and --write

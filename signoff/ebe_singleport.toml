@@ -68,13 +68,13 @@ reason = "a level held for many clk cycles, synchronized by u_mbist.u_request_sy
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_mbist.done"]
-reason = "a level held until the next run, synchronized by u_tap.u_done_sync"
+reason = "falls when the core takes a request and rises at the end of a run with no request queued, then stays high until the next request; synchronized by u_tap.u_done_sync, whose samples the copy reads only from the third tck edge after the request"
 
 # Fail map from clk to tck
 [[crossing]]
 scheme = "qualified"
 from = ["u_mbist.fail_map"]
-reason = "held stable while done is high; loaded into u_tap.fail_copy only on the rising edge of the synchronized done"
+reason = "held from the cycle before done rises until a later request starts a run; loaded into u_tap.fail_copy only on a high synchronized done, at least two tck cycles after done rose, and a new request re-arms the copy before its run can start"
 
 # Feed points where each M9 strap under a bump's 25 um pad crosses an M8 strap of its net, as the grid stage
 # writes them (flow/grid.tcl); scripts/feed_points.py (make check-feeds) fails where the two differ and --write
@@ -93,7 +93,7 @@ sources.VSS = [["M9", 54.072, 20.295], ["M9", 54.072, 26.545], ["M9", 54.072, 32
 [frozen]
 start = "build/lowpower/13_final.def"
 keep = ["ports", "pin_order"]
-reason = "single-port derivative of release 1.6's low-power design, with its ports and pin order on a new outline"
+reason = "single-port derivative of the low-power design, with its ports and pin order on a new outline"
 
 # Release 1.6's 62.30 mW, less the 4.8 mW that the single-port distance macros save, with 0.5 mW for the write
 # scheduling and the longer macro buses

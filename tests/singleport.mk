@@ -15,7 +15,7 @@ MUTANT_STRESS_IDS ?= distance_row_125_operator
 MUTANT_STRESS_RUNS ?= test=random1,seed=11 test=random2,seed=12
 MUTANT_STRESS_OPTIONS ?=
 
-.PHONY: singleport-held-writes singleport-lanes16 singleport-mutant-stress
+.PHONY: singleport-held-writes singleport-lanes16 singleport-mutant-stress singleport-bist-result
 
 $(SINGLEPORT_CELLS): scripts/cell_models.py
 	$(PYTHON) scripts/cell_models.py --platform $(FLOW_HOME)/platforms/asap7 --out $(@D)
@@ -37,3 +37,9 @@ singleport-mutant-stress: $(SINGLEPORT_CELLS)
 		--cells $(SINGLEPORT_CELLS) --sram macros/fakeram7_128x64.v --macro macros/fakeregfile_128x64.v \
 		--list $(MUTANT_STRESS_LIST) $(addprefix --mutant ,$(MUTANT_STRESS_IDS)) \
 		$(addprefix --run ,$(MUTANT_STRESS_RUNS)) $(MUTANT_STRESS_OPTIONS) --work build/mutant_stress/check
+
+# The BIST result test on the single-port copy
+singleport-bist-result: $(BIST_RESULT_TEST_CELLS)
+	$(PYTHON) tests/bist_result/run.py --simulate '$(CHECK_SIMULATE)' --design $(SINGLEPORT_DESIGN) \
+		$(BIST_RESULT_TEST_MODELS) $(addprefix --lanes ,$(BIST_RESULT_TEST_LANES)) --expect pass \
+		$(BIST_RESULT_TEST_OPTIONS) --work build/bist_result_test/singleport
