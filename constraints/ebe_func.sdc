@@ -82,9 +82,10 @@ set_max_delay 3000 -ignore_clock_latency -from [get_ports trst_n]
 set_false_path -hold -from [get_ports trst_n]
 
 # Bound the crossings between clk and tck
-# BIST start and done cross through two-flop synchronizers, and the fail map is loaded into a tck register only
-# on the synchronized done edge, after it has settled for two tck cycles. Every path between the clocks is
-# bounded to one clk period without a hold check, which keeps the synchronizers' inputs short.
+# BIST start and done cross through two-flop synchronizers. The fail map is loaded into a tck register only on a
+# high synchronized done, at least two tck cycles after done rose, and the core holds the map from the cycle
+# before done rises until a new request starts a run. Every path between the clocks is bounded to one clk period
+# without a hold check, which keeps the synchronizers' inputs short.
 set_max_delay 740.7 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
 set_max_delay 740.7 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck]

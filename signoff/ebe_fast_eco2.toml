@@ -64,13 +64,13 @@ reason = "a level held for many clk cycles, synchronized by u_mbist.u_request_sy
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_mbist.done"]
-reason = "a level held until the next run, synchronized by u_tap.u_done_sync"
+reason = "a level from the end of a run until the next run starts, synchronized by u_tap.u_done_sync; with a rerun queued it is high for only three clk cycles, so the copy can miss it, a fault that the BIST result patch mends"
 
 # Fail map from clk to tck
 [[crossing]]
 scheme = "qualified"
 from = ["u_mbist.fail_map"]
-reason = "held stable while done is high; loaded into u_tap.fail_copy only on the rising edge of the synchronized done"
+reason = "held stable while done is high; loaded into u_tap.fail_copy on the rising edge of the synchronized done, which can come after a queued rerun has set the map to all ones, a fault that the BIST result patch mends"
 
 # Feed points where each M9 strap under a bump's 25 um pad crosses an M8 strap of its net, as the grid stage
 # writes them (flow/grid.tcl). They equal release 1.2's, since the grade keeps its bumps and straps;
