@@ -808,8 +808,9 @@ and passes on the released RTL.
      - medium
      - Found while writing the tests: done stays high between runs, so a ``tck`` that stops within about two
        cycles of the request and stays stopped until the run ends never sees done rise
-     - The interface asks for ``tck`` to run while a run starts. No RTL change in this release
-     - none; the bench keeps ``tck`` running
+     - With the BIST result patch the core clears done when it takes a request, and the copy reads done only
+       from the third ``tck`` edge after the request, so ``tck`` may stop
+     - ``tap_bist`` (its rerun request stops ``tck`` from the Update-DR until both runs have ended)
    * - 12
      - Statements that no port sequence within the bench's budget can show
      - low
@@ -820,10 +821,8 @@ and passes on the released RTL.
    * - 13
      - Statements left open by the text
      - low
-     - Whether a packet taken in the two edges before a core reset clears ``in_ready`` gives a status beat, which
-       run's result BIST_STATUS shows after a rerun, the width of ``address + N``, the address field of a status
-       request, the depth of the input skid buffer, and the minimum ``trst_n`` pulse
-     - None in this release; each stays as an open point
+     - The minimum ``trst_n`` pulse
+     - None; it stays an open point
      - none
 
 Review of the single-port distance row
@@ -918,3 +917,38 @@ and the plan section now carries each fix.
        multiplexers, and five bottom-edge scan pins fell under the new row
      - Each corrected in the plan; the scan pins keep their order and move west of the row
      - Frozen pin-order check of the sign-off run
+
+Faults found after release 1.7
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 22 8 26 22 18
+
+   * - #
+     - finding
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - 1
+     - BIST_STATUS can show the wrong run
+     - high
+     - With every macro good: a rerun requested during a run read 0x1FFFFF in 5 to 7 of 16 ``tck`` phases,
+       because done was high for only the three cycles between the runs and the copy took the map after the
+       rerun had set it to all ones; a request written up to about 18 cycles after a run's end read 0x1FFFFF,
+       and with a frame waiting it read the earlier run's pass, also after a core reset abandoned the requested
+       run
+     - The BIST result patch: done falls when the core takes a request and stays low at the end of a run with a
+       request pending, and the copy reads done only from the third ``tck`` edge after the request
+     - ``make bist-result-test``, which ``make bist-result-test-bad`` shows failing on release 1.7's RTL
+   * - 2
+     - Three statements of the latency were false behind a waiting packet end
+     - low
+     - At 32 lanes a bitmap word after five status requests waits at the head of the skid buffer behind the
+       fifth header until a status place frees, and its pixels leave 16 cycles after it (13 at 16 lanes). The
+       bottom rows' 1,536 cycles were also wrong: the last beat leaves 1,548 cycles after ``in_eof`` at 32 lanes
+       and 3,086 at 16 lanes
+     - Each statement corrected in the interface and the plan; the design stays, since the bound of 20 holds
+     - none in the bench; the figures come from a sweep of bursts, write packets and queues already holding
+       beats that is not part of the project

@@ -500,6 +500,31 @@ first three to release 1.5's DEF. At the tree stage's ``cts`` step, after the ma
 estimated again before the timing repair. ``LOWPOWER_MEASURES`` names the measures for a trial (``gates``,
 ``tree``, and the two that were measured and not taken, ``spares`` and ``recover``; ``runs/lowpower.rst``).
 
+BIST result ECO
+---------------
+
+Release 1.8 is release 1.6's low-power database with one functional ECO, the BIST result patch
+(``eco/bist_result.patch``, ``doc/plan.rst``, Memory BIST). ``make`` still rebuilds release 1.6's layout in
+``build/lowpower``, which the released-check holds to its DEF, and ``make bist-eco`` builds the ECO from it under
+``build/bist_eco/``:
+
+#. ``eco/patched_copy.py`` makes ``build/bist_result/src/`` from ECO 1's, ECO 2's and the BIST result patch, then
+   release 1.7's bench patch and that of the BIST result test. Synthesis of the copy with the low-power design's
+   script gives ``build/bist_eco/synth/ebe.v``, which sign-off reads as the synthesized netlist.
+#. ``eco/bist_eco.py`` reads seven cells by name from ``build/lowpower/12_eco.odb`` and stops if a master is not
+   the one it expects. It writes the change: an inverter, a NAND2 and an OA211 ahead of done's D, which hold it
+   low while a request is taken or a run ends with one pending; two flops of the request's history on
+   ``done_last``'s ``tck`` leaf, with an inverter and an AOI22 that give ``settled``; the one pin that read the
+   inverted ``done_last`` moved to ``settled``; and ``done_last`` removed. ``eco/apply.tcl`` places the eight
+   new cells in free sites with every other cell locked, routes the changed nets incrementally and fills the
+   rows again.
+#. The four passes of the post-route ECO stage, the final stage, the GDS merge and the views follow under
+   ``build/bist_eco/``.
+
+The change is written by the script and proved, as for ECO 1: ``make lowpower-checks`` and CI prove the ECO's
+final netlist equal to the patched RTL, and sign-off's ``equiv`` and ``rtl`` checks compare it with the
+resynthesis and the RTL. No scan flop is added, so the chains keep release 1.6's order.
+
 Hand-off views
 --------------
 

@@ -153,7 +153,8 @@ without markers, 128 words a row.
   ``in_sof`` word. The word is discarded all the same.
 
 A frame has any number of rows from 1 up. The engine generates six background rows after ``in_eof``, which
-complete the windows of the last six rows, and ``in_ready`` is low while it does.
+complete the windows of the last six rows, and ``in_ready`` is low from the cycle after the ``in_eof`` transfer
+while it does.
 
 Output beats
 ------------
@@ -255,15 +256,17 @@ Malformed packets
      - opcode not 1 or 2, a reserved bit set, or a status request with ``N`` not 0
      - drops the header alone; the next configuration word is read as a header
    * - 2
-     - a write with ``N = 0`` or ``address + N > 7``
+     - a write with ``N = 0`` or ``address + N > 7``, where ``address + N`` is an integer sum and does not wrap
+       (address 255 with ``N = 1`` is out of range)
      - consumes the ``N`` data words and writes none
    * - 3
      - a bitmap word arrives before the ``N`` data words are complete
      - keeps the registers already written; the bitmap word is taken as usual
 
-A packet that is both out of range and cut short by a bitmap word gives result 3 and writes nothing. Every
-packet, well formed or not, gives exactly one status beat, after its last word (for result 3, when the bitmap
-word is accepted). After a header with result 1 the next configuration word is a packet of its own.
+A status request ignores its address field. A header that fits results 1 and 2 gives result 1. A packet that is
+both out of range and cut short by a bitmap word gives result 3 and writes nothing. Every packet, well formed or
+not, gives exactly one status beat, after its last word (for result 3, when the bitmap word is accepted). After a
+header with result 1 the next configuration word is a packet of its own.
 
 Status beats
 ------------
@@ -355,7 +358,9 @@ of pixel ``x`` of row ``y`` is word ``(x + 6) / 64`` of row ``y + 6``, or the ge
 place. A beat leaves with its last pixel, so under a gap in the input the bound holds from the word that
 completes the beat's last pixel. The last beat of a row is the exception: its pixels are computed in slot 0 of
 the next row's word 0, or of the flush word for the frame's last row, and the bound for that beat holds from
-that word. Cycles are counted between the transfer edges of the word and the beat.
+that word. A bitmap word that is taken while the packet end ahead of it waits for a free status place (see Where
+requests meet) waits with it, and its pixels leave at most 16 cycles after it at either lane count. Cycles are
+counted between the transfer edges of the word and the beat.
 
 Where requests meet
 -------------------
@@ -367,8 +372,9 @@ Where requests meet
      - outcome
    * - a configuration packet and a frame start
      - a packet whose last word is accepted before the ``in_sof`` word applies to that frame; a later one to the
-       next frame. After the background rows ``in_ready`` stays low until the previous frame has left the bias
-       lanes, so its last pixels never see the new configuration
+       next frame. Registers that a packet cut short by the ``in_sof`` word has already written apply to that
+       frame. After the background rows ``in_ready`` stays low until the previous frame has left the bias lanes,
+       so its last pixels never see the new configuration
    * - a configuration packet inside a frame
      - written to the shadow at once, active from the next frame
    * - a distance read and a write-back
@@ -380,24 +386,30 @@ Where requests meet
    * - a BIST request and traffic
      - the run waits until the engine is idle between frames with the pipeline drained. While it is pending,
        ``in_ready`` is low from the acceptance of the ``in_eof`` word; during the run it stays low; afterwards
-       the next bitmap word must carry ``in_sof``
+       the next bitmap word must carry ``in_sof``. A configuration packet that is open when the run starts
+       stays open, and its remaining words are taken after the run
    * - a BIST request during a core reset, or one still pending when the reset comes
-     - lost; write the request bit to 0 and then 1 again
+     - a request pending when the reset comes is lost, and so is one whose Update-DR comes more than about 5
+       ``clk`` cycles before ``rst_n`` rises; one within about 5 cycles runs after the reset. For a lost request,
+       write the request bit to 0 and then 1 again
    * - a core reset and the test access port
      - the test access port keeps running and keeps its copy of done and the fail map. A run in progress is
-       abandoned with the core's fail map at all ones, so a copy taken after the reset reads as a failure. If
-       done had not yet reached ``tck``, done stays low and a new run must be requested
+       abandoned and done stays low, so an armed copy keeps reading 0 and a new run must be requested. A reset
+       within two ``tck`` cycles after done rises can let the copy take done with the reset's all-ones map,
+       which reads as a failure
    * - a test access port reset and the core
-     - the core keeps running, including a BIST run already taken; its result is not copied, because the
-       request was cleared
+     - the core keeps running. A ``trst_n`` within about 7 ``clk`` cycles after the Update-DR of a request stops
+       the request before the core takes it, and a later one lets the run go ahead; its result is not copied,
+       because the request was cleared
    * - status beats and pixel beats
-     - a status beat leaves only in a cycle in which no pixel beat is ready, so with ``out_ready`` high pixel
-       beats are never delayed by status beats. Under backpressure a status beat that is already offered must
-       transfer first. Status beats keep the order of their packets. Their order against pixel beats is
-       otherwise free. Four status beats can wait. When they do, the words of the next configuration packet
-       are taken up to the word that ends it (a status request's header, a write's last data word, or the
-       bitmap word that cuts a packet short), which waits until a beat leaves, and ``in_ready`` falls once the
-       input skid buffer fills
+     - a status beat leaves only in a cycle in which no pixel beat is ready, so a status beat never takes the
+       port from a ready pixel beat. Under backpressure a status beat that is already offered must transfer
+       first. Status beats keep the order of their packets. Their order against pixel beats is otherwise free.
+       Besides the beat offered at the port, four status beats can wait, and the input skid buffer holds two
+       words, so seven packets can be taken at a stalled port before ``in_ready`` stays low. When four beats
+       wait, the words of the next configuration packet are taken up to the word that ends it (a status
+       request's header, a write's last data word, or the bitmap word that cuts a packet short), which waits
+       until a beat leaves, and ``in_ready`` falls once the input skid buffer fills
    * - two packets back to back
      - each gives its own status beat, in order
 
@@ -412,8 +424,9 @@ Resets
    * - ``rst_n`` falls
      - two or three ``clk`` edges later ``in_ready`` and ``out_valid`` fall at an edge; the core resets from the
        next edge. A transfer at the last edge with ready or valid high completes normally and belongs to the
-       dropped frame. ``out_status`` and the four markers are cleared and stay low until the first beat is
-       offered
+       dropped frame. A configuration packet whose last word is taken at those edges gives no status beat.
+       ``out_status`` and the four markers are low from the edge after ``out_valid`` falls until the first
+       beat is offered
    * - ``rst_n`` rises
      - the core leaves reset after the synchronizer; ``in_ready`` rises at the earliest one cycle later, and the
        first word must carry ``in_sof`` (configuration words are taken at once)
@@ -454,12 +467,13 @@ Macros ``k`` = 0 to 11 are the line macros ``u_line0`` to ``u_line11`` and ``k``
 
 A run is requested by an Update-DR of BIST_CTRL that writes 1 while the request is 0. That write also clears the
 ``tck`` copy of done and the fail map and arms the copy. The core takes the request on the rising edge of its
-synchronized copy. When the run ends, done rises in the core, crosses to ``tck``, and on its rising edge an armed
-copy loads the fail map and done and is disarmed. A 1 in the map is a failed or unfinished macro. A request taken
-while a run is in progress runs again after it. Reaching Test-Logic-Reset through ``tms`` does not clear the
-request, the armed copy or its contents; only ``trst_n`` does.
+synchronized copy and clears done. Done rises in the core at the end of a run unless a new request is pending,
+and crosses to ``tck``. An armed copy ignores what the synchronizer held before the core took the request, up to the second
+``tck`` edge after the Update-DR, and then loads the fail map and done on the first high done and is disarmed.
+A 1 in the map is a failed or unfinished macro. A request taken while a run is in progress runs again after it.
 
-Keep ``tck`` running while a run starts, so that the test access port sees done fall. Done stays high from the
-end of one run to the start of the next, so if ``tck`` stops within about two of its cycles after the Update-DR
-that requests a run and stays stopped until the run ends, done never rises as ``tck`` sees it, the copy is not
-loaded and BIST_STATUS keeps reading 0.
+BIST_STATUS shows done and the fail map of the last run that the core took after the request, so after a rerun
+it shows the rerun's. It never shows a run that ended before the request, even one whose done is still crossing
+to ``tck`` when the request is written, nor one that a core reset abandoned. ``tck`` may stop after the Update-DR:
+the copy is loaded within three ``tck`` cycles once ``tck`` runs after the run's end. Reaching Test-Logic-Reset
+through ``tms`` does not clear the request, the armed copy or its contents; only ``trst_n`` does.

@@ -272,7 +272,8 @@ Pipeline and latency
 
    * - stage
      - cycles
-   * - input skid buffer (a word waits at most this long)
+   * - input skid buffer (a word waits at most this long, except a bitmap word behind a packet end that waits
+       for a free status place, which waits with it)
      - 2
    * - input register, macro address
      - 1
@@ -299,8 +300,8 @@ delay registers.
 Two cases cannot meet the bound for every pixel with 256 aligned beats a row. Under a gap in the input inside a
 row (a pause of the rasterizer, or a configuration packet between two bitmap words), the beat waits for the word
 that completes its last pixel, and the bound holds from that word. After ``in_eof`` the six background rows are
-generated internally at the full rate, so the bottom rows leave up to 1,536 cycles after the frame's last word,
-and the bound holds from each generated word.
+generated internally: the 768 background words and the flush word are generated one every ``64/LANES`` cycles
+after the ``in_eof`` word, and the bound holds from each generated word.
 
 Stages advance on a common registered enable. Backpressure from ``out_ready`` fills the framer's skid buffer,
 which raises the registered stall one cycle later, and the stall stops every stage, through the clock gates of
@@ -359,9 +360,9 @@ AND with ``test_mode`` and a buffer, so the port stays low in function. Clock ga
 ``ebe_clock_gate``) sit at each group of eight lanes, at the configuration registers and at the test logic, with
 their test enable on ``scan_en``.
 
-At 32 lanes the chains hold 6,934 flops, 433 or 434 each. The 71 flops of the test access port stay off the
+At 32 lanes the chains hold 6,934 flops, 433 or 434 each. The 72 flops of the test access port stay off the
 chains. Thirty-two of them (controller, instruction register, BIST request, armed flag and the copies of done
-and the fail map) are asynchronously cleared by ``trst_n``, which no scan flop of the kit supports. The other 39
+and the fail map) are asynchronously cleared by ``trst_n``, which no scan flop of the kit supports. The other 40
 run on ``tck`` directly, not through the clock multiplexer, so in a chain they would meet the core's flops across
 two clock trees. The testbench tests all of them on the final netlist through the test access port.
 
@@ -377,10 +378,14 @@ that back-to-back frames cannot keep the engine busy forever. ``in_ready`` stays
 the next bitmap word must carry ``in_sof``.
 
 The core's fail map has one bit for each macro and resets to all ones. Each run starts at all ones, and a bit is
-cleared only when its macro finishes the whole march without a mismatch. Done rises at the end of the run. It
-crosses to ``tck`` through a synchronizer, and on its rising edge the fail map is loaded into a ``tck`` register,
-which is the only copy that the test access port reads. A core reset during a run therefore never shows as a
-pass: the copy keeps done low, or, if done was crossing when the reset came, loads the all-ones map.
+cleared only when its macro finishes the whole march without a mismatch. Done falls when the core takes a
+request and rises at the end of a run only if no new request is pending or being taken, so a rerun shows in
+place of the run before it. Done crosses to ``tck`` through a synchronizer. The test access port's copy, which is
+the only one that it reads, ignores the synchronizer up to the second ``tck`` edge after the request, since until
+then it can hold done from before the core took the request, and then loads done and the fail map on the first
+high done. The copy thus shows the last run that the core took after the request. A core reset during a run
+therefore never shows as a pass: the copy keeps done low, or, if done was crossing when the reset came, loads
+the all-ones map.
 
 Verification
 ------------
@@ -439,7 +444,9 @@ cycle after they end. Edge ``n`` counts the rising ``clk`` edges after ``rst_n``
      - ``tap_bist`` and ``tap_fault``: idle engine, done and the fail map, ``in_ready`` low for 1,280 to 1,312
        cycles; a second request during a run gives a second run, and a third one rising in the cycle in which
        the second starts gives a third; a request during a core reset or pending at one is lost; ``trst_n``
-       during a run leaves the run and clears the result
+       during a run leaves the run and clears the result. ``make bist-result-test``, at both lane counts and
+       ``clk`` at 740.7 and 666.6 ps: a rerun over 16 ``tck`` phases and periods of 740 to 754 ps, a request
+       from 5 cycles before to 36 after a run's end, and a core reset during the requested run
      - ``tap_bist``: requested during frame A, it waits for the frame and its background rows; ``out_ready`` low
        from before the request until after the run, and a status beat waiting when the run would start.
        ``tap_fault``: ``out_ready`` toggling every cycle across the run. The held count and the configuration
