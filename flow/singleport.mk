@@ -88,9 +88,9 @@ singleport-power-breakdown:
 
 # Cells by unit of the low-power and single-port layouts, at one scale, for the run record
 SINGLEPORT_PICTURE_RUN ?= local
-singleport-picture: build/lowpower/13_final.odb build/singleport/13_final.odb
-	cd flow && $(PYTHON) compare_picture.py --def ../build/lowpower/13_final.def \
-		--title "low-power, run lowpower_s1" --def ../build/singleport/13_final.def \
+singleport-picture: $(BIST_ECO_BUILD)/13_final.odb build/singleport/13_final.odb
+	cd flow && $(PYTHON) compare_picture.py --def ../$(BIST_ECO_BUILD)/13_final.def \
+		--title "low-power, run bist_s2" --def ../build/singleport/13_final.def \
 		--title "single-port, run $(SINGLEPORT_PICTURE_RUN)" $(addprefix --lef ,$(PICTURE_LEFS)) \
 		--png ../runs/singleport_units.png
 
