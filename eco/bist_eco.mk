@@ -9,7 +9,7 @@ BIST_ECO_START := build/lowpower
 
 # The rules run in the top-level make alone; a design's own make reads the files that they wrote
 ifeq ($(GRADE),)
-bist-eco: $(BIST_ECO_BUILD)/13_final.odb
+bist-eco: $(BIST_ECO_BUILD)/13_final.odb $(BIST_ECO_BUILD)/synth/ebe.v
 
 # Resynthesis of the patched RTL with the low-power design's clock gates, which sign-off compares the changed
 # netlist with
