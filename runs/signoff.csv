@@ -139,18 +139,18 @@ ebe_singleport,bench_latency_cycles,12
 ebe_singleport,bench_pixels_per_lane_cycle,1
 ebe_singleport,bench_stream_end_ns,5743.86
 ebe_singleport,bench_stream_start_ns,1191.9
-ebe_singleport,cell_area_um2,6385.33
+ebe_singleport,cell_area_um2,6334.62
 ebe_singleport,core_area_um2,19036.5
 ebe_singleport,die_area_um2,20282.4
 ebe_singleport,excepted_endpoints,186
 ebe_singleport,exceptions,16
-ebe_singleport,hold_slack_ns,0.004164
+ebe_singleport,hold_slack_ns,0.006874
 ebe_singleport,max_delays_ns,8.7407
 ebe_singleport,period_ns,0.7407
-ebe_singleport,setup_slack_ns,0.017372
-ebe_singleport,synth_cells,37121
-ebe_singleport,timed_endpoints,32361
-ebe_singleport,wire_length_um,338762
+ebe_singleport,setup_slack_ns,0.0104
+ebe_singleport,synth_cells,37297
+ebe_singleport,timed_endpoints,32363
+ebe_singleport,wire_length_um,331367
 ebe_spare,bench_latency_cycles,12
 ebe_spare,bench_pixels_per_lane_cycle,1
 ebe_spare,bench_stream_end_ns,5743.86

@@ -11,10 +11,12 @@ in ``build/singleport``, on the frozen die of 180.144 x 112.590 um (20,282.4 um2
 .. image:: singleport_units.png
    :width: 760
 
-The picture (``make singleport-picture SINGLEPORT_PICTURE_RUN=sp_r1``, drawn by ``flow/compare_picture.py`` at
-4 pixels a micron) shows the routed cells by unit of the low-power design (run ``lowpower_s1``) and of the
-single-port design (run ``sp_r1``). The framer has left its strip at the east edge for the east end of the band
-between the distance rows, beside the output pins, and the bias lanes fill the taller band.
+The picture (``make singleport-picture SINGLEPORT_PICTURE_RUN=sp_r2``, drawn by ``flow/compare_picture.py`` at
+4 pixels a micron) shows the routed cells by unit of the low-power design with the BIST result ECO (run
+``bist_s2``) and of the single-port design as laid out again with the BIST result patch (run ``sp_r2``). The
+framer has left its strip at the east edge for the east end of the band between the distance rows, beside the
+output pins, and the bias lanes fill the taller band. The sections up to the hand-off describe the first layout,
+``sp_r1``, and the last section before the list of what was not run the second.
 
 Floorplan
 ---------
@@ -341,6 +343,63 @@ word, a status beat or the pixel beats do not fit. With it:
   did not send would not have failed the released design. That copy is a probe and is not committed.
 
 The three wrong copies of the distance row were not run again with the larger arrays.
+
+Laid out again with the BIST result patch
+-----------------------------------------
+
+The single-port design carries the same test access port and BIST as the low-power design, so its copy takes
+the BIST result patch (``runs/bist_result.rst``) ahead of its own patch, which was rebased onto it (only the line
+numbers of one hunk changed). It was laid out again from synthesis by the same flow and settings (run ``sp_r2``),
+since no layout of it was released that an ECO would have to keep. Its bench takes the BIST result test's bench
+patch after its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``sp_r1`` (``sp_signoff2``, ``sp_measure1``)
+     - ``sp_r2`` (``sp_signoff3``, ``sp_measure3``)
+   * - sign-off
+     - SIGNOFF OPEN, power, drop and their goals open
+     - SIGNOFF OPEN, the same three open, every other check passed
+   * - setup at SS, TT, FF in function
+     - +17.4, +127.7, +184.3 ps
+     - +10.4, +117.5, +175.9 ps
+   * - hold at FF in function and scan shift
+     - +9.1 and +4.2 ps
+     - +9.3 and +6.9 ps
+   * - insertion delay at SS, mean arrival at the port registers
+     - up to 347.9 ps, 304.7 ps
+     - up to 364.8 ps, 315.5 ps
+   * - power on the workload, clock, leakage (measurement)
+     - 57.81, 5.41, 0.63 mW
+     - 58.14, 5.54, 0.63 mW
+   * - power on the one- and two-pixel lines, a blank frame, random traffic (measurement)
+     - 44.66, 44.54, 44.88, 46.40 mW (``sp_patterns1``)
+     - 44.88, 44.75, 45.05, 46.59 mW (``sp_patterns2``)
+   * - drop, VDD and VSS (measurement)
+     - 1.39% and 1.53%
+     - 1.32% and 1.55%
+   * - synthesized and placed cells, SLVT share, wire
+     - 37,121 and 42,683, 14.3%, 338.8 mm
+     - 37,297 and 41,475, 13.4%, 331.4 mm
+   * - coverage, mutants of the default draw
+     - 806 of 806 lines, 393 of 393 branches; 30 of 30
+     - 808 of 808 lines, 395 of 395 branches; 29 of 30, 20 of 20 in control
+   * - port margins on the SS view: bitmap inputs, ``out_ready``, ``in_ready``, gray outputs
+     - 87.2, 76.5, 189.3, 230.3 ps
+     - 110.7, 53.1, 241.6, 212.3 ps
+
+The power tool rows were tried again in ``sp_signoff3`` and stopped as before (``power.macro_mw:
+fakeregfile_128x64 must be a macro of the layout, with a power above zero``). On the measurement configuration
+the new layout draws 0.33 mW more and misses the design's goal of 58.0 mW by 0.14 mW, so ``make
+singleport-measure`` now fails; the drop stays within its goal of 1.61% by 0.06 points. The RTL change moved
+synthesis onto another mapping, as it did for the low-power design's trial layout (``runs/bist_result.rst``, A new
+layout first); no other layout of the single-port design was tried. The hand-off check passed its 19 checks and
+caught 19 spoiled copies (``sp_handoff2``), and the BIST result test passed all 364 points on the single-port
+copy. Its other own checks passed as before: the pins against the low-power layout, the 16-lane
+cases, the mutant draw (the same 26 killed and the same 4 survivors, in 1,449 s), the macro-variant stress, and
+the held writes in all 12 bench runs.
 
 What was not run
 ----------------
