@@ -125,3 +125,18 @@ sp_function2,32,single-port derivative: partial sign-off (lock design function) 
 ci20,32,CI from a fresh clone of 65f8228 (the bench patch with larger arrays) with an empty home folder; passed in 4 min 35 s,,,,,,,,,,,,
 sp_mutants3,32,single-port derivative: the 30 mutants again with the larger bench arrays; 26 killed and 4 survived as listed,37121,,,,,,,,,,singleport.rst,
 ci21,32,CI from a fresh clone of da9abde with an empty home folder; the final netlists of the compact low-power and single-port layouts proved equal to their RTL (16 to 17 s each) and a spoiled low-power netlist found different (5 s); passed in 5 min 35 s,,,,,,,,,,,,
+bist_bench1,32,BIST result patch in its first form (the copy waits for done to fall after the request): the sign-off bench (--only bench) on the patched copy; tap_bist fails (BIST after a rerun: done did not rise) since its rerun stops tck until both runs end,,,,,,,,,,,bist_result.rst,
+bist_bench2,32,BIST result patch in its second form (done cleared when a request is taken; the copy waits two tck edges in a state machine): the sign-off bench passes 16 of 16; the BIST result test passes 364 of 364 points and release 1.7's RTL misses 214,,,,,,,,,,,bist_result.rst,
+bist_t1,32,low-power flow run again on the second form of the patched RTL: whole sign-off FAIL on the power goal alone (63.15 mW against 63.0); the distance lanes draw 0.41 mW and the clock tree 0.25 mW more than lowpower_s1,36448,41993,6228.8,170.208x104.760,,15.4,0.0,6.1,,0,bist_result.rst,38
+bist_bench3,32,BIST result patch in its third form (two history flops and settled in place of done_last): the sign-off bench passes 16 of 16; the BIST result test passes 364 of 364 points and release 1.7's RTL misses 214,,,,,,,,,,,bist_result.rst,
+bist_eco1,32,BIST result ECO on release 1.6's routed database: 8 cells added and done_last removed; the flow's final figures as release 1.6 (setup 13.7 ps at SS and hold 10.1 ps at FF); the final netlist proved equal to the patched RTL in 16 s,36489,42730,,170.208x104.760,,13.7,0.0,10.1,,0,bist_result.rst,
+bist_s1,32,whole sign-off of bist_eco1; parasitics failed on the five nets of the two history flops whose bracketed names were not escaped as synthesis writes them; stopped,36489,42730,,170.208x104.760,,,,,,,bist_result.rst,39
+bist_eco2,32,BIST result ECO again with the flops' names escaped; the same places and flow figures,36489,42730,,170.208x104.760,,13.7,0.0,10.1,,0,bist_result.rst,
+bist_s2,32,whole sign-off of bist_eco2 writing its record (SIGNOFF PASS; 62.30 mW; VDD 1.36% and VSS 1.61%) and every own check with the BIST result test and its bad input,36469,42730,6266.0,170.208x104.760,0.730,19.1,0.0,9.3,,0,bist_result.rst,40
+ci22,32,CI from a fresh clone of 3182371 with an empty home folder; the compact and single-port proofs passed; stopped in the low-power job: the spoiled-netlist check needs the BIST result ECO's resynthesis which its target did not make; failed after 7 min 7 s,,,,,,,,,,,,
+sp_r2,32,single-port derivative laid out again from synthesis with the BIST result patch: detailed route; post-route ECO and final stage (flow's figures),37297,41475,6334.6,175.824x108.270,,9.4,0.0,10.1,,0,singleport.rst,
+sp_signoff3,32,single-port derivative: whole sign-off of sp_r2 writing its record; SIGNOFF OPEN with power ir goals open (pending; the tool rows tried again and stopped as before),37297,41475,6334.6,175.824x108.270,,10.4,0.0,6.9,,0,singleport.rst,41
+sp_measure3,32,single-port derivative: the sign-off's power and drop checks on the measurement configuration of sp_r2; 58.14 mW (goal 58.0 missed by 0.14 mW); drop VDD 1.323% VSS 1.553%,37297,41475,,,,,,,,,singleport.rst,
+sp_handoff2,32,single-port derivative: hand-off views of sp_r2 with the drop of sp_measure3; 19 checks passed and 19 bad copies caught,37297,41475,,,,,,,,,singleport.rst,
+ci23,32,CI from a fresh clone of 340ca21 with an empty home folder; the low-power job runs the BIST result ECO through its final stage and proves its final netlist equal to the patched RTL (20 s) and finds a spoiled netlist different; the compact and single-port proofs passed; passed in 7 min 59 s with the single-port mutant draw running beside it,,,,,,,,,,,,
+sp_patterns2,32,single-port derivative: power on the other patterns of sp_r2 on the measurement configuration; 44.88 44.75 45.05 46.59 mW (one- and two-pixel lines; blank frame; random1); leakage 0.682 0.632 0.785 0.687 mW,37297,41475,,,,,,,,,singleport.rst,
