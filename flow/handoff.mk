@@ -27,7 +27,7 @@ HANDOFF_TITLE_fast_spare := 1.5 GHz grade with spare cells
 HANDOFF_TITLE_eco2 := release 1.4 at 1.35 GHz: release 1.2 with spare cells and ECO 2
 HANDOFF_TITLE_fast_eco2 := release 1.4 at 1.5 GHz: the grade with spare cells and ECO 2
 HANDOFF_TITLE_compact := release 1.5 at 1.35 GHz: the compact derivative of release 1.4, with spare cells
-HANDOFF_TITLE_lowpower := release 1.8 at 1.35 GHz: release 1.6's low-power design with the BIST result ECO, a drop-in for the compact design
+HANDOFF_TITLE_lowpower := release 1.8 at 1.35 GHz: the low-power design of release 1.6 with the BIST result ECO, a drop-in for the compact design
 HANDOFF_TITLE_singleport := the single-port derivative of the low-power design at 1.35 GHz, on an outline of its own, not released
 
 # Lists of the spares and of those that ECO 2 uses, among the views where the design has them
