@@ -58,8 +58,10 @@ RELEASED_DEFS := \
 	eco2:e983bef38d6b1c81235cda216c092918d49b96a7b94d8680812f733a2feabbdc \
 	fast_eco2:0d9d0ebe5d50a9636a2ff917b17ce2b5928905248898040a1ddce70b90757c59 \
 	compact:f61a09c356e7a8110bd95b9a296244a1b7939de0f898148fbea3a36f9efc69e4
-# Release 1.6's low-power DEF, held where the low-power or single-port design is signed off, which builds it
-RELEASED_DEFS += $(if $(filter lowpower singleport,$(DESIGN)),lowpower:a11855818a06c3cb728ed84d73fbb1cf19623f7e1cac9bee902f51442202e5f4)
+# Release 1.6's low-power DEF and release 1.8's with the BIST result ECO, held where the low-power or single-port
+# design is signed off, which builds them
+RELEASED_DEFS += $(if $(filter lowpower singleport,$(DESIGN)),lowpower:a11855818a06c3cb728ed84d73fbb1cf19623f7e1cac9bee902f51442202e5f4 \
+	bist_eco:f79cf4c370bd39c086bc355bda536a34c2d00197dca091c0521b519a6cecc129)
 .PHONY: released-check
 released-check:
 	status=0; for entry in $(RELEASED_DEFS); do \
