@@ -325,7 +325,7 @@ sixteen chains hold 433 or 434 flops each (6,942 in all: chains 0 and 1 hold 433
 433 flops in release 1.1, so every chain's length changed by at most one and the scan ports are as before. The
 kit's scan flops have only an inverted output, so some chains invert. ``build/eco1/scan_chains.txt`` gives each
 chain's order, and the scan shift check (``make check-scan``) the polarity of each. ``scan_out`` is low in
-function. The clock gates take ``scan_en`` as their test enable. The 71 flops of the test access port are not on
+function. The clock gates take ``scan_en`` as their test enable. The 72 flops of the test access port are not on
 the chains and are tested through its own pins.
 
 The test access port follows IEEE 1149.1, with a 4-bit instruction register.
@@ -357,12 +357,13 @@ Memory BIST runs March C- over all twenty macros in parallel at ``clk`` and take
 
 1. Write 1 into BIST_CTRL while it holds 0. If it holds 1 from an earlier run, write 0 first.
 2. The core starts the run only when it is idle between frames. ``in_ready`` goes low when the current
-   frame's ``in_eof`` word is taken, or at once between frames, and stays low until the run ends.
-   Keep ``tck`` running during the run, for example by polling BIST_STATUS. The result is copied on a rise
-   of done as ``tck`` sees it, so with ``tck`` stopped from shortly after the request to the end of the run it
-   is never copied.
+   frame's ``in_eof`` word is taken, or at once between frames, and stays low until the run ends. ``tck`` may
+   run or stop during the run. The result is copied within three ``tck`` cycles once ``tck`` runs after the
+   run has ended.
 3. Read BIST_STATUS. Done is 1 when the run has ended, and a 1 in the map marks a failed or unfinished macro
-   (macros 0 to 11 are the line macros, 12 to 19 the distance macros).
+   (macros 0 to 11 are the line macros, 12 to 19 the distance macros). It shows the last run that the core took
+   after your request: a request written again during a run repeats the run, and BIST_STATUS then shows the
+   repeat. A run that a core reset abandons leaves done at 0, and a new request is needed.
 4. The next bitmap word after the run must carry ``in_sof``.
 
 Only function and scan shift are signed-off modes. Capture, with ``test_mode`` high and ``scan_en`` low, is not
@@ -619,14 +620,16 @@ lie farther than 20.8 um from a spare of some kind, at most 23.0 um.
 Low-power derivative
 --------------------
 
-Release 1.6 is the low-power design, a drop-in for release 1.5's compact design. It has the same outline, pin
-shapes, pin layers and pin order, bump map and feed points (60 a net), the same function, clock, latency, resets,
-test access port, scan ports and chains (16 chains of 433 and 434 flops), firmware view, constraints and port
+The low-power design is a drop-in for release 1.5's compact design. It has the same outline, pin shapes, pin
+layers and pin order, bump map and feed points (60 a net), the same function, clock, latency, resets, test
+access port pins, scan ports and chains (16 chains of 433 and 434 flops), firmware view, constraints and port
 budgets. Put it where the compact block stands with no change to the chip's floorplan, bumps or routes. Inside,
 64 clock gates made by synthesis stop 1,920 registers on the cycles in which they keep their value, and the
-clock trees' leaf buffers are LVT. ``make handoff DESIGN=lowpower`` collects its views into
-``build/handoff_lowpower``, with the spare list and ``ir_drop.csv``. The figures below come from run
-``release16`` (``runs/release.rst``).
+clock trees' leaf buffers are LVT. Release 1.8 is release 1.6's layout with the BIST result ECO: eight cells
+added and one flop removed at the test access port and the BIST, so that BIST_STATUS shows the last run that
+the core took after the request (Test, above). Every other cell and wire is release 1.6's. ``make handoff
+DESIGN=lowpower`` collects its views into ``build/handoff_lowpower``, with the spare list and ``ir_drop.csv``.
+The figures below come from run ``release18b``, which matched release 1.6's (``runs/release.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -677,21 +680,21 @@ Keep its chip path within the 333 ps budget, which the block meets with 19.4 ps 
 Single-port derivative
 ----------------------
 
-The single-port design is a derivative of release 1.6's low-power design in which the eight distance macros are
+The single-port design is a derivative of the low-power design in which the eight distance macros are
 ``fakeram7_128x64``, the line macros' master, in place of the two-port register file, so that all twenty macros
 are one master. Function, ports, pin order on each edge, pin layers, clocks, modes, resets, latency (12 cycles
 after the word that completes a window), the test access port, the BIST fail map (macro ``k`` = 12 to 19 are
 ``u_dist0`` to ``u_dist7``), the scan ports, the firmware view and the constraints stay as released. It is not
 a drop-in: it has an outline of its own, so the pins and the bump sites move. ``make singleport-measure`` and
 then ``make handoff DESIGN=singleport`` collect its views into ``build/handoff_singleport``, with the spare list
-and ``ir_drop.csv``. It is not signed off (see below), and release 1.6's views stay the ones to build with.
+and ``ir_drop.csv``. It is not signed off (see below), and release 1.8's views stay the ones to build with.
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - single-port design
-     - low-power design (release 1.6)
+     - low-power design (release 1.8)
    * - outline
      - 180.144 x 112.590 um (20,282.4 um2)
      - 174.528 x 109.080 um (19,037.5 um2)
@@ -699,36 +702,36 @@ and ``ir_drop.csv``. It is not signed off (see below), and release 1.6's views s
      - 20 x ``fakeram7_128x64`` (16.72 x 21.6 um)
      - 12 x ``fakeram7_128x64``, 8 x ``fakeregfile_128x64``
    * - power on the peak workload, leakage, clock
-     - 57.81 mW, 0.63 mW, 5.41 mW (estimate, see below)
+     - 58.14 mW, 0.63 mW, 5.54 mW (estimate, see below)
      - 62.30 mW, 0.67 mW, 5.62 mW
    * - current at the peak workload, and at 1.25 times
-     - 91.8 mA, 114.7 mA
+     - 92.3 mA, 115.4 mA
      - 98.9 mA, 123.6 mA
    * - static drop at the peak, VDD and VSS
-     - 1.39% and 1.53%
+     - 1.32% and 1.55%
      - 1.36% and 1.61%
    * - left of the 3% for the chip at 1.25 times, VDD and VSS
-     - 7.97 mV (1.27%) and 6.89 mV (1.09%)
+     - 8.49 mV (1.35%) and 6.66 mV (1.06%)
      - 8.16 mV (1.30%) and 6.23 mV (0.99%)
    * - mean ``clk`` arrival at the port registers at SS, TT and FF
-     - 304.7, 223.1 and 179.0 ps
+     - 315.5, 233.2 and 188.2 ps
      - 288.1, 213.2 and 172.9 ps
    * - setup at SS, hold at FF in function and scan shift
-     - +17.4 ps; +9.1 and +4.2 ps
+     - +10.4 ps; +9.3 and +6.9 ps
      - +19.1 ps; +9.3 and +9.3 ps
    * - bumps and feed points
      - eight sites, 64 points on VDD and 60 on VSS
      - eight sites, 60 points a net
 
-The power and drop come from ``make singleport-measure`` (run ``sp_measure1``): the sign-off's own power and drop
+The power and drop come from ``make singleport-measure`` (run ``sp_measure3``): the sign-off's own power and drop
 checks on a configuration that repeats the design's, less the locked macro power of the register file, which the
 power check refuses for a layout that places none (``signoff/pending``). They rest on the macros' specified
-1.6 mW each and their typical-only views, so they are estimates. The block draws 4.49 mW less than release 1.6
-on the sign-off workload and 3.9 to 4.7 mW less on the one- and two-pixel patterns, a blank frame and the
-bench's random traffic (``runs/singleport.rst``), so the chip's supply current falls by 7.1 mA an engine at the
-peak. VSS keeps the worse drop, now 0.08 points lower, and VDD rises by 0.03 points; both stay within release
-1.6's worse rail (1.61%). A chip path sized to release 1.6's shares (8.16 mV on VDD) has 0.19 mV less room on
-VDD and 0.66 mV more on VSS: check the VDD path against the 7.97 mV left.
+1.6 mW each and their typical-only views, so they are estimates. The block draws 4.16 mW less than the
+low-power design on the sign-off workload and 3.7 to 4.5 mW less on the one- and two-pixel patterns, a blank frame and
+the bench's random traffic (``runs/singleport.rst``), so the chip's supply current falls by 6.6 mA an engine at
+the peak. VSS keeps the worse drop, now 0.06 points lower, and VDD falls by 0.04 points; both stay within the
+low-power design's worse rail (1.61%). A chip path sized to the low-power design's shares has 0.33 mV more room
+on VDD and 0.43 mV more on VSS.
 
 The bump sites sit at (15.072, 31.295) um from the outline's lower left corner for the VDD bump ``bump_0_0``,
 and every 50 um from it in four columns and two rows (``bumps.csv``). In R0 the block's origin lies 15.072 um
@@ -737,12 +740,12 @@ stand, with the new origin. Side by side, the outlines are 200 um apart (19.856 
 250 um apart with the other; one above the other, 200 um (87.410 um gap) or 150 um (37.410 um gap).
 
 Pins keep their edges, layers and order, each moved with the shorter edges; ``ebe_pins.csv`` gives their places.
-The port registers are clocked 16.6 ps later at SS than release 1.6's (6 to 10 ps later at TT and FF): an input
-gains as much setup and loses as much hold, and an output leaves that much later. Time the chip with this
-design's views. The port margins on the SS view are 87.2 ps on the bitmap inputs (release 1.6: 94.7 ps), 76.5 ps
-on ``out_ready`` (19.4 ps), 189.3 ps on ``in_ready`` (226.4 ps) and 230.3 ps on the gray outputs (182.4 ps), from
-``make handoff-check DESIGN=singleport`` with a mean arrival of 303.4 ps on the flow's extraction. The timing
-figures come from the whole sign-off run ``sp_signoff1``; the mean arrivals at TT and FF are its clocks check's.
+The port registers are clocked 27.4 ps later at SS than the low-power design's (20.0 ps at TT, 15.3 ps at FF): an
+input gains as much setup and loses as much hold, and an output leaves that much later. Time the chip with this
+design's views. The port margins on the SS view are 110.7 ps on the bitmap inputs (low-power design: 94.7 ps), 53.1
+ps on ``out_ready`` (19.4 ps), 241.6 ps on ``in_ready`` (226.4 ps) and 212.3 ps on the gray outputs (182.4 ps),
+from ``make handoff-check DESIGN=singleport`` with a mean arrival of 314.9 ps on the flow's extraction. The timing
+figures come from the whole sign-off run ``sp_signoff3``; the mean arrivals at TT and FF are its clocks check's.
 
 What was not run
 ----------------
