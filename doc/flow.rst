@@ -514,7 +514,7 @@ Release 1.8 is release 1.6's low-power database with one functional ECO, the BIS
 #. ``eco/bist_eco.py`` reads seven cells by name from ``build/lowpower/12_eco.odb`` and stops if a master is not
    the one it expects. It writes the change: an inverter, a NAND2 and an OA211 ahead of done's D, which hold it
    low while a request is taken or a run ends with one pending; two flops of the request's history on
-   ``done_last``'s ``tck`` leaf, with an inverter and an AOI22 that give ``settled``; the one pin that read the
+   ``done_last``'s ``tck`` leaf, with two inverters and an AOI22 that give ``settled``; the one pin that read the
    inverted ``done_last`` moved to ``settled``; and ``done_last`` removed. ``eco/apply.tcl`` places the eight
    new cells in free sites with every other cell locked, routes the changed nets incrementally and fills the
    rows again.
