@@ -472,8 +472,9 @@ and crosses to ``tck``. An armed copy ignores what the synchronizer held before 
 ``tck`` edge after the Update-DR, and then loads the fail map and done on the first high done and is disarmed.
 A 1 in the map is a failed or unfinished macro. A request taken while a run is in progress runs again after it.
 
-BIST_STATUS shows done and the fail map of the last run that the core took after the request, so after a rerun
-it shows the rerun's. It never shows a run that ended before the request, even one whose done is still crossing
-to ``tck`` when the request is written, nor one that a core reset abandoned. ``tck`` may stop after the Update-DR:
-the copy is loaded within three ``tck`` cycles once ``tck`` runs after the run's end. Reaching Test-Logic-Reset
-through ``tms`` does not clear the request, the armed copy or its contents; only ``trst_n`` does.
+BIST_STATUS shows done and the fail map of the last run that the core took after the request: after a rerun the
+rerun's, and after a request written as a run ends the run that it requested. It never shows a run that ended
+before the request, even one whose done is still crossing to ``tck`` when the request is written, nor one that a
+core reset abandoned. ``tck`` may stop after the Update-DR: the copy is loaded within three ``tck`` cycles once
+``tck`` runs after the run's end. Reaching Test-Logic-Reset through ``tms`` does not clear the request, the armed
+copy or its contents; only ``trst_n`` does.
