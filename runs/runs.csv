@@ -141,3 +141,4 @@ sp_handoff2,32,single-port derivative: hand-off views of sp_r2 with the drop of 
 ci23,32,CI from a fresh clone of 340ca21 with an empty home folder; the low-power job runs the BIST result ECO through its final stage and proves its final netlist equal to the patched RTL (20 s) and finds a spoiled netlist different; the compact and single-port proofs passed; passed in 7 min 59 s with the single-port mutant draw running beside it,,,,,,,,,,,,
 sp_patterns2,32,single-port derivative: power on the other patterns of sp_r2 on the measurement configuration; 44.88 44.75 45.05 46.59 mW (one- and two-pixel lines; blank frame; random1); leakage 0.682 0.632 0.785 0.687 mW,37297,41475,,,,,,,,,singleport.rst,
 release18b,32,release run of the low-power design from a fresh clone of 340ca21 (make signoff RELEASE=1); every released DEF rebuilt (release 1.6 among them); SIGNOFF PASS with the release bars and the record matched (19 of 19); every own check with its bad inputs and the BIST result test; 33 min 1 s; hand-off from the same clone at 0df3dc8: 19 checks passed and 19 bad copies caught; release 1.8,36469,42730,6266.0,170.208x104.760,0.730,19.1,0.0,9.3,,0,release.rst,42
+ci24,32,CI from a fresh clone of 692224a (release 1.8 and its records) with an empty home folder on an otherwise idle machine; the four equivalence jobs as in ci23; passed in 5 min 53 s,,,,,,,,,,,,
