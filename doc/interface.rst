@@ -395,7 +395,7 @@ Where requests meet
    * - a core reset and the test access port
      - the test access port keeps running and keeps its copy of done and the fail map. A run in progress is
        abandoned and done stays low, so an armed copy keeps reading 0 and a new run must be requested. A reset
-       within two ``tck`` cycles after done rises can let the copy take done with the reset's all-ones map,
+       within three ``tck`` cycles after done rises can let the copy take done with the reset's all-ones map,
        which reads as a failure
    * - a test access port reset and the core
      - the core keeps running. A ``trst_n`` within about 7 ``clk`` cycles after the Update-DR of a request stops
