@@ -5,12 +5,14 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 
 # The low-power derivative of release 1.5's compact design (lowpower), a drop-in for it, with the BIST result
-# patch. DESIGN selects another: compact is release 1.5, base release 1.1, eco1 release 1.2, fast the grade of
-# release 1.3, spare, fast_spare, eco2 and fast_eco2 the layouts of release 1.4, singleport the single-port
-# derivative. make signoff without DESIGN rebuilds every released layout, release 1.6's low-power layout among
-# them, holds each to its released DEF, and signs off the low-power design.
+# patch. DESIGN selects another: compact is release 1.5's compact design, and eco2 and fast_eco2 release 1.4's
+# designs, each with the BIST result ECO; base is release 1.1, eco1 release 1.2, fast the grade of release 1.3,
+# spare and fast_spare the spared layouts of release 1.4, singleport the single-port derivative. make signoff
+# without DESIGN rebuilds every released layout, holds each to its released DEF, and signs off each design that
+# ships: the compact design, release 1.4's two designs and the low-power design.
 DESIGN ?= lowpower
-SIGNOFF_DESIGNS := $(if $(filter command line environment,$(origin DESIGN)),$(DESIGN),lowpower)
+SHIPPED_DESIGNS := compact eco2 fast_eco2 lowpower
+SIGNOFF_DESIGNS := $(if $(filter command line environment,$(origin DESIGN)),$(DESIGN),$(SHIPPED_DESIGNS))
 
 SIGNOFF_CONFIG_base := signoff/ebe.toml
 SIGNOFF_CONFIG_eco1 := signoff/ebe_eco1.toml
@@ -29,9 +31,9 @@ DESIGN_SOURCES_eco1 := eco1-src
 DESIGN_SOURCES_fast := eco1-src fast-src
 DESIGN_SOURCES_spare := eco1-src
 DESIGN_SOURCES_fast_spare := eco1-src fast-src
-DESIGN_SOURCES_eco2 := eco1-src eco2-src
-DESIGN_SOURCES_fast_eco2 := eco1-src fast_eco2-src
-DESIGN_SOURCES_compact := eco1-src eco2-src
+DESIGN_SOURCES_eco2 := eco1-src eco2-src bist-result-src
+DESIGN_SOURCES_fast_eco2 := eco1-src fast_eco2-src bist-result-fast-src
+DESIGN_SOURCES_compact := eco1-src eco2-src bist-result-src
 DESIGN_SOURCES_lowpower := eco1-src eco2-src bist-result-src
 DESIGN_SOURCES_singleport := eco1-src eco2-src bist-result-src singleport-src
 DESIGN_SOURCES := $(DESIGN_SOURCES_$(DESIGN))
@@ -42,10 +44,10 @@ SIGNOFF_VIEWS_eco1 := flow-views eco1-views
 SIGNOFF_VIEWS_fast := flow-views eco1-views fast-views
 SIGNOFF_VIEWS_spare := flow-views eco1-views spare-views
 SIGNOFF_VIEWS_fast_spare := flow-views eco1-views fast-views fast_spare-views
-SIGNOFF_VIEWS_eco2 := flow-views eco1-views spare-views eco2-views build/eco2/synth/ebe.v
-SIGNOFF_VIEWS_fast_eco2 := flow-views eco1-views fast-views fast_spare-views fast_eco2-views build/eco2/synth/ebe.v
+SIGNOFF_VIEWS_eco2 := flow-views eco1-views spare-views eco2-views bist_eco2-views
+SIGNOFF_VIEWS_fast_eco2 := flow-views eco1-views fast-views fast_spare-views fast_eco2-views bist_fast_eco2-views
 SIGNOFF_VIEWS_compact := flow-views eco1-views fast-views spare-views fast_spare-views eco2-views fast_eco2-views \
-	compact-views
+	compact-views bist_compact-views
 SIGNOFF_VIEWS_lowpower := flow-views eco1-views fast-views spare-views fast_spare-views eco2-views fast_eco2-views \
 	compact-views lowpower-views bist-eco-views
 SIGNOFF_VIEWS_singleport := $(SIGNOFF_VIEWS_lowpower) singleport-views
@@ -58,6 +60,7 @@ include eco/eco2.mk
 include eco/verify.mk
 include eco/bist_result.mk
 include eco/bist_eco.mk
+include eco/bist_spare.mk
 include flow/grade.mk
 include flow/compact.mk
 include flow/lowpower.mk
@@ -73,7 +76,7 @@ include tests/singleport.mk
 .PHONY: all ci ci-function ci-layout ci-grade ci-spare handoff-ci model cases bench function early signoff signoff-design clean
 
 all: flow-views eco1-views fast-views spare-views fast_spare-views eco2-views fast_eco2-views compact-views \
-	lowpower-views bist-eco-views
+	lowpower-views bist-eco-views bist_compact-views bist_eco2-views bist_fast_eco2-views
 
 # Reference model and the cases it generates, and the patched model of the ECO
 model: $(DESIGN_SOURCES)
@@ -108,9 +111,9 @@ SIGNOFF_CHECKS_eco1 := checks checks-bad eco1-base-check eco1-base-check-bad eco
 SIGNOFF_CHECKS_fast := eco1-base-check fast-checks
 SIGNOFF_CHECKS_spare := eco1-base-check spare-checks
 SIGNOFF_CHECKS_fast_spare := eco1-base-check fast_spare-checks
-SIGNOFF_CHECKS_eco2 := eco1-base-check eco2-checks
-SIGNOFF_CHECKS_fast_eco2 := eco1-base-check fast_eco2-checks
-SIGNOFF_CHECKS_compact := released-check eco1-base-check-bad compact-checks
+SIGNOFF_CHECKS_eco2 := released-check eco1-base-check bist_eco2-checks bist-result-test bist-result-test-bad
+SIGNOFF_CHECKS_fast_eco2 := released-check eco1-base-check bist_fast_eco2-checks bist-result-test bist-result-test-bad
+SIGNOFF_CHECKS_compact := released-check eco1-base-check-bad bist_compact-checks bist-result-test bist-result-test-bad
 SIGNOFF_CHECKS_lowpower := released-check eco1-base-check-bad lowpower-checks bist-result-test bist-result-test-bad
 SIGNOFF_CHECKS_singleport := released-check eco1-base-check-bad singleport-checks singleport-pin-order \
 	singleport-lanes16 singleport-measure singleport-measure-bad singleport-mutants singleport-mutant-stress \
@@ -127,12 +130,14 @@ signoff-design: $(SIGNOFF_VIEWS) $(DESIGN_SOURCES)
 	$(MAKE) -k $(SIGNOFF_CHECKS) || status=1; exit $$status
 
 # Continuous integration: function checks beside the layouts of releases 1.5 and 1.6
-# The patched sources and release 1.1's pins, which both layouts take their pin places from, are made first, so
-# that no two makes build one folder at once. Then the function checks, the compact, low-power and single-port
+# The patched sources, release 1.1's pins, which the layouts take their pin places from, and the stamps of the
+# final stage and the spare ECO, which two of the jobs read, are made first, so that no two makes write one file
+# at once. Then the function checks, the compact, low-power and single-port
 # designs run side by side. The layouts of releases before 1.5 (ci-layout) are left to make signoff, which
 # rebuilds them and holds each to its released DEF. Every layout session keeps the flow's pinned thread count.
 ci:
-	$(MAKE) eco1-src eco2-src verify-src bist-result-src singleport-src $(FLOW_BUILD)/3_pins.odb
+	$(MAKE) eco1-src eco2-src verify-src bist-result-src singleport-src $(FLOW_BUILD)/3_pins.odb \
+		$(STAMPS)/13_final.sha256 $(STAMPS)/bist_spare_edit.sha256
 	$(MAKE) -j4 ci-function compact-ci lowpower-ci singleport-ci
 
 ci-function: model function

@@ -32,11 +32,16 @@ compact-spare-reach: build/compact/13_final.odb
 		$(addprefix --lef ,$(PLATFORM_LEF)/asap7_tech_1x_201209.lef $(PLAN_LEFS)) --list build/compact/spares.csv
 
 # Flow through the final stage with its summary check, the early sign-off run, the floorplan check, the reach and
-# the final netlist's equivalence with the RTL
-compact-ci: $(COMPACT_START)
+# the final netlist's equivalence with the RTL; then the BIST result ECO from spares through its final stage with
+# the summary check, and its final netlist proved equal to the patched RTL
+compact-ci: $(COMPACT_START) bist-result-src
 	$(COMPACT_MAKE) flow-ci flow-early
 	$(MAKE) compact-spare-reach
 	$(COMPACT_MAKE) CHECK_FROM=build/compact CHECK_RTL_FILES=$(ECO2_SRC)/rtl/files.f check-equiv-stage
+	$(MAKE) bist_compact-layout
+	$(PYTHON) scripts/check_flow.py --summary build/bist_compact/reports/route_summary.json --pending signoff/pending
+	$(COMPACT_MAKE) CHECK_FROM=build/bist_compact CHECK_BUILD=build/checks_bist_compact \
+		CHECK_RTL_FILES=$(BIST_RESULT_SRC)/rtl/files.f CHECK_SYNTH=$(BIST_SPARE_SYNTH)/ebe.v check-equiv-stage
 
 # The project's own checks on the compact layout against the RTL patched by ECO 1 and ECO 2, each with its bad
 # inputs, and the reach of the spares
@@ -57,14 +62,20 @@ RELEASED_DEFS := \
 	fast_spare:efdc5ff2ba82aee0316031fdaf6f494fc93d4ba528bc6d51678bbf8847261083 \
 	eco2:e983bef38d6b1c81235cda216c092918d49b96a7b94d8680812f733a2feabbdc \
 	fast_eco2:0d9d0ebe5d50a9636a2ff917b17ce2b5928905248898040a1ddce70b90757c59 \
-	compact:f61a09c356e7a8110bd95b9a296244a1b7939de0f898148fbea3a36f9efc69e4
-# Release 1.6's low-power DEF and release 1.8's with the BIST result ECO, held where the low-power or single-port
-# design is signed off, which builds them
-RELEASED_DEFS += $(if $(filter lowpower singleport,$(DESIGN)),lowpower:a11855818a06c3cb728ed84d73fbb1cf19623f7e1cac9bee902f51442202e5f4 \
-	bist_eco:f79cf4c370bd39c086bc355bda536a34c2d00197dca091c0521b519a6cecc129)
+	compact:f61a09c356e7a8110bd95b9a296244a1b7939de0f898148fbea3a36f9efc69e4 \
+	lowpower:a11855818a06c3cb728ed84d73fbb1cf19623f7e1cac9bee902f51442202e5f4 \
+	bist_eco:f79cf4c370bd39c086bc355bda536a34c2d00197dca091c0521b519a6cecc129
+# The layouts that each design's sign-off builds, whose DEFs it holds
+RELEASED_BUILDS_eco2 := flow eco1 spare eco2
+RELEASED_BUILDS_fast_eco2 := flow eco1 fast fast_spare fast_eco2
+RELEASED_BUILDS_compact := flow eco1 fast spare fast_spare eco2 fast_eco2 compact
+RELEASED_BUILDS_lowpower := $(RELEASED_BUILDS_compact) lowpower bist_eco
+RELEASED_BUILDS_singleport := $(RELEASED_BUILDS_lowpower)
+RELEASED_BUILDS := $(RELEASED_BUILDS_$(DESIGN))
 .PHONY: released-check
 released-check:
-	status=0; for entry in $(RELEASED_DEFS); do \
+	$(if $(RELEASED_BUILDS),,@echo "released-check: FAIL no released layouts are named for DESIGN=$(DESIGN)"; exit 1)
+	status=0; for entry in $(filter $(addsuffix :%,$(RELEASED_BUILDS)),$(RELEASED_DEFS)); do \
 		$(PYTHON) eco/check_base.py --def build/$${entry%%:*}/13_final.def --sha256 $${entry#*:} || status=1; \
 	done; exit $$status
 

@@ -5,15 +5,16 @@ HANDOFF_SCRATCH ?= build/handoff_scratch
 HANDOFF_RUN ?= local
 
 # Build folder of the design: release 1.1's with DESIGN=base, release 1.2's with DESIGN=eco1, the 1.5 GHz grade's
-# with DESIGN=fast, and those with spare cells and with ECO 2
+# with DESIGN=fast, those with spare cells, and the compact design and release 1.4's two designs with the BIST
+# result ECO
 HANDOFF_BUILD_base := $(FLOW_BUILD)
 HANDOFF_BUILD_eco1 := $(ECO1_BUILD)
 HANDOFF_BUILD_fast := build/fast
 HANDOFF_BUILD_spare := build/spare
 HANDOFF_BUILD_fast_spare := build/fast_spare
-HANDOFF_BUILD_eco2 := build/eco2
-HANDOFF_BUILD_fast_eco2 := build/fast_eco2
-HANDOFF_BUILD_compact := build/compact
+HANDOFF_BUILD_eco2 := build/bist_eco2
+HANDOFF_BUILD_fast_eco2 := build/bist_fast_eco2
+HANDOFF_BUILD_compact := build/bist_compact
 HANDOFF_BUILD_lowpower := $(BIST_ECO_BUILD)
 HANDOFF_BUILD_singleport := build/singleport
 HANDOFF_BUILD ?= $(HANDOFF_BUILD_$(DESIGN))
@@ -24,15 +25,15 @@ HANDOFF_TITLE_eco1 := release 1.2 at 1.35 GHz
 HANDOFF_TITLE_fast := 1.5 GHz grade of release 1.2
 HANDOFF_TITLE_spare := release 1.2 at 1.35 GHz with spare cells
 HANDOFF_TITLE_fast_spare := 1.5 GHz grade with spare cells
-HANDOFF_TITLE_eco2 := release 1.4 at 1.35 GHz: release 1.2 with spare cells and ECO 2
-HANDOFF_TITLE_fast_eco2 := release 1.4 at 1.5 GHz: the grade with spare cells and ECO 2
-HANDOFF_TITLE_compact := release 1.5 at 1.35 GHz: the compact derivative of release 1.4, with spare cells
+HANDOFF_TITLE_eco2 := release 1.9 at 1.35 GHz: release 1.2 with spare cells, ECO 2 and the BIST result ECO from spares
+HANDOFF_TITLE_fast_eco2 := release 1.9 at 1.5 GHz: the grade with spare cells, ECO 2 and the BIST result ECO from spares
+HANDOFF_TITLE_compact := release 1.9 at 1.35 GHz: the compact design of release 1.5 with the BIST result ECO from spares
 HANDOFF_TITLE_lowpower := release 1.8 at 1.35 GHz: the low-power design of release 1.6 with the BIST result ECO, a drop-in for the compact design
 HANDOFF_TITLE_singleport := the single-port derivative of the low-power design at 1.35 GHz, on an outline of its own, not released
 
-# Lists of the spares and of those that ECO 2 uses, among the views where the design has them
+# Lists of the spares and of those that the metal-only ECOs use, among the views where the design has them
 HANDOFF_SPARES := $(if $(filter spare fast_spare eco2 fast_eco2 compact lowpower singleport,$(DESIGN)),spares.csv)
-HANDOFF_USED := $(if $(filter eco2 fast_eco2,$(DESIGN)),spares_used.csv)
+HANDOFF_USED := $(if $(filter eco2 fast_eco2 compact,$(DESIGN)),spares_used.csv)
 
 # Static drop of each rail at the peak and at 1.25 times, from the design's sign-off run, where it has its own
 # bump map and grid

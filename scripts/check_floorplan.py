@@ -333,7 +333,18 @@ def check_chains(layout, checks):
     return chain_flops, chain_nets
 
 
-def check_spare_flops(layout, chain_flops, chain_nets, pattern, reason, checks, clocked=False):
+def read_used(path):
+    """Spare flops that a metal-only ECO takes, from its list of the spares used"""
+    if not path:
+        return set()
+    with open(path) as handle:
+        rows = list(csv.DictReader(line for line in handle if not line.startswith("#")))
+    if not rows or "instance" not in rows[0] or "master" not in rows[0]:
+        raise ValueError(f"{path}: no instance and master columns")
+    return {row["instance"] for row in rows if fnmatch.fnmatchcase(row["master"], SCAN_FLOP)}
+
+
+def check_spare_flops(layout, chain_flops, chain_nets, pattern, reason, checks, clocked=False, used=frozenset()):
     scan_flops = {name for name, (master, *_) in layout.components.items() if fnmatch.fnmatchcase(master, SCAN_FLOP)}
     spares = {name for name in scan_flops if fnmatch.fnmatchcase(name, pattern)}
     chained = (set(chain_flops) & scan_flops) - spares
@@ -346,15 +357,18 @@ def check_spare_flops(layout, chain_flops, chain_nets, pattern, reason, checks, 
     checks.expect(not unchained, "flops on the chains", detail)
 
     # Spare flops stay off the chains with every input on their own group's tie net
+    # A spare flop that a metal-only ECO takes has its D and CLK in the logic and keeps SI and SE on the tie net
     pins_of = pin_nets(layout)
-    stitched = []
+    stitched = [f"{name} (listed as used, not a spare flop of the layout)" for name in sorted(used - spares)]
     for name in sorted(spares):
         tie = TIE_NET.format(group=name.rsplit("_", 1)[0])
+        taken = name in used
         faults = [f"on chain {chain_flops[name]}"] if name in chain_flops else []
         faults += [f"{pin} on {pins_of.get((name, pin)) or 'no net'}" for pin in SPARE_TIED_PINS
-                   if pins_of.get((name, pin)) != tie and not (clocked and pin == "CLK")]
-        # A spare flop on the clock tree has its clock pin on a clock net, not on the tie net
-        if clocked and pins_of.get((name, "CLK")) in (None, tie):
+                   if pins_of.get((name, pin)) != tie and not ((clocked or taken) and pin == "CLK")
+                   and not (taken and pin == "D")]
+        # A spare flop on the clock tree, or taken by an ECO, has its clock pin on a clock net, not on the tie net
+        if (clocked or taken) and pins_of.get((name, "CLK")) in (None, tie):
             faults.append(f"CLK on {pins_of.get((name, 'CLK')) or 'no net'}, not a clock net")
         if pins_of.get((name, "QN")) in chain_nets:
             faults.append(f"QN on chain net {pins_of[(name, 'QN')]}")
@@ -363,8 +377,10 @@ def check_spare_flops(layout, chain_flops, chain_nets, pattern, reason, checks, 
     if stitched:
         detail = f"{len(stitched)} spare flops stitched or not tied off, such as " + "; ".join(stitched[:SHOWN])
     elif spares:
-        detail = (f"{len(spares)} spare flops with D, SI, SE " + ("on their group's tie net, CLK on a clock net"
-                  if clocked else "and CLK on their group's tie net") + " and QN on no chain")
+        detail = (f"{len(spares) - len(used)} spare flops with D, SI, SE " + ("on their group's tie net, CLK on a "
+                  "clock net" if clocked else "and CLK on their group's tie net") + " and QN on no chain"
+                  + (f"; {len(used)} taken by a metal-only ECO with SI and SE on the tie net, CLK on a clock net and "
+                     "QN on no chain" if used else ""))
     else:
         detail = f"no cell matches {pattern}"
     checks.expect(not stitched, "spare flops off the chains", detail)
@@ -411,6 +427,7 @@ def main():
                         help="instance names of the scan flops that no chain holds")
     parser.add_argument("--spare-reason", default=SPARE_REASON, help="why those flops are on no chain")
     parser.add_argument("--spare-clocked", action="store_true", help="spare flops are on the clock tree")
+    parser.add_argument("--spare-used", help="list of the spares that metal-only ECOs take")
     args = parser.parse_args()
 
     platform = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/lef"
@@ -427,8 +444,13 @@ def main():
     check_pins(layout, checks)
     check_layers(layout, args.flow, checks)
     chain_flops, chain_nets = check_chains(layout, checks)
+    try:
+        used = read_used(args.spare_used)
+    except (OSError, ValueError) as error:
+        print(f"check_floorplan: FAIL spare flops off the chains: {error}")
+        sys.exit(1)
     check_spare_flops(layout, chain_flops, chain_nets, args.spare_pattern, args.spare_reason, checks,
-                      args.spare_clocked)
+                      args.spare_clocked, used)
     if args.spares:
         check_spare_sites(layout, args.spares, args.spare_pattern, checks)
     else:

@@ -5,6 +5,8 @@ include tools/checks.mk
 # Build folder of the layout under check, its RTL, and the checks' own folder
 CHECK_FROM ?= $(FLOW_BUILD)
 CHECK_RTL_FILES ?= $(RTL_FILES)
+# Synthesized netlist of that RTL, which the reset and equivalence checks also take
+CHECK_SYNTH ?= $(CHECK_FROM)/synth/ebe.v
 CHECK_RTL_SOURCES = $(shell cat $(CHECK_RTL_FILES) 2>/dev/null | grep -v '^ *[#/+]')
 CHECK_BUILD ?= build/checks
 
@@ -28,7 +30,10 @@ CHECK_LEFS := $(PLAN_LEFS)
 CHECK_SPARE_FLOPS ?= spare_*_flop*
 CHECK_SPARE_REASON ?= spare flops of the metal-only ECO groups, tied off and on no chain
 CHECK_SPARE_OPTIONS_EXTRA ?=
-CHECK_SPARE_OPTIONS = --spare-pattern '$(CHECK_SPARE_FLOPS)' --spare-reason '$(CHECK_SPARE_REASON)' $(CHECK_SPARE_OPTIONS_EXTRA)
+# List of the spares that metal-only ECOs take, whose flops have D and CLK in the logic and SI and SE still tied
+CHECK_SPARES_USED ?=
+CHECK_SPARE_OPTIONS = --spare-pattern '$(CHECK_SPARE_FLOPS)' --spare-reason '$(CHECK_SPARE_REASON)' $(CHECK_SPARE_OPTIONS_EXTRA) \
+	$(if $(CHECK_SPARES_USED),--spare-used $(CHECK_SPARES_USED))
 CHECK_SPARE_STITCHED ?= spare_g00_flop0
 CHECK_SPARES ?= $(CHECK_FROM)/spares.csv
 
@@ -57,17 +62,17 @@ check-reset-rtl: $(CHECK_CELLS)
 	$(PYTHON) tests/reset_x/run.py --simulate '$(CHECK_SIMULATE)' --rtl $(CHECK_RTL_FILES) $(CHECK_MODELS) \
 		--work $(CHECK_BUILD)/reset_x/rtl
 
-check-reset-synth: $(CHECK_CELLS) $(CHECK_FROM)/synth/ebe.v
-	$(PYTHON) tests/reset_x/run.py --simulate '$(CHECK_SIMULATE)' --netlist $(CHECK_FROM)/synth/ebe.v \
+check-reset-synth: $(CHECK_CELLS) $(CHECK_SYNTH)
+	$(PYTHON) tests/reset_x/run.py --simulate '$(CHECK_SIMULATE)' --netlist $(CHECK_SYNTH) \
 		$(CHECK_MODELS) --work $(CHECK_BUILD)/reset_x/synth
 
 check-reset-stage: $(CHECK_CELLS) $(CHECK_NETLIST)
 	$(PYTHON) tests/reset_x/run.py --simulate '$(CHECK_SIMULATE)' --netlist $(CHECK_NETLIST) \
 		$(CHECK_MODELS) --work $(CHECK_BUILD)/reset_x/$(CHECK_STAGE)
 
-check-reset-bad: $(CHECK_CELLS) $(CHECK_FROM)/synth/ebe.v
+check-reset-bad: $(CHECK_CELLS) $(CHECK_SYNTH)
 	$(PYTHON) tests/reset_x/bad_inputs.py --simulate '$(CHECK_SIMULATE)' --rtl $(CHECK_RTL_FILES) \
-		--netlist $(CHECK_FROM)/synth/ebe.v $(CHECK_MODELS) --work $(CHECK_BUILD)/reset_x/bad
+		--netlist $(CHECK_SYNTH) $(CHECK_MODELS) --work $(CHECK_BUILD)/reset_x/bad
 
 # Control outputs after reset while a frame of the workload and status requests pass, so the clock gates open
 .PHONY: check-reset-traffic check-reset-traffic-rtl check-reset-traffic-synth check-reset-traffic-stage \
@@ -79,8 +84,8 @@ check-reset-traffic-rtl: $(CHECK_CELLS)
 	$(PYTHON) tests/reset_x/run.py --bench traffic --simulate '$(CHECK_SIMULATE)' --rtl $(CHECK_RTL_FILES) \
 		$(CHECK_MODELS) --work $(CHECK_BUILD)/reset_x_traffic/rtl
 
-check-reset-traffic-synth: $(CHECK_CELLS) $(CHECK_FROM)/synth/ebe.v
-	$(PYTHON) tests/reset_x/run.py --bench traffic --simulate '$(CHECK_SIMULATE)' --netlist $(CHECK_FROM)/synth/ebe.v \
+check-reset-traffic-synth: $(CHECK_CELLS) $(CHECK_SYNTH)
+	$(PYTHON) tests/reset_x/run.py --bench traffic --simulate '$(CHECK_SIMULATE)' --netlist $(CHECK_SYNTH) \
 		$(CHECK_MODELS) --work $(CHECK_BUILD)/reset_x_traffic/synth
 
 check-reset-traffic-stage: $(CHECK_CELLS) $(CHECK_NETLIST)
@@ -114,7 +119,8 @@ check-scan-spare: $(CHECK_CELLS) $(CHECK_NETLIST) $(CHECK_FROM)/scan_chains.txt
 check-scan-spare-bad: $(CHECK_CELLS) $(CHECK_NETLIST) $(CHECK_FROM)/scan_chains.txt
 	$(PYTHON) tests/scan_shift/bad_inputs.py --simulate '$(CHECK_SIMULATE)' --netlist $(CHECK_NETLIST) \
 		--chains $(CHECK_FROM)/scan_chains.txt $(CHECK_MODELS) $(CHECK_SPARE_OPTIONS) \
-		--stitch-spare $(CHECK_SPARE_STITCHED) --work $(CHECK_BUILD)/scan_shift/spare_bad
+		--stitch-spare $(CHECK_SPARE_STITCHED) $(if $(CHECK_SPARES_USED),--stitch-used) \
+		--work $(CHECK_BUILD)/scan_shift/spare_bad
 
 check-floorplan-spare: $(CHECK_FROM)/$(CHECK_STAGE).odb $(CHECK_SPARES)
 	$(PYTHON) scripts/check_floorplan.py --def $(CHECK_FROM)/$(CHECK_STAGE).def --plan $(CHECK_FROM)/plan.json \
@@ -154,13 +160,13 @@ check-layout-bad: $(CHECK_FROM)/$(CHECK_STAGE).odb
 # Equivalence of the synthesized and the stage's netlist with the RTL
 check-equiv: check-equiv-synth check-equiv-stage
 
-check-equiv-synth: $(CHECK_FROM)/synth/ebe.v
+check-equiv-synth: $(CHECK_SYNTH)
 	$(call equiv_run,$<,$(CHECK_BUILD)/equiv/synth,equal)
 
 check-equiv-stage: $(CHECK_NETLIST)
 	$(call equiv_run,$<,$(CHECK_BUILD)/equiv/$(CHECK_STAGE),equal)
 
-check-equiv-bad: $(CHECK_FROM)/synth/ebe.v
+check-equiv-bad: $(CHECK_SYNTH)
 	mkdir -p $(CHECK_BUILD)/equiv
 	$(PYTHON) scripts/spoil_netlist.py $< --port out_valid -o $(CHECK_BUILD)/equiv/spoiled.v
 	$(call equiv_run,$(CHECK_BUILD)/equiv/spoiled.v,$(CHECK_BUILD)/equiv/bad,different)

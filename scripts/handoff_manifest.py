@@ -32,7 +32,7 @@ SPARE_VIEWS = {
     "spares.csv": ("spare_cells", "spare cells: instance, master, group and place in um"),
 }
 USED_VIEWS = {
-    "spares_used.csv": ("spares_used", "spare cells that ECO 2 uses, with their distance from the logic they join"),
+    "spares_used.csv": ("spares_used", "spare cells that the metal-only ECOs use, with their distance from the logic they join"),
 }
 # Static drop of a design with a bump map and grid of its own
 IR_VIEWS = {

@@ -2,6 +2,7 @@
 """Floorplan check against spoiled layouts"""
 
 import argparse
+import csv
 import re
 import subprocess
 import sys
@@ -65,9 +66,9 @@ def add_unchained_flop(text):
     return text.replace(found.group(0), f"{found.group(0)}\n{copy}", 1)
 
 
-def stitch_spare(text):
+def stitch_spare(text, spare=STITCHED_SPARE):
     """Run the chain of the scan flop nearest the spare flop through it"""
-    found = re.search(rf"^\s*- {STITCHED_SPARE} \S+ \+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", text, re.M)
+    found = re.search(rf"^\s*- {spare} \S+ \+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", text, re.M)
     if not found:
         return text
     x, y = int(found.group(1)), int(found.group(2))
@@ -78,15 +79,15 @@ def stitch_spare(text):
 
     # Take the spare's inputs off its tie net and onto the follower's chain, enable and clock nets
     for pin in ("SI", "SE", "CLK"):
-        text = text.replace(f" ( {STITCHED_SPARE} {pin} )", "", 1)
-    text = text.replace(f"( {follower} SI )", f"( {STITCHED_SPARE} SI )", 1)
+        text = text.replace(f" ( {spare} {pin} )", "", 1)
+    text = text.replace(f"( {follower} SI )", f"( {spare} SI )", 1)
     for pin in ("SE", "CLK"):
-        text = text.replace(f"( {follower} {pin} )", f"( {follower} {pin} ) ( {STITCHED_SPARE} {pin} )", 1)
+        text = text.replace(f"( {follower} {pin} )", f"( {follower} {pin} ) ( {spare} {pin} )", 1)
 
     # Add the net from the spare's QN to the follower's scan input
     count = int(re.search(r"^NETS (\d+) ;", text, re.M).group(1))
     text = re.sub(r"^NETS \d+ ;", f"NETS {count + 1} ;", text, count=1, flags=re.M)
-    bridge = f"    - {STITCHED_SPARE}_qn ( {STITCHED_SPARE} QN ) ( {follower} SI ) + USE SIGNAL ;"
+    bridge = f"    - {spare}_qn ( {spare} QN ) ( {follower} SI ) + USE SIGNAL ;"
     return text.replace("\nEND NETS", f"\n{bridge}\nEND NETS", 1)
 
 
@@ -116,11 +117,21 @@ NAMED = {"flops on the chains": "unchained_flop", "spare flops off the chains": 
          "spare sites": MOVED_SPARE}
 
 
+def used_flop(path):
+    """First spare flop of a list of the spares that metal-only ECOs take"""
+    with open(path) as handle:
+        rows = [row for row in csv.DictReader(line for line in handle if not line.startswith("#"))
+                if row.get("master", "").startswith("SDF")]
+    if not rows:
+        raise SystemExit(f"test_check_floorplan: FAIL {path} lists no spare flop")
+    return rows[0]["instance"]
+
+
 def run(def_file, args):
     command = [sys.executable, str(CHECK), "--def", str(def_file), "--plan", str(args.plan), "--flow", args.flow]
     if args.frozen:
         command += ["--frozen"] + [str(value) for value in args.frozen]
-    for option in ("spares", "spare_pattern", "spare_reason"):
+    for option in ("spares", "spare_pattern", "spare_reason", "spare_used"):
         if getattr(args, option):
             command += ["--" + option.replace("_", "-"), getattr(args, option)]
     if args.spare_clocked:
@@ -139,6 +150,7 @@ def main():
     parser.add_argument("--spare-pattern")
     parser.add_argument("--spare-reason")
     parser.add_argument("--spare-clocked", action="store_true")
+    parser.add_argument("--spare-used", help="list of the spares that metal-only ECOs take")
     parser.add_argument("--work", help="folder for the spoiled copies, a temporary one if not given")
     args = parser.parse_args()
 
@@ -155,18 +167,24 @@ def main():
     if not args.spares:
         print("test_check_floorplan: no spare list given (--spares), so the spare cases do not run")
     cases = CASES + (FROZEN_CASES if args.frozen else []) + (SPARE_CASES if args.spares else [])
+    cases = [(name, spoil, expected, NAMED.get(expected, "")) for name, spoil, expected in cases]
+    if args.spare_used:
+        # A spare flop that an ECO takes keeps SI and SE on its tie net, so stitching it into a chain is caught too
+        used = used_flop(args.spare_used)
+        cases.append((f"{used}, taken by an ECO, stitched into a chain",
+                      lambda text: stitch_spare(text, used), "spare flops off the chains", used))
     text = Path(args.def_file).read_text()
     with tempfile.TemporaryDirectory() as temporary:
         folder = Path(args.work or temporary)
         folder.mkdir(parents=True, exist_ok=True)
-        for name, spoil, expected in cases:
+        for name, spoil, expected, named in cases:
             print(f"test_check_floorplan: checking a copy with {name}", flush=True)
             spoiled = spoil(text)
             path = folder / "spoiled.def"
             path.write_text(spoiled)
             code, output = run(path, args)
             line = next((line for line in output.splitlines() if f"FAIL {expected}:" in line), "")
-            caught = spoiled != text and code != 0 and line and NAMED.get(expected, "") in line
+            caught = spoiled != text and code != 0 and line and named in line
             if caught:
                 passed += 1
                 print(f"test_check_floorplan: pass: {name} is caught ({line.split(': ', 1)[1]})")

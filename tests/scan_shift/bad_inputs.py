@@ -9,7 +9,7 @@ from pathlib import Path
 
 HERE = Path(__file__).resolve().parent
 sys.path.insert(0, str(HERE))
-from run import CONNECTION, read_chains  # noqa: E402
+from run import CONNECTION, read_chains, read_used  # noqa: E402
 
 RUN = HERE / "run.py"
 SPOIL = HERE.parent.parent / "scripts" / "spoil_netlist.py"
@@ -17,7 +17,8 @@ INVERTED_CHAIN = 3
 SHORT_CHAIN = 5
 RENAMED_CHAIN = 9
 STITCHED_CHAIN = 7
-RULES = ("flops not in the netlist", "unchained flops", "spare flops in the chain file", "spare flops on a chain")
+RULES = ("flops not in the netlist", "unchained flops", "spare flops in the chain file", "spare flops on a chain",
+         "spare flops used")
 
 
 def run(args, work, netlist, chains):
@@ -30,6 +31,8 @@ def run(args, work, netlist, chains):
         command += ["--spare-reason", args.spare_reason]
     if args.spare_clocked:
         command += ["--spare-clocked"]
+    if args.spare_used:
+        command += ["--spare-used", args.spare_used]
     result = subprocess.run(command, capture_output=True, text=True)
     return result.returncode, result.stdout
 
@@ -85,6 +88,9 @@ def main():
     parser.add_argument("--spare-pattern")
     parser.add_argument("--spare-reason")
     parser.add_argument("--spare-clocked", action="store_true")
+    parser.add_argument("--spare-used", help="list of the spares that metal-only ECOs take")
+    parser.add_argument("--stitch-used", action="store_true",
+                        help="stitch the first spare flop of --spare-used into a chain as well")
     args = parser.parse_args()
 
     work = Path(args.work)
@@ -110,7 +116,8 @@ def main():
     result = subprocess.run([sys.executable, str(SPOIL), args.netlist, "--port", f"scan_out[{INVERTED_CHAIN}]",
                              "-o", str(spoiled)], capture_output=True, text=True)
     if result.returncode == 0:
-        cases.append(("inverted output", run(args, work / "inverted", spoiled, args.chains), {INVERTED_CHAIN}, set()))
+        cases.append(("inverted output", run(args, work / "inverted", spoiled, args.chains), {INVERTED_CHAIN}, set(),
+                      ""))
     else:
         failed += 1
         print(f"scan_shift_bad: FAIL no spoiled netlist\n{result.stdout}")
@@ -122,7 +129,7 @@ def main():
     short = work / "short_chains.txt"
     short.write_text("\n".join(lines[:last] + lines[last + 1:]) + "\n")
     cases.append(("short chain file", run(args, work / "short", args.netlist, short), {SHORT_CHAIN},
-                  {"unchained flops"}))
+                  {"unchained flops"}, ""))
 
     # Chain file that names a flop the netlist lacks
     print(f"scan_shift_bad: running with a flop of chain {RENAMED_CHAIN} renamed in the chain file", flush=True)
@@ -131,7 +138,7 @@ def main():
     renamed_chains = work / "renamed_chains.txt"
     write_chains(renamed_chains, renamed)
     cases.append(("renamed flop in the chain file", run(args, work / "renamed", args.netlist, renamed_chains), set(),
-                  {"flops not in the netlist", "unchained flops"}))
+                  {"flops not in the netlist", "unchained flops"}, ""))
 
     # Spare flop stitched into the middle of a chain
     if args.stitch_spare:
@@ -148,7 +155,7 @@ def main():
             stitched = work / "stitched.v"
             stitched.write_text(text)
             cases.append((f"{spare} on chain {STITCHED_CHAIN}", run(args, work / "stitched", stitched, args.chains),
-                          {STITCHED_CHAIN}, {"spare flops on a chain"}))
+                          {STITCHED_CHAIN}, {"spare flops on a chain"}, spare))
 
             # The chain file that matches it shifts, so only the spare rules catch it
             print(f"scan_shift_bad: running it with {spare} in the chain file too", flush=True)
@@ -157,17 +164,41 @@ def main():
             write_chains(work / "stitched_chains.txt", listed)
             cases.append((f"{spare} on chain {STITCHED_CHAIN} and in the chain file",
                           run(args, work / "stitched_listed", stitched, work / "stitched_chains.txt"),
-                          set(), {"spare flops in the chain file", "spare flops on a chain"}))
+                          set(), {"spare flops in the chain file", "spare flops on a chain"}, spare))
     else:
         print("scan_shift_bad: no spare flop given (--stitch-spare), so the spare cases do not run")
 
+    # Spare flop that an ECO takes, stitched into the chain as well: its SI and SE leave the tie net
+    if args.stitch_used:
+        taken = sorted(read_used(args.spare_used)) if args.spare_used else []
+        if not taken:
+            failed += 1
+            print("scan_shift_bad: FAIL --stitch-used without a spare flop in --spare-used")
+    if args.stitch_used and taken:
+        spare = taken[0]
+        position = len(chains[STITCHED_CHAIN]) // 2
+        follower = chains[STITCHED_CHAIN][position]
+        print(f"scan_shift_bad: stitching {spare}, which an ECO takes, into chain {STITCHED_CHAIN} ahead of "
+              f"{follower}", flush=True)
+        try:
+            text = stitch_spare(Path(args.netlist).read_text(), spare, follower)
+        except ValueError as error:
+            failed += 1
+            print(f"scan_shift_bad: FAIL no stitched netlist: {error}")
+        else:
+            stitched = work / "stitched_used.v"
+            stitched.write_text(text)
+            cases.append((f"{spare}, taken by an ECO, on chain {STITCHED_CHAIN}",
+                          run(args, work / "stitched_used", stitched, args.chains), {STITCHED_CHAIN},
+                          {"spare flops on a chain"}, spare))
+
     # Each bad input must fail on its own chains and rules alone
-    for name, (code, output), chains_expected, rules_expected in cases:
+    for name, (code, output), chains_expected, rules_expected, spare_named in cases:
         lines = output.splitlines()
         chains_failing = {int(found.group(1)) for line in lines
                           if (found := re.match(r"scan_shift: FAIL chain (\d+),", line))}
         rules_failing = {rule for rule in RULES if any(line.startswith(f"scan_shift: FAIL {rule}:") for line in lines)}
-        named = all((args.stitch_spare or "") in line for line in lines if line.startswith("scan_shift: FAIL spare"))
+        named = all(spare_named in line for line in lines if line.startswith("scan_shift: FAIL spare"))
         if code != 0 and chains_failing == chains_expected and rules_failing == rules_expected and named:
             passed += 1
             caught = [line.split(": ", 1)[1] for line in lines

@@ -2,6 +2,7 @@
 """Scan shift test of a stitched netlist"""
 
 import argparse
+import csv
 import fnmatch
 import re
 import sys
@@ -69,8 +70,20 @@ def such_as(names):
     return shown + (" ..." if len(names) > SHOWN else "")
 
 
-def account(chains, cells, pattern, reason, clocked=False):
-    """Every scan flop on a chain of the chain file, or a spare flop tied off and on no chain"""
+def read_used(path):
+    """Spare flops that a metal-only ECO takes, from its list of the spares used"""
+    if not path:
+        return set()
+    with open(path) as handle:
+        rows = list(csv.DictReader(line for line in handle if not line.startswith("#")))
+    if not rows or "instance" not in rows[0] or "master" not in rows[0]:
+        raise ValueError(f"{path}: no instance and master columns")
+    return {row["instance"] for row in rows if fnmatch.fnmatchcase(row["master"], SCAN_FLOP)}
+
+
+def account(chains, cells, pattern, reason, clocked=False, used=frozenset()):
+    """Every scan flop on a chain of the chain file, or a spare flop tied off and on no chain; a spare flop that a
+    metal-only ECO takes has its D and CLK in the logic and keeps SI and SE tied, off the chains"""
     failures = []
     scan_flops = {name for name, (master, _) in cells.items() if fnmatch.fnmatchcase(master, SCAN_FLOP)}
     spares = {name for name in scan_flops if fnmatch.fnmatchcase(name, pattern)}
@@ -103,13 +116,19 @@ def account(chains, cells, pattern, reason, clocked=False):
             loads.setdefault(net, []).append((name, pin))
     ports = {f"scan_out[{chain}]" for chain in range(CHAINS)}
     stitched = []
+    missing = sorted(used - spares)
+    if missing:
+        failures.append(f"spare flops used: {len(missing)} listed as used are not spare flops of the netlist, such as "
+                        + ", ".join(missing[:SHOWN]))
     for name in sorted(spares):
         pins = cells[name][1]
         tie = TIE_NET.format(group=name.rsplit("_", 1)[0])
+        taken = name in used
         faults = [f"{pin} on {pins.get(pin) or 'no net'}" for pin in SPARE_TIED_PINS
-                  if pins.get(pin) != tie and not (clocked and pin == "CLK")]
-        # A spare flop on the clock tree has its clock pin on a clock net, not on the tie net
-        if clocked and pins.get("CLK") in (None, tie):
+                  if pins.get(pin) != tie and not ((clocked or taken) and pin == "CLK")
+                  and not (taken and pin == "D")]
+        # A spare flop on the clock tree, or taken by an ECO, has its clock pin on a clock net, not on the tie net
+        if (clocked or taken) and pins.get("CLK") in (None, tie):
             faults.append(f"CLK on {pins.get('CLK') or 'no net'}, not a clock net")
         reached = scan_reach(pins.get("QN"), cells, loads, ports)
         if reached:
@@ -124,7 +143,9 @@ def account(chains, cells, pattern, reason, clocked=False):
         print(f"scan_shift: FAIL {failure}", flush=True)
     if not failures:
         print(f"scan_shift: PASS flops accounted for: {len(place)} on the chains and {len(spares)} spare flops "
-              f"matching {pattern} on none ({reason})", flush=True)
+              f"matching {pattern} on none ({reason})"
+              + (f", {len(used)} of them taken by a metal-only ECO with SI and SE still tied" if used else ""),
+              flush=True)
     return not failures
 
 
@@ -162,6 +183,7 @@ def main():
                         help="instance names of the scan flops that no chain holds")
     parser.add_argument("--spare-reason", default=SPARE_REASON, help="why those flops are on no chain")
     parser.add_argument("--spare-clocked", action="store_true", help="spare flops are on the clock tree")
+    parser.add_argument("--spare-used", help="list of the spares that metal-only ECOs take")
     args = parser.parse_args()
 
     try:
@@ -182,7 +204,12 @@ def main():
     except OSError as error:
         print(f"scan_shift: FAIL {error}")
         return 1
-    accounted = account(chains, cells, args.spare_pattern, args.spare_reason, args.spare_clocked)
+    try:
+        used = read_used(args.spare_used)
+    except (OSError, ValueError) as error:
+        print(f"scan_shift: FAIL {error}")
+        return 1
+    accounted = account(chains, cells, args.spare_pattern, args.spare_reason, args.spare_clocked, used)
 
     # Shift through every chain, whatever the count found
     sources = read_list(args.cells) + args.macro + [args.netlist, BENCH]
