@@ -95,3 +95,14 @@ bist_fast_eco2-checks: bist_fast_eco2-views bist-result-fast-src
 	$(MAKE) GRADE=fast DESIGN=fast CHECK_BUILD=build/checks_bist_fast_eco2 \
 		$(call bist_spare_check_settings,build/bist_fast_eco2) SIGNOFF_CONFIG=signoff/ebe_fast_eco2.toml \
 		$(SPARE_CHECK_LIST)
+
+# Mask layers that the ECO changes, each layout's GDS against its start's, for the run record
+.PHONY: bist-spare-masks
+bist-spare-masks: bist_compact-layout bist_eco2-layout bist_fast_eco2-layout
+	$(PYTHON) eco/compare_layers.py --before build/compact/final/ebe.gds --after build/bist_compact/final/ebe.gds \
+		--layers $(PLATFORM)/KLayout/asap7.lyp --out build/bist_compact/layers.csv
+	$(PYTHON) eco/compare_layers.py --before build/eco2/final/ebe.gds --after build/bist_eco2/final/ebe.gds \
+		--layers $(PLATFORM)/KLayout/asap7.lyp --out build/bist_eco2/layers.csv
+	$(PYTHON) eco/compare_layers.py --before build/fast_eco2/final/ebe.gds \
+		--after build/bist_fast_eco2/final/ebe.gds --layers $(PLATFORM)/KLayout/asap7.lyp \
+		--out build/bist_fast_eco2/layers.csv

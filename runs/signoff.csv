@@ -25,14 +25,14 @@ ebe_compact,core_area_um2,17831
 ebe_compact,die_area_um2,19037.5
 ebe_compact,excepted_endpoints,186
 ebe_compact,exceptions,16
-ebe_compact,hold_slack_ns,0.007151
+ebe_compact,hold_slack_ns,0.007815
 ebe_compact,max_delays_ns,8.7407
 ebe_compact,period_ns,0.7407
-ebe_compact,power_mw,66.3479
+ebe_compact,power_mw,66.3449
 ebe_compact,setup_slack_ns,0.021145
-ebe_compact,synth_cells,38104
-ebe_compact,timed_endpoints,31321
-ebe_compact,wire_length_um,341249
+ebe_compact,synth_cells,38033
+ebe_compact,timed_endpoints,31325
+ebe_compact,wire_length_um,341313
 ebe_eco1,bench_latency_cycles,12
 ebe_eco1,bench_pixels_per_lane_cycle,1
 ebe_eco1,bench_stream_end_ns,5743.86
@@ -62,11 +62,11 @@ ebe_eco2,exceptions,16
 ebe_eco2,hold_slack_ns,0.008551
 ebe_eco2,max_delays_ns,8.7407
 ebe_eco2,period_ns,0.7407
-ebe_eco2,power_mw,65.271
+ebe_eco2,power_mw,65.2717
 ebe_eco2,setup_slack_ns,0.02252
-ebe_eco2,synth_cells,38104
-ebe_eco2,timed_endpoints,31321
-ebe_eco2,wire_length_um,341125
+ebe_eco2,synth_cells,38033
+ebe_eco2,timed_endpoints,31325
+ebe_eco2,wire_length_um,341289
 ebe_fast,bench_latency_cycles,12
 ebe_fast,bench_pixels_per_lane_cycle,1
 ebe_fast,bench_stream_end_ns,5172.92
@@ -93,14 +93,14 @@ ebe_fast_eco2,core_area_um2,19894.1
 ebe_fast_eco2,die_area_um2,21167.4
 ebe_fast_eco2,excepted_endpoints,186
 ebe_fast_eco2,exceptions,16
-ebe_fast_eco2,hold_slack_ns,0.007643
+ebe_fast_eco2,hold_slack_ns,0.00817
 ebe_fast_eco2,max_delays_ns,9.7132
 ebe_fast_eco2,period_ns,0.6666
-ebe_fast_eco2,power_mw,68.5846
+ebe_fast_eco2,power_mw,68.5849
 ebe_fast_eco2,setup_slack_ns,0.020116
-ebe_fast_eco2,synth_cells,38104
-ebe_fast_eco2,timed_endpoints,31321
-ebe_fast_eco2,wire_length_um,329480
+ebe_fast_eco2,synth_cells,38033
+ebe_fast_eco2,timed_endpoints,31325
+ebe_fast_eco2,wire_length_um,329642
 ebe_fast_spare,bench_latency_cycles,12
 ebe_fast_spare,bench_pixels_per_lane_cycle,1
 ebe_fast_spare,bench_stream_end_ns,5172.92
