@@ -940,8 +940,11 @@ Faults found after release 1.7
        and with a frame waiting it read the earlier run's pass, also after a core reset abandoned the requested
        run
      - The BIST result patch: done falls when the core takes a request and stays low at the end of a run with a
-       request pending, and the copy reads done only from the third ``tck`` edge after the request
-     - ``make bist-result-test``, which ``make bist-result-test-bad`` shows failing on release 1.7's RTL
+       request pending, and the copy reads done only from the third ``tck`` edge after the request. Every
+       design that ships carries it: the low-power design by a functional ECO, and the compact design and
+       release 1.4's two designs by a metal-only ECO from spares
+     - ``make bist-result-test``, which ``make bist-result-test-bad`` shows failing on release 1.7's RTL, in the
+       sign-off of each design that ships; each layout's final netlist is proved equal to the patched RTL
    * - 2
      - Three statements of the latency were false behind a waiting packet end
      - low

@@ -525,6 +525,31 @@ The change is written by the script and proved, as for ECO 1: ``make lowpower-ch
 final netlist equal to the patched RTL, and sign-off's ``equiv`` and ``rtl`` checks compare it with the
 resynthesis and the RTL. No scan flop is added, so the chains keep release 1.6's order.
 
+BIST result ECO from spares
+---------------------------
+
+The compact design (release 1.5) and release 1.4's two designs take the same patch as a metal-only change of
+their released routed databases, built from their spares (``doc/plan.rst``, BIST result ECO from spares). ``make``
+still rebuilds each released layout, which the released-check holds to its DEF, and ``eco/bist_spare.mk`` builds
+the ECO from it under ``build/bist_compact/``, ``build/bist_eco2/`` and ``build/bist_fast_eco2/``:
+
+#. Synthesis of ``build/bist_result/src/`` with the flow's own script gives ``build/bist_result/synth/ebe.v``,
+   which the three sign-off configurations read as the synthesized netlist. The grade's design description is
+   ``build/bist_result/fast/design.json``, the same copy at 666.6 ps.
+#. ``eco/bist_spare.py`` queries the start's ``13_final.odb`` for seven cells by name and for every spare of its
+   list, and takes as unused a spare whose output has no net. It takes the nearest unused spare of each kind to
+   the cells that each gate joins, the two gates on done's frozen D path first, evaluates the new gates against
+   the two rules over every value of the nets they read, and writes the edit and ``spares_used.csv`` (after
+   ECO 2's rows on release 1.4's layouts). ``eco/bist_spare_apply.tcl`` rewires the spare pins and the two
+   frozen pins, takes the wires off every net whose pins changed, and routes those nets again incrementally on
+   M2 to M7; no cell moves, and don't-touch marks stay as they were.
+#. The flow's final stage, the GDS merge and the views follow, one session a corner for the Liberty views. No
+   repair runs. ``make bist-spare-masks`` compares each GDS with its start's layer by layer.
+
+The checks of each layout (``make bist_compact-checks``, ``bist_eco2-checks``, ``bist_fast_eco2-checks``) are
+those of its start, against the patched RTL and its resynthesis; the scan and floorplan checks read
+``spares_used.csv`` and accept its flops off the chains with ``SI`` and ``SE`` still tied.
+
 Hand-off views
 --------------
 

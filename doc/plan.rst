@@ -877,6 +877,40 @@ ports, pins, pin order, outline, clock tree and the layers that the change leave
 added, removed, resized or moved. The record lists the spares used with their distance from the logic they
 joined.
 
+BIST result ECO from spares
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The BIST result patch (Memory BIST) reaches the compact design and release 1.4's two designs as a second
+metal-only change, built from the spares of each released layout. The patch adds two flops and a few gates and
+takes one flop out of use, which the groups hold: the change takes eleven spares, two flops, three inverters, two
+NAND2, three NOR2 and an AOI21, and moves two pins of frozen cells.
+
+* Done's next value. The frozen D net of ``u_mbist.done`` keeps its logic, and done's D pin moves to
+  ``old & ~(request_sync & ~request_last) & ~(update_last & pending)``, which is a NOR2 of ``NAND2(old,
+  rise_n)`` and ``NOR2(update_last_n, pending_n)``, with ``rise_n = NAND2(INV(request_sync_n), request_last_n)``.
+  The four flops give their inverted outputs, which the gates read as they are. The old value gains two gate
+  levels, so those two spares are the nearest to done, and the others follow.
+* The request's history and ``settled``. Two spare flops take ``history[0] = request`` and ``history[1] =
+  history[0]`` on the ``tck`` leaf that clocks ``u_tap.done_last``, and ``settled = AOI21(history[0],
+  history_n[1], NOR2(request_n, history[0]))``, which equals ``~(request & ~history[0]) & ~(history[0] &
+  ~history[1])``. The one gate pin that read the inverted ``done_last`` moves to ``settled``. ``done_last`` stays
+  in place with its output unread, since a metal-only change removes no cell.
+
+The spare flops keep ``SI`` and ``SE`` on their group's tie net, so they stay off the scan chains and load their
+``D`` in both modes. Each of the eleven is the nearest unused spare of its kind to the cells it joins: release 1.4's
+layouts have ECO 2's spares taken already, and the compact design's spare flops are on the ``clk`` tree, so their
+clock pins move from a ``clk`` leaf to the ``tck`` leaf. In every case the clock tree's sinks change at the two
+flops, which each frozen table excepts by name. ``eco/bist_spare.py`` reads the cells by name and the spares by
+query, checks the new gates against both rules over every value of the nets they read before anything is
+routed, and writes the change; the changed nets, the tie nets and the ``tck`` leaf are routed again on M2 to M7.
+The flow's final stage, the GDS and the views follow, and no repair runs.
+
+Each design keeps its own sign-off configuration (``signoff/ebe_compact.toml``, ``signoff/ebe_eco2.toml`` and
+``signoff/ebe_fast_eco2.toml``), which reads the patched RTL and its resynthesis, and whose frozen table keeps the
+base layers, ports, pins, pin order, outline, clock tree but the two flops, and V7, M8, V8 and M9, with no cell
+added, removed, resized or moved: against the spared DEF of release 1.2 or of the grade, and against release 1.5's
+DEF for the compact design.
+
 Compact derivative
 ------------------
 
@@ -1171,15 +1205,19 @@ of the review of the spare cells and ECO 2). The cost is 108 more sinks beside t
 0.81 uW a flop at its clock pin (0.60 fJ a cycle at TT) and about as much in the leaf wire to it, since many
 grid points lie far from other registers. The spare flops stay off the scan chains, whose stitching step leaves
 out every cell named ``spare_*``, hold 0 after the first clock edge, and drive nothing. A fix that needs a register behind a lane group's clock gate builds its enable from the spare gates.
+A fix in the ``tck`` domain moves the flop's clock pin to a ``tck`` leaf, which its frozen table excepts, as the
+BIST result ECO does (BIST result ECO from spares).
 
 Sign-off of the compact design
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``signoff/ebe_compact.toml`` takes the locked limits and adds goals of ``die_area_um2`` at most 19,050 and
-``ir_drop_pct`` at most 1.92. Its frozen table compares the layout with release 1.4's ECO 2 layout and keeps only
-``ports`` and ``pin_order`` (edge and order), so that a change of the pin order fails. The project's own checks
-run on the compact layout as on the others: scan shift through every chain, the four-state reset, the floorplan
-check (outline, keep-outs, pin sides, macro orientation, chains, routing layers and the spares on their sites),
+``ir_drop_pct`` at most 1.92. It signs off the compact layout with the BIST result ECO from spares, so its frozen
+table compares that layout with release 1.5's DEF and keeps the base layers, ports, pins, pin order (edge and
+order, which release 1.5 took from release 1.4), outline and clock tree but the two spare flops that the ECO
+takes, with no cell added, removed, resized or moved. The project's own checks run on it as on the others: scan
+shift through every chain, the four-state reset, the floorplan check (outline, keep-outs, pin sides, macro
+orientation, chains, routing layers and the spares on their sites, with the two used flops off the chains),
 insertion and the arrival at the port registers, the SLVT share and equivalence of the final netlist with the
 RTL.
 
