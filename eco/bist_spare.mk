@@ -106,3 +106,18 @@ bist-spare-masks: bist_compact-layout bist_eco2-layout bist_fast_eco2-layout
 	$(PYTHON) eco/compare_layers.py --before build/fast_eco2/final/ebe.gds \
 		--after build/bist_fast_eco2/final/ebe.gds --layers $(PLATFORM)/KLayout/asap7.lyp \
 		--out build/bist_fast_eco2/layers.csv
+
+# Setup and hold slack at the loads of the ECO's nets in each layout, for the run record
+BIST_SPARE_NETS := bist_spare_done_d bist_spare_old_and_no_rise_n bist_spare_request bist_spare_history0 \
+	bist_spare_request_not_history0 bist_spare_history_qn1 bist_spare_settled
+.PHONY: bist-spare-timing
+bist-spare-timing: bist_compact-layout bist_eco2-layout bist_fast_eco2-layout
+	for design in compact eco2 fast_eco2; do \
+		sdc='constraints/ebe_func.sdc'; [ $$design = fast_eco2 ] && sdc='constraints/ebe_fast_func.sdc constraints/ebe_func_scan_off.sdc'; \
+		FLOW_BUILD=build/bist_$$design FLOW_SDC="$$sdc" ECO_DB=build/bist_$$design/13_final.odb \
+		ECO_SPEF=build/bist_$$design/final/ebe.spef ECO_NETS='$(BIST_SPARE_NETS)' \
+		ECO_QUERY_OUT=build/bist_$$design/bist_spare/timing.csv \
+		$(PNR_RUN) -log build/bist_$$design/bist_spare/timing.log eco/bist_spare_timing.tcl > /dev/null 2>&1 \
+		|| { tail -20 build/bist_$$design/bist_spare/timing.log; exit 1; }; \
+		echo "$$design:"; grep '^bist_spare_timing:' build/bist_$$design/bist_spare/timing.log; \
+	done
