@@ -6,6 +6,8 @@ for each exposure head. It takes the rasterizer's bitmap stream on its left edge
 stream on its right edge, all on one clock, ``clk``, at 740.7 ps, or at 666.6 ps in the 1.5 GHz grade, which
 goes into the same slot (see 1.5 GHz grade below). This page tells you how to place, feed, clock,
 reset and test it. The function and the ports are specified in ``doc/plan.rst`` and ``doc/interface.rst``.
+Release 1.9 gives the compact design and release 1.4's two designs the BIST result mend that the low-power design
+took in release 1.8, as a metal-only change built from their spare cells (see BIST result ECO from spares below).
 Release 1.5 adds the compact design, release 1.4's 1.35 GHz design on a die 10% smaller, whose ports and pin
 order are the same (see Compact derivative below). Release 1.4 ships both designs with spare cells and with ECO 2, a metal-only change that counts a frame whose
 ``in_sof`` word was dropped as a marker error (see Spare cells and metal fixes, and ECO 2 for the firmware,
@@ -507,17 +509,20 @@ the picture ``runs/spare_cells.png`` shows the groups over the units.
      - 1
      - ``spare_gCR_tie``, driving net ``spare_gCR_tie_lo``
 
-``C`` is the group's column (0 at the left) and ``R`` its row (0 at the bottom). Every input of a group,
+``C`` is the group's column (0 at the left) and ``R`` its row (0 at the bottom). Every input of an unused group,
 the flops' ``D``, ``SI``, ``SE`` and ``CLK`` included, is on the group's tie net, and every output is open. The
-spare flops are on no scan chain and no clock tree, so the chains and the scan ports are as without spares.
+spare flops are on no scan chain, so the chains and the scan ports are as without spares; unused ones are on no
+clock tree (the compact and low-power designs clock theirs from the ``clk`` tree, see Compact derivative).
 
 To make a fix, disconnect the spare pins that you need from the tie net, connect them to the logic, and route
 the changed nets; the other pins of the group stay tied. Take the nearest unused spare of each kind, and put a
 spare that loads an existing net beside that net's driver, so that the net gains a pin and little wire. A fix
 across the die needs the x4 buffer of a group to drive the long net, and the macros block M1 to M4, so a long net
-crosses them on M5 to M7. A fix that uses a spare flop connects its ``CLK`` to the nearest leaf of the ``clk``
-tree, which adds a sink to the tree: time that leaf again. ``spares_used.csv`` in the hand-off folder lists the
-spares that ECO 2 takes (seven on the grade, six on release 1.2), which are no longer free.
+crosses them on M5 to M7. A fix that uses a spare flop connects its ``CLK`` to the nearest leaf of its clock's
+tree, which adds a sink to the tree: time that leaf again, and keep its ``SI`` and ``SE`` tied so that it stays off
+the chains. ``spares_used.csv`` in the hand-off folder lists the spares that ECO 2 takes (seven on the grade, six
+on release 1.2) and those that the BIST result ECO takes (eleven, two flops among them, on each design), which
+are no longer free.
 
 ECO 2 for the firmware
 ----------------------
@@ -532,6 +537,20 @@ counts such frames; nothing else at the ports, no register and no timing arc cha
 layer: the masks from the front-end layers to M1, and V7, M8, V8 and M9, are those of the spared layout, and M2
 to M7 with the vias V1 to V6 change (``runs/eco2.rst``).
 
+BIST result ECO from spares
+---------------------------
+
+Release 1.9 mends the BIST result fault in the compact design and in release 1.4's two designs, as release 1.8
+did in the low-power design: BIST_STATUS now shows the last run that the core took after the request, also after
+a rerun, a request written as a run ends, or a core reset during the requested run, and ``tck`` may stop after
+the request (Test, above; ``doc/interface.rst``, Test access port). Nothing else at the ports, no register map and
+no port budget changes. The change is metal-only: eleven spares of each layout, two flops among them clocked from
+a ``tck`` leaf, are rewired and two pins of existing cells move; no cell is added, removed, resized or moved. On
+the compact design and on release 1.2 the masks M2 to M6 and V1 to V5 change, and on the grade also V6 and M7;
+the front-end layers, M1, V7, M8, V8 and M9 are those of the released layout (``runs/bist_spare.rst``). Setup slack and
+the drop read as in the released records, power moves by under 0.01 mW, and hold in scan shift improves by up to
+0.6 ps. ``make handoff DESIGN=compact``, ``eco2`` and ``fast_eco2`` collect the new views.
+
 Compact derivative
 ------------------
 
@@ -541,8 +560,9 @@ scan ports and chains (16 chains of 433 and 434 flops), firmware view, constrain
 1.4's, and so are its ports, pin edges, pin layers and the order of the pins along each edge. Its cells,
 placement, clock tree, routing, pin places, bump map and grid are its own. ``make handoff DESIGN=compact``
 collects its views into ``build/handoff_compact``, with the spare list and ``ir_drop.csv``, the static drop of
-each rail at the peak and at 1.25 times from its release run. The figures below come from run ``release15``
-(``runs/release.rst``).
+each rail at the peak and at 1.25 times from its release run. Release 1.9 ships it with the BIST result ECO
+from spares (above). The figures below come from run ``release15`` (``runs/release.rst``); with the ECO, power
+reads 66.34 mW, and the drop and arrival stand (run ``mend_compact_s1``, ``runs/bist_spare.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -612,9 +632,11 @@ buffer in the north-west corner, the farthest place from the VDD bumps; the wors
 
 The spares are the same 54 groups of 13 cells, placed by the flow before global placement at the points of a 20
 um grid over the compact core. Their flops are sinks of the ``clk`` tree, balanced with the other registers,
-with ``D``, ``SI`` and ``SE`` on the group's tie net. A fix that uses a spare flop therefore rewires ``D``, and
-``SE`` and ``SI`` where it joins a chain, and adds no sink to the tree. A register that a lane group's clock gate
-must stop is built from a spare flop and an enable from the spare gates. 253 of the 42,450 other placed cells
+with ``D``, ``SI`` and ``SE`` on the group's tie net. A fix in the ``clk`` domain that uses a spare flop
+therefore rewires ``D``, and ``SE`` and ``SI`` where it joins a chain, and adds no sink to the tree. A register
+that a lane group's clock gate must stop is built from a spare flop and an enable from the spare gates. A fix in
+the ``tck`` domain moves the flop's ``CLK`` to a ``tck`` leaf, as the BIST result ECO does with two flops of group
+g30. 253 of the 42,450 other placed cells
 lie farther than 20.8 um from a spare of some kind, at most 23.0 um.
 
 Low-power derivative
