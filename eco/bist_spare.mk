@@ -121,3 +121,18 @@ bist-spare-timing: bist_compact-layout bist_eco2-layout bist_fast_eco2-layout
 		|| { tail -20 build/bist_$$design/bist_spare/timing.log; exit 1; }; \
 		echo "$$design:"; grep '^bist_spare_timing:' build/bist_$$design/bist_spare/timing.log; \
 	done
+
+# Pictures of the spares over the units with those that the ECO takes, for the run record
+BIST_SPARE_PICTURE_RUN ?= local
+.PHONY: bist-spare-pictures
+bist-spare-pictures: bist_compact-layout bist_fast_eco2-layout
+	$(PYTHON) eco/spare_picture.py --def build/bist_compact/13_final.def --spares build/bist_compact/spares.csv \
+		--used build/bist_compact/spares_used.csv --used-eco "BIST result" --used-label "of the BIST result ECO" \
+		--no-join $(addprefix --lef ,$(SPARE_LEFS)) \
+		--title "Compact design, run $(BIST_SPARE_PICTURE_RUN)" \
+		--png runs/bist_spare_compact.png
+	$(PYTHON) eco/spare_picture.py --def build/bist_fast_eco2/13_final.def \
+		--spares build/bist_fast_eco2/spares.csv --used build/bist_fast_eco2/spares_used.csv \
+		--used-eco "BIST result" --used-label "of the BIST result ECO" --no-join $(addprefix --lef ,$(SPARE_LEFS)) \
+		--title "1.5 GHz grade with ECO 2, run $(BIST_SPARE_PICTURE_RUN)" \
+		--png runs/bist_spare_fast.png

@@ -30,6 +30,9 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="DEF with the spares")
     parser.add_argument("--spares", required=True, help="list of the spares")
     parser.add_argument("--used", help="list of the spares that ECO 2 uses, drawn in red and joined in order")
+    parser.add_argument("--used-eco", help="draw only the rows of this ECO, where the list names the ECO of each")
+    parser.add_argument("--used-label", default="of ECO 2", help="the caption's words for the spares drawn")
+    parser.add_argument("--no-join", action="store_true", help="leave the spares drawn unjoined")
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--title", required=True, help="design and run, written into the picture")
     parser.add_argument("--png", required=True)
@@ -67,19 +70,23 @@ def main():
     caption = f"{args.title}: {len(groups)} spare groups (black)"
     if args.used:
         used = read_list(args.used)
+        if args.used_eco:
+            used = [row for row in used if row.get("eco") == args.used_eco]
+            if not used:
+                raise SystemExit(f"spare_picture: FAIL no spare of {args.used_eco} in {args.used}")
         points = []
         for row in used:
             box = boxes[row["instance"]]
             points.append(((box[0] + box[2]) / 2, (box[1] + box[3]) / 2))
             big = 1.4 * design.units
             canvas.fill((box[0] - big, box[1] - big, box[2] + big, box[3] + big), USED)
-        for start, end in zip(points, points[1:]):
+        for start, end in ([] if args.no_join else zip(points, points[1:])):
             x0, y0 = canvas.to_pixel(*start)
             x1, y1 = canvas.to_pixel(*end)
             steps = int(max(abs(x1 - x0), abs(y1 - y0))) + 1
             for x, y in zip(np.linspace(x0, x1, steps), np.linspace(y0, y1, steps)):
                 canvas.pixels[int(y):int(y) + 2, int(x):int(x) + 2] = USED
-        caption += f", the {len(used)} spares of ECO 2 (red, in order)"
+        caption += f", the {len(used)} spares {args.used_label} (red{'' if args.no_join else ', in order'})"
     canvas.text(caption, 10, canvas.height_layout + 25, 12)
     canvas.save(args.png, args.def_file)
     print(f"spare_picture: wrote {args.png}")

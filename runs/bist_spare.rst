@@ -84,6 +84,16 @@ net, so they are on no scan chain. The spares that each design took, nearest fir
      - 19.7 um (``rise_n``)
      - ``clknet_leaf_4_tck``
 
+.. image:: bist_spare_compact.png
+   :width: 760
+
+.. image:: bist_spare_fast.png
+   :width: 760
+
+The pictures (``make bist-spare-pictures``, from the layouts of run ``bist_spare4``) show the spare groups over
+the units and the spares that the ECO takes, at the top beside the BIST and at the bottom beside the test access
+port. On the grade the core's gates come from three groups, since ECO 2 took spares of the nearest ones.
+
 The routed nets are the changed nets, the four groups' tie nets and the ``tck`` leaf: 23 nets in the edit on
 each layout; sign-off's frozen check counts 23, 39 and 37 nets rerouted on the compact design, release 1.2 and the
 grade. ``spares_used.csv`` in each build lists the spares, after ECO 2's on release 1.4's layouts, and the

@@ -142,3 +142,13 @@ ci23,32,CI from a fresh clone of 340ca21 with an empty home folder; the low-powe
 sp_patterns2,32,single-port derivative: power on the other patterns of sp_r2 on the measurement configuration; 44.88 44.75 45.05 46.59 mW (one- and two-pixel lines; blank frame; random1); leakage 0.682 0.632 0.785 0.687 mW,37297,41475,,,,,,,,,singleport.rst,
 release18b,32,release run of the low-power design from a fresh clone of 340ca21 (make signoff RELEASE=1); every released DEF rebuilt (release 1.6 among them); SIGNOFF PASS with the release bars and the record matched (19 of 19); every own check with its bad inputs and the BIST result test; 33 min 1 s; hand-off from the same clone at 0df3dc8: 19 checks passed and 19 bad copies caught; release 1.8,36469,42730,6266.0,170.208x104.760,0.730,19.1,0.0,9.3,,0,release.rst,42
 ci24,32,CI from a fresh clone of 692224a (release 1.8 and its records) with an empty home folder on an otherwise idle machine; the four equivalence jobs as in ci23; passed in 5 min 53 s,,,,,,,,,,,,
+bist_spare1,32,BIST result ECO from spares: first builds of the three layouts; release 1.2 with ECO 2 and the grade built; the compact design stopped at the edit on its don't-touch spares and tie nets (ODB-0370 and ODB-0372),,,,,,,,,,,bist_spare.rst,
+bist_spare2,32,BIST result ECO from spares on the compact design with the don't-touch marks cleared for the edit and set again; final stage clean (0 router violations; setup +13.2 ps and hold +28.5 ps at SS in the flow's timing),,43152,,170.208x104.760,,13.2,0.0,,,0,bist_spare.rst,
+bist_spare3,32,BIST result ECO from spares: release 1.4's two layouts again after the apply script's change; the same DEFs as bist_spare1,,,,,,,,,,0,bist_spare.rst,
+bist_spare4,32,BIST result ECO from spares: all three layouts again with the final scripts; DEFs 2955236a2e36 (compact) fba8374634bd (release 1.2) f2543d9c348d (grade); 23 nets routed on each,,,,,,,,,,0,bist_spare.rst,
+mend_eco2_s1,32,whole sign-off of release 1.2 with ECO 2 and the BIST result ECO from spares writing its record (SIGNOFF PASS; 65.27 mW; VDD 1.45% VSS 1.52%); own checks failed on the scan and floorplan rules for used spare flops; passed after the rule (make bist_eco2-checks); BIST result test passed and caught the fault,38033,43123,6341.4,179.712x110.700,0.658,22.5,0.0,8.6,,0,bist_spare.rst,43
+mend_fast_s1,32,whole sign-off of the grade with ECO 2 and the BIST result ECO from spares writing its record (SIGNOFF PASS; 68.58 mW; VDD 1.48% VSS 1.64%) and every own check with the BIST result test,38033,42589,6360.7,179.712x110.700,0.659,20.1,0.0,8.2,,0,bist_spare.rst,44
+mend_compact_s1,32,whole sign-off of the compact design with the BIST result ECO from spares writing its record (SIGNOFF PASS; 66.34 mW; VDD 1.69% VSS 1.48%) and every own check with its bad inputs and the BIST result test,38033,43152,6351.0,170.208x104.760,0.734,21.1,0.0,7.8,,0,bist_spare.rst,45
+bist_masks1,32,mask layers of the three ECO layouts against their starts (make bist-spare-masks): M2 to M6 and V1 to V5 changed on the compact design and release 1.2; also V6 and M7 on the grade,,,,,,,,,,,bist_spare.rst,
+bist_timing1,32,slack at every load of the ECO's nets (make bist-spare-timing): done's D +265.0 +238.1 +175.0 ps setup; hold at least +34.8 ps,,,,,,,,,,,bist_spare.rst,
+ci25,32,CI from a fresh clone of 804d190 with an empty home folder; the compact job also runs the BIST result ECO from spares and proves its final netlist equal to the patched RTL (15 s) with the same DEF as the local build; passed in 5 min 37 s,,,,,,,,,,,,
