@@ -152,3 +152,4 @@ mend_compact_s1,32,whole sign-off of the compact design with the BIST result ECO
 bist_masks1,32,mask layers of the three ECO layouts against their starts (make bist-spare-masks): M2 to M6 and V1 to V5 changed on the compact design and release 1.2; also V6 and M7 on the grade,,,,,,,,,,,bist_spare.rst,
 bist_timing1,32,slack at every load of the ECO's nets (make bist-spare-timing): done's D +265.0 +238.1 +175.0 ps setup; hold at least +34.8 ps,,,,,,,,,,,bist_spare.rst,
 ci25,32,CI from a fresh clone of 804d190 with an empty home folder; the compact job also runs the BIST result ECO from spares and proves its final netlist equal to the patched RTL (15 s) with the same DEF as the local build; passed in 5 min 37 s,,,,,,,,,,,,
+sp_tool_retry4,32,single-port derivative: the tool rows tried again (signoff --only power,ir on sp_r2 rebuilt with DEF 31037f44f41a); both stop on the locked macro_mw entry as before (signoff 1.6d),,,,,,,,,,,singleport.rst,

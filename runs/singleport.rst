@@ -390,7 +390,8 @@ patch after its own.
      - 87.2, 76.5, 189.3, 230.3 ps
      - 110.7, 53.1, 241.6, 212.3 ps
 
-The power tool rows were tried again in ``sp_signoff3`` and stopped as before (``power.macro_mw:
+The power tool rows were tried again in ``sp_signoff3``, and once more in ``sp_tool_retry4`` (``--only power,ir``
+on the same layout rebuilt bit for bit, signoff 1.6d), and stopped as before (``power.macro_mw:
 fakeregfile_128x64 must be a macro of the layout, with a power above zero``). On the measurement configuration
 the new layout draws 0.33 mW more and misses the design's goal of 58.0 mW by 0.14 mW, so ``make
 singleport-measure`` now fails; the drop stays within its goal of 1.61% by 0.06 points. The RTL change moved
