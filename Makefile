@@ -166,4 +166,5 @@ handoff-ci: handoff
 
 clean:
 	rm -rf build/flow build/flow16 build/eco1 build/fast build/spare build/fast_spare build/eco2 build/fast_eco2 \
-		build/compact build/lowpower build/singleport build/signoff
+		build/compact build/lowpower build/singleport build/signoff build/bist_result build/bist_eco \
+		build/bist_compact build/bist_eco2 build/bist_fast_eco2

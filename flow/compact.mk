@@ -64,12 +64,15 @@ RELEASED_DEFS := \
 	fast_eco2:0d9d0ebe5d50a9636a2ff917b17ce2b5928905248898040a1ddce70b90757c59 \
 	compact:f61a09c356e7a8110bd95b9a296244a1b7939de0f898148fbea3a36f9efc69e4 \
 	lowpower:a11855818a06c3cb728ed84d73fbb1cf19623f7e1cac9bee902f51442202e5f4 \
-	bist_eco:f79cf4c370bd39c086bc355bda536a34c2d00197dca091c0521b519a6cecc129
+	bist_eco:f79cf4c370bd39c086bc355bda536a34c2d00197dca091c0521b519a6cecc129 \
+	bist_compact:2955236a2e36cc5c85aa1ef63509b29ddc62f799f817256615965096be9209a4 \
+	bist_eco2:fba8374634bdd5a26efa5ffa5dad7b96193235aa1dfe86b5a8266499987c9301 \
+	bist_fast_eco2:f2543d9c348d9d1f11e043b7112fb3ddea11e88a9e631be75a8cc757726bf10f
 # The layouts that each design's sign-off builds, whose DEFs it holds
-RELEASED_BUILDS_eco2 := flow eco1 spare eco2
-RELEASED_BUILDS_fast_eco2 := flow eco1 fast fast_spare fast_eco2
-RELEASED_BUILDS_compact := flow eco1 fast spare fast_spare eco2 fast_eco2 compact
-RELEASED_BUILDS_lowpower := $(RELEASED_BUILDS_compact) lowpower bist_eco
+RELEASED_BUILDS_eco2 := flow eco1 spare eco2 bist_eco2
+RELEASED_BUILDS_fast_eco2 := flow eco1 fast fast_spare fast_eco2 bist_fast_eco2
+RELEASED_BUILDS_compact := flow eco1 fast spare fast_spare eco2 fast_eco2 compact bist_compact
+RELEASED_BUILDS_lowpower := flow eco1 fast spare fast_spare eco2 fast_eco2 compact lowpower bist_eco
 RELEASED_BUILDS_singleport := $(RELEASED_BUILDS_lowpower)
 RELEASED_BUILDS := $(RELEASED_BUILDS_$(DESIGN))
 .PHONY: released-check

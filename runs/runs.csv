@@ -152,4 +152,8 @@ mend_compact_s1,32,whole sign-off of the compact design with the BIST result ECO
 bist_masks1,32,mask layers of the three ECO layouts against their starts (make bist-spare-masks): M2 to M6 and V1 to V5 changed on the compact design and release 1.2; also V6 and M7 on the grade,,,,,,,,,,,bist_spare.rst,
 bist_timing1,32,slack at every load of the ECO's nets (make bist-spare-timing): done's D +265.0 +238.1 +175.0 ps setup; hold at least +34.8 ps,,,,,,,,,,,bist_spare.rst,
 ci25,32,CI from a fresh clone of 804d190 with an empty home folder; the compact job also runs the BIST result ECO from spares and proves its final netlist equal to the patched RTL (15 s) with the same DEF as the local build; passed in 5 min 37 s,,,,,,,,,,,,
-sp_tool_retry4,32,single-port derivative: the tool rows tried again (signoff --only power,ir on sp_r2 rebuilt with DEF 31037f44f41a); both stop on the locked macro_mw entry as before (signoff 1.6d),,,,,,,,,,,singleport.rst,
+sp_tool_retry4,32,single-port derivative: the tool rows tried again (signoff --only power and ir on sp_r2 rebuilt with DEF 31037f44f41a); both stop on the locked macro_mw entry as before (signoff 1.6d),,,,,,,,,,,singleport.rst,
+release19_compact,32,release run of release 1.9 from a fresh clone of fd98828 (make signoff RELEASE=1; 61 min 30 s for all four designs); every released DEF rebuilt; the compact design with the BIST result ECO from spares: SIGNOFF PASS with the release bars and the record matched (19 of 19); every own check and the BIST result test; hand-off 19 checks and 17 bad copies caught,38033,43152,6351.0,170.208x104.760,0.734,21.1,0.0,7.8,,0,release.rst,46
+release19_eco2,32,release sign-off of release 1.2 with ECO 2 and the BIST result ECO from spares in the same run; SIGNOFF PASS and the record matched; hand-off 18 checks and 16 bad copies caught,38033,43123,6341.4,179.712x110.700,0.658,22.5,0.0,8.6,,0,release.rst,47
+release19_fast_eco2,32,release sign-off of the grade with ECO 2 and the BIST result ECO from spares in the same run; SIGNOFF PASS and the record matched; hand-off 18 checks and 16 bad copies caught,38033,42589,6360.7,179.712x110.700,0.659,20.1,0.0,8.2,,0,release.rst,48
+release19_lowpower,32,release sign-off of release 1.8's low-power design in the same run; SIGNOFF PASS and the record matched,36469,42730,6266.0,170.208x104.760,0.730,19.1,0.0,9.3,,0,release.rst,49
