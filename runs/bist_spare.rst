@@ -127,6 +127,10 @@ Runs
    * - ``bist_timing1``
      - ``make bist-spare-timing``
      - slack at every load of the ECO's nets (below)
+   * - ``release19``
+     - release run of every design that ships from a fresh clone (``runs/release.rst``)
+     - the same three DEFs; ``SIGNOFF PASS`` with the release bars for all four designs, every own check and the
+       hand-off checks
 
 Sign-off
 --------
