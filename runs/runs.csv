@@ -157,3 +157,4 @@ release19_compact,32,release run of release 1.9 from a fresh clone of fd98828 (m
 release19_eco2,32,release sign-off of release 1.2 with ECO 2 and the BIST result ECO from spares in the same run; SIGNOFF PASS and the record matched; hand-off 18 checks and 16 bad copies caught,38033,43123,6341.4,179.712x110.700,0.658,22.5,0.0,8.6,,0,release.rst,47
 release19_fast_eco2,32,release sign-off of the grade with ECO 2 and the BIST result ECO from spares in the same run; SIGNOFF PASS and the record matched; hand-off 18 checks and 16 bad copies caught,38033,42589,6360.7,179.712x110.700,0.659,20.1,0.0,8.2,,0,release.rst,48
 release19_lowpower,32,release sign-off of release 1.8's low-power design in the same run; SIGNOFF PASS and the record matched,36469,42730,6266.0,170.208x104.760,0.730,19.1,0.0,9.3,,0,release.rst,49
+ci26,32,CI from a fresh clone of ba393ee (release 1.9 and its records) with an empty home folder; the compact job runs the BIST result ECO from spares and proves its final netlist equal to the patched RTL; passed in 4 min 45 s,,,,,,,,,,,,
